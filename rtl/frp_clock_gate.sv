@@ -1,0 +1,20 @@
+// ============================================================================
+// frp_clock_gate.sv
+// Integrated clock gate with scan test enable
+// ============================================================================
+
+module frp_clock_gate (
+  input  logic clock,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx1_ASAP7_75t_L u_cell (
+    .CLK  (clock),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule

@@ -1,0 +1,24 @@
+// ============================================================================
+// frp_sync.sv
+// Two-stage synchronizer without reset
+// ============================================================================
+
+module frp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
+
+  always_ff @(posedge clock) begin
+    stage1_q <= d;
+    stage2_q <= stage1_q;
+  end
+
+  assign q = stage2_q;
+
+endmodule
