@@ -1,0 +1,177 @@
+..
+   ===========================================================================
+   integration.rst
+   Integration notes for the flit reassembly probe
+   ===========================================================================
+
+=================================
+ frp Integration Notes
+=================================
+
+.. sectnum::
+   :suffix: .
+
+The frp block is one debug slice of the coherent mesh, placed once in each
+mesh quadrant. It receives the flits that its mesh stop mirrors over four
+source-synchronous lanes on its west edge, and sends trace records and
+trigger pulses from its east edge to the trace fabric and the
+cross-trigger matrix. It is a hard block in ASAP7, one flat level named
+``frp``, with eight register-file macros inside. Its ports, registers and
+formats are given in the frp Interface, and its design in the frp Block
+Specification.
+
+===========================================================================
+Clocks
+===========================================================================
+
+The block needs the clocks given in the following table. Every clock must
+run while either reset is asserted.
+
+=================== =========== ======================================================
+Clock               Period      Source and requirements
+=================== =========== ======================================================
+core_clk            0.8889 ns   chip clock tree, balanced to the block's clock pin
+rx_clk0 to rx_clk3  1.0 ns      forwarded by the mesh stop with lane N, one per lane,
+                                asynchronous to core_clk and to each other
+scan_clk            10 ns       tester, used in scan shift only
+=================== =========== ======================================================
+
+The block's own core_clk tree has at most 350 ps of insertion delay and 80
+ps of skew. Each lane clock's tree inside the block has at most 120 ps of
+insertion delay. The top must bring each lane's data and valid to the pins
+stable from 250 ps before to 250 ps after the lane clock's rising edge,
+which in practice means routing the forwarded clock like its data.
+
+===========================================================================
+Resets
+===========================================================================
+
+Both resets are active low and asynchronous at the pins. Each must stay
+low for at least 8 cycles of every clock that it drives (8 ns for
+rx_rst_n, 8 core cycles for core_rst_n), and each takes 2 to 3 cycles of
+a domain's clock to act and to release.
+
+The power-on sequence is as follows:
+
+1. Start core_clk and the four lane clocks, with scan_mode and scan_en at
+   0.
+2. Assert core_rst_n and rx_rst_n together and hold them for at least 8
+   ns.
+3. Release both. The order does not matter.
+4. Have the mesh stop send training on all four lanes: TRAIN
+   (32'h5A5A_A5A5) with valid high for at least 16 link cycles, then MARK
+   (32'h3CC3_C33C) on all four lanes in one link cycle.
+5. Once STATUS bit 0 reads 1, configure the filters with VC 31 packets.
+
+Training must follow every release of rx_rst_n, because a link reset
+returns the aligner to the unaligned state, and flits sent before the
+marker are lost. A link reset alone keeps the configuration and the
+counters and aborts the open messages. A core reset alone keeps the
+alignment, so no training is needed after it, but clears the filters,
+which must be configured again. The effect of each reset alone is given
+in the frp Block Specification, section "Resets".
+
+===========================================================================
+Software Rule for VC 31
+===========================================================================
+
+Configuration packets travel on VC 31 behind the messages that completed
+before them, so the reader may reach them only after a long backlog. VC
+31 has a ring of 16 slots. Software must therefore keep at most 16 packets
+unacknowledged. It sends up to 15 writes, then one read, and waits for
+that read's response on trace out before it sends another packet. The
+response acknowledges every packet before it. With at most one read
+outstanding a read response is never lost, because one entry of the
+output queue is kept for it. Packets beyond the rule can be dropped as
+ring overflows and are then counted in OVERFLOW_DROPS and in VC 31's drop
+count.
+
+Every packet is ordered with the messages in completion order, so a
+filter written by a packet applies to exactly the messages read out after
+it. Counters wrap at 2^32, and the per-VC drop counts saturate at 65,535.
+
+===========================================================================
+Scan
+===========================================================================
+
+The block has 20 scan chains on scan_in[19:0] and scan_out[19:0]. Chains
+0 to 3 hold the registers of lanes 0 to 3 in their lane clock domains, and
+chains 4 to 19 the core domain, balanced to within 5%. The macros are not
+on the chains. In shift, scan_mode and scan_en are 1 and scan_clk runs at
+up to 100 MHz, with 40% of its period (4 ns) for the tester on each side
+of the block's scan ports. The ASAP7 scan flop has only an inverted
+output, so the chains invert.
+
+Capture must follow this sequence, to avoid short pulses from the clock
+muxes and captures across clock domains:
+
+1. Stop every clock low (scan_clk, core_clk and rx_clk0 to rx_clk3).
+2. Set scan_en and scan_mode to 0.
+3. Pulse one functional clock domain once (core_clk or one lane clock).
+4. Stop that clock low.
+5. Return scan_mode and scan_en to 1 before shifting.
+
+===========================================================================
+Pins and Floorplan
+===========================================================================
+
+The block is a rectangle about 1.5 times as tall as it is wide. Its
+measured outline is given in the frp Block Specification, section
+"Floorplan". The pin sides are given in the following table.
+
+========= ==============================================================
+Edge      Pins
+========= ==============================================================
+West      lanes 0 to 3 in order, lane 0 at the south, each lane's clock
+          pin centred in its group with rx_validN beside it and 16 data
+          pins on each side
+East      trace_valid, trace_data, trace_ready, trigger
+North     timestamp
+South     core_clk, core_rst_n, rx_rst_n, scan ports
+========= ==============================================================
+
+===========================================================================
+Requirements on the Top
+===========================================================================
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. Its
+supply pins are its M9 straps, and the top connects its own grid to them.
+The top must route no signal over the block on M1 to M7. The block's
+static IR drop is held within 2% of the supply on each rail (12.6 mV at
+0.63 V), with 2.5 mW for each macro. This 2% is the block's share, so the
+top's grid must keep its own drop within the chip's budget less the
+block's.
+
+The lane pins must not be crowded by other routes at the west edge, so
+that each lane's data and clock arrive matched. The trace fabric spans the
+quadrant and meets the block at its east pins with the budgets of the frp
+Interface, section "Ports". trace_ready enters an unregistered path to the
+output stage, so the fabric must drive it 400 ps after the core_clk edge
+at the latest.
+
+===========================================================================
+Hand-off Views
+===========================================================================
+
+The block is handed over with the views given in the following table,
+which make builds from a clean checkout. None of them is committed.
+
+============ ==================================================================
+View         Contents
+============ ==================================================================
+GDS          the merged layout with the macros
+LEF          outline, pins on their edges, obstructions and the M9 supply
+             straps
+Liberty      timing at SS and FF, with setup and hold of rx_dataN and
+             rx_validN against rx_clkN at the pins and the core port arcs
+             against core_clk
+Netlist      the final routed netlist with the scan chains
+SPEF         the extracted parasitics of the final netlist
+SDC          the constraints of the func and shift modes
+Offset       the per-lane data-to-clock offset at SS and FF from extracted
+report       timing, within ±60 ps
+============ ==================================================================
+
+The macro's Liberty view is typical only. Its timing carries a 10% derate,
+and every figure of the block's Liberty that rests on a macro path is an
+estimate. The lane interface arcs do not pass through a macro.

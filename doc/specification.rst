@@ -1,0 +1,1140 @@
+..
+   ===========================================================================
+   specification.rst
+   Block specification of the flit reassembly probe
+   ===========================================================================
+
+=================================
+ frp Block Specification
+=================================
+
+.. sectnum::
+   :suffix: .
+
+===========================================================================
+Design
+===========================================================================
+
+The frp block is one debug slice of a server processor's coherent mesh.
+A mesh stop mirrors one 128-bit flit per 1.0 GHz link cycle to the block
+over four 32-bit source-synchronous lanes. The block reassembles the
+interleaved messages of 32 virtual channels (VCs), decodes the header of
+each message into a 96-bit summary, compares every message against
+FILTER_COUNT programmable filters, and sends 160-bit trace records and eight
+trigger lines to the rest of the debug system. It is built in ASAP7 at a
+1.125 GHz core clock as one flat level, top module ``frp``, with about
+50,000 placed cells and eight register-file macros. FILTER_COUNT is a
+parameter from 4 to 12 with a default of 8.
+
+Data flows from west to east. Four lane receivers at the west pins capture
+each lane on its own forwarded clock and pass the words through an 8-entry
+FIFO into the core clock. The aligner removes the skew between lanes with a
+deskew queue per lane and forms one flit when every lane has a word. The VC
+tracker keeps a 16-slot ring for each VC in the reassembly buffer, writes
+each flit into its ring and, when a message is complete, pushes a
+descriptor into the completion queue. The reader takes descriptors in
+completion order, reads up to four flits of each message out of the
+buffer's four banks into a 512-bit message register, and releases the
+message's slots. The header decoder turns flit 0 into the summary, and the
+filters compare the summary and the message register with their match
+values under their masks. The trace packer builds a record for every
+message that a tracing filter hits and drives the trigger lines. A
+configuration unit beside the filters executes the one-flit packets that
+software sends on VC 31 and returns read responses on the trace output.
+The timestamp register sits at the north pins.
+
+Nothing after the lane FIFOs ever stalls. The tracker accepts one flit in
+every core cycle, the reader retires at least one flit in every cycle in
+which it has work, and the output queue drops a record rather than hold
+the pipeline, so throughput and trigger timing do not depend on the trace
+fabric.
+
+The units, their modules and their clocks are listed in the following
+table. Every module stands in a file of its own name. SRAMs, clock gates,
+clock muxes and synchronizers are instantiated only inside their wrappers.
+
+=========================== ========================== ===================
+Unit                        Module                     Clock
+=========================== ========================== ===================
+Lane receiver (4)           ``frp_lane_rx``            rx_clkN, core_clk
+Aligner                     ``frp_align``              core_clk
+VC tracker                  ``frp_vc_tracker``         core_clk
+Completion queue            ``frp_completion_queue``   core_clk
+Reassembly buffer           ``frp_reassembly_buffer``  core_clk (gated)
+Reader                      ``frp_reader``             core_clk
+Header decoder              ``frp_header_decoder``     core_clk
+Configuration               ``frp_config``             core_clk
+Filter (FILTER_COUNT)       ``frp_filter``             core_clk (gated)
+Trace packer                ``frp_trace_packer``       core_clk
+Macro wrapper               ``frp_sram_128x64``        gated core_clk
+Clock gate wrapper          ``frp_clock_gate``         any
+Clock mux wrapper           ``frp_clock_mux``          any
+Synchronizer wrapper        ``frp_sync``               any
+=========================== ========================== ===================
+
+===========================================================================
+Clocks
+===========================================================================
+
+The block has six clock inputs. Their names are used unchanged by the
+constraints, the limits and every script, as given in the following table.
+
+=================== =========== ======================= ==================================
+Clock               Period      Source                  Registers
+=================== =========== ======================= ==================================
+core_clk            0.8889 ns   chip clock tree         aligner and every unit after it,
+                                                        lane FIFO read sides
+rx_clk0 to rx_clk3  1.0 ns      forwarded with lane N   capture flops and FIFO write side
+                                                        of lane N
+scan_clk            10 ns       tester                  every register, in scan shift only
+=================== =========== ======================= ==================================
+
+The four lane clocks come from the mesh PLL and are asynchronous to
+core_clk and to each other. No path joins two lanes. Every functional clock
+passes a clock mux wrapper (``frp_clock_mux``) whose select is scan_mode,
+so that scan_clk clocks every register in scan shift. The eight bank clocks
+and the filters' clocks are gated by ``frp_clock_gate`` cells whose test
+enable is scan_en.
+
+===========================================================================
+Modes
+===========================================================================
+
+The block has two timing modes. In ``func`` scan_mode and scan_en are 0 and
+core_clk and the four lane clocks run. In ``shift`` both are 1 and only
+scan_clk is defined. Capture between shifts is not a separate timing mode.
+It uses the functional paths of one clock domain at a time, as the scan
+capture procedure in the section on scan prescribes.
+
+===========================================================================
+Resets
+===========================================================================
+
+Two resets enter the block, both active low and asynchronous at the pins.
+Each is synchronized into every domain that it drives by a two-stage
+``frp_sync`` and then applied synchronously, because the ASAP7 scan flop
+has no asynchronous reset. Assertion and release both reach the logic 2 to
+3 cycles of the domain's clock after the pin changes. The clocks must run
+during reset, and each reset must stay low for at least 8 cycles of every
+clock that it drives, so that the lane FIFO's write pointer reset value
+passes the read side's synchronizer before the read side leaves reset.
+Every filter clock gate's enable includes the synchronized core reset, so
+the registers behind those gates are reset like all others. The bank
+clock gates clock only the macros, which have no reset.
+
+The synchronized resets and the logic they reset are listed in the
+following table.
+
+================ ============== ============ ====================================================
+Reset            From pin       Clock        Resets
+================ ============== ============ ====================================================
+``lane_reset_n`` rx_rst_n       rx_clkN      FIFO write side of lane N
+``link_reset_n`` rx_rst_n       core_clk     lane FIFO read sides and aligner, and aborts
+                                             open messages in the VC tracker
+``core_reset_n`` core_rst_n     core_clk     tracker, completion queue, reader, bank gate
+                                             enables, decoder, configuration, filters, trace
+                                             packer, timestamp register
+================ ============== ============ ====================================================
+
+Link reset alone
+   While rx_rst_n is asserted the lanes write no word and show none, and
+   both pointers of each lane FIFO are reset. The aligner empties its
+   deskew queues and returns to the unaligned state. In every cycle in
+   which ``link_reset_n`` is low the tracker aborts each open message by
+   restoring its VC's write pointer to the message start, adds one to that
+   VC's drop count and to LINK_ABORTS, and sets every VC to idle, including
+   those that were dropping (without a count). Messages that were already
+   complete are read out, decoded, filtered and traced as usual. The
+   configuration, the filters and every counter keep their contents. After
+   the release the aligner waits for training.
+
+Core reset alone
+   Every register of the core_reset_n domain is cleared: every VC is idle
+   with both pointers at 0, the queues are empty, every filter is disabled
+   with its match, mask and counter at 0, and every status counter is 0.
+   trace_valid and trigger are 0 during the reset and in the first cycle
+   after it, and trace_ready is ignored. The lanes and the aligner keep
+   running, so alignment survives a core reset. Flits presented to the
+   tracker while ``core_reset_n`` is low are discarded without a count. A
+   first flit presented in the first cycle after the release is accepted.
+   A continuation flit of a message cut by the reset finds its VC idle and
+   is counted once as a protocol error, by the state table.
+
+Both resets
+   Asserting both resets together is the power-on reset. The block is then
+   unaligned, empty and unconfigured, and needs training.
+
+No port accepts a transfer while the logic behind it is in reset. The
+macros are not reset. Their contents are never read before being written,
+because every pointer is reset.
+
+===========================================================================
+Ports
+===========================================================================
+
+The ports of ``frp``, in the order of the module header, are given in the
+following table. Delays on core_clk are counted from the mean core_clk
+arrival at the registers, and delays on a lane clock from that lane's clock
+pin. Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF in
+the constraints.
+
+===================== ===== ====== ========== ======= =============================================
+Port                  Dir   Width  Clock      Edge    Timing and use
+===================== ===== ====== ========== ======= =============================================
+core_clk              in    1      \-         south   0.8889 ns
+core_rst_n            in    1      async      south   core reset, active low
+rx_rst_n              in    1      async      south   link reset, active low
+rx_clkN (N = 0 to 3)  in    1      \-         west    1.0 ns, forwarded with lane N
+rx_validN             in    1      rx_clkN    west    setup and hold 250 ps at the pin
+rx_dataN              in    32     rx_clkN    west    setup and hold 250 ps at the pin
+trace_valid           out   1      core_clk   east    registered, output delay 445 ps
+trace_data            out   160    core_clk   east    registered, output delay 445 ps
+trace_ready           in    1      core_clk   east    input delay 400 ps, not registered
+trigger               out   8      core_clk   east    registered, output delay 480 ps
+timestamp             in    48     core_clk   north   input delay 355 ps, port register
+scan_clk              in    1      \-         south   10 ns, shift only
+scan_mode             in    1      static     south   0 functional, 1 scan_clk in every clock mux
+scan_en               in    1      scan_clk   south   shift enable, clock gate test enable
+scan_in               in    20     scan_clk   south   chain inputs, 4 ns each side
+scan_out              out   20     scan_clk   south   chain outputs, 4 ns each side
+===================== ===== ====== ========== ======= =============================================
+
+The scan inputs are unused in the RTL and the scan outputs are tied low
+there. The chains are stitched in the layout.
+
+===========================================================================
+Link Format
+===========================================================================
+
+Flit and Link Header
+====================
+
+A flit is 128 bits, and lane k carries flit bits 32k+31 to 32k. A word is
+taken only when rx_validN is high at the rising edge of rx_clkN. Words
+with valid low are idle and are not written. Lane 3 carries the link
+header, whose fields are given in the following table.
+
+============ ========== ============================================
+Bits         Field      Values
+============ ========== ============================================
+127:123      VC         0 to 31, VC 31 for configuration packets
+122:120      class      0 to 5 legal, 6 and 7 illegal
+119          first      1 on the first flit of a message
+118          last       1 on the last flit of a message
+117:112      reserved   ignored
+111:0        payload    class dependent
+============ ========== ============================================
+
+A message is one to five flits. A one-flit message has both first and last
+set. Messages of the six classes interleave freely across the 32 VCs, and
+the flits of one VC arrive in order.
+
+Training and Marker Words
+=========================
+
+After every link reset the mesh stop sends the training word TRAIN
+(32'h5A5A_A5A5) with valid high on every lane for at least 16 link cycles,
+then one marker word MARK (32'h3CC3_C33C) on all four lanes in the same
+link cycle, then flits. The 16 cycles cover the reset release of the lane
+domains (up to 3 link cycles) and of the core side (up to 3 core cycles)
+with margin, so the marker is never sent into a lane that is still in
+reset. The lanes may land up to two link cycles apart at the core domain.
+
+===========================================================================
+Lane Receiver and FIFO
+===========================================================================
+
+Each ``frp_lane_rx`` holds 33 capture flops (rx_validN and rx_dataN)
+clocked by its lane clock at the pins. A captured word with valid high is
+written at the next lane clock edge into an 8-entry FIFO of flops. The
+write and read pointers are 4-bit counters kept in binary and in Gray
+code, and only the Gray value crosses, through a 4-bit ``frp_sync``. Gray
+counting changes one bit per step, as the reference describes for address
+buses ("Cache Design Trade-offs for Power and Performance Optimization: A
+Case Study", section "Gray Code Addressing"), so a pointer sampled in the
+middle of a change reads as its old or its new value.
+
+On the core side the head word is visible once the synchronized write
+pointer differs from the read pointer, and a pop advances the read
+pointer. A word that finds the FIFO full is discarded. This cannot happen
+while core_clk is at least as fast as the lane clock, because the aligner
+moves every visible word into its deskew queue in the cycle in which it
+becomes visible. While either of its resets is asserted a lane writes and
+shows no word.
+
+===========================================================================
+Aligner
+===========================================================================
+
+The aligner (``frp_align``) keeps a deskew queue of 6 words for each lane.
+The head of a lane FIFO is moved into its queue in every cycle in which
+the queue is not full. The cycle in which the last word of a message's
+last flit is moved is called t0, and every latency below counts from it.
+Because every lane FIFO empties into its queue as soon as a word is
+visible, the skew between lanes is stored after the crossing and never
+holds a lane FIFO.
+
+In the unaligned state the head of each queue is discarded unless it is
+MARK. When all four heads are MARK they are discarded together and the
+aligner becomes aligned. In the aligned state one word of each queue is
+popped whenever all four queues hold a word, and the four words form a
+flit in the flit register in cycle t0+1. A link reset returns the aligner
+to the unaligned state and empties the queues. The aligned state is
+readable in STATUS.
+
+===========================================================================
+VC Tracker
+===========================================================================
+
+Pointers and State
+==================
+
+The VC tracker (``frp_vc_tracker``) keeps for each VC a 5-bit write pointer
+wptr, a 5-bit read pointer rptr, the 5-bit pointer start at which the open
+message began, a 3-bit flit count and a state (IDLE, OPEN or DROPPING).
+The ring of each VC has 16 slots, and a pointer's low four bits give the
+slot. The ring is full when wptr − rptr = 16 (mod 32). The message start
+is kept as the full 5-bit pointer, so that a message that wrapped the ring
+is restored exactly.
+
+The tracker takes one flit per cycle from the flit register in cycle
+t0+2. It selects the VC's entry out of 32, decides, and writes the entry
+back in the same cycle, because the next flit on that VC can follow in the
+next cycle. The read pointers stay beside the write pointers so that the
+32-way select is local.
+
+State Table
+===========
+
+In the table below F is the first bit, L the last bit, and E marks an
+illegal flit, which is one with class 6 or 7, or one on VC 31 that is not
+both first and last. To restore means wptr ← start, which discards the
+open message's flits. A drop adds one to the VC's drop count and one to
+the named global counter (PROTOCOL_ERRORS or OVERFLOW_DROPS). The full
+test uses rptr before any release applied at the end of the same cycle,
+and wptr after any restore in the same row. To start a message means: if
+the ring is full, drop (overflow). Otherwise write the flit to slot
+wptr[3:0], set start ← wptr and count ← 1, and increment wptr. The message
+is then complete with length 1 if L is set, else the VC is OPEN. After a
+drop the next state is IDLE if L is set and DROPPING otherwise. Every
+combination of state and flit has exactly one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 48 20
+
+   * - State
+     - Flit
+     - Action
+     - Counts
+   * - IDLE
+     - F, not E
+     - Start a message.
+     - overflow if full
+   * - IDLE
+     - F, E
+     - Drop.
+     - protocol
+   * - IDLE
+     - not F
+     - Drop (a continuation without its first flit).
+     - protocol
+   * - OPEN
+     - F, not E
+     - Restore and drop the open message, then start a message.
+     - protocol, and overflow if full
+   * - OPEN
+     - F, E
+     - Restore and drop the open message, then drop the new one.
+     - protocol twice
+   * - OPEN
+     - not F, E
+     - Restore and drop.
+     - protocol
+   * - OPEN
+     - not F, not E, count = 5
+     - Restore and drop (a sixth flit).
+     - protocol
+   * - OPEN
+     - not F, not E, count < 5, ring full
+     - Restore and drop.
+     - overflow
+   * - OPEN
+     - not F, not E, count < 5, ring not full
+     - Write the flit to slot wptr[3:0], increment wptr and count. If L is
+       set the message is complete with length count and the VC is IDLE,
+       else it stays OPEN.
+     - none
+   * - DROPPING
+     - F, not E
+     - Start a message.
+     - overflow if full
+   * - DROPPING
+     - F, E
+     - Drop.
+     - protocol
+   * - DROPPING
+     - not F
+     - Ignore the flit. IDLE if L is set, else stay DROPPING.
+     - none
+   * - OPEN
+     - link reset
+     - Restore. IDLE.
+     - VC drop count and LINK_ABORTS
+   * - IDLE, DROPPING
+     - link reset
+     - IDLE.
+     - none
+   * - any
+     - core reset
+     - Every VC IDLE, pointers and counters 0, flits discarded.
+     - none
+
+A flit is written only in a row that writes it, and the write request
+register (bank, address and the 128-bit flit) is loaded at the end of
+t0+2. A complete message loads the descriptor register with its VC, its
+start slot start[3:0] and its length in the same cycle.
+
+A release from the reader adds its length to the VC's rptr at the clock
+edge that ends the cycle in which the reader presents it. Because the full
+test in a cycle uses rptr before that cycle's release, a release and a
+write on one VC in one cycle never conflict. The write sees the older,
+smaller free count.
+
+Protocol Errors
+===============
+
+The protocol errors are a continuation flit on an idle VC, a first flit on
+an open VC (it ends the open message), a sixth flit, an illegal class, and
+a flit on VC 31 that is not a one-flit packet. A first flit on an open VC
+is itself a legal start and is kept unless it is illegal or finds the ring
+full. The reserved header bits are not checked. A message whose length is
+not legal for its class is not a protocol error. It is traced with the
+summary's error bit set.
+
+Drop Rules
+==========
+
+Every drop discards the whole message. A drop restores the write pointer
+to the message start, counts once for the message, and, if the dropped
+flit was not the last, leaves the VC DROPPING so that the rest of the
+message is ignored without further counts. Two drops on one VC in one
+cycle add two to its drop count. The per-VC drop counts are 16 bits and
+saturate. PROTOCOL_ERRORS, OVERFLOW_DROPS and LINK_ABORTS are 32 bits and
+wrap.
+
+===========================================================================
+Completion Queue
+===========================================================================
+
+The completion queue (``frp_completion_queue``) holds 128 descriptors of
+VC (5 bits), start slot (4 bits) and length (3 bits) in completion order.
+A descriptor is pushed at the end of t0+3 from the tracker's descriptor
+register, and the head is visible to the reader in t0+4. The queue never
+overflows, because its occupancy is bounded as follows.
+
+Bound on Pending Reads
+======================
+
+Let a message's read count be n = min(L, 4), the number of flits that the
+reader reads. Let W(c) be the pending reads at the start of core cycle c,
+which is the sum of n over the descriptors in the queue plus the reads
+that the reader still has to perform for its current message. The proof
+rests on three properties of the design:
+
+1. The tracker processes at most one flit per cycle, and a message that
+   completes in tracker cycle c pushes its descriptor at the end of cycle
+   c+1.
+2. The reader performs one read in every cycle c in which W(c) > 0. A
+   descriptor pushed at the end of a cycle is visible in the next, and the
+   reader starts the next message in the cycle after the last read of the
+   previous one.
+3. Nothing after the lane FIFOs stalls, so nothing delays either side.
+
+By property 2, W(c+1) = W(c) − 1 + p(c) while W(c) > 0, and W(c+1) = p(c)
+when W(c) = 0, where p(c) is the read count of the descriptor pushed at
+the end of cycle c (0 if none). Take any cycle c and let s ≤ c be the last
+cycle with W(s) = 0, which exists because W is 0 after reset. Summing from
+s to c gives
+
+   W(c+1) = p(s) + p(s+1) + ... + p(c) − (c − s).
+
+The descriptors pushed from s to c belong to messages completed in tracker
+cycles s−1 to c−1. Each of their flits was processed either in one of
+those c − s + 1 cycles, one flit per cycle, or earlier, while its message
+was open at the end of cycle s−2. A message that completes has at most
+four flits before its last one, and each VC has at most one open message,
+so at most 4 × 32 = 128 such earlier flits exist. VC 31 carries only
+one-flit packets and is never open, which leaves 4 × 31 = 124. Because n
+is at most the message's flit count,
+
+   W(c+1) ≤ (c − s + 1) + 124 − (c − s) = 125.
+
+Each descriptor in the queue carries at least one pending read, so the
+queue never holds more than 125 descriptors and the depth of 128 suffices.
+Had VC 31 been counted, this form would give 129 and would not prove the
+depth by itself. The tighter form below does not need the VC 31 rule.
+
+The bound is tighter than this. A message with o flits before the window
+and f ≥ 1 flits inside it has n = min(o + f, 4), which exceeds f by at
+most 3. Therefore W(c+1) ≤ (c − s + 1) + 3 × 31 − (c − s) = 94, or 97
+if VC 31 could be open. The figure of 94 is
+reached by opening a four-flit message on each of VCs 0 to 30 (three flits
+each), sending their last flits back to back and then one-flit messages in
+every cycle. The pending reads then stay at 94, and once the four-read
+descriptors have been served the queue holds 94 one-read descriptors. The
+directed test ``queue_bound`` sends this sequence and checks that no
+message is dropped.
+
+===========================================================================
+Reader and Release Timing
+===========================================================================
+
+The reader (``frp_reader``) pops the head descriptor in the cycle of its
+first read and performs n = min(L, 4) reads, one per cycle, in cycles t0+4
+to t0+3+n. Flit k is read from slot (start + k) mod 16 of its VC. The next
+message's first read follows in the next cycle, with no idle cycle
+between messages. A fifth flit is never read.
+
+The release (VC and length L) is presented in the cycle of the last read
+and is applied to rptr at the edge that ends that cycle, so a fifth flit
+is freed without being read. The earliest flit that can take a released
+slot is processed by the tracker in the next cycle, and its write reaches
+the bank at the edge that ends the cycle after that. A released slot is
+therefore written no earlier than two edges after the edge that captured
+its last read. A write and a read of one word never fall on the same edge,
+since every slot is read at least one edge after its write.
+
+The read data leaves the bank's read crossbar in the cycle after each read
+and loads flit k of the 512-bit message register at the end of that cycle,
+in cycles t0+5 to t0+4+n. Loading flit 0 clears flits 1 to 3, so flits
+beyond the message's length read as zero. The message register holds the
+complete message, with its VC and length, in cycle D = t0+5+n only, and
+``message_valid`` is high in exactly that cycle. The next message may load
+it at the end of D. The reader counts every message and configuration
+packet that it reads out in the 32-bit MESSAGES counter.
+
+===========================================================================
+Reassembly Buffer
+===========================================================================
+
+The buffer (``frp_reassembly_buffer``) has four banks. Bank b holds the
+eight VCs whose two low bits equal b, so VC v is in bank v[1:0] at word
+address {v[4:2], slot}. Each bank is two ``fakeregfile_128x64`` macros
+behind ``frp_sram_128x64`` wrappers, one for flit bits 63 to 0 and one for
+bits 127 to 64, written with the full-width mask tied on. The macro is a
+two-clock 1R1W register file of 128 words of 64 bits, which gives 16 flits
+for each VC and 64 Kb in all.
+
+Only the addressed bank is clocked, as in the sub-banked organization of
+the reference ("Cache Design Trade-offs for Power and Performance
+Optimization: A Case Study", section "Horizontal Cache Partitioning").
+Each bank's write clock and read clock come from their own clock gate,
+enabled by that bank's write request and read request. The write request
+register drives the bank in t0+3 and the word is written at the edge that
+ends t0+3. A read address is presented in the read cycle, and the read
+crossbar selects the addressed bank's data in the next cycle.
+
+The macro's Liberty view is typical only, so its timing carries a 10%
+derate and every figure that rests on it is an estimate. The clock to
+read data delay in that view is 218 ps. The project's simulation model of
+the macro writes at the write clock edge when the write enable is high,
+loads the read data at the read clock edge when the read enable is high,
+and holds the read data otherwise.
+
+===========================================================================
+Header Decoder
+===========================================================================
+
+In cycle D the decoder (``frp_header_decoder``) turns flit 0 into the
+96-bit summary, whose fields are given in the following table.
+
+=========== =================== =====================================
+Bits        Field               Source
+=========== =================== =====================================
+95:91       vc                  header
+90:88       class               header
+87:85       length              message length L, 1 to 5
+84:79       opcode              flit 0 bits 111:106
+78:33       address (46)        flit 0 bits 77:32
+32:21       transaction ID      flit 0 bits 105:94
+20:13       source node         flit 0 bits 93:86
+12:5        destination node    flit 0 bits 85:78
+4:2         cache state         flit 0 bits 31:29
+1           poison              flit 0 bit 28
+0           error               length not legal for the class
+=========== =================== =====================================
+
+Each class takes only some of the payload fields, and the fields that a
+class does not take read 0 in the summary. The fields and legal lengths by
+class are given in the following table.
+
+===== ====== ================================================== ========
+Class Name   Fields taken                                       Lengths
+===== ====== ================================================== ========
+0     REQ    opcode, transaction, source, destination, address  1
+1     SNP    opcode, transaction, source, destination, address  1
+2     RSP    opcode, transaction, source, destination, cache    1
+             state
+3     DAT    opcode, transaction, source, destination, cache    5
+             state, poison
+4     WB     opcode, transaction, source, destination,          5
+             address, cache state, poison
+5     NCB    opcode, transaction, source, destination,          1 to 5
+             address, poison
+===== ====== ================================================== ========
+
+===========================================================================
+Filters
+===========================================================================
+
+Compare Vector
+==============
+
+Each filter (``frp_filter``) compares the 608-bit vector
+{summary[95:0], message[511:0]} with its match value under its mask.
+Message bits 127 to 0 are flit 0, header included, bits 255 to 128 are
+flit 1, and so on, with flits beyond the message's length at zero. Filter
+f hits a message when it is enabled and ((vector ^ match) & mask) = 0, so
+a mask bit of 1 compares that bit and a mask of zero hits every message.
+
+Because the next message can load the message register at the end of D,
+the 512 message bits are compared in D and only partial results are
+registered. The summary bits are compared in D+1, and the hits are
+reduced in D+2. The summary and the timestamp travel with the partial
+results.
+
+Hits, Counters and Triggers
+===========================
+
+A hit adds one to the filter's 32-bit event counter, which wraps, in D+2.
+A hit of a filter with its trigger enable set raises trigger[select] in
+D+3, seen at the pin in D+4. A hit of a filter with its trace enable set
+asks for a trace record. A configuration packet never hits, counts or
+triggers. Each filter's configuration registers and its counter are
+clocked through clock gates, opened by a configuration write, a hit or the
+core reset.
+
+===========================================================================
+Configuration
+===========================================================================
+
+Configuration Packets
+=====================
+
+Software configures the block with one-flit packets on VC 31 (first and
+last set, legal class). The class field is otherwise ignored. A packet
+passes the tracker, the buffer and the reader like any message, and the
+configuration unit (``frp_config``) decodes it in its cycle D. The packet
+fields are given in the following table.
+
+=========== =============== ===========================================
+Bits        Field           Use
+=========== =============== ===========================================
+111:108     command         0 write, 1 read, other values ignored
+107:96      address         64-bit register word address
+95:88       tag             returned in the read response
+87:64       \-              ignored
+63:0        data            write data
+=========== =============== ===========================================
+
+Register Map
+============
+
+Every register is 64 bits and readable. Unmapped addresses read 0, and
+writes to them or to read-only registers are ignored. Each register is
+accessed at a stage of the pipeline, named relative to the packet's cycle
+D. The registers are given in the following table, for f from 0 to
+FILTER_COUNT − 1 and k from 0 to 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 8 8 36 12
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Contents
+     - Stage
+   * - 0x000
+     - IDENT
+     - RO
+     - constant
+     - [63:32] 32'h4652_5000, [23:16] FILTER_COUNT, [15:0] 16'h0100
+     - any
+   * - 0x001
+     - STATUS
+     - RO
+     - 0
+     - [0] aligned
+     - any
+   * - 0x002
+     - TRACE_DROPS
+     - RO
+     - 0
+     - [31:0] trace records dropped on a full queue
+     - D+3
+   * - 0x003
+     - RESPONSE_DROPS
+     - RO
+     - 0
+     - [31:0] read responses lost on a full queue
+     - D+3
+   * - 0x004
+     - PROTOCOL_ERRORS
+     - RO
+     - 0
+     - [31:0]
+     - any
+   * - 0x005
+     - OVERFLOW_DROPS
+     - RO
+     - 0
+     - [31:0]
+     - any
+   * - 0x006
+     - LINK_ABORTS
+     - RO
+     - 0
+     - [31:0] open messages aborted by a link reset
+     - any
+   * - 0x007
+     - MESSAGES
+     - RO
+     - 0
+     - [31:0] messages and packets read out of the buffer
+     - D+1
+   * - 0x010 + w, w 0 to 7
+     - VC_DROPS w
+     - RO
+     - 0
+     - [16i+15:16i] drop count of VC 4w+i, i 0 to 3
+     - any
+   * - 0x100 + 0x20f + k
+     - MATCH f, word k
+     - RW
+     - 0
+     - vector bits [64k+63:64k], except word 9, which holds [607:576] in
+       [31:0] and reads 0 in [63:32]
+     - D (k ≤ 7), D+1 (k ≥ 8)
+   * - 0x10A + 0x20f + k
+     - MASK f, word k
+     - RW
+     - 0
+     - same layout as MATCH
+     - D (k ≤ 7), D+1 (k ≥ 8)
+   * - 0x114 + 0x20f
+     - CONTROL f
+     - RW
+     - 0
+     - [0] enable, [1] trace enable, [2] trigger enable, [6:4] trigger
+       select, other bits read 0
+     - D+2
+   * - 0x115 + 0x20f
+     - COUNT f
+     - RW
+     - 0
+     - [31:0] event counter, [63:32] read 0
+     - D+2
+
+Addresses of filters at or above FILTER_COUNT are unmapped.
+
+Pipeline Order
+==============
+
+A configuration packet occupies its own slot in the pipeline from D to
+D+3, like a message. Each access is applied at the stage that uses the
+register, as listed in the register map. A write therefore affects exactly
+the messages read out after the packet, and a read returns exactly the
+effect of the messages read out before it. A write to a counter at its
+stage sets the value from which the next message counts. A read of
+MESSAGES returns the number of messages and packets read out up to and
+including the packet itself, because the reader counts each one at the end
+of its cycle D. TRACE_DROPS and RESPONSE_DROPS
+count the records and responses of the messages read out before the
+packet.
+
+The counters kept by the tracker (PROTOCOL_ERRORS, OVERFLOW_DROPS,
+LINK_ABORTS and VC_DROPS) and STATUS are sampled while the packet passes
+the configuration stages. Their relation to flits that reach the tracker
+after the packet is not specified, so software reads an exact value only
+when no flit is in flight.
+
+Software may have at most 16 packets on VC 31 that are not yet
+acknowledged, because VC 31 has a ring of 16 slots and the reader may be
+working off a backlog of other messages. It sends up to 15 writes, then
+one read, and waits for that read's response before it sends another
+packet. At most one read is outstanding at any time.
+
+===========================================================================
+Trace Output
+===========================================================================
+
+Trace Record and Read Response
+==============================
+
+A trace record is made for a message that at least one filter with its
+trace enable set hits. A read response is made for every read packet. Both
+are 160 bits and travel in their message's or packet's slot to the output
+queue, which they reach in D+3. At most one record reaches the queue in
+each cycle. The formats are given in the following table.
+
+========== ============================= =====================================
+Bits       Trace record                  Read response
+========== ============================= =====================================
+159:144    filter hits, bit f for filter  0
+           f, bits at or above
+           FILTER_COUNT zero
+143:96     timestamp                     timestamp
+95:91      summary vc                    31
+90:88      summary class (0 to 5)        7
+87:76      summary                       register address
+75:68      summary                       tag
+67:64      summary                       0
+63:0       summary                       register data
+========== ============================= =====================================
+
+A hit bit is set for every filter that hits the message, whether or not
+its trace enable is set. The timestamp is the timestamp register's content
+in cycle D, which is the pin value sampled at the edge that starts D. A
+response is told from a record by its class field of 7.
+
+Output Queue
+============
+
+The trace packer (``frp_trace_packer``) holds a 4-entry output queue whose
+head is the output register that drives trace_valid and trace_data. A
+record is transferred at a rising edge at which trace_valid and
+trace_ready are both high, and the next entry appears in the following
+cycle. trace_ready goes from its pin straight to the output stage's load
+enable and the queue's pop, because a registered ready would take a record
+twice or lose one at each change of ready.
+
+Acceptance into the queue counts the occupancy at the start of the cycle,
+head included, with no credit for a transfer in the same cycle. A trace
+record is accepted when the occupancy is 2 or less and is otherwise
+dropped and counted in TRACE_DROPS. A read response is accepted when the
+occupancy is 3 or less and is otherwise lost and counted in
+RESPONSE_DROPS. One entry is thus kept for read responses, and under the
+software rule for VC 31 a response is never lost. Records leave in the
+order in which they were accepted.
+
+===========================================================================
+Trigger
+===========================================================================
+
+trigger[i] is high for one cycle for each message that hits at least one
+filter with its trigger enable set and its trigger select equal to i. The
+trigger register is loaded at the end of D+3, so the pulse is seen at the pin in
+cycle D+4 = t0+9+n. Messages that hit in consecutive cycles give
+consecutive pulses. The trigger lines are independent of trace_ready and
+of the output queue.
+
+===========================================================================
+Latency and Throughput
+===========================================================================
+
+Latency
+=======
+
+The following table counts the stages from cycle t0, in which the last
+word of a message's last flit leaves its lane FIFO, for a message of n =
+min(L, 4) reads without contention.
+
+============== ===============================================================
+Cycle          Stage
+============== ===============================================================
+t0             lane FIFO pop into the deskew queue
+t0+1           flit register
+t0+2           VC select and update, write request and descriptor registers
+t0+3           bank write, descriptor push
+t0+4 to t0+3+n one read address per cycle
+t0+5 to t0+4+n read crossbar into the message register
+D = t0+5+n     decode into the summary, message bits compared, timestamp taken
+D+1            summary bits compared
+D+2            hit reduction, counters count
+D+3            trigger register, output queue push
+D+4 = t0+9+n   trigger seen at the pin
+============== ===============================================================
+
+The trigger is seen at the pin 10, 11, 12, 13 and 13 cycles after t0 for
+lengths 1 to 5. The specification's limit is 16 cycles, which leaves three
+cycles for any stage that the layout needs. With contention, a message
+waits in the completion queue for the reads of the messages ahead of it.
+
+Throughput
+==========
+
+The block accepts one flit per core cycle with all 32 VCs interleaved. The
+reader keeps up because a message of L flits occupies L tracker cycles and
+needs at most L reads, and the filter count does not change this. A link
+at 1.0 GHz offers 889 flits per 1,000 core cycles. The testbench reports
+two figures, and the specification's goal for each is at least 1,000:
+``link_flits_per_kcycle``, the flits delivered without loss per 1,000
+rx_clk0 cycles in the workload run with every clock at its own period,
+and ``flits_per_kcycle``, the flits delivered without loss per 1,000 core
+cycles with the lanes clocked at the core period. Only the first run can
+be the power workload, because the sign-off power check allows no clock
+faster than its constraint.
+
+===========================================================================
+Scan
+===========================================================================
+
+Chains
+======
+
+Full scan covers every flop, the lane capture flops included. In shift
+every register is clocked by scan_clk through the clock muxes, and every
+clock gate is open through its test enable. The block has 20 chains. Chains
+0 to 3 hold the registers of lanes 0 to 3 in their lane clock domains, and
+chains 4 to 19 hold the core domain, balanced to within 5% of each other.
+No chain crosses a clock domain, and no chain ends on a synchronizer's
+first stage. The macros are not on the chains. The ASAP7 scan flop has
+only an inverted output, so the chains invert.
+
+Capture Procedure
+=================
+
+Capture must follow this sequence:
+
+1. Stop every clock low (scan_clk, core_clk and rx_clk0 to rx_clk3).
+2. Set scan_en and scan_mode to 0.
+3. Pulse one functional clock domain once (core_clk or one lane clock).
+4. Stop that clock low.
+5. Return scan_mode and scan_en to 1 before shifting.
+
+Switching the clock muxes only while both of their inputs are low keeps
+them from passing a short pulse. Pulsing one domain at a time keeps every
+capture inside one domain, because the crossings into a domain have no
+hold check and a capture in all domains at once would fail hold on them.
+
+===========================================================================
+Floorplan
+===========================================================================
+
+Outline
+=======
+
+The outline is a rectangle about 1.5 times as tall as it is wide, sized
+for 56% utilization of cells and macros. Before synthesis the cells were
+estimated at about 8,500 um² and the eight macros occupy 8 × 8.36 × 33.6 =
+2,247 um², which gives (8,500 + 2,247) / 0.56 = 19,190 um² and a core of
+about 113 by 170 um. The outline is sized from the synthesis after
+FILTER_COUNT is set, because one filter moves about 650 um², and is frozen
+at RTL freeze. The measured figures are given in the following table.
+
+============================== ===================
+Figure                         Value
+============================== ===================
+FILTER_COUNT                   to be measured
+Synthesized cell area          to be measured
+Core width and height          to be measured
+Die width and height           to be measured
+Utilization at the floorplan   to be measured
+Macro column west edge         to be measured
+Density west and east of it    to be measured
+============================== ===================
+
+Placement
+=========
+
+The floorplan follows the data flow from west to east. A region at each
+lane's pins holds its capture flops and FIFO storage, so the lane clock
+tree stays short and the data and clock wires stay matched. The aligner,
+the tracker, the completion queue and the write stage lie east of the
+lanes.
+
+The eight macros form a column of four banks with bank 0 at the south,
+4 × 33.6 = 134.4 um tall and 2 × 8.36 = 16.72 um wide without halos. The
+column is placed from the measured split of cell area, not at the middle.
+The filters hold about two thirds of the cells, so the column's west edge
+lies near x = 24 um and the east side keeps about two thirds of the free
+width, which gives both sides about the same density. In each bank the
+low macro is placed R0 with its pins facing west toward the write stage,
+and the high macro is placed MY beside it with its pins facing east, so
+that the two share a back edge.
+
+Only three groups of wires cross the column: write data, address and
+enables for the four high halves (about 290), read data from the four low
+halves (256) and the read addresses and enables for the low halves (about
+40). They cross above the macros' M1 to M4 blockages on M6, the only
+east-west signal layer there, which has 134.4 / 0.064 = 2,100 tracks over
+the column less the straps. No other bus crosses it, so the read pointers
+stay with the tracker. The reader, the read crossbar, the message register
+and the decoder lie east of the column, and the filters fill the east half
+with the trace packer at the east pins. The timestamp register sits at the
+north pins.
+
+Each macro's pin edge keeps a channel of placement rows wide enough for
+hold buffers. Rows beside the macros are either at least 14 um wide or
+blocked.
+
+Pin Sides
+=========
+
+The lanes sit on the west edge in lane order, lane 0 at the south. Each
+lane's clock pin is centred in its group with rx_validN beside it and 16
+data pins on each side. Trace out and trigger are on the east edge,
+timestamp on the north, and the core clock, the resets and the scan ports
+on the south.
+
+===========================================================================
+Power Grid
+===========================================================================
+
+The grid has M1 and M2 followpins, vertical M5 and horizontal M6 straps
+over the whole core, and M7, M8 and M9 straps above them. The macros' M4
+supply stripes are joined by the M5 straps that cross them. The block's
+supply pins are its M9 straps. Signals use M1 to M7, and M8 and M9 carry
+power only. Static drop must stay within the specification's 2% of the
+supply on each rail (12.6 mV at 0.63 V), with 2.5 mW for each macro, 20 mW
+for the eight. This 2% is the block's own share. The chip's grid above it
+is budgeted separately, because the drops of the levels add.
+
+===========================================================================
+Timing Budgets
+===========================================================================
+
+Targets
+=======
+
+Timing is signed off at SS, 0.63 V and 100 C with OCV, and hold also at
+FF. The specification's timing targets are given in the following table.
+
+================================== ========================================
+Target                             Value
+================================== ========================================
+Setup uncertainty                  25 ps core_clk, 30 ps lane clocks
+Hold uncertainty                   8 ps
+Derate                             5% early and late, 10% on the macros
+core_clk skew                      80 ps at most
+core_clk insertion delay           350 ps at most
+Lane clock insertion delay         120 ps at most
+Clock spread within one lane       25 ps at most
+Lane data-to-clock offset          within ±60 ps at SS and FF
+Port registers                     within 30 ps of the mean arrival
+SLVT cells                         28% at most
+================================== ========================================
+
+Lane Window
+===========
+
+A lane input is stable from 250 ps before to 250 ps after its clock's
+rising edge at the pin, so it may change only between 0.25 and 0.75 ns
+after an edge. Its input delay window is therefore 0.25 to 0.75 ns,
+counted from the clock pin. Let the offset be the data path delay minus
+the clock path delay from the pins to a capture flop. With the 1.0 ns
+period and 30 ps of setup uncertainty, the setup slack is 1.0 − 0.75 −
+0.03 − offset − t\ :sub:`setup` = 220 ps − offset − t\ :sub:`setup`. With 8
+ps of hold uncertainty the hold slack is 0.25 − 0.008 + offset − t\
+:sub:`hold` = 242 ps + offset − t\ :sub:`hold`. At the offset limit of ±60
+ps these leave 160 ps for the flop's setup time and 182 ps for its hold
+time, so the offset limit binds, not the window.
+
+The clock path is the clock mux and a two-level tree, which must stay
+within 120 ps. In RVT that path takes about 138 ps at SS with the late
+derate, so the mux, the tree and the matched data cells are LVT, at about
+105 ps. The data path uses the same cell family and Vt with a matched
+delay, so that the offset tracks between SS and FF. LVT is the first Vt
+given to synthesis, so flops and clock buffers are LVT throughout.
+
+Core Port Budgets
+=================
+
+The core_clk port delays are counted from the mean clock arrival at the
+registers, so the insertion delay cancels for port registers that lie
+within 30 ps of the mean. The budget inside the block is the period less
+the outside delay and the 25 ps of setup uncertainty, as given in the
+following table.
+
+============================ ========== ========== ================================
+Port                         Outside    Inside     Path inside the block
+============================ ========== ========== ================================
+trace_valid, trace_data      445 ps     419 ps     output register to pin
+trigger                      480 ps     384 ps     trigger register to pin
+timestamp                    355 ps     509 ps     pin to port register
+trace_ready                  400 ps     464 ps     pin to output stage load and pop
+============================ ========== ========== ================================
+
+Every port except trace_ready is registered next to its pin.
+
+Crossings
+=========
+
+Each lane crossing (the Gray pointers in both directions and the FIFO
+words) is bounded with a maximum delay of one core period, 888.9 ps, on
+the data path only, and its hold check is removed. A FIFO word is stable
+for more than two core cycles before the synchronized pointer that exposes
+it is used, so one period leaves a cycle of margin. The asynchronous reset
+pins are bounded to their synchronizers' first stages in the same way.
+There is no path between lanes, so no exception is needed for one.
+
+===========================================================================
+Sizes and Margins
+===========================================================================
+
+The main sizes are derived below, and the results are collected in a
+table at the end of the section.
+
+Deskew queue
+   A word of the leading lane waits in its queue until the word of the
+   lagging lane arrives and all four are popped. The lanes land up to two
+   link cycles (2.0 ns) apart, the synchronizers add up to one core cycle
+   (0.889 ns) of spread between lanes, and the pop takes one more core
+   cycle, so a word waits at most 3.78 ns at the link rate. When the lanes
+   run at the core period the wait is at most four core cycles. Words
+   arrive no faster than one per lane clock cycle, so in either case at
+   most four words, the waiting word included, are in the leading queue at
+   once. A depth of 6 leaves two entries of margin, where a depth of 4
+   would leave none.
+
+Lane FIFO
+   A word stays in its lane FIFO from its write until the aligner moves
+   it, which is at most one core cycle for the first synchronizer stage to
+   sample the pointer, one more if that stage resolves late, one for the
+   second stage and one for the move, 3.56 ns in all. At most four words
+   are written in that time. The Gray pointers need a power of two, and 8
+   entries leave four of margin.
+
+VC ring
+   Eight VCs share a bank of 128 words, which gives 16 slots to each VC.
+   A ring holds a full five-flit message with 11 slots to spare for
+   complete messages of the same VC that wait for the reader. A ring can
+   still overflow when one VC carries most of the traffic while the reader
+   works off a backlog, and such messages are dropped and counted.
+
+Completion queue
+   At most 125 descriptors wait, by the bound in the section on the
+   completion queue, and at most 94 by its tighter form. The depth of 128
+   suffices.
+
+Output queue
+   Three entries serve trace records and a fourth is kept for the one read
+   response that software may have outstanding.
+
+The sizes are collected in the following table.
+
+==================== ========== ====================== ==========
+Structure            Depth      Needed                 Margin
+==================== ========== ====================== ==========
+Deskew queue         6 words    4 words                2
+Lane FIFO            8 words    4 words                4
+VC ring              16 flits   5 flits for a message  11
+Completion queue     128        125 (94 exact)         3 (34)
+Output queue         4          3 records, 1 response  0
+==================== ========== ====================== ==========
+
+===========================================================================
+Protocol Models
+===========================================================================
+
+The reassembly rules are the block's main job, so they are model-checked
+in Murphi before and beside the RTL. One model covers the messages of two
+VCs, in which every flit that a state does not expect is an error. A
+second covers the tracker, the completion queue and the reader cycle by
+cycle at the smallest size at which the write and read sides meet on one
+slot, and checks slot ownership, data, order and deadlock. Their sizes,
+what they leave out and their results are given in the document frp
+Protocol Models.
