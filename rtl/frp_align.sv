@@ -31,6 +31,7 @@ module frp_align
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_queue
     logic [31:0] storage [QUEUE_DEPTH];
+    logic        storage_mark [QUEUE_DEPTH];
     logic [2:0]  write_pointer;
     logic [2:0]  read_pointer;
     logic [2:0]  count;
@@ -42,11 +43,13 @@ module frp_align
     assign word_pop[lane]  = push;
     assign head_valid[lane] = count != 3'd0;
     assign head_data[32*lane +: 32] = storage[read_pointer];
-    assign head_mark[lane] = storage[read_pointer] == MARK_WORD;
+    assign head_mark[lane] = storage_mark[read_pointer];
 
+    // The MARK compare is made on entry to keep it off the pop path.
     always_ff @(posedge clock) begin
       if (push) begin
-        storage[write_pointer] <= word_data[32*lane +: 32];
+        storage[write_pointer]      <= word_data[32*lane +: 32];
+        storage_mark[write_pointer] <= word_data[32*lane +: 32] == MARK_WORD;
       end
     end
 
