@@ -35,7 +35,17 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload +seed=1",
+                 "+test=capacity +seed=2",
+                 "+test=training +seed=3",
+                 "+test=core_reset +seed=4",
+                 "+test=link_reset +seed=5",
+                 "+test=drops +seed=6",
+                 "+test=queue_bound +seed=7",
+                 "+test=config +seed=8",
+                 "+test=back_to_back +seed=9",
+                 "+test=ready_toggle +seed=10",
+                 "+test=trigger_latency +seed=11"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/frp_tb_pkg.sv",
