@@ -4,7 +4,7 @@
 // ============================================================================
 
 module frp #(
-  parameter int FILTER_COUNT = 8
+  parameter int FILTER_COUNT = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
