@@ -1,0 +1,79 @@
+# ==============================================================================
+# sim.mk
+# Testbench runs in Poppy and in Verilator
+# ==============================================================================
+
+BENCH_DIR      := build/bench
+BENCH_THREADS  ?= 4
+
+# Sources, runs and the first clock's period, as design.json lists them
+BENCH_SOURCES  := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_RUNS      = python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]'
+
+# Kit cells that the clock wrappers instantiate. The platform ships RVT
+# models only, so the LVT and SLVT names are made from them in the build
+# folder, with the same function.
+KIT_CELLS      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS     := $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                  $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+BENCH_CELLS    := $(BENCH_DIR)/cells/cells_R.v $(BENCH_DIR)/cells/cells_L.v $(BENCH_DIR)/cells/cells_SL.v
+BENCH_LIBRARY  := $(addprefix -v ,$(BENCH_CELLS))
+
+$(BENCH_DIR)/cells/cells_%.v: $(KIT_MODELS)
+	@mkdir -p $(dir $@)
+	cat $(KIT_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# A run passes only when its last line is BENCH PASS. The log keeps the name
+# of the run, with '+' removed and spaces turned into commas.
+define bench_verdict
+  name=$$(echo "$$args" | sed -e 's/+//g' -e 's/ /,/g'); \
+  log=$(1)/$$name.log; \
+  start=$$(date +%s.%N); \
+  $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+  status=$$?; \
+  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
+  last=$$(grep -v -e '^- ' $$log | tail -n 1); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+    printf 'pass  %-28s %6.1f s\n' "$$name" "$$seconds"; \
+  else \
+    printf 'FAIL  %-28s %6.1f s  %s\n' "$$name" "$$seconds" "$$log"; failed=1; \
+  fi; \
+  grep '^FIGURE' $$log | sed 's/^/      /';
+endef
+
+.PHONY: bench bench-verilator
+
+# ------------------------------------------------------------------------------
+# Poppy
+# ------------------------------------------------------------------------------
+
+bench: $(BENCH_SOURCES) $(BENCH_CELLS) design.json
+	@mkdir -p $(BENCH_DIR)/poppy
+	@failed=0; \
+	while read -r args; do \
+	  $(call bench_verdict,$(BENCH_DIR)/poppy,poppy sim --timescale 1ns/1ps --threads $(BENCH_THREADS) --top $(BENCH_TOP) $(BENCH_LIBRARY) $(BENCH_SOURCES)) \
+	done < <($(BENCH_RUNS)); \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Verilator
+# ------------------------------------------------------------------------------
+
+BENCH_VERILATOR := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_CELLS) design.json
+	@mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator \
+	  -o V$(BENCH_TOP) $(BENCH_LIBRARY) $(BENCH_SOURCES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1; }
+
+bench-verilator: $(BENCH_VERILATOR)
+	@failed=0; \
+	while read -r args; do \
+	  $(call bench_verdict,$(BENCH_DIR)/verilator,$(BENCH_VERILATOR)) \
+	done < <($(BENCH_RUNS)); \
+	exit $$failed
