@@ -17,6 +17,19 @@ sdc = ["constraints/frp_func.sdc"]
 name = "shift"
 sdc = ["constraints/frp_shift.sdc"]
 
+# Scan ports in the functional mode, where scan_en holds the chains idle. They
+# are timed against the clock of their chain with the shift share of 40%.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
 # Lane FIFO crossings
 
 [[crossing]]
@@ -27,8 +40,7 @@ reason = "lane FIFO pointers count in Gray code, so one bit changes per step, an
 [[crossing]]
 scheme = "qualified"
 from = ["gen_lane[*].u_lane_rx.storage"]
-to = ["u_align.gen_queue[*].storage"]
-reason = "a FIFO word is written a lane clock before its write pointer moves, and the deskew queue loads it only once the synchronized pointer shows it"
+reason = "a FIFO word is written at the lane clock edge that moves its write pointer, and the deskew queue loads it only after that pointer has passed its two-stage frp_sync"
 
 # Resets, asynchronous at the pins and released through two-stage synchronizers
 

@@ -1,0 +1,82 @@
+# ==============================================================================
+# Makefile
+# Build, check and sign-off targets of the frp block
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+DESIGN       := frp
+BUILD        := build/$(DESIGN)
+SIGNOFF      := signoff/$(DESIGN).toml
+SIGNOFF_OUT  := build/signoff
+SIGNOFF_JOBS ?= 8
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Checks of the sign-off command that run on every landing
+CI_CHECKS    ?= lock,design,bench
+
+.PHONY: synth equivalence tools-check bench model floorplan place early check-floorplan ci signoff clean FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# $(call stamp,FILE,INPUTS,SETTINGS) rewrites FILE only when the checksums of
+# the inputs or the settings change. A stage that depends on its stamp is then
+# redone on a change of content, never on a date alone.
+define stamp
+@mkdir -p $(dir $(1))
+@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+@cmp -s $(1).new $(1) && rm -f $(1).new || mv -f $(1).new $(1)
+endef
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+include tools/synth.mk
+-include tools/sim.mk
+-include tools/pnr.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Early sign-off
+# ------------------------------------------------------------------------------
+
+early: $(BUILD)/place/frp_placed.def
+	signoff run $(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(SIGNOFF_JOBS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The flow runs through global placement, and the placed netlist is then
+# proved equal to the RTL.
+ci:
+	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) equivalence
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) synth place
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS)
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
+
+clean:
+	rm -rf $(BUILD) $(SIGNOFF_OUT) build/bench build/model

@@ -1,0 +1,89 @@
+# ------------------------------------------------------------------------------
+# config.tcl  layout settings of the frp block by stage
+# ------------------------------------------------------------------------------
+
+# Settings that the environment may override
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ---- Paths -------------------------------------------------------------------
+
+set design          frp
+set platform_dir    $::env(FLOW_HOME)/platforms/asap7
+set build_dir       [setting FRP_BUILD build/frp]
+set netlist_file    [setting FRP_NETLIST $build_dir/synth/frp.v]
+set sdc_file        [setting FRP_SDC constraints/frp_func.sdc]
+set floorplan_dir   $build_dir/floorplan
+set place_dir       $build_dir/place
+set thread_count    8
+
+# ---- Libraries ---------------------------------------------------------------
+
+set tech_lef        $platform_dir/lef/asap7_tech_1x_201209.lef
+set macro_master    fakeregfile_128x64
+set macro_lef       $platform_dir/lef/$macro_master.lef
+set macro_lib       $platform_dir/lib/NLDM/$macro_master.lib
+set vt_list         {L R SL}
+set corner_list     {ss SS ff FF}
+set cell_libraries  {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+# ---- Floorplan ---------------------------------------------------------------
+
+set target_utilization   0.56
+set aspect_ratio         1.5
+set site_name            asap7sc7p5t
+set core_margin          2.16
+
+# Macro steps are common multiples of the site and the M5 track in x
+# (0.054, 0.048) and of the row and the M4 track in y (0.27, 0.048), so that
+# every macro lies on the placement grid with its pins on track.
+set macro_pitch_x        0.432
+set macro_pitch_y        2.16
+set macro_back_gap       0.28
+set halo_pin_edge        1.08
+set halo_end_edge        1.08
+set hold_channel_width   4.32
+set min_row_width        14.0
+set west_units           {gen_lane* u_align u_completion_queue}
+set tap_master           TAPCELL_ASAP7_75t_R
+set tap_distance         25
+
+# ---- Pins --------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set lane_pin_pitch       0.576
+set lane_group_pitch     25.92
+set pin_size             {0.048 0.048}
+
+# ---- Power grid --------------------------------------------------------------
+
+set supply_pin_layer     M9
+
+# ---- Routing -----------------------------------------------------------------
+
+set min_signal_layer     M2
+set max_signal_layer     M7
+set min_clock_layer      M4
+set max_clock_layer      M7
+set clock_wire_layer     M5
+
+# ---- Scan --------------------------------------------------------------------
+
+set lane_chain_count     4
+set core_chain_count     16
+set chain_balance        0.05
+set sync_first_stage     *stage1_q*
+
+# ---- Placement ---------------------------------------------------------------
+
+set density_margin       0.01
+set port_buffer          BUFx4_ASAP7_75t_L
+set lane_region_density  0.55
+set lane_region_margin   2.16
+set lane_instance_regexp {^[^.]*lane[^.0-9]*%d[^.0-9]*\.}
+set dont_use_cells       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

@@ -1,0 +1,164 @@
+# ------------------------------------------------------------------------------
+# flow.mk  floorplan, placement, floorplan checks and pictures
+# ------------------------------------------------------------------------------
+
+FLOW_BUILD    := $(BUILD)
+FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
+PLACE_DIR     := $(FLOW_BUILD)/place
+FLOW_NETLIST  := $(FLOW_BUILD)/synth/frp.v
+FLOW_SDC      := constraints/frp_func.sdc
+OPENROAD      := openroad -threads 8 -no_init -no_splash -exit
+
+export FRP_BUILD   = $(FLOW_BUILD)
+export FRP_NETLIST = $(FLOW_NETLIST)
+export FRP_SDC     = $(FLOW_SDC)
+
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
+                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_INPUTS     := $(FLOORPLAN_DIR)/frp_floorplan.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl \
+                    flow/setup.tcl flow/place.tcl flow/scan.tcl
+
+.PHONY: floorplan place check-floorplan check-floorplan-selftest pictures
+
+floorplan: $(FLOORPLAN_DIR)/frp_floorplan.odb
+place: $(PLACE_DIR)/frp_placed.def
+
+# ---- Content stamps ----------------------------------------------------------
+
+$(FLOORPLAN_DIR)/inputs.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(PNR))
+
+$(PLACE_DIR)/inputs.sha256: $(PLACE_INPUTS) FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),$(PNR))
+
+# ---- Stages ------------------------------------------------------------------
+
+$(FLOORPLAN_DIR)/frp_floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha256
+	$(PNR) flow/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	    || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+
+$(PLACE_DIR)/frp_placed.def: $(PLACE_DIR)/inputs.sha256
+	$(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@cat $(PLACE_DIR)/timing_summary.rpt
+
+# ---- Checks ------------------------------------------------------------------
+
+check-floorplan: $(PLACE_DIR)/frp_placed.def
+	$(PNR) scripts/check_floorplan.tcl > $(PLACE_DIR)/check_floorplan.log 2>&1 \
+	    || { cat $(PLACE_DIR)/check_floorplan.rpt; exit 1; }
+	@tail -1 $(PLACE_DIR)/check_floorplan.rpt
+
+# The check must fail on a copy of the placed design with one low macro
+# mirrored about the x axis, and on that item.
+SELFTEST_DIR := $(PLACE_DIR)/selftest
+
+check-floorplan-selftest: $(PLACE_DIR)/frp_placed.def
+	@mkdir -p $(SELFTEST_DIR)
+	awk '!done && /fakeregfile_128x64 \+ FIXED .* N ;$$/ { sub(/ N ;$$/, " FS ;"); done = 1 } { print }' \
+	    $< > $(SELFTEST_DIR)/flipped_macro.def
+	@if cmp -s $< $(SELFTEST_DIR)/flipped_macro.def; then echo "selftest: no macro was flipped"; exit 1; fi
+	@if FRP_CHECK_DEF=$(SELFTEST_DIR)/flipped_macro.def FRP_CHECK_REPORT=$(SELFTEST_DIR)/check_floorplan.rpt \
+	    $(PNR) scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check_floorplan.log 2>&1; then \
+	    echo "selftest: the check passed a flipped macro"; exit 1; fi
+	@grep -E "^orientation low bank [0-9] +MX +R0 +FAIL" $(SELFTEST_DIR)/check_floorplan.rpt \
+	    || { echo "selftest: the check failed, but not on the flipped macro"; exit 1; }
+	@echo "check-floorplan-selftest: the flipped macro was caught"
+
+# ---- Pictures ----------------------------------------------------------------
+
+pictures: $(PLACE_DIR)/frp_placed.def
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Clock trees, routing, ECO and GDS
+# ------------------------------------------------------------------------------
+
+CTS_DIR   := $(FLOW_BUILD)/cts
+ROUTE_DIR := $(FLOW_BUILD)/route
+ECO_DIR   := $(FLOW_BUILD)/eco
+FINAL_DIR := $(FLOW_BUILD)/final
+
+CTS_INPUTS   := $(PLACE_DIR)/frp_placed.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
+                flow/reports.tcl flow/cts.tcl
+ROUTE_INPUTS := $(CTS_DIR)/frp_cts.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
+                flow/reports.tcl flow/route.tcl
+ECO_INPUTS   := $(ROUTE_DIR)/frp_routed.odb $(ROUTE_DIR)/frp_routed.spef $(FLOW_SDC) tools/pnr.mk \
+                flow/config.tcl flow/setup.tcl flow/reports.tcl flow/eco.tcl
+FINAL_INPUTS := $(ECO_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl
+
+.PHONY: cts route eco gds routed-picture
+
+cts: $(CTS_DIR)/frp_cts.odb
+route: $(ROUTE_DIR)/frp_routed.odb
+eco: $(ECO_DIR)/frp_eco.odb
+gds: $(FINAL_DIR)/frp.gds
+
+# ---- Content stamps ----------------------------------------------------------
+
+$(CTS_DIR)/inputs.sha256: $(CTS_INPUTS) FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(PNR))
+
+$(ROUTE_DIR)/inputs.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),$(PNR))
+
+$(ECO_DIR)/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(PNR))
+
+$(FINAL_DIR)/inputs.sha256: $(FINAL_INPUTS) FORCE
+	$(call stamp,$@,$(FINAL_INPUTS),$(PNR) $(PYTHON_EXE))
+
+# ---- Stages ------------------------------------------------------------------
+
+# Each stage writes its database together with the files named beside it.
+$(PLACE_DIR)/frp_placed.odb: $(PLACE_DIR)/frp_placed.def ;
+$(ROUTE_DIR)/frp_routed.spef: $(ROUTE_DIR)/frp_routed.odb ;
+
+$(CTS_DIR)/frp_cts.odb: $(CTS_DIR)/inputs.sha256
+	$(PNR) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	    || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@cat $(CTS_DIR)/clock_tree.rpt $(CTS_DIR)/timing_summary.rpt
+
+$(ROUTE_DIR)/frp_routed.odb: $(ROUTE_DIR)/inputs.sha256
+	$(PNR) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@cat $(ROUTE_DIR)/timing_summary.rpt
+
+$(ECO_DIR)/frp_eco.odb: $(ECO_DIR)/inputs.sha256
+	$(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -h "failing ends\|unchanged" $(ECO_DIR)/eco.rpt
+
+$(FINAL_DIR)/frp.gds: $(FINAL_DIR)/inputs.sha256
+	$(PNR) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/finish.log
+
+# ---- Routed picture ----------------------------------------------------------
+
+routed-picture: $(FINAL_DIR)/frp.gds
+	QT_QPA_PLATFORM=offscreen FRP_PICTURE_MODE=routed FRP_PICTURE_DEF=$(FINAL_DIR)/frp.def \
+	    $(OPENROAD) scripts/picture.tcl
+
+# ---- Placement gate ----------------------------------------------------------
+
+# The flow stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply pin.
+UNMATCHED := \[WARNING STA-0(349|363|366|473)\]|(pin|port|instance|clock|net|cell) '[^']*' not found
+
+place-gate: $(PLACE_DIR)/frp_placed.def
+	$(PNR) flow/gate.tcl > $(PLACE_DIR)/gate.log 2>&1 || { tail -30 $(PLACE_DIR)/gate.log; exit 1; }
+	@if grep -E "$(UNMATCHED)" $(PLACE_DIR)/gate.log; then echo "place-gate: a constraint matches nothing"; exit 1; fi
+	@tail -1 $(PLACE_DIR)/gate.rpt
+
+# The gate must fail on constraints with one exception that matches nothing.
+place-gate-selftest: $(PLACE_DIR)/frp_placed.def
+	@mkdir -p $(SELFTEST_DIR)
+	cp $(FLOW_SDC) $(SELFTEST_DIR)/unmatched.sdc
+	echo 'set_false_path -to [get_pins no_such_register/D]' >> $(SELFTEST_DIR)/unmatched.sdc
+	@if FRP_SDC=$(SELFTEST_DIR)/unmatched.sdc $(PNR) flow/gate.tcl > $(SELFTEST_DIR)/gate.log 2>&1 \
+	    && ! grep -Eq "$(UNMATCHED)" $(SELFTEST_DIR)/gate.log; then \
+	    echo "place-gate-selftest: the gate passed an unmatched constraint"; exit 1; fi
+	@echo "place-gate-selftest: the unmatched constraint was caught"
+
+.PHONY: place-gate place-gate-selftest
