@@ -16,9 +16,9 @@ SIGNOFF_JOBS ?= 8
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Checks of the sign-off command that run on every landing
-CI_CHECKS    ?= lock,design,bench
+CI_CHECKS    ?= lock,design,bench,mutants
 
-.PHONY: synth equivalence tools-check bench model floorplan place early check-floorplan ci signoff clean FORCE
+.PHONY: synth equivalence tools-check ci-signoff bench model floorplan place early check-floorplan ci signoff clean FORCE
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -57,13 +57,21 @@ early: $(BUILD)/place/frp_placed.def
 # ------------------------------------------------------------------------------
 
 # The flow runs through global placement, and the placed netlist is then
-# proved equal to the RTL.
-ci:
+# proved equal to the RTL. .ci/run calls each step in turn.
+CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
+            check-floorplan check-floorplan-selftest early equivalence
+
+ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	$(MAKE) early
-	$(MAKE) equivalence
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Sign-off
