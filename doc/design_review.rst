@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    design_review.rst
-   Review findings of the frp architecture
+   Architecture findings of frp and their covering runs
    ===========================================================================
 
 =================================
@@ -15,14 +15,15 @@
 Findings
 ===========================================================================
 
-The architecture of ``frp`` was reviewed against its requirements before
-design work. Each finding below was worked through the architecture with a
-concrete case, and the frp Block Specification now carries its fix.
-Findings R1 to R11 came from the first review, R12 to R15 from a second
-reading of the architecture, and R16 from the derivation of the completion
-queue bound. The testbench runs are named by their +test argument. A
-cell reads "to be run" where the covering run or script does not exist
-yet or has not passed, and no result is claimed for it.
+Each finding below is a failing case in the architecture of ``frp``,
+worked through with a concrete example before the RTL was written, and the
+frp Block Specification carries its fix. R16 came from the derivation of
+the completion queue bound and R17 from the protocol models. Testbench
+runs are named by their +test argument. The last column names the runs
+and scripts that cover the finding and says whether they pass at the
+current state, which is the RTL at FILTER_COUNT = 6 and the placement of
+run place-5. A cover that belongs to a later stage of the flow reads "not
+yet run", and no result is claimed for it.
 
 The findings are given in the following table.
 
@@ -47,8 +48,8 @@ The findings are given in the following table.
        partial results are registered. The summary bits are compared one
        cycle later, and the summary and timestamp travel with the hits.
        The latency stays at 13 cycles.
-     - +test=order, payload filters on back-to-back messages of every
-       pair of lengths. To be run.
+     - +test=back_to_back, filters on each part of the vector and
+       back-to-back messages of every pair of lengths. Passes.
    * - R2
      - trace_ready is low in cycle 50 and high in 51 and 52. The fabric
        takes record R0 at the end of 51, a registered ready is seen only
@@ -58,8 +59,8 @@ The findings are given in the following table.
      - trace_ready goes unregistered to the output stage's load enable
        and the queue's pop, with a 464 ps budget. trace_valid and
        trace_data stay registered.
-     - +test=order, trace_ready random in every cycle, every record once
-       and in order, the missing ones equal to TRACE_DROPS. To be run.
+     - +test=ready_toggle, trace_ready random in every cycle, 1,138
+       records transferred and 362 dropped and counted. Passes.
    * - R3
      - The filters' configuration and counter gates open only on a write
        or a hit. Neither happens during reset, so a synchronous reset
@@ -67,8 +68,9 @@ The findings are given in the following table.
        power-on, and a core reset in mid-traffic leaves old enables set.
      - high
      - The synchronized core reset is part of every clock gate's enable.
-     - The four-state reset simulation (no control output unknown after
-       reset) and +test=core_reset with filters configured. To be run.
+     - +test=core_reset with filters configured passes. The four-state
+       reset check (no control output unknown after reset) is not yet
+       run.
    * - R4
      - core_rst_n pulses while the link runs. The lane FIFO read pointers
        reset while the write pointers hold, so stale words are popped,
@@ -78,8 +80,8 @@ The findings are given in the following table.
      - The lane FIFO read sides and the aligner are reset by the link
        reset only. During a core reset the tracker discards flits, and
        afterwards each VC starts at its next first flit.
-     - +test=core_reset, a first flit in the first cycle after the reset
-       and every later message traced. To be run.
+     - +test=core_reset, a first flit in the first cycle after the
+       reset and every later message traced. Passes.
    * - R5
      - The filters hold about 28,000 of 45,000 cells. With the macro
        column in the middle, about 6,200 um² of cells fall into about
@@ -87,12 +89,15 @@ The findings are given in the following table.
        used. The placer pushes filter cells west, and their 608-bit inputs
        then cross the column, where M6 is the only east-west layer.
      - high
-     - The column is placed from the measured split of cell area, with
-       its west edge near x = 24 um. Only the write bus, the low halves'
-       read data and the read addresses cross it, and the read pointers
-       stay with the tracker.
-     - The first placement's density and congestion maps and the density
-       on each side of the column, recorded in runs/. To be run.
+     - The column is placed from the measured cell area of the units
+       that stay west of it (the lanes, the aligner and the completion
+       queue), which puts its west edge at 24.192 um in run place-5. The
+       tracker lies east with the reader, so the read pointers stay
+       beside the reader's release.
+     - Runs place-1 to place-5 and ``make check-floorplan``. Run place-5
+       gives 52.7% density west of the column and 63.6% east, and
+       check-floorplan passed 65 of 65 items on run place-4. The check is
+       not yet run on place-5, and routing is not yet run.
    * - R6
      - A message starts at pointer 14 and writes slots 14, 15, 0 and 1,
        leaving the pointer at 18. A drop rebuilds the pointer from a
@@ -100,9 +105,9 @@ The findings are given in the following table.
        then reads full, and every later flit of that VC is dropped.
      - medium
      - The message start is kept as the full 5-bit pointer.
-     - +test=errors, a wrapping message dropped by overflow and by a
-       protocol error and then more traffic on that VC, and the pipeline
-       model. To be run.
+     - +test=drops, messages across the ring's wrap dropped by overflow
+       and by a protocol error, then more traffic on those VCs, and both
+       models (``make model``). Passes.
    * - R7
      - trace_ready is low for six cycles while four traced one-flit
        messages fill the output queue. A configuration read then finds
@@ -113,7 +118,7 @@ The findings are given in the following table.
        dropped once three entries are used, and software keeps one read
        outstanding.
      - +test=config, a read with the queue full of records and
-       trace_ready low, answered once ready rises. To be run.
+       trace_ready low, answered once ready rises. Passes.
    * - R8
      - About 310 sinks per lane, an AO22 clock mux, one driver and eight
        leaf buffers take about 138 ps at SS with the late derate in RVT,
@@ -122,7 +127,7 @@ The findings are given in the following table.
      - The lane clock mux, its tree and the matched data cells are LVT,
        at about 105 ps, and LVT is the first Vt given to synthesis.
      - The insertion and skew script on the clock tree and routed
-       databases, and the lane offset report at SS and FF. To be run.
+       databases, and the lane offset report at SS and FF. Not yet run.
    * - R9
      - The capacity of one flit per core cycle needs the lanes clocked at
        0.889 ns, but the sign-off power check allows no clock faster than
@@ -132,8 +137,9 @@ The findings are given in the following table.
      - The workload runs every clock at its own period and reports
        link_flits_per_kcycle. A second run clocks the lanes at the core
        period and reports flits_per_kcycle. Both are goals of the limits.
-     - +test=workload and +test=capacity, with the sign-off bench, power
-       and goals checks. To be run.
+     - +test=workload (link_flits_per_kcycle 1,000) and +test=capacity
+       (flits_per_kcycle 1,000) pass in the sign-off bench check. The
+       sign-off power and goals checks are not yet run.
    * - R10
      - The trigger's internal budget of 384 ps would have to hold about
        300 ps of clock insertion as well as the clock-to-output delay.
@@ -141,7 +147,8 @@ The findings are given in the following table.
      - No change. The port delays are counted from the mean core_clk
        arrival at the registers, so the insertion cancels for port
        registers near the mean, which sign-off holds to 30 ps in ASAP7.
-     - Output setup slack in every sign-off timing run. To be run.
+     - Output setup slack in the sign-off timing runs, not yet run. Run
+       place-5 has no negative slack with ideal clocks.
    * - R11
      - The leading lane's deskew queue holds four words at 2.1 ns of skew,
        which filled the depth of 4 first planned. The outline was to be
@@ -150,8 +157,9 @@ The findings are given in the following table.
      - low
      - The deskew queue depth is 6. The outline is sized from the
        synthesis after FILTER_COUNT is set.
-     - +test=training, lanes landing 0, 1 and 2 link cycles apart, and the
-       outline figures in runs/. To be run.
+     - +test=training, lanes landing about 0.7, 1.0 and 1.99 link cycles
+       apart, passes. The outline was sized from the netlist at
+       FILTER_COUNT = 6 in run place-5 and is not yet frozen.
    * - R12
      - VC 7's ring fills at flit 3 of a five-flit message, one drop is
        counted and the VC ignores the rest. A link reset then loses flits
@@ -164,7 +172,7 @@ The findings are given in the following table.
        flit starts a new message, after an open one is dropped and
        counted. All transitions stand in one state table.
      - +test=link_reset, a VC dropping at the link reset taking the next
-       good message, and the messages model. To be run.
+       good message, and the messages model. Passes.
    * - R13
      - VCs 0 to 30 each hold four flits of a five-flit message, and their
        last flits arrive within 35 core cycles. The reader needs 124
@@ -176,8 +184,8 @@ The findings are given in the following table.
      - high
      - Software keeps at most 16 packets on VC 31 unacknowledged: up to 15
        writes, then one read, then it waits for the read's response.
-     - +test=queue_bound, configuration behind a full reader backlog. To
-       be run.
+     - +test=queue_bound, 15 writes and a read behind a full reader
+       backlog. Passes.
    * - R14
      - Capture between shifts was undefined. With scan_mode held at 1 and
        scan_en lowered, scan_clk captures in every domain at once. A
@@ -190,7 +198,7 @@ The findings are given in the following table.
      - Capture stops every clock low, sets scan_en and scan_mode to 0,
        pulses one functional clock domain, stops it low and returns
        scan_mode and scan_en to 1 before shifting.
-     - A simulation of the capture sequence on the scan netlist. To be
+     - A simulation of the capture sequence on the scan netlist. Not yet
        run.
    * - R15
      - Filter 0 has a zero mask and tracing enabled, so it hits every
@@ -203,16 +211,94 @@ The findings are given in the following table.
      - VC 31 packets never hit, count or trigger. A read response travels
        in its packet's own slot, so at most one entry reaches the output
        queue in a cycle.
-     - +test=config, a read while a filter traces every message. To be
-       run.
+     - +test=config, a read while a filter traces every message.
+       Passes.
    * - R16
-     - The completion queue bound counted at most 4 open flits on each of
-       32 VCs, 128 in all, and concluded that pending reads never exceed
-       129. With every pending read in a separate descriptor that count
-       does not prove a depth of 128 by itself.
+     - The completion queue bound counted the flits buffered, at most 4
+       open flits on each of 32 VCs, and did not prove a depth of 128.
+       The pipeline model then showed that legal traffic holds more slots
+       than that count allows, because a completed message keeps its
+       slots until its last read.
      - low
-     - No change to the design. The specification's proof uses that VC 31
-       is never open (at most 125) and that a fifth flit is never read (at
-       most 94).
-     - +test=queue_bound, which reaches 94 pending reads without a drop,
-       and the pipeline model. To be run.
+     - No change to the design. The specification bounds reads instead
+       of flits, using that VC 31 is never open and that a fifth flit is
+       never read, which gives at most 94 waiting descriptors.
+     - +test=queue_bound, whose reference model counts a peak of 94
+       waiting descriptors with no drop, and the pipeline model. Both
+       pass. The RTL queue's own occupancy is not recorded.
+   * - R17
+     - VC 1's ring is full and VC 1 is open. A continuation with an
+       illegal class arrives. The state table had a protocol row and an
+       overflow row that both matched, so the RTL and the reference model
+       could count the drop in different counters. A sixth flit on a full
+       ring matched both rows in the same way.
+     - medium
+     - A bad flit on a full ring is a protocol error. The overflow row
+       applies only to a legal continuation with fewer than five flits
+       written.
+     - The messages model (``make model``), whose VARIANT 5 fails on the
+       old table, passes. The full-size cases written for the testbench
+       are not yet run.
+
+===========================================================================
+Results at the Current State
+===========================================================================
+
+The runs and checks behind the last column are given in the following
+table. The bench runs were made by the sign-off command's bench check,
+which runs the testbench in Verilator, and again in the simulator. The
+coverage and mutants checks are the sign-off command's, on the same RTL
+and testbench.
+
+==================================== =============================================
+Run or check                         Result
+==================================== =============================================
+Bench, 11 runs of design.json        every run passes in the bench check (19 of
+                                     19 items) and in the simulator
+Line and branch coverage             99.5% of lines (413 of 415), 99.4% of
+                                     branches (174 of 175)
+Mutants, all and control             90% (27 of 30 caught), 100% (20 of 20)
+``make model``                       messages 248,160 states in 57 s, pipeline
+                                     1,091,240 states in 125 s, no error found
+``make model-variants``              every variant fails with its expected
+                                     message
+trigger_latency                      at most 13.99 cycles from t0 (bound from
+                                     the pins), 16.12 from the capture edge
+workload, capacity                   link_flits_per_kcycle 1,000,
+                                     flits_per_kcycle 1,000
+Runs place-1 to place-5              placement and trial global route only,
+                                     place-5 met setup with ideal clocks
+``make check-floorplan``             65 of 65 items on run place-4, not yet run
+                                     on place-5
+==================================== =============================================
+
+===========================================================================
+Open Items
+===========================================================================
+
+The following items are open at the current state:
+
+* Three mutants survive. The scan_mode select stuck at 0 at the core
+  clock mux survives, because no run sets scan_mode. A stuck bit 25 of the
+  PROTOCOL_ERRORS adder survives, because no run counts that far. A stuck
+  word select of MATCH word 8 in filter 3's read multiplexer survives,
+  because no run reads another word of filter 3 while its word 8 holds a
+  nonzero value. Each needs a better test.
+* No run saturates a VC drop count, so the saturation branch of the
+  tracker's drop counters holds the two lines and the one branch that
+  coverage misses.
+* The full-size cases derived from the model counterexamples (an illegal
+  and a sixth flit on a full ring, and more slots held than the first
+  queue proof allowed) are written but not yet part of the testbench.
+* The completion queue's occupancy in the RTL is not recorded by any run.
+  The peak of 94 is the testbench reference model's count.
+* No run is known to place a flit in the aligner's flit register in the
+  first cycle in which the tracker sees a link reset, so the rule that
+  discards such a flit without a count is not shown by a test.
+* ``make check-floorplan`` has not been run on run place-5, and the three
+  overflowing global-route edges of that run were not located.
+* The clock trees, hold repair, detailed routing, extraction, static IR
+  drop, the sign-off timing, power and goals checks, the insertion and
+  skew script, the lane offset report, the four-state reset check and the
+  scan capture simulation are not yet run.
+* The outline is not yet frozen.

@@ -16,7 +16,8 @@ mesh quadrant. It receives the flits that its mesh stop mirrors over four
 source-synchronous lanes on its west edge, and sends trace records and
 trigger pulses from its east edge to the trace fabric and the
 cross-trigger matrix. It is a hard block in ASAP7, one flat level named
-``frp``, with eight register-file macros inside. Its ports, registers and
+``frp``, with eight register-file macros inside, and is built with six
+filters (FILTER_COUNT = 6, readable in IDENT). Its ports, registers and
 formats are given in the frp Interface, and its design in the frp Block
 Specification.
 
@@ -99,8 +100,10 @@ The block has 20 scan chains on scan_in[19:0] and scan_out[19:0]. Chains
 chains 4 to 19 the core domain, balanced to within 5%. The macros are not
 on the chains. In shift, scan_mode and scan_en are 1 and scan_clk runs at
 up to 100 MHz, with 40% of its period (4 ns) for the tester on each side
-of the block's scan ports. The ASAP7 scan flop has only an inverted
-output, so the chains invert.
+of the block's scan ports. In functional operation each scan port is
+timed against the clock of its chain with the same 40% of that clock's
+period, as given in the frp Interface, section "Ports". The ASAP7 scan
+flop has only an inverted output, so the chains invert.
 
 Capture must follow this sequence, to avoid short pulses from the clock
 muxes and captures across clock domains:
@@ -115,14 +118,17 @@ muxes and captures across clock domains:
 Pins and Floorplan
 ===========================================================================
 
-The block is a rectangle about 1.5 times as tall as it is wide. Its
-measured outline is given in the frp Block Specification, section
+The block is a rectangle about 1.5 times as tall as it is wide. In the
+current placement (run place-5) the die is 108.486 × 160.380 um. The
+outline is not yet frozen and may change with the netlist until RTL
+freeze. Its derivation is given in the frp Block Specification, section
 "Floorplan". The pin sides are given in the following table.
 
 ========= ==============================================================
 Edge      Pins
 ========= ==============================================================
-West      lanes 0 to 3 in order, lane 0 at the south, each lane's clock
+West      lanes 0 to 3 in order, lane 0 at the south, in four groups
+          25.92 um apart about the middle of the edge, each lane's clock
           pin centred in its group with rx_validN beside it and 16 data
           pins on each side
 East      trace_valid, trace_data, trace_ready, trigger

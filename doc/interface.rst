@@ -23,7 +23,7 @@ Ports
 ===========================================================================
 
 The ports are given in the following table, in the order of the module
-header. FILTER_COUNT is a parameter from 4 to 12, with a default of 8.
+header. FILTER_COUNT is a parameter from 4 to 12, with a default of 6.
 
 ===================== ===== ====== ========== ==================================================
 Port                  Dir   Width  Clock      Timing
@@ -42,13 +42,19 @@ timestamp             in    48     core_clk   input delay 355 ps
 scan_clk              in    1      \-         10 ns, scan shift only
 scan_mode             in    1      static     0 in functional operation
 scan_en               in    1      scan_clk   0 in functional operation
-scan_in               in    20     scan_clk   4 ns each side, unused in the RTL
-scan_out              out   20     scan_clk   4 ns each side, tied low in the RTL
+scan_in               in    20     scan_clk   4 ns each side in shift, unused in the RTL
+scan_out              out   20     scan_clk   4 ns each side in shift, tied low in the RTL
 ===================== ===== ====== ========== ==================================================
 
 Delays on core_clk are counted from the mean core_clk arrival at the
 registers, and lane delays from the lane's clock pin. Every port is
 driven by a BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+In functional operation the scan ports carry no data, because scan_en
+holds every scan flop on its functional input. The functional constraints
+still time each scan port against the clock of its chain with 40% of that
+period on each side, as in shift. Chains 0 to 3 are timed against rx_clk0
+to rx_clk3 with 400 ps, and chains 4 to 19 against core_clk with 355 ps.
 
 ===========================================================================
 Lanes
@@ -183,7 +189,7 @@ Both kinds of entry are 160 bits, as given in the following table.
 Bits       Trace record                      Read response
 ========== ================================= =====================================
 159:144    filter hits, bit f for filter f,  0
-           0 at or above FILTER_COUNT
+           bits 159:150 0 with 6 filters
 143:96     timestamp                         timestamp
 95:91      VC                                31
 90:88      class, 0 to 5                     7
@@ -225,10 +231,12 @@ transaction ID 105:94, source node 93:86, destination node 85:78, address
 77:32, cache state 31:29 and poison 28. The error bit is set when the
 length is not legal for the class.
 
-A hit bit is set for every filter that hits the message, whether or not
-its trace enable is set, and a record is made when at least one hitting
-filter has its trace enable set. The timestamp is the value of the
-timestamp pins sampled at the rising edge that starts cycle D.
+The hits field carries every enabled filter that hit the message,
+whether or not its trace enable is set, and its bits at or above
+FILTER_COUNT are 0. A record is made when at least one hitting filter has
+its trace enable set. The timestamp of a record or a response is the
+value of the timestamp pins sampled at the rising edge that ends cycle
+D−1 of its message or packet.
 
 ===========================================================================
 Trigger
@@ -256,15 +264,17 @@ following table.
 =========== =============== ===========================================
 Bits        Field           Use
 =========== =============== ===========================================
-111:108     command         0 write, 1 read, other values ignored
+111:108     command         0 write, 1 read, 2 to 15 ignored
 107:96      address         register word address
 95:88       tag             returned in the read response
 87:64       \-              ignored
 63:0        data            write data
 =========== =============== ===========================================
 
-A write returns nothing. A read returns one read response. A packet never
-hits a filter, counts or triggers. Software may have at most 16 packets
+A write returns nothing. A read returns one read response. A packet with
+a command from 2 to 15 changes no register and returns no response. A
+packet never hits a filter, counts or triggers, but every packet is
+counted in MESSAGES. Software may have at most 16 packets
 unacknowledged. It sends up to 15 writes, then one read, and waits for the
 read's response before sending the next packet. A packet that breaks this
 rule can find VC 31's ring full and be dropped as an overflow.
@@ -276,7 +286,8 @@ Every register is 64 bits wide and readable. Unmapped addresses, including
 those of filters at or above FILTER_COUNT, read 0, and writes to them or
 to read-only registers are ignored. The registers are given in the
 following table, for f from 0 to FILTER_COUNT − 1 and k from 0 to 9. Bits
-not listed read 0.
+not listed read 0. At the default FILTER_COUNT of 6 the filters occupy
+0x100 to 0x1B5, and IDENT reads 64'h4652_5000_0006_0100.
 
 .. list-table::
    :header-rows: 1
@@ -333,24 +344,24 @@ not listed read 0.
      - 0
      - [16i+15:16i] drop count of VC 4w+i for i 0 to 3, saturates at
        16'hFFFF
-   * - 0x100 + 0x20f + k
+   * - 0x100 + 0x20·f + k
      - MATCH f, word k
      - RW
      - 0
      - compare vector bits [64k+63:64k], except word 9, which holds
        [607:576] in [31:0]
-   * - 0x10A + 0x20f + k
+   * - 0x10A + 0x20·f + k
      - MASK f, word k
      - RW
      - 0
      - same layout as MATCH, 1 compares the bit
-   * - 0x114 + 0x20f
+   * - 0x114 + 0x20·f
      - CONTROL f
      - RW
      - 0
      - [0] enable, [1] trace enable, [2] trigger enable, [6:4] trigger
        select
-   * - 0x115 + 0x20f
+   * - 0x115 + 0x20·f
      - COUNT f
      - RW
      - 0
@@ -375,10 +386,40 @@ read out of the reassembly buffer, which is the order in which they
 completed. A write affects exactly the messages read out after the packet.
 A read of a filter register, TRACE_DROPS or RESPONSE_DROPS returns exactly
 the effect of the messages read out before the packet. A read of MESSAGES
-counts the messages and packets read out up to and including the packet.
+counts the messages and packets read out up to and including the packet,
+because each is counted at the end of its cycle D.
+
 Reads of STATUS, PROTOCOL_ERRORS, OVERFLOW_DROPS, LINK_ABORTS and VC_DROPS
 are exact only when no flit is in flight, because their order with flits
-that reach the VC tracker after the packet is free.
+that reach the VC tracker after the packet is free. A drop is decided in
+the tracker in cycle t0+2 of the flit that causes it, and the VC's drop
+count and the global counter change two edges later, at the edge that ends
+t0+3.
+
+Register Stages
+===============
+
+A packet passes the configuration stages in its own slot, and each
+register is written and read at the stage that uses it. The stages are
+given in the following table, relative to the packet's cycle D. A write is
+made at the edge that ends the named cycle.
+
+=============================== =========== =================== ============
+Register                        Written in  Read in             Used by a
+                                                                message in
+=============================== =========== =================== ============
+MATCH and MASK, words 0 to 7    D           D+1                 D
+MATCH and MASK, words 8 and 9   D+1         D+1                 D+1
+CONTROL                         D+2         D+2                 D+2
+COUNT                           D+2         D+2                 D+2
+IDENT, STATUS, MESSAGES         \-          D+1                 \-
+PROTOCOL_ERRORS,                \-          D+1                 \-
+OVERFLOW_DROPS, LINK_ABORTS,
+VC_DROPS
+TRACE_DROPS, RESPONSE_DROPS     \-          D+3, before that    \-
+                                            cycle's accept
+                                            decision
+=============================== =========== =================== ============
 
 ===========================================================================
 Requests That Meet
@@ -421,6 +462,12 @@ one address or resource in one cycle, or states that the order is free.
    * - A link reset while a VC ignores the rest of a dropped message
      - The VC returns to idle without a count, and the next first flit on
        it after training starts a new message.
+   * - A flit in the aligner's flit register in the first cycle in which
+       the VC tracker sees the link reset
+     - The flit is discarded without a count. If it continues an open
+       message, that message is aborted and counted like every other open
+       message. If it is a first flit, its message is lost without a
+       count.
    * - A core reset during a transfer on trace out
      - The record presented at the edge at which the reset reaches the
        output register is transferred if trace_ready is high at that edge
@@ -433,9 +480,10 @@ one address or resource in one cycle, or states that the order is free.
        flit that finds the ring full in that cycle is dropped as an
        overflow even though the release frees slots.
    * - Two drops on one VC in one cycle
-     - A first flit that ends an open message and is itself illegal or
-       finds the ring full adds 2 to the VC's drop count and 1 to each
-       named counter.
+     - A first flit that ends an open message and is itself illegal adds
+       2 to the VC's drop count and 2 to PROTOCOL_ERRORS. A legal first
+       flit on an open VC never finds the ring full, because the restore
+       frees the open message's slots.
    * - A drop on a VC whose drop count is 16'hFFFF
      - The count stays at 16'hFFFF, and the global counter still counts.
    * - trace_ready changing every cycle
@@ -447,7 +495,6 @@ one address or resource in one cycle, or states that the order is free.
      - The read returns the written value.
    * - A configuration write and a message on different filter words in
        one cycle
-     - The order is fixed by the packet's slot. A message in D uses match
-       and mask words 0 to 7, a message in D+1 words 8 and 9, and a
-       message in D+2 CONTROL and COUNT, each with the values written by
-       every packet read out before it.
+     - The order is fixed by the packet's slot and by the register
+       stages given above. Each message uses the values written by every
+       packet read out before it.

@@ -23,8 +23,20 @@ each message into a 96-bit summary, compares every message against
 FILTER_COUNT programmable filters, and sends 160-bit trace records and eight
 trigger lines to the rest of the debug system. It is built in ASAP7 at a
 1.125 GHz core clock as one flat level, top module ``frp``, with about
-50,000 placed cells and eight register-file macros. FILTER_COUNT is a
-parameter from 4 to 12 with a default of 8.
+50,000 placed cells and eight register-file macros.
+
+FILTER_COUNT is a parameter from 4 to 12 with a default of 6. The default
+was chosen at the first synthesis as the count that comes nearest 50,000
+placed cells. Each filter adds about 3,820 cells. The following table
+gives the two counts that bracket the target, from the record "First
+synthesis of frp", section "Choice of FILTER_COUNT".
+
+============  ==================  ============  ========================
+FILTER_COUNT  Synthesized cells   Placed cells  Run
+============  ==================  ============  ========================
+5             41,974              46,745        synth-5, place-fc5
+6             45,853              51,253        synth-6, place-fc6
+============  ==================  ============  ========================
 
 Data flows from west to east. Four lane receivers at the west pins capture
 each lane on its own forwarded clock and pass the words through an 8-entry
@@ -139,12 +151,10 @@ Reset            From pin       Clock        Resets
 Link reset alone
    While rx_rst_n is asserted the lanes write no word and show none, and
    both pointers of each lane FIFO are reset. The aligner empties its
-   deskew queues and returns to the unaligned state. In every cycle in
-   which ``link_reset_n`` is low the tracker aborts each open message by
-   restoring its VC's write pointer to the message start, adds one to that
-   VC's drop count and to LINK_ABORTS, and sets every VC to idle, including
-   those that were dropping (without a count). Messages that were already
-   complete are read out, decoded, filtered and traced as usual. The
+   deskew queues and returns to the unaligned state. The tracker aborts
+   every open message, counts it once and sets every VC to idle, as given
+   in the section on the VC tracker. Messages that were already complete
+   are read out, decoded, filtered and traced as usual. The
    configuration, the filters and every counter keep their contents. After
    the release the aligner waits for training.
 
@@ -195,8 +205,8 @@ timestamp             in    48     core_clk   north   input delay 355 ps, port r
 scan_clk              in    1      \-         south   10 ns, shift only
 scan_mode             in    1      static     south   0 functional, 1 scan_clk in every clock mux
 scan_en               in    1      scan_clk   south   shift enable, clock gate test enable
-scan_in               in    20     scan_clk   south   chain inputs, 4 ns each side
-scan_out              out   20     scan_clk   south   chain outputs, 4 ns each side
+scan_in               in    20     scan_clk   south   chain inputs, 4 ns each side in shift
+scan_out              out   20     scan_clk   south   chain outputs, 4 ns each side in shift
 ===================== ===== ====== ========== ======= =============================================
 
 The scan inputs are unused in the RTL and the scan outputs are tied low
@@ -319,6 +329,13 @@ is then complete with length 1 if L is set, else the VC is OPEN. After a
 drop the next state is IDLE if L is set and DROPPING otherwise. Every
 combination of state and flit has exactly one row.
 
+A bad flit on a full ring is a protocol error, not an overflow. The
+ring-full test applies only to a legal first flit on an IDLE or DROPPING
+VC and to a legal continuation with fewer than five flits written, so an
+illegal flit or a sixth flit is counted in PROTOCOL_ERRORS whatever the
+ring holds. A first flit on an OPEN VC never finds the ring full, because
+the restore frees at least the one slot that the open message held.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 22 48 20
@@ -342,7 +359,7 @@ combination of state and flit has exactly one row.
    * - OPEN
      - F, not E
      - Restore and drop the open message, then start a message.
-     - protocol, and overflow if full
+     - protocol
    * - OPEN
      - F, E
      - Restore and drop the open message, then drop the new one.
@@ -407,10 +424,10 @@ Protocol Errors
 The protocol errors are a continuation flit on an idle VC, a first flit on
 an open VC (it ends the open message), a sixth flit, an illegal class, and
 a flit on VC 31 that is not a one-flit packet. A first flit on an open VC
-is itself a legal start and is kept unless it is illegal or finds the ring
-full. The reserved header bits are not checked. A message whose length is
-not legal for its class is not a protocol error. It is traced with the
-summary's error bit set.
+is itself a legal start and is kept unless it is illegal. The reserved
+header bits are not checked. A message whose length is not legal for its
+class is not a protocol error. It is traced with the summary's error bit
+set.
 
 Drop Rules
 ==========
@@ -423,24 +440,63 @@ cycle add two to its drop count. The per-VC drop counts are 16 bits and
 saturate. PROTOCOL_ERRORS, OVERFLOW_DROPS and LINK_ABORTS are 32 bits and
 wrap.
 
+A drop is decided in the flit's tracker cycle t0+2, but the counts are
+added one cycle later to keep the adders off the 32-way select. The drop
+count and the global counter therefore change at the second edge after
+the decision, the edge that ends t0+3, and read the new value from t0+4.
+
+Link Reset
+==========
+
+The tracker sees the link reset as ``link_reset_n``, 2 to 3 core cycles
+after rx_rst_n falls. In the first cycle in which ``link_reset_n`` is low,
+every OPEN VC restores its write pointer to the message start and counts
+one drop in its drop count and in LINK_ABORTS, and every VC becomes IDLE,
+including those that were DROPPING, which count nothing. Later cycles of
+the reset find every VC idle and count nothing more.
+
+A flit that is in the aligner's flit register in that first cycle is
+discarded without a count, because the aligner can still hold one when the
+reset arrives. If it continues an open message, that message is aborted
+and counted with the others. If it is a first flit, its message is lost
+without a count.
+
 ===========================================================================
 Completion Queue
 ===========================================================================
 
 The completion queue (``frp_completion_queue``) holds 128 descriptors of
 VC (5 bits), start slot (4 bits) and length (3 bits) in completion order.
-A descriptor is pushed at the end of t0+3 from the tracker's descriptor
-register, and the head is visible to the reader in t0+4. The queue never
-overflows, because its occupancy is bounded as follows.
+The oldest descriptor sits in a head register that the reader sees, and
+the other 127 wait in a ring behind it. A descriptor that finds the queue
+empty goes straight to the head register. A descriptor is pushed at the
+end of t0+3 from the tracker's descriptor register, and the head is
+visible to the reader in t0+4. The queue has no overflow handling, because
+its occupancy is bounded as follows.
 
 Bound on Pending Reads
 ======================
 
 Let a message's read count be n = min(L, 4), the number of flits that the
-reader reads. Let W(c) be the pending reads at the start of core cycle c,
-which is the sum of n over the descriptors in the queue plus the reads
-that the reader still has to perform for its current message. The proof
-rests on three properties of the design:
+reader reads, and let V be the number of VCs that can hold an open
+message. VC 31 carries only one-flit packets and is never open, so V = 31.
+Two quantities are bounded:
+
+* W(c), the pending reads at the start of core cycle c, which is the sum
+  of n over the descriptors in the queue plus the reads that the reader
+  still has to perform for its current message.
+* O(c), the reads owed, which is W(c) plus n of the descriptor in the
+  tracker's descriptor register plus min(k, 3) for each open message with
+  k flits written.
+
+The bounds are W(c) ≤ 3V + 1 = 94 and O(c) ≤ 3V + 2 = 95. Each descriptor
+in the queue carries at least one pending read, so the queue never holds
+more than 94 descriptors, and the depth of 128 leaves 34 entries of
+margin. If VC 31 could be open, V would be 32 and the bounds would be 97
+and 98, which the depth still meets. With at most R reads per message the
+same proofs give (R − 1)V + 1 and (R − 1)V + 2.
+
+The proofs rest on three properties of the design:
 
 1. The tracker processes at most one flit per cycle, and a message that
    completes in tracker cycle c pushes its descriptor at the end of cycle
@@ -451,40 +507,44 @@ rests on three properties of the design:
    previous one.
 3. Nothing after the lane FIFOs stalls, so nothing delays either side.
 
-By property 2, W(c+1) = W(c) − 1 + p(c) while W(c) > 0, and W(c+1) = p(c)
-when W(c) = 0, where p(c) is the read count of the descriptor pushed at
-the end of cycle c (0 if none). Take any cycle c and let s ≤ c be the last
-cycle with W(s) = 0, which exists because W is 0 after reset. Summing from
-s to c gives
+Pending reads
+   By property 2, W(c+1) = W(c) − 1 + p(c) while W(c) > 0, and W(c+1) =
+   p(c) when W(c) = 0, where p(c) is the read count of the descriptor
+   pushed at the end of cycle c (0 if none). Take any cycle c and let s ≤
+   c be the last cycle with W(s) = 0, which exists because W is 0 after
+   reset. Summing from s to c gives W(c+1) = p(s) + ... + p(c) − (c − s).
+   The descriptors pushed from s to c belong to messages completed in
+   tracker cycles s−1 to c−1, which processed at most c − s + 1 flits. A
+   message with o flits processed before cycle s−1 and f ≥ 1 flits inside
+   the window has n = min(o + f, 4) ≤ f + min(o, 3). A message with o > 0
+   was open at the end of cycle s−2, and each of the V VCs has at most one
+   open message, so the sum of the p terms is at most (c − s + 1) + 3V.
+   Therefore W(c+1) ≤ 3V + 1.
 
-   W(c+1) = p(s) + p(s+1) + ... + p(c) − (c − s).
+Reads owed
+   A flit changes O by at most +1. A written flit raises its message's
+   term by at most one, both while the message stays open (min(k + 1, 3)
+   − min(k, 3)) and when it completes into the descriptor register
+   (min(k + 1, 4) − min(k, 3)). A first flit on an open VC removes the old
+   message's term, and a drop or a link reset only removes terms. The push
+   from the descriptor register into the queue leaves O unchanged. If W(c)
+   > 0 the reader performs a read, so O(c+1) ≤ O(c). If W(c) = 0 the queue
+   and the reader are empty, and the descriptor register's VC is idle,
+   because its message completed in the previous cycle. O(c) is then at
+   most 4 for the descriptor register plus 3 for each of the other V − 1
+   VCs, or 1 for a packet on VC 31 plus 3 for each of the V VCs, which is
+   3V + 1 in either case, and O(c+1) ≤ 3V + 2.
 
-The descriptors pushed from s to c belong to messages completed in tracker
-cycles s−1 to c−1. Each of their flits was processed either in one of
-those c − s + 1 cycles, one flit per cycle, or earlier, while its message
-was open at the end of cycle s−2. A message that completes has at most
-four flits before its last one, and each VC has at most one open message,
-so at most 4 × 32 = 128 such earlier flits exist. VC 31 carries only
-one-flit packets and is never open, which leaves 4 × 31 = 124. Because n
-is at most the message's flit count,
-
-   W(c+1) ≤ (c − s + 1) + 124 − (c − s) = 125.
-
-Each descriptor in the queue carries at least one pending read, so the
-queue never holds more than 125 descriptors and the depth of 128 suffices.
-Had VC 31 been counted, this form would give 129 and would not prove the
-depth by itself. The tighter form below does not need the VC 31 rule.
-
-The bound is tighter than this. A message with o flits before the window
-and f ≥ 1 flits inside it has n = min(o + f, 4), which exceeds f by at
-most 3. Therefore W(c+1) ≤ (c − s + 1) + 3 × 31 − (c − s) = 94, or 97
-if VC 31 could be open. The figure of 94 is
-reached by opening a four-flit message on each of VCs 0 to 30 (three flits
-each), sending their last flits back to back and then one-flit messages in
-every cycle. The pending reads then stay at 94, and once the four-read
-descriptors have been served the queue holds 94 one-read descriptors. The
-directed test ``queue_bound`` sends this sequence and checks that no
-message is dropped.
+The pending-read bound of 94 is tight. It is reached by opening a
+four-flit message on each of VCs 0 to 30 (three flits each), sending their
+last flits back to back and then one-flit messages in every cycle. The
+pending reads then stay at 94, and once the four-read descriptors have
+been served the queue holds 94 one-read descriptors. The testbench's
+``queue_bound`` run sends this sequence with the lanes clocked at the core
+period. Its reference model counts a peak of 94 waiting descriptors, and
+the run passes with no message dropped. The occupancy of the RTL queue
+itself is not recorded. The reads-owed form is checked at a reduced size
+by the pipeline model, as given in the document frp Protocol Models.
 
 ===========================================================================
 Reader and Release Timing
@@ -631,7 +691,7 @@ fields are given in the following table.
 =========== =============== ===========================================
 Bits        Field           Use
 =========== =============== ===========================================
-111:108     command         0 write, 1 read, other values ignored
+111:108     command         0 write, 1 read, 2 to 15 ignored
 107:96      address         64-bit register word address
 95:88       tag             returned in the read response
 87:64       \-              ignored
@@ -642,101 +702,87 @@ Register Map
 ============
 
 Every register is 64 bits and readable. Unmapped addresses read 0, and
-writes to them or to read-only registers are ignored. Each register is
-accessed at a stage of the pipeline, named relative to the packet's cycle
-D. The registers are given in the following table, for f from 0 to
-FILTER_COUNT − 1 and k from 0 to 9.
+writes to them or to read-only registers are ignored. The registers are
+given in the following table, for f from 0 to FILTER_COUNT − 1 and k from
+0 to 9. At the default FILTER_COUNT of 6 the filters occupy 0x100 to
+0x1B5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 8 8 36 12
+   :widths: 22 18 8 10 42
 
    * - Address
      - Register
      - Access
      - Reset
      - Contents
-     - Stage
    * - 0x000
      - IDENT
      - RO
      - constant
      - [63:32] 32'h4652_5000, [23:16] FILTER_COUNT, [15:0] 16'h0100
-     - any
    * - 0x001
      - STATUS
      - RO
      - 0
      - [0] aligned
-     - any
    * - 0x002
      - TRACE_DROPS
      - RO
      - 0
      - [31:0] trace records dropped on a full queue
-     - D+3
    * - 0x003
      - RESPONSE_DROPS
      - RO
      - 0
      - [31:0] read responses lost on a full queue
-     - D+3
    * - 0x004
      - PROTOCOL_ERRORS
      - RO
      - 0
      - [31:0]
-     - any
    * - 0x005
      - OVERFLOW_DROPS
      - RO
      - 0
      - [31:0]
-     - any
    * - 0x006
      - LINK_ABORTS
      - RO
      - 0
      - [31:0] open messages aborted by a link reset
-     - any
    * - 0x007
      - MESSAGES
      - RO
      - 0
      - [31:0] messages and packets read out of the buffer
-     - D+1
    * - 0x010 + w, w 0 to 7
      - VC_DROPS w
      - RO
      - 0
      - [16i+15:16i] drop count of VC 4w+i, i 0 to 3
-     - any
-   * - 0x100 + 0x20f + k
+   * - 0x100 + 0x20·f + k
      - MATCH f, word k
      - RW
      - 0
      - vector bits [64k+63:64k], except word 9, which holds [607:576] in
        [31:0] and reads 0 in [63:32]
-     - D (k ≤ 7), D+1 (k ≥ 8)
-   * - 0x10A + 0x20f + k
+   * - 0x10A + 0x20·f + k
      - MASK f, word k
      - RW
      - 0
      - same layout as MATCH
-     - D (k ≤ 7), D+1 (k ≥ 8)
-   * - 0x114 + 0x20f
+   * - 0x114 + 0x20·f
      - CONTROL f
      - RW
      - 0
      - [0] enable, [1] trace enable, [2] trigger enable, [6:4] trigger
        select, other bits read 0
-     - D+2
-   * - 0x115 + 0x20f
+   * - 0x115 + 0x20·f
      - COUNT f
      - RW
      - 0
      - [31:0] event counter, [63:32] read 0
-     - D+2
 
 Addresses of filters at or above FILTER_COUNT are unmapped.
 
@@ -744,22 +790,25 @@ Pipeline Order
 ==============
 
 A configuration packet occupies its own slot in the pipeline from D to
-D+3, like a message. Each access is applied at the stage that uses the
-register, as listed in the register map. A write therefore affects exactly
-the messages read out after the packet, and a read returns exactly the
-effect of the messages read out before it. A write to a counter at its
-stage sets the value from which the next message counts. A read of
-MESSAGES returns the number of messages and packets read out up to and
-including the packet itself, because the reader counts each one at the end
-of its cycle D. TRACE_DROPS and RESPONSE_DROPS
-count the records and responses of the messages read out before the
-packet.
+D+3, like a message. Each register is written and read at the stage that
+uses it, so a write affects exactly the messages read out after the
+packet, and a read of a filter register, TRACE_DROPS or RESPONSE_DROPS
+returns exactly the effect of the messages read out before it. The stage
+of each register is given in the frp Interface, section "Register Stages".
+A write to a counter sets the value from which the next message counts. A
+read of MESSAGES returns the number of messages and packets read out up to
+and including the packet itself, because the reader counts each one at the
+end of its cycle D and the read is made in D+1. A packet with a command
+other than 0 or 1 changes no register and gives no response, but it is
+counted in MESSAGES.
 
 The counters kept by the tracker (PROTOCOL_ERRORS, OVERFLOW_DROPS,
-LINK_ABORTS and VC_DROPS) and STATUS are sampled while the packet passes
-the configuration stages. Their relation to flits that reach the tracker
-after the packet is not specified, so software reads an exact value only
-when no flit is in flight.
+LINK_ABORTS and VC_DROPS) and STATUS are read in the packet's cycle D+1.
+Their order with flits that reach the tracker after the packet is free, so
+software reads an exact value only when no flit is in flight. A drop is
+counted at the edge that ends t0+3 of the flit that caused it, two edges
+after the tracker's decision in t0+2, as given in the section on the VC
+tracker.
 
 Software may have at most 16 packets on VC 31 that are not yet
 acknowledged, because VC 31 has a ring of 16 slots and the reader may be
@@ -784,8 +833,8 @@ each cycle. The formats are given in the following table.
 Bits       Trace record                  Read response
 ========== ============================= =====================================
 159:144    filter hits, bit f for filter  0
-           f, bits at or above
-           FILTER_COUNT zero
+           f, bits 159:150 zero at
+           FILTER_COUNT = 6
 143:96     timestamp                     timestamp
 95:91      summary vc                    31
 90:88      summary class (0 to 5)        7
@@ -795,10 +844,12 @@ Bits       Trace record                  Read response
 63:0       summary                       register data
 ========== ============================= =====================================
 
-A hit bit is set for every filter that hits the message, whether or not
-its trace enable is set. The timestamp is the timestamp register's content
-in cycle D, which is the pin value sampled at the edge that starts D. A
-response is told from a record by its class field of 7.
+The hits field carries every enabled filter that hit the message,
+whether or not its trace enable is set, and its bits at or above
+FILTER_COUNT are zero. The timestamp of both kinds is the timestamp
+register's content in cycle D of the message or packet, which is the pin
+value sampled at the edge that ends D−1. A response is told from a record
+by its class field of 7.
 
 Output Queue
 ============
@@ -863,6 +914,28 @@ lengths 1 to 5. The specification's limit is 16 cycles, which leaves three
 cycles for any stage that the layout needs. With contention, a message
 waits in the completion queue for the reads of the messages ahead of it.
 
+The pins show only the capture edge of a message's last word, and t0
+follows that edge by more than one link cycle plus one core cycle (2.125
+core cycles). The testbench's ``trigger_latency`` run subtracts this
+least crossing time from the latency seen at the pins, which bounds the
+latency from t0 from above. The bounds of that run are given in the
+following table. Each exceeds the derived figure by less than one cycle,
+because the crossing took longer than its least value.
+
+====== ================ ===========================
+Length Derived from t0  Bound from the pins (run)
+====== ================ ===========================
+1      10               10.98
+2      11               11.98
+3      12               12.99
+4      13               13.99
+5      13               13.99
+====== ================ ===========================
+
+The largest latency seen from the capture edge at the pins was 16.12
+cycles, and the largest bound from t0 was 13.99 cycles against the limit
+of 16.
+
 Throughput
 ==========
 
@@ -876,7 +949,9 @@ rx_clk0 cycles in the workload run with every clock at its own period,
 and ``flits_per_kcycle``, the flits delivered without loss per 1,000 core
 cycles with the lanes clocked at the core period. Only the first run can
 be the power workload, because the sign-off power check allows no clock
-faster than its constraint.
+faster than its constraint. The ``workload`` run reports a
+link_flits_per_kcycle of 1,000 and the ``capacity`` run a flits_per_kcycle
+of 1,000, both in the sign-off command's bench check and in the simulator.
 
 ===========================================================================
 Scan
@@ -918,67 +993,117 @@ Outline
 =======
 
 The outline is a rectangle about 1.5 times as tall as it is wide, sized
-for 56% utilization of cells and macros. Before synthesis the cells were
-estimated at about 8,500 um² and the eight macros occupy 8 × 8.36 × 33.6 =
-2,247 um², which gives (8,500 + 2,247) / 0.56 = 19,190 um² and a core of
-about 113 by 170 um. The outline is sized from the synthesis after
-FILTER_COUNT is set, because one filter moves about 650 um², and is frozen
-at RTL freeze. The measured figures are given in the following table.
+for 56% utilization of the synthesized cells and the macros. The eight
+macros occupy 8 × 8.36 × 33.6 = 2,247 um². With the synthesized cell area
+of 6,863.1 um² at FILTER_COUNT = 6 the core needs (6,863.1 + 2,247.2) /
+0.56 = 16,268 um². The width is √(16,268 / 1.5) = 104.14 um, rounded to
+1,929 sites of 0.054 um (104.166 um), and the height is rounded to 578
+rows of 0.27 um (156.060 um). The die adds a margin of 2.16 um on each
+side. The outline is sized again from every new netlist, because one
+filter moves about 580 um² of cells, and it is frozen at RTL freeze. It is
+not yet frozen.
 
-============================== ===================
-Figure                         Value
-============================== ===================
-FILTER_COUNT                   to be measured
-Synthesized cell area          to be measured
-Core width and height          to be measured
-Die width and height           to be measured
-Utilization at the floorplan   to be measured
-Macro column west edge         to be measured
-Density west and east of it    to be measured
-============================== ===================
+The figures measured at placement in run place-5 are given in the
+following table.
+
+============================== ==========================================
+Figure                         Value (run place-5)
+============================== ==========================================
+FILTER_COUNT                   6
+Synthesized cells              45,861 cells, 6,863.1 um²
+Macro area                     2,247.2 um²
+Core width and height          104.166 × 156.060 um
+Die width and height           108.486 × 160.380 um
+Utilization at the floorplan   56.04%
+Macro column                   17.000 × 137.280 um, 8.640 um above the
+                               core's south edge
+Macro column west edge         24.192 um from the core's west edge
+Density west of the column     52.7%, 64.8% outside the hold channels
+Density east of the column     63.6%, 68.4% outside the hold channels
+Placed cells                   51,282, macros included
+============================== ==========================================
+
+Macro Column
+============
+
+The eight macros form a column of four banks with bank 0 at the south.
+Each macro is 8.36 × 33.6 um. The banks are stacked at a pitch of 34.56
+um, the macro height rounded up to a multiple of 2.16 um, and the high
+macro of each bank lies 8.64 um east of the low one, which is the macro
+width and a 0.28 um back gap rounded up to a multiple of 0.432 um. These
+steps keep every macro on the placement grid with its pins on track. The
+column is therefore 3 × 34.56 + 33.6 = 137.28 um tall and 8.64 + 8.36 =
+17.00 um wide, centred in the core height on the 2.16 um grid. In each
+bank the low macro is placed R0 with its pins facing west, and the high
+macro is placed MY with its pins facing east, so that the two share a back
+edge.
+
+The column is placed from the measured split of cell area, not at the
+middle. The free width is the core width less the column and, on each
+side, a 1.08 um halo and a 4.32 um hold channel, which is 104.166 − 27.80
+= 76.37 um. The column's west edge splits it in the ratio of the cell area
+of the units that stay west of the column to the rest. Those units are the
+four lane receivers, the aligner and the completion queue, with 1,676.5
+um² or 24.4% of the cell area in run place-5. The edge is then at 0.244 ×
+76.37 + 5.40 = 24.06 um, rounded to 24.192 um on the 0.432 um grid. The
+filters hold about 3,020 um² (44%) of the cells and lie east of the
+column.
 
 Placement
 =========
 
 The floorplan follows the data flow from west to east. A region at each
 lane's pins holds its capture flops and FIFO storage, so the lane clock
-tree stays short and the data and clock wires stay matched. The aligner,
-the tracker, the completion queue and the write stage lie east of the
-lanes.
+tree stays short and the data and clock wires stay matched. The aligner
+and the completion queue lie between the lanes and the column.
 
-The eight macros form a column of four banks with bank 0 at the south,
-4 × 33.6 = 134.4 um tall and 2 × 8.36 = 16.72 um wide without halos. The
-column is placed from the measured split of cell area, not at the middle.
-The filters hold about two thirds of the cells, so the column's west edge
-lies near x = 24 um and the east side keeps about two thirds of the free
-width, which gives both sides about the same density. In each bank the
-low macro is placed R0 with its pins facing west toward the write stage,
-and the high macro is placed MY beside it with its pins facing east, so
-that the two share a back edge.
+The VC tracker lies east of the column, next to the reader. The floorplan
+first placed it west, with the column placed from the area of the lanes,
+the aligner, the tracker and the completion queue (30.5% of the cell area
+at FILTER_COUNT = 8). In run place-1 the placer moved the tracker east
+regardless, because its read pointers, drop counts and release port are
+tied to the reader and the read side of the completion queue. Filter
+registers then filled the west rows, and their 608-bit compare inputs
+crossed the column. In run place-2 a region held the tracker's registers
+west, and timing and routing both failed, because the tracker's logic
+followed its other ends east and every tracker path crossed the column.
+Run place-3 placed the column from the units that stay west when
+placement is free, which cleared the filters from the west rows and
+improved both slack and wire length. The flow has placed the column this
+way since.
 
-Only three groups of wires cross the column: write data, address and
-enables for the four high halves (about 290), read data from the four low
-halves (256) and the read addresses and enables for the low halves (about
-40). They cross above the macros' M1 to M4 blockages on M6, the only
-east-west signal layer there, which has 134.4 / 0.064 = 2,100 tracks over
-the column less the straps. No other bus crosses it, so the read pointers
-stay with the tracker. The reader, the read crossbar, the message register
-and the decoder lie east of the column, and the filters fill the east half
-with the trace packer at the east pins. The timestamp register sits at the
-north pins.
+The following groups of wires cross the column:
 
-Each macro's pin edge keeps a channel of placement rows wide enough for
-hold buffers. Rows beside the macros are either at least 14 um wide or
+* the flit bus from the aligner to the tracker (129 wires),
+* write data, address and enables of the four low halves (about 290),
+* read data from the four low halves (256),
+* read addresses and enables of the low halves (about 40),
+* the completion queue's push from the tracker and its head to the reader
+  (about 30).
+
+They cross above the macros' M1 to M4 blockages on M6, the only east-west
+signal layer there, which has 137.28 / 0.064 = 2,145 tracks over the
+column less the straps. The reader, the read crossbar, the message
+register and the decoder lie east of the column, and the filters fill the
+east half with the trace packer at the east pins. The timestamp register
+sits at the north pins.
+
+Each macro's pin edge keeps a 4.32 um channel of placement rows for hold
+buffers. Rows beside the macros are either at least 14 um wide or
 blocked.
 
 Pin Sides
 =========
 
-The lanes sit on the west edge in lane order, lane 0 at the south. Each
-lane's clock pin is centred in its group with rx_validN beside it and 16
-data pins on each side. Trace out and trigger are on the east edge,
-timestamp on the north, and the core clock, the resets and the scan ports
-on the south.
+The four lane groups sit together about the middle of the west edge,
+25.92 um apart, in lane order with lane 0 at the south. They were first
+spread over a quarter of the edge each. Run place-4 moved them together,
+because the aligner joins the four deskew queues in one decision every
+cycle, and the closer groups shortened the wire in every placer seed that
+was tried. Each lane's clock pin is centred in its group with rx_validN
+beside it and 16 data pins on each side. Trace out and trigger are on the
+east edge, timestamp on the north, and the core clock, the resets and the
+scan ports on the south.
 
 ===========================================================================
 Power Grid
@@ -1088,7 +1213,11 @@ Deskew queue
    arrive no faster than one per lane clock cycle, so in either case at
    most four words, the waiting word included, are in the leading queue at
    once. A depth of 6 leaves two entries of margin, where a depth of 4
-   would leave none.
+   would leave none. The testbench's ``training`` run lands the lanes
+   about 0.7, 1.0 and 1.99 link cycles apart and passes, but it does not
+   record the queue depth. A unit test of the aligner alone, which is not
+   part of the regression, saw at most 4 words in a queue at skews of 0 to
+   2 link cycles, which matches the derivation.
 
 Lane FIFO
    A word stays in its lane FIFO from its write until the aligner moves
@@ -1106,9 +1235,8 @@ VC ring
    works off a backlog, and such messages are dropped and counted.
 
 Completion queue
-   At most 125 descriptors wait, by the bound in the section on the
-   completion queue, and at most 94 by its tighter form. The depth of 128
-   suffices.
+   At most 94 descriptors wait, by the bound in the section on the
+   completion queue, so the depth of 128 leaves 34 entries of margin.
 
 Output queue
    Three entries serve trace records and a fourth is kept for the one read
@@ -1122,7 +1250,7 @@ Structure            Depth      Needed                 Margin
 Deskew queue         6 words    4 words                2
 Lane FIFO            8 words    4 words                4
 VC ring              16 flits   5 flits for a message  11
-Completion queue     128        125 (94 exact)         3 (34)
+Completion queue     128        94                     34
 Output queue         4          3 records, 1 response  0
 ==================== ========== ====================== ==========
 
