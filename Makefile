@@ -42,7 +42,9 @@ FORCE:
 include tools/synth.mk
 -include tools/sim.mk
 -include tools/pnr.mk
+-include tools/checks.mk
 -include flow/flow.mk
+-include scripts/scripts.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------

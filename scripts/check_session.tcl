@@ -1,0 +1,122 @@
+# ------------------------------------------------------------------------------
+# check_session.tcl  one-corner timing session for the own checks
+# ------------------------------------------------------------------------------
+
+source flow/config.tcl
+
+set check_corner [setting FRP_CHECK_CORNER ss]
+set check_mode   [setting FRP_CHECK_MODE func]
+set report_dir   [setting FRP_REPORT_DIR $build_dir/reports]
+file mkdir $report_dir
+
+if {![dict exists $corner_list $check_corner]} {
+    error "corner $check_corner is not one of [dict keys $corner_list]"
+}
+set corner_tag [dict get $corner_list $check_corner]
+set mode_sdc   [dict get {func constraints/frp_func.sdc shift constraints/frp_shift.sdc} $check_mode]
+
+# ---- Database ----------------------------------------------------------------
+
+# The latest stage is taken whose database is not older than the one before
+# it, so that a stale later stage is never read.
+set stages [list \
+    place $build_dir/place/frp_placed.odb {} \
+    cts   $build_dir/cts/frp_cts.odb     {} \
+    route $build_dir/route/frp_routed.odb $build_dir/route/frp_routed.spef \
+    eco   $build_dir/eco/frp_eco.odb     $build_dir/eco/frp_eco.spef]
+
+set check_stage    ""
+set check_database ""
+set check_spef     ""
+set previous_time  0
+foreach {stage database spef} $stages {
+    if {![file readable $database] || [file mtime $database] < $previous_time} {
+        break
+    }
+    set check_stage    $stage
+    set check_database $database
+    set check_spef     $spef
+    set previous_time  [file mtime $database]
+}
+if {[setting FRP_CHECK_DB ""] ne ""} {
+    set check_database [setting FRP_CHECK_DB ""]
+    set check_stage    [setting FRP_CHECK_STAGE custom]
+    set check_spef     [setting FRP_CHECK_SPEF ""]
+}
+if {$check_database eq "" || ![file readable $check_database]} {
+    error "no placed or later database under $build_dir"
+}
+if {[setting FRP_CHECK_SPEF ""] ne ""} {
+    set check_spef [setting FRP_CHECK_SPEF ""]
+}
+if {$check_spef ne "" && ![file readable $check_spef]} {
+    error "the $check_stage database has no parasitics at $check_spef"
+}
+set tree_built [expr {$check_stage ni {place}}]
+
+# ---- Libraries of one corner -------------------------------------------------
+
+# Only one corner is loaded, because several corners in one session mix
+# their clock latencies.
+define_corners $check_corner
+foreach vt $vt_list {
+    dict for {group release} $cell_libraries {
+        read_liberty -corner $check_corner \
+            [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_$release.lib*]
+    }
+}
+read_liberty -corner $check_corner $macro_lib
+
+read_db $check_database
+
+# ---- Constraints and parasitics ----------------------------------------------
+
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+if {$check_spef ne ""} {
+    read_spef -corner $check_corner $check_spef
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "no count of unannotated drivers in the annotation report"
+    }
+    set check_parasitics "extracted ($check_spef), $unannotated drivers unannotated"
+} else {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    set check_parasitics "estimated from placement"
+}
+
+puts "check session: $check_stage database $check_database, corner $check_corner, mode $check_mode, parasitics $check_parasitics"
+
+# ---- Arrivals ----------------------------------------------------------------
+
+# Rising-edge arrival at a clock pin, early and late, counted from the
+# arrival at the clock's source port.
+proc clock_arrival {pin port} {
+    set early [expr {[get_property $pin arrival_min_rise] - [get_property $port arrival_min_rise]}]
+    set late  [expr {[get_property $pin arrival_max_rise] - [get_property $port arrival_max_rise]}]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    return [list $early $late]
+}
+
+# Edge-triggered register clock pins of a clock, macros left out. The
+# register file's Liberty view is not marked as a macro, so it is also left
+# out by name.
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {![get_property $cell is_macro] && [get_property $cell ref_name] ne $::macro_master} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}

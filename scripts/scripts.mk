@@ -1,0 +1,294 @@
+# ------------------------------------------------------------------------------
+# scripts.mk  own checks beside the sign-off command
+# ------------------------------------------------------------------------------
+
+CHECK_DIR      := build/checks
+REPORT_DIR     := $(BUILD)/reports
+SELFTEST_CHECK := $(CHECK_DIR)/selftest
+CHAIN_LISTING  := $(BUILD)/place/scan_chains.txt
+
+OWN_CHECKS     := lane-offset clock-report cell-report scan-shift scan-capture four-state
+OWN_SELFTESTS  := $(addsuffix -selftest,$(OWN_CHECKS))
+
+.PHONY: own-checks $(OWN_CHECKS) $(OWN_SELFTESTS)
+
+# The latest of the files named, taken in flow order, that is not older
+# than the one before it. A stale later stage is never picked.
+latest = $(shell previous=0; pick=; \
+    for file in $(1); do \
+        [ -f $$file ] || break; \
+        time=$$(stat -c %Y $$file); \
+        [ $$time -ge $$previous ] || break; \
+        pick=$$file; previous=$$time; \
+    done; echo $$pick)
+
+CHECK_DATABASE = $(call latest,$(BUILD)/place/frp_placed.odb $(BUILD)/cts/frp_cts.odb \
+                     $(BUILD)/route/frp_routed.odb $(BUILD)/eco/frp_eco.odb)
+CHECK_NETLIST  = $(call latest,$(BUILD)/place/frp_placed.v $(BUILD)/route/frp_routed.v \
+                     $(BUILD)/eco/frp_eco.v $(BUILD)/final/frp.v)
+
+# A report passes only when its last line ends in PASS.
+define last_pass
+[ "$$(tail -n 1 $(1) | awk '{ print $$NF }')" = PASS ]
+endef
+
+# ------------------------------------------------------------------------------
+# All own checks
+# ------------------------------------------------------------------------------
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS) $(OWN_SELFTESTS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "own-checks: $$check failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Lane offset
+# ------------------------------------------------------------------------------
+
+# One session for each corner, so that no two corners mix clock latencies
+lane-offset:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
+	@rm -f $(REPORT_DIR)/lane_offset*.rpt
+	@for corner in ss ff; do \
+	    FRP_CHECK_CORNER=$$corner $(PNR) scripts/lane_offset.tcl > $(CHECK_DIR)/lane_offset_$$corner.log 2>&1; \
+	    [ -f $(REPORT_DIR)/lane_offset_$$corner.rpt ] \
+	        || echo "lane_offset $$corner: FAIL, no report (see $(CHECK_DIR)/lane_offset_$$corner.log)" \
+	           > $(REPORT_DIR)/lane_offset_$$corner.rpt; \
+	done
+	@cat $(REPORT_DIR)/lane_offset_ss.rpt $(REPORT_DIR)/lane_offset_ff.rpt > $(REPORT_DIR)/lane_offset.rpt
+	@if $(call last_pass,$(REPORT_DIR)/lane_offset_ss.rpt) && $(call last_pass,$(REPORT_DIR)/lane_offset_ff.rpt); \
+	then echo "lane_offset: PASS" >> $(REPORT_DIR)/lane_offset.rpt; \
+	else echo "lane_offset: FAIL" >> $(REPORT_DIR)/lane_offset.rpt; fi
+	@cat $(REPORT_DIR)/lane_offset.rpt
+	@$(call last_pass,$(REPORT_DIR)/lane_offset.rpt)
+
+# A copy of the database with three buffers in front of one capture flop of
+# lane 2 must fail on that lane, with its offset at least 20 ps later.
+lane-offset-selftest:
+	@mkdir -p $(SELFTEST_CHECK)
+	FRP_FAULT=lane_delay $(PNR) scripts/bad_copies.tcl > $(SELFTEST_CHECK)/lane_delay_copy.log 2>&1
+	@FRP_REPORT_DIR=$(SELFTEST_CHECK) FRP_LANE_REPORT=$(SELFTEST_CHECK)/lane_offset_good.rpt \
+	    $(PNR) scripts/lane_offset.tcl > $(SELFTEST_CHECK)/lane_offset_good.log 2>&1; \
+	    grep -q '^lane_offset ss: ' $(SELFTEST_CHECK)/lane_offset_good.rpt
+	@if env $$(cat $(SELFTEST_CHECK)/lane_delay.env) FRP_REPORT_DIR=$(SELFTEST_CHECK) \
+	    FRP_LANE_REPORT=$(SELFTEST_CHECK)/lane_offset_bad.rpt \
+	    $(PNR) scripts/lane_offset.tcl > $(SELFTEST_CHECK)/lane_offset_bad.log 2>&1; then \
+	    echo "lane-offset-selftest: the check passed a delayed lane"; exit 1; fi
+	@good=$$(awk '$$2 == "rx_clk2" { print $$5 }' $(SELFTEST_CHECK)/lane_offset_good.rpt); \
+	bad=$$(awk '$$2 == "rx_clk2" && $$NF == "FAIL" { print $$5 }' $(SELFTEST_CHECK)/lane_offset_bad.rpt); \
+	[ -n "$$good" ] && [ -n "$$bad" ] && awk -v good=$$good -v bad=$$bad 'BEGIN { exit !(bad - good >= 20) }' \
+	    || { echo "lane-offset-selftest: lane 2 was not failed for its delay ($$good, $$bad)"; exit 1; }; \
+	echo "lane-offset-selftest: the delayed lane was caught (offset_max $$good ps, delayed $$bad ps)"
+
+# ------------------------------------------------------------------------------
+# Clock skew and insertion
+# ------------------------------------------------------------------------------
+
+clock-report:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
+	@rm -f $(REPORT_DIR)/clock_report*.rpt
+	@for mode in func shift; do for corner in ss ff; do \
+	    FRP_CHECK_MODE=$$mode FRP_CHECK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
+	        > $(CHECK_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \
+	    [ -f $(REPORT_DIR)/clock_report_$${mode}_$$corner.rpt ] \
+	        || echo "clock_report $$mode $$corner: FAIL, no report (see $(CHECK_DIR)/clock_report_$${mode}_$$corner.log)" \
+	           > $(REPORT_DIR)/clock_report_$${mode}_$$corner.rpt; \
+	done; done
+	@cat $(REPORT_DIR)/clock_report_*_*.rpt > $(REPORT_DIR)/clock_report.rpt
+	@verdict=PASS; for report in $(REPORT_DIR)/clock_report_*_*.rpt; do \
+	    $(call last_pass,$$report) || verdict=FAIL; done; \
+	echo "clock_report: $$verdict" >> $(REPORT_DIR)/clock_report.rpt
+	@cat $(REPORT_DIR)/clock_report.rpt
+	@$(call last_pass,$(REPORT_DIR)/clock_report.rpt)
+
+# The placed database has no clock tree, and the check must say so.
+clock-report-selftest:
+	@mkdir -p $(SELFTEST_CHECK)
+	@if FRP_CHECK_DB=$(BUILD)/place/frp_placed.odb FRP_CHECK_STAGE=place FRP_REPORT_DIR=$(SELFTEST_CHECK) \
+	    $(PNR) scripts/clock_report.tcl > $(SELFTEST_CHECK)/clock_report.log 2>&1; then \
+	    echo "clock-report-selftest: the check passed a design without clock trees"; exit 1; fi
+	@grep -q '^# failed: no clock tree' $(SELFTEST_CHECK)/clock_report_func_ss.rpt \
+	    || { echo "clock-report-selftest: the check failed, but not for the missing tree"; exit 1; }
+	@echo "clock-report-selftest: the missing clock tree was caught"
+
+# ------------------------------------------------------------------------------
+# Cells and utilization
+# ------------------------------------------------------------------------------
+
+# The utilization target is held on the floorplan, the shares on the latest
+# database.
+cell-report:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
+	@rm -f $(REPORT_DIR)/cell_report*.rpt
+	@FRP_CHECK_DB=$(BUILD)/floorplan/frp_floorplan.odb FRP_CHECK_STAGE=floorplan \
+	    $(PNR) scripts/cell_report.tcl > $(CHECK_DIR)/cell_report_floorplan.log 2>&1; \
+	[ -f $(REPORT_DIR)/cell_report_floorplan.rpt ] \
+	    || echo "cell_report floorplan: FAIL, no report" > $(REPORT_DIR)/cell_report_floorplan.rpt
+	@database=$(CHECK_DATABASE); stage=$$(basename $$(dirname $$database)); \
+	FRP_CHECK_DB=$$database FRP_CHECK_STAGE=$$stage FRP_CELL_REPORT=$(REPORT_DIR)/cell_report_latest.rpt \
+	    $(PNR) scripts/cell_report.tcl > $(CHECK_DIR)/cell_report_latest.log 2>&1; \
+	[ -f $(REPORT_DIR)/cell_report_latest.rpt ] \
+	    || echo "cell_report $$stage: FAIL, no report" > $(REPORT_DIR)/cell_report_latest.rpt
+	@cat $(REPORT_DIR)/cell_report_floorplan.rpt $(REPORT_DIR)/cell_report_latest.rpt > $(REPORT_DIR)/cell_report.rpt
+	@if $(call last_pass,$(REPORT_DIR)/cell_report_floorplan.rpt) && $(call last_pass,$(REPORT_DIR)/cell_report_latest.rpt); \
+	then echo "cell_report: PASS" >> $(REPORT_DIR)/cell_report.rpt; \
+	else echo "cell_report: FAIL" >> $(REPORT_DIR)/cell_report.rpt; fi
+	@cat $(REPORT_DIR)/cell_report.rpt
+	@$(call last_pass,$(REPORT_DIR)/cell_report.rpt)
+
+# A copy with every third cell swapped to SLVT must fail on the share.
+cell-report-selftest:
+	@mkdir -p $(SELFTEST_CHECK)
+	FRP_FAULT=slvt_swap $(PNR) scripts/bad_copies.tcl > $(SELFTEST_CHECK)/slvt_swap_copy.log 2>&1
+	@if FRP_CHECK_DB=$(SELFTEST_CHECK)/slvt_swap.odb FRP_CHECK_STAGE=slvt_swap FRP_REPORT_DIR=$(SELFTEST_CHECK) \
+	    $(PNR) scripts/cell_report.tcl > $(SELFTEST_CHECK)/cell_report.log 2>&1; then \
+	    echo "cell-report-selftest: the check passed an SLVT share of a third"; exit 1; fi
+	@grep -E '^SLVT share +[0-9.]+% +28.0% +FAIL' $(SELFTEST_CHECK)/cell_report_slvt_swap.rpt \
+	    || { echo "cell-report-selftest: the check failed, but not on the SLVT share"; exit 1; }
+	@echo "cell-report-selftest: the SLVT share was caught"
+
+# ------------------------------------------------------------------------------
+# Netlist cell models
+# ------------------------------------------------------------------------------
+
+# The kit's models of all five groups, renamed for each Vt. Every flop output
+# gets 20 ps of delay: the zero-delay netlist otherwise races, because a flop
+# behind more clock buffers than its neighbour samples the neighbour's new
+# value.
+NETLIST_MODELS := $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+                  $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                  $(KIT_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v
+NETLIST_CELLS  := $(CHECK_DIR)/cells/netlist_R.v $(CHECK_DIR)/cells/netlist_L.v $(CHECK_DIR)/cells/netlist_SL.v
+NETLIST_LIBRARY = $(addprefix -v ,$(abspath $(NETLIST_CELLS)))
+
+$(CHECK_DIR)/cells/netlist_%.v: $(NETLIST_MODELS)
+	@mkdir -p $(dir $@)
+	cat $(NETLIST_MODELS) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+	    -e 's/^\(\s*buf\) (\(QN\?\),/\1 #0.02 (\2,/' > $@
+	@grep -q '#0.02 (QN' $@ || { echo "no flop output delay was set in $@"; rm -f $@; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Scan shift and capture
+# ------------------------------------------------------------------------------
+
+SCAN_DIR     := $(CHECK_DIR)/scan
+SCAN_INCLUDE := $(SCAN_DIR)/include/scan_chains.svh
+SCAN_TB      := $(abspath tests/scan/frp_scan_tb.sv)
+MACRO_MODEL  := $(abspath sim/fakeregfile_128x64.sv)
+
+$(SCAN_INCLUDE): $(CHAIN_LISTING) scripts/scan_chain_include.tcl
+	tclsh scripts/scan_chain_include.tcl $(CHAIN_LISTING) $(dir $@)
+
+# $(call scan_run,NAME,NETLIST,PLUSARGS) runs the testbench in its own folder
+# and leaves the log there. A run passes on exit 0 with its PASS line, which
+# the simulator's closing summary may follow.
+define scan_run
+( mkdir -p $(SCAN_DIR)/$(1) && cd $(SCAN_DIR)/$(1) && \
+  $(CHECK_SIM_NETLIST) --top frp_scan_tb -I $(abspath $(dir $(SCAN_INCLUDE))) $(NETLIST_LIBRARY) \
+      $(MACRO_MODEL) $(CURDIR)/$(2) $(SCAN_TB) $(3) > run.log 2>&1 )
+endef
+
+scan-shift: $(SCAN_INCLUDE) $(NETLIST_CELLS)
+	@mkdir -p $(REPORT_DIR)
+	@netlist=$(CHECK_NETLIST); [ -n "$$netlist" ] || { echo "scan-shift: no netlist"; exit 1; }; \
+	$(call scan_run,shift,$$netlist,+seed=1); status=$$?; \
+	{ echo "# Scan shift, netlist $$netlist, chains from $(CHAIN_LISTING)"; \
+	  grep -E '^chain ' $(SCAN_DIR)/shift/run.log; \
+	  if [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_DIR)/shift/run.log; \
+	  then echo "scan_shift: PASS"; else echo "scan_shift: FAIL (see $(SCAN_DIR)/shift/run.log)"; fi; \
+	} > $(REPORT_DIR)/scan_shift.rpt
+	@cat $(REPORT_DIR)/scan_shift.rpt
+	@tail -n 1 $(REPORT_DIR)/scan_shift.rpt | grep -q ': PASS$$'
+
+# A netlist in which chain 5 skips one stage must fail on chain 5 alone.
+scan-shift-selftest: $(SCAN_INCLUDE) $(NETLIST_CELLS)
+	@mkdir -p $(SELFTEST_CHECK)
+	FRP_FAULT=chain_skip $(PNR) scripts/bad_copies.tcl > $(SELFTEST_CHECK)/chain_skip_copy.log 2>&1
+	@if $(call scan_run,shift_selftest,$(SELFTEST_CHECK)/chain_skip.v,+seed=1); then \
+	    echo "scan-shift-selftest: the check passed a chain that skips a stage"; exit 1; fi
+	@log=$(SCAN_DIR)/shift_selftest/run.log; \
+	grep -Eq '^chain  5 length +[0-9]+: [0-9]+ bits compared, [1-9][0-9]* mismatches' $$log \
+	    && [ $$(grep -Ec '^chain .*, 0 mismatches' $$log) -eq 19 ] \
+	    || { echo "scan-shift-selftest: the check failed, but not on chain 5 alone"; exit 1; }
+	@echo "scan-shift-selftest: the short chain was caught"
+
+scan-capture: $(SCAN_INCLUDE) $(NETLIST_CELLS)
+	@mkdir -p $(REPORT_DIR)
+	@netlist=$(CHECK_NETLIST); [ -n "$$netlist" ] || { echo "scan-capture: no netlist"; exit 1; }; \
+	verdict=PASS; \
+	{ echo "# Scan capture, netlist $$netlist, chains from $(CHAIN_LISTING)"; \
+	  for domain in core lane0; do \
+	      $(call scan_run,capture_$$domain,$$netlist,+seed=2 +capture=$$domain); status=$$?; \
+		      log=$(SCAN_DIR)/capture_$$domain/run.log; \
+	      grep -E '^capture domain|mismatches' $$log | grep -Ev ', 0 mismatches'; \
+	      grep -Ec ', 0 mismatches' $$log | sed 's/^/chains unloaded without mismatch: /'; \
+	      if [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $$log; \
+	      then echo "capture $$domain: pass"; else echo "capture $$domain: FAIL (see $$log)"; verdict=FAIL; fi; \
+	  done; \
+	  echo "scan_capture: $$verdict"; \
+	} > $(REPORT_DIR)/scan_capture.rpt
+	@cat $(REPORT_DIR)/scan_capture.rpt
+	@tail -n 1 $(REPORT_DIR)/scan_capture.rpt | grep -q ': PASS$$'
+
+# A capture that pulses the core clock twice must unload other values than
+# the D inputs held before the first pulse.
+scan-capture-selftest: $(SCAN_INCLUDE) $(NETLIST_CELLS)
+	@netlist=$(CHECK_NETLIST); \
+	if $(call scan_run,capture_selftest,$$netlist,+seed=2 +capture=core +extra_pulse); then \
+	    echo "scan-capture-selftest: the check passed a double capture pulse"; exit 1; fi
+	@grep -Eq 'unloads other values than were captured' $(SCAN_DIR)/capture_selftest/run.log \
+	    || { echo "scan-capture-selftest: the check failed, but not on the unloaded values"; exit 1; }
+	@echo "scan-capture-selftest: the double capture pulse was caught"
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+FOUR_STATE_DIR := $(CHECK_DIR)/four_state
+FOUR_STATE_TB  := $(abspath tests/four_state/frp_four_state_tb.sv)
+RTL_LIBRARY     = $(addprefix -v ,$(abspath $(BENCH_CELLS)))
+
+# $(call four_state_run,NAME,SIMULATOR,LIBRARY,SOURCES)
+define four_state_run
+( mkdir -p $(FOUR_STATE_DIR)/$(1) && cd $(FOUR_STATE_DIR)/$(1) && \
+  $(2) --top frp_four_state_tb $(3) $(MACRO_MODEL) $(4) $(FOUR_STATE_TB) +seed=3 > run.log 2>&1 )
+endef
+
+four-state: $(BENCH_CELLS) $(NETLIST_CELLS)
+	@mkdir -p $(REPORT_DIR)
+	@netlist=$(CHECK_NETLIST); [ -n "$$netlist" ] || { echo "four-state: no netlist"; exit 1; }; \
+	verdict=PASS; \
+	{ echo "# Four-state reset check, RTL and netlist $$netlist"; \
+	  for view in rtl netlist; do \
+	      if [ $$view = rtl ]; then \
+	          $(call four_state_run,rtl,$(CHECK_SIM),$(RTL_LIBRARY),$(abspath $(RTL_FILES))); status=$$?; \
+	      else \
+	          $(call four_state_run,netlist,$(CHECK_SIM_NETLIST),$(NETLIST_LIBRARY),$(CURDIR)/$$netlist); status=$$?; \
+	      fi; \
+	      log=$(FOUR_STATE_DIR)/$$view/run.log; \
+	      grep -E '^(after|unknown cycles)' $$log | sed "s/^/$$view: /"; \
+	      if [ $$status -eq 0 ] && grep -qx 'FOUR STATE PASS' $$log; \
+	      then echo "$$view: pass"; else echo "$$view: FAIL (see $$log)"; verdict=FAIL; fi; \
+	  done; \
+	  echo "four_state: $$verdict"; \
+	} > $(REPORT_DIR)/four_state.rpt
+	@cat $(REPORT_DIR)/four_state.rpt
+	@tail -n 1 $(REPORT_DIR)/four_state.rpt | grep -q ': PASS$$'
+
+# An RTL copy whose trace packer loses the reset of trace_valid must fail.
+four-state-selftest: $(BENCH_CELLS)
+	@mkdir -p $(SELFTEST_CHECK)
+	sed -e "s/^\(\s*trace_valid\s*<=\s*\)1'b0;/\1trace_valid;/" rtl/frp_trace_packer.sv \
+	    > $(SELFTEST_CHECK)/frp_trace_packer.sv
+	@! cmp -s rtl/frp_trace_packer.sv $(SELFTEST_CHECK)/frp_trace_packer.sv \
+	    || { echo "four-state-selftest: the reset of trace_valid was not removed"; exit 1; }
+	@sources="$(abspath $(filter-out rtl/frp_trace_packer.sv,$(RTL_FILES)) $(SELFTEST_CHECK)/frp_trace_packer.sv)"; \
+	if $(call four_state_run,selftest,$(CHECK_SIM),$(RTL_LIBRARY),$$sources); then \
+	    echo "four-state-selftest: the check passed a trace_valid without reset"; exit 1; fi
+	@grep -Eq '^unknown cycles: trace_valid [1-9]' $(FOUR_STATE_DIR)/selftest/run.log \
+	    || { echo "four-state-selftest: the check failed, but not on trace_valid"; exit 1; }
+	@echo "four-state-selftest: the unreset trace_valid was caught"
