@@ -45,7 +45,8 @@
                  "+test=config +seed=8",
                  "+test=back_to_back +seed=9",
                  "+test=ready_toggle +seed=10",
-                 "+test=trigger_latency +seed=11"]
+                 "+test=trigger_latency +seed=11",
+                 "+test=scan_clock +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/frp_tb_pkg.sv",

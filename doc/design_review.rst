@@ -278,18 +278,49 @@ Open Items
 
 The following items are open at the current state:
 
-* Three mutants survive. The scan_mode select stuck at 0 at the core
-  clock mux survives, because no run sets scan_mode. A stuck bit 25 of the
-  PROTOCOL_ERRORS adder survives, because no run counts that far. A stuck
-  word select of MATCH word 8 in filter 3's read multiplexer survives,
-  because no run reads another word of filter 3 while its word 8 holds a
-  nonzero value. Each needs a better test.
+* Bit 25 of the PROTOCOL_ERRORS adder stuck at 0 survives the sign-off
+  mutants check (default draw). It changes the register only after 2^25
+  protocol errors, which take at least 33.5 million flits or about 30 ms
+  of link traffic, so no short run can reach it.
+* Three mutants of the draw with seed 3 survive. Each leaves the pins
+  unchanged for inputs within the specification, so no run is planned for
+  them. A copy of the RTL with each change (the queue limit on all four
+  lanes) passes all twelve runs.
+
+  * Bit 2 of the QUEUE_DEPTH compare of lane 1's deskew queue inverted,
+    which limits the queue to two words. The lane FIFO keeps the words
+    that the queue refuses, and a flit needs only the head word of each
+    queue while the lanes land at most two link cycles apart.
+  * The bank compare of the buffer's read request stuck at 1, so that
+    every bank is read on every read. Only the addressed bank's data
+    reaches the read crossbar.
+  * The load condition of the reader's message_vc and message_length
+    stuck at 1, so that both load in every cycle. They are used only in
+    the cycle that message_valid marks, and there the load gives the same
+    value.
+
 * No run saturates a VC drop count, so the saturation branch of the
   tracker's drop counters holds the two lines and the one branch that
-  coverage misses.
-* The full-size cases derived from the model counterexamples (an illegal
-  and a sixth flit on a full ring, and more slots held than the first
-  queue proof allowed) are written but not yet part of the testbench.
+  coverage misses. A count of 0xFFFF needs at least 65,535 flits on one
+  VC, because the count cannot be written and a flit adds two drops only
+  when it replaces an open message, which leaves the VC without one. That
+  is about 58 us of simulation with the lanes at the core period, more
+  than the 45 us that all twelve runs take together in the sign-off bench
+  check, whose gate-level and mutant checks repeat every run many times.
+  No such run is planned.
+* +test=scan_clock changes scan_mode while the testbench's lane clocks
+  run, because those clocks are never all low at once. The capture
+  procedure's first step (every clock stopped low) is therefore not
+  followed, and no run checks that scan_mode stops a lane clock. Only the
+  core domain is shown to hold in scan mode and to take a core reset from
+  scan_clk.
+* The simulator passes all twelve runs on the current placed netlist,
+  which holds the scan flops, with scan_en at 0. A Verilator
+  build of the same netlist with the platform's Verilog cell models
+  passes +test=training, but a core reset asserted in mid-run clears
+  neither trace_valid nor the filter registers there, so +test=scan_clock
+  and +test=core_reset fail. The cause is not found, and the sign-off gate
+  simulation, which takes its cells from Liberty, has not been run.
 * The completion queue's occupancy in the RTL is not recorded by any run.
   The peak of 94 is the testbench reference model's count.
 * No run is known to place a flit in the aligner's flit register in the

@@ -153,7 +153,12 @@ module frp_tb;
     end
   endtask
 
-  always #5.0 scan_clk = ~scan_clk;
+  // scan_clk runs free except while the scan_clock run drives it by hand
+  bit scan_clock_held = 1'b0;
+
+  always #5.0
+    if (!scan_clock_held)
+      scan_clk = ~scan_clk;
 
   // ==========================================================================
   // Core cycle count, timestamp and trace_ready
@@ -814,6 +819,29 @@ module frp_tb;
       int writes_sent;
 
       power_on();
+
+      // Every filter register set, then cleared by a core reset
+      for (int f = 0; f < FILTER_COUNT; f++) begin
+        compare_patterns(f);
+        for (int k = 0; k < 20; k++)
+          config_write(compare_address(f, k), patterns[f][k]);
+        config_write(control_address(f), control_word(1, 1, 1, f + 1));
+        config_write(count_address(f), 64'h0000_0000_5A00_0000 | 64'(f + 1));
+      end
+      config_read_wait(REG_IDENT);
+      core_reset_assert();
+      wait_cycles(12);
+      core_rst_n = 1'b1;
+      model.core_reset_released(cycle);
+      board.core_reset_released(cycle);
+      wait_cycles(8);
+      for (int f = 0; f < FILTER_COUNT; f++) begin
+        for (int k = 0; k < 20; k++)
+          config_read_wait(compare_address(f, k));
+        config_read_wait(control_address(f));
+        config_read_wait(count_address(f));
+      end
+
       trace_everything(0);
       match = '0;
       mask  = '0;
@@ -892,7 +920,7 @@ module frp_tb;
 
       // Counters read zero, alignment kept
       config_read_wait(REG_STATUS);
-      config_read_wait(count_address(6));
+      config_read_wait(count_address(FILTER_COUNT - 1));
       config_read_wait(control_address(2));
       config_read_wait(REG_PROTOCOL);
       config_read_wait(REG_TRACE_DROPS);
@@ -908,7 +936,61 @@ module frp_tb;
       for (int vc = 0; vc < 31; vc++)
         packets.push_back(workload_message(vc));
       send_interleaved(packets);
+      drain();
+
+      reset_with_one_read_left();
       finish_run();
+    endtask
+
+    // Eight four-read messages are read back to back after cycle D of the
+    // first, so the fourth is read in D+7 to D+10. A reset asserted at the pin
+    // in D+7 is first seen at the edge that ends D+9, after which the reader
+    // is idle with one read still counted. Any cycle that then passes for a
+    // message shows in MESSAGES.
+    task automatic reset_with_one_read_left();
+      frp_packet  backlog [$];
+      frp_message first;
+      frp_message second;
+      int         first_id;
+      int         second_id;
+      int         reset_cycle;
+      trace_everything(1);
+      config_read_wait(REG_IDENT);
+      for (int vc = 0; vc < 8; vc++)
+        backlog.push_back(message(vc, 5, 5));
+      for (int step = 0; step < 4; step++)
+        foreach (backlog[i])
+          send_next(backlog[i]);
+      send_next(backlog[0]);
+      first_id = last_flit_id;
+      send_next(backlog[1]);
+      second_id = last_flit_id;
+      for (int i = 2; i < 8; i++)
+        send_next(backlog[i]);
+
+      wait_processed(first_id);
+      first = flit_table[first_id].message;
+      for (int limit = 0; limit < 100 && first.d_seen == NEVER; limit++)
+        @(negedge core_clk);
+      if (first.d_seen == NEVER) begin
+        frp_log::error("stimulus: no trigger from the first message of the backlog");
+        return;
+      end
+      reset_cycle = first.d_seen + 7;
+      while (cycle < reset_cycle - 1)
+        @(negedge core_clk);
+      core_reset_assert();
+      if (cycle != reset_cycle)
+        frp_log::error($sformatf("stimulus: core reset asserted in cycle %0d, planned for %0d", cycle, reset_cycle));
+      wait_cycles(12);
+      core_rst_n = 1'b1;
+      model.core_reset_released(cycle);
+      board.core_reset_released(cycle);
+      second = flit_table[second_id].message;
+      if (second == null || second.d_seen != first.d_seen + 4)
+        frp_log::error("stimulus: the backlog was not read back to back");
+      wait_cycles(16);
+      config_read_wait(REG_MESSAGES);
     endtask
 
     // ---- Link reset in mid-traffic ----
@@ -968,6 +1050,60 @@ module frp_tb;
         send_packet(backlog[i]);
     endtask
 
+    // Four flits open on VCs 0 to 30 but one, then their last flits in VC
+    // order, which keeps the reader busy for about 120 cycles
+    task automatic reader_backlog(int skip_vc);
+      frp_packet backlog [$];
+      for (int vc = 0; vc < 31; vc++)
+        if (vc != skip_vc)
+          backlog.push_back(message(vc, 5, 5));
+      for (int step = 0; step < 5; step++)
+        foreach (backlog[i])
+          send_next(backlog[i]);
+    endtask
+
+    task automatic wait_processed(int id);
+      int limit;
+      limit = 4000;
+      while (!flit_table[id].processed && limit > 0) begin
+        @(negedge core_clk);
+        limit--;
+      end
+      if (!flit_table[id].processed)
+        frp_log::error($sformatf("flit %0d never reached the model", id));
+    endtask
+
+    // The case holds only if the flit met a ring that was full for certain
+    task automatic check_full_ring(int id);
+      wait_processed(id);
+      if (flit_table[id].slots_used != RING_SLOTS || flit_table[id].slots_releasing != 0)
+        frp_log::error($sformatf("stimulus: flit %0d met %0d slots used, %0d maybe released, not a full ring",
+                                 id, flit_table[id].slots_used, flit_table[id].slots_releasing));
+    endtask
+
+    // Exactly one drop of the kind on each VC from low to high since the mark
+    function automatic void check_drops(int first_event, int kind, int vc_low, int vc_high);
+      int seen [VC_COUNT];
+      foreach (seen[v])
+        seen[v] = 0;
+      for (int i = first_event; i < model.events.size(); i++) begin
+        if (model.events[i].kind != kind || model.events[i].vc < vc_low || model.events[i].vc > vc_high)
+          frp_log::error($sformatf("model: drop of kind %0d on vc %0d, expected only kind %0d on vcs %0d..%0d",
+                                   model.events[i].kind, model.events[i].vc, kind, vc_low, vc_high));
+        else
+          seen[model.events[i].vc]++;
+      end
+      for (int v = vc_low; v <= vc_high; v++)
+        if (seen[v] != 1)
+          frp_log::error($sformatf("model: %0d drops on vc %0d, expected 1", seen[v], v));
+    endfunction
+
+    task automatic read_drop_counters(int vc);
+      config_read_wait(REG_PROTOCOL);
+      config_read_wait(REG_OVERFLOW);
+      config_read_wait(REG_VC_DROPS + vc / 4);
+    endtask
+
     // Each protocol rule once on one VC: an orphan continuation, a sixth flit
     // that is last, a first flit on an open message, an illegal class, and
     // a good message after them.
@@ -994,6 +1130,8 @@ module frp_tb;
     task automatic run_drops();
       frp_packet packet;
       frp_packet sequences [$];
+      int        first_event;
+      int        bad_id;
       power_on();
       trace_everything(0);
       config_read_wait(REG_IDENT);
@@ -1105,6 +1243,42 @@ module frp_tb;
           send_packet(message(vc, 4, 5));
       drain();
       config_read_wait(REG_OVERFLOW);
+
+      // Illegal continuation on a full ring counts as a protocol error
+      first_event = model.events.size();
+      reader_backlog(7);
+      repeat (3)
+        send_packet(message(7, 5, 5));
+      send_flit(first_flit(7, 5, 1'b0));
+      send_flit(continuation(7, 6, 1'b0));
+      bad_id = last_flit_id;
+      send_flit(continuation(7, 5, 1'b1));
+      drain();
+      send_packet(message(7, 5, 1));
+      drain();
+      check_full_ring(bad_id);
+      check_drops(first_event, EVENT_PROTOCOL, 7, 7);
+      read_drop_counters(7);
+
+      // Sixth flit on a full ring counts as a protocol error
+      first_event = model.events.size();
+      reader_backlog(7);
+      repeat (2)
+        send_packet(message(7, 5, 5));
+      send_packet(message(7, 5, 1));
+      send_flit(first_flit(7, 5, 1'b0));
+      repeat (4)
+        send_flit(continuation(7, 5, 1'b0));
+      send_flit(continuation(7, 5, 1'b1));
+      bad_id = last_flit_id;
+      drain();
+      check_full_ring(bad_id);
+      if (model.state[7] != STATE_IDLE)
+        frp_log::error($sformatf("model: vc 7 in state %0d after the sixth flit, expected idle", model.state[7]));
+      send_packet(message(7, 5, 1));
+      drain();
+      check_drops(first_event, EVENT_PROTOCOL, 7, 7);
+      read_drop_counters(7);
       finish_run();
     endtask
 
@@ -1157,6 +1331,52 @@ module frp_tb;
         end
         send_interleaved(packets);
       end
+      drain();
+
+      // More slots held than a count of open flits allows: 31 messages wait
+      // for the reader while 155 flits of six-flit messages arrive.
+      begin
+        frp_packet held [$];
+        frp_packet long_packets [$];
+        int        first_event;
+        int        held_id;
+        first_event = model.events.size();
+        model.queue_peak = 0;
+        for (int vc = 0; vc < 31; vc++)
+          held.push_back(message(vc, 5, 5));
+        for (int step = 0; step < 5; step++)
+          foreach (held[i])
+            send_next(held[i]);
+        for (int vc = 0; vc < 31; vc++) begin
+          frp_packet packet;
+          packet = new(vc);
+          packet.length = 6;
+          packet.flits.push_back(first_flit(vc, 5, 1'b0));
+          repeat (4)
+            packet.flits.push_back(continuation(vc, 5, 1'b0));
+          packet.flits.push_back(continuation(vc, 5, 1'b1));
+          long_packets.push_back(packet);
+        end
+        for (int step = 0; step < 5; step++)
+          foreach (long_packets[i])
+            send_next(long_packets[i]);
+        held_id = last_flit_id;
+        foreach (long_packets[i])
+          send_next(long_packets[i]);
+        drain();
+        wait_processed(held_id);
+        $display("INFO %0d slots held for certain after the fifth flits, completion queue peak (model estimate) %0d",
+                 flit_table[held_id].slots_held, model.queue_peak);
+        if (flit_table[held_id].slots_held <= 129)
+          frp_log::error($sformatf("stimulus: %0d slots held, not more than 129", flit_table[held_id].slots_held));
+        if (model.queue_peak > 94)
+          frp_log::error($sformatf("completion queue estimate %0d above the bound of 94", model.queue_peak));
+        check_drops(first_event, EVENT_PROTOCOL, 0, 30);
+        config_read_wait(REG_PROTOCOL);
+        config_read_wait(REG_OVERFLOW);
+        for (int w = 0; w < 8; w++)
+          config_read_wait(REG_VC_DROPS + w);
+      end
       finish_run();
     endtask
 
@@ -1173,6 +1393,34 @@ module frp_tb;
         copy.flits.push_back(flit);
       end
       return copy;
+    endfunction
+
+    logic [63:0] patterns [FILTER_COUNT][20];
+
+    function automatic int compare_address(int filter, int word);
+      return word < 10 ? match_address(filter, word) : mask_address(filter, word - 10);
+    endfunction
+
+    // Distinct and nonzero in both forms, within the 32 bits of words 9 and 19
+    function automatic void compare_patterns(int filter);
+      bit fresh;
+      do begin
+        fresh = 1'b1;
+        for (int k = 0; k < 20; k++) begin
+          patterns[filter][k] = k == 1 ? ~patterns[filter][0] : random.next64();
+          if (k == 9 || k == 19)
+            patterns[filter][k][63:32] = '0;
+        end
+        for (int k = 0; k < 20; k++) begin
+          logic [63:0] width_mask;
+          width_mask = k == 9 || k == 19 ? 64'h0000_0000_FFFF_FFFF : '1;
+          if (patterns[filter][k] == 0 || (~patterns[filter][k] & width_mask) == 0)
+            fresh = 1'b0;
+          for (int j = 0; j < k; j++)
+            if (patterns[filter][j] == patterns[filter][k])
+              fresh = 1'b0;
+        end
+      end while (!fresh);
     endfunction
 
     // A packet between two messages that the reader takes back to back
@@ -1232,6 +1480,20 @@ module frp_tb;
         end
         config_read_wait(control_address(f));
         config_read_wait(count_address(f));
+      end
+
+      // Every match and mask word twice, as a pattern and as its complement.
+      // Words 0 and 1 of each filter are complements, so every bit of every
+      // word is read while another word of that filter holds the other value.
+      for (int f = 0; f < FILTER_COUNT; f++)
+        compare_patterns(f);
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int f = 0; f < FILTER_COUNT; f++)
+          for (int k = 0; k < 20; k++)
+            config_write(compare_address(f, k), phase == 0 ? patterns[f][k] : ~patterns[f][k]);
+        for (int f = 0; f < FILTER_COUNT; f++)
+          for (int k = 0; k < 20; k++)
+            config_read_wait(compare_address(f, k));
       end
 
       // Commands other than read and write are ignored
@@ -1519,6 +1781,107 @@ module frp_tb;
       finish_run();
     endtask
 
+    // ---- Core reset clocked by scan_clk ----
+
+    task automatic scan_clock_pulse();
+      scan_clk = 1'b1;
+      #5.0;
+      scan_clk = 1'b0;
+      #5.0;
+    endtask
+
+    // With scan_mode set every register takes scan_clk, so a core reset held
+    // at the pin must wait for scan_clk edges while core_clk keeps running.
+    task automatic run_scan_clock();
+      frp_packet    packet;
+      logic [159:0] held_data;
+      logic [7:0]   held_trigger;
+      int           waited;
+      power_on();
+      trace_everything(5);
+      config_read_wait(REG_IDENT);
+
+      // Two records waiting behind a low trace_ready
+      ready_mode = READY_LOW;
+      wait_cycles(4);
+      send_packet(message(3, 0, 1));
+      packet = message(4, 5, 2);
+      send_packet(packet);
+      @(negedge scan_clk);
+      scan_clock_held = 1'b1;
+
+      // Stop in the cycle in which the second trigger is on the pins
+      waited = 0;
+      forever begin
+        frp_message second;
+        @(negedge core_clk);
+        #0.001;
+        second = flit_table[last_flit_id].message;
+        if (second != null && second.trigger_seen)
+          break;
+        waited++;
+        if (waited == 400) begin
+          frp_log::error("stimulus: the second trigger never came");
+          break;
+        end
+      end
+      if (trace_valid !== 1'b1 || trigger === 8'h00)
+        frp_log::error($sformatf("trace_valid %b trigger %b when scan_mode rises, expected a record and a trigger",
+                                 trace_valid, trigger));
+      held_data    = trace_data;
+      held_trigger = trigger;
+      monitor_on   = 1'b0;
+      scan_mode    = 1'b1;
+      core_rst_n   = 1'b0;
+
+      // Nothing moves on core_clk
+      repeat (40) begin
+        @(negedge core_clk);
+        if (trace_valid !== 1'b1 || trace_data !== held_data || trigger !== held_trigger)
+          frp_log::error($sformatf("cycle %0d: outputs moved on core_clk in scan mode (trace_valid %b trigger %b)",
+                                   cycle, trace_valid, trigger));
+      end
+
+      // The reset passes two synchronizer stages, then clears the outputs
+      for (int edge_count = 1; edge_count <= 5; edge_count++) begin
+        scan_clock_pulse();
+        if (trigger !== 8'h00)
+          frp_log::error($sformatf("trigger %b after scan_clk edge %0d", trigger, edge_count));
+        if (trace_valid !== (edge_count < 3))
+          frp_log::error($sformatf("trace_valid %b after scan_clk edge %0d of the core reset",
+                                   trace_valid, edge_count));
+      end
+      core_rst_n = 1'b1;
+      repeat (4)
+        scan_clock_pulse();
+      if (trace_valid !== 1'b0 || trigger !== 8'h00)
+        frp_log::error($sformatf("trace_valid %b trigger %b after the reset in scan mode", trace_valid, trigger));
+      model.scan_reset_taken();
+
+      // Back to core_clk with both mux inputs low, then a clean reset
+      @(negedge core_clk);
+      #0.001;
+      scan_mode = 1'b0;
+      scan_clock_held = 1'b0;
+      core_reset_assert();
+      monitor_on = 1'b1;
+      wait_cycles(12);
+      core_rst_n = 1'b1;
+      model.core_reset_released(cycle);
+      board.core_reset_released(cycle);
+      ready_mode = READY_HIGH;
+      wait_cycles(8);
+
+      // Counters cleared, alignment kept, traffic traced again
+      config_read_wait(REG_MESSAGES);
+      config_read_wait(REG_TRACE_DROPS);
+      config_read_wait(REG_STATUS);
+      trace_everything(6);
+      for (int vc = 0; vc < 8; vc++)
+        send_packet(message(vc, 5, 1 + random.below(5)));
+      finish_run();
+    endtask
+
   endclass
 
   frp_runner runner;
@@ -1542,6 +1905,7 @@ module frp_tb;
       "back_to_back":    runner.run_back_to_back();
       "ready_toggle":    runner.run_ready_toggle();
       "trigger_latency": runner.run_trigger_latency();
+      "scan_clock":      runner.run_scan_clock();
       default: begin
         $display("BENCH FAIL: no run named %s", test_name);
         $finish;

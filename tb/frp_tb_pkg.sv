@@ -258,6 +258,9 @@ package frp_tb_pkg;
     longint       last_capture_ps;
     longint       lane0_capture_ps;
     bit           processed;
+    int           slots_used;
+    int           slots_releasing;
+    int           slots_held;
     frp_message   message;
 
     function new(int id, logic [127:0] data);
@@ -269,6 +272,9 @@ package frp_tb_pkg;
       last_capture_ps  = 0;
       lane0_capture_ps = 0;
       processed        = 0;
+      slots_used       = 0;
+      slots_releasing  = 0;
+      slots_held       = 0;
       message          = null;
       foreach (capture_ps[k])
         capture_ps[k] = 0;
@@ -398,6 +404,7 @@ package frp_tb_pkg;
     longint       messages;
     longint       optional_messages;
     int           queue_peak;
+    int           slots_peak;
 
     // filters
     logic [607:0] match [FILTER_COUNT];
@@ -430,6 +437,7 @@ package frp_tb_pkg;
       link_reset_low     = 0;
       link_reset_last_flit = -1;
       queue_peak         = 0;
+      slots_peak         = 0;
       aligned            = 1;
       wipe();
     endfunction
@@ -484,6 +492,20 @@ package frp_tb_pkg;
         message.flushed = 1;
       else
         message.optional = 1;
+    endfunction
+
+    // A reset taken in scan mode has no place in the core cycle count, so
+    // every output still owed is written off at once.
+    function void scan_reset_taken();
+      foreach (expected[i]) begin
+        frp_message message;
+        message = expected[i];
+        if (message.flushed || message.generation != generation)
+          continue;
+        if ((message.has_record && !message.record_seen && !message.record_dropped)
+            || (message.trigger != 0 && !message.trigger_seen))
+          message.flushed = 1;
+      end
     endfunction
 
     function void link_reset_asserted(int cycle, int last_flit);
@@ -569,6 +591,7 @@ package frp_tb_pkg;
       end
 
       track(flit, a_low, a_high, optional);
+      count_held(flit, a_high);
     endfunction
 
     function bit harmless(logic [127:0] data);
@@ -587,6 +610,7 @@ package frp_tb_pkg;
       first   = flit.data[119];
       last    = flit.data[118];
       illegal = flit.data[122:120] >= 6 || (vc == CONFIG_VC && !(first && last));
+      ring_use(vc, a_low, a_high, flit.slots_used, flit.slots_releasing);
 
       if (first) begin
         if (state[vc] == STATE_OPEN) begin
@@ -649,6 +673,21 @@ package frp_tb_pkg;
       endcase
     endfunction
 
+    // Slots held for certain after the flit, over every VC
+    function void count_held(frp_flit flit, int a_high);
+      int held;
+      held = 0;
+      for (int vc = 0; vc < VC_COUNT; vc++) begin
+        held += (wptr[vc] - committed_rptr[vc] + 32) % 32;
+        for (int i = 0; i < releases[vc].size(); i++)
+          if (releases[vc][i].d_low - 1 <= a_high)
+            held -= releases[vc][i].length;
+      end
+      flit.slots_held = held;
+      if (held > slots_peak)
+        slots_peak = held;
+    endfunction
+
     function void restore(int vc);
       wptr[vc] = start[vc];
       open_flits[vc].delete();
@@ -663,11 +702,7 @@ package frp_tb_pkg;
 
     // A release is applied at the edge that ends its cycle D-2, so a flit in
     // tracker cycle A sees it when D-1 <= A.
-    function bit ring_full(int vc, int a_low, int a_high, int flit_id);
-      int used_most;
-      int possible;
-      bit full_most;
-      bit full_least;
+    function void ring_use(int vc, int a_low, int a_high, output int used_most, output int possible);
       while (releases[vc].size() > 0 && releases[vc][0].d_high - 1 <= a_low) begin
         committed_rptr[vc] = (committed_rptr[vc] + releases[vc][0].length) % 32;
         void'(releases[vc].pop_front());
@@ -677,6 +712,14 @@ package frp_tb_pkg;
       for (int i = 0; i < releases[vc].size(); i++)
         if (releases[vc][i].d_low - 1 <= a_high)
           possible += releases[vc][i].length;
+    endfunction
+
+    function bit ring_full(int vc, int a_low, int a_high, int flit_id);
+      int used_most;
+      int possible;
+      bit full_most;
+      bit full_least;
+      ring_use(vc, a_low, a_high, used_most, possible);
       full_most  = used_most == RING_SLOTS;
       full_least = used_most - possible == RING_SLOTS;
       if (full_most != full_least)
