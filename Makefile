@@ -79,10 +79,14 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# Everything is rebuilt from the committed files to GDS, then the sign-off
+# command and the project's own checks run. The result fails if either fails.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) synth place
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS)
+	$(MAKE) gds
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Clean

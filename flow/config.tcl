@@ -58,7 +58,10 @@ set pin_layer_horizontal M4
 set pin_layer_vertical   M5
 set lane_pin_pitch       0.576
 set lane_group_pitch     25.92
-set pin_size             {0.048 0.048}
+# Pin shapes are one track wide across the wire, as the M4 and M5 width
+# tables allow, and 0.084 um along it.
+set pin_size_horizontal  {0.084 0.024}
+set pin_size_vertical    {0.024 0.084}
 
 # ---- Power grid --------------------------------------------------------------
 

@@ -152,6 +152,12 @@ if {$column_x < $least_x} {
     set column_x [expr {$core_x0 + ceil(($least_x - $core_x0) / $macro_pitch_x) * $macro_pitch_x}]
     puts "floorplan: column moved east from [expr {$split_x - $core_x0}] to [expr {$column_x - $core_x0}] um"
 }
+
+# A macro pin on M4 lies 0.076 um from the macro's M4 obstruction. Where an
+# M5 track crosses the pin, the router drops its via onto the pin and breaks
+# the spacing to the obstruction. Three sites west of the grid no M5 track
+# crosses a pin of either half.
+set column_x   [expr {$column_x - 3 * $site_width}]
 set column_y   [expr {$core_y0 + round(($core_height - $column_height) / 2 / $macro_pitch_y) * $macro_pitch_y}]
 
 foreach inst $macros {

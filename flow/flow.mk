@@ -74,6 +74,7 @@ pictures: $(PLACE_DIR)/frp_placed.def
 # Clock trees, routing, ECO and GDS
 # ------------------------------------------------------------------------------
 
+SHIFT_SDC := constraints/frp_shift.sdc
 CTS_DIR   := $(FLOW_BUILD)/cts
 ROUTE_DIR := $(FLOW_BUILD)/route
 ECO_DIR   := $(FLOW_BUILD)/eco
@@ -83,8 +84,8 @@ CTS_INPUTS   := $(PLACE_DIR)/frp_placed.odb $(FLOW_SDC) tools/pnr.mk flow/config
                 flow/reports.tcl flow/cts.tcl
 ROUTE_INPUTS := $(CTS_DIR)/frp_cts.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
                 flow/reports.tcl flow/route.tcl
-ECO_INPUTS   := $(ROUTE_DIR)/frp_routed.odb $(ROUTE_DIR)/frp_routed.spef $(FLOW_SDC) tools/pnr.mk \
-                flow/config.tcl flow/setup.tcl flow/reports.tcl flow/eco.tcl
+ECO_INPUTS   := $(ROUTE_DIR)/frp_routed.odb $(ROUTE_DIR)/frp_routed.spef $(FLOW_SDC) $(SHIFT_SDC) \
+                tools/pnr.mk flow/config.tcl flow/setup.tcl flow/reports.tcl flow/eco.tcl
 FINAL_INPUTS := $(ECO_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl
 
 .PHONY: cts route eco gds routed-picture
@@ -124,10 +125,15 @@ $(ROUTE_DIR)/frp_routed.odb: $(ROUTE_DIR)/inputs.sha256
 	    || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 	@cat $(ROUTE_DIR)/timing_summary.rpt
 
+# The functional round reads the routed database; the shift round reads
+# what the first one wrote.
 $(ECO_DIR)/frp_eco.odb: $(ECO_DIR)/inputs.sha256
-	$(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
-	    || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
-	@grep -h "failing ends\|unchanged" $(ECO_DIR)/eco.rpt
+	$(PNR) flow/eco.tcl > $(ECO_DIR)/eco_func.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
+	FRP_ECO_MODE=shift FRP_ECO_SDC=$(SHIFT_SDC) FRP_ECO_SOURCE=$@ FRP_ECO_SPEF=$(ECO_DIR)/frp_eco.spef \
+	    $(PNR) flow/eco.tcl > $(ECO_DIR)/eco_shift.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/eco_shift.log; exit 1; }
+	@grep -h "^mode\|violations\|slack before\|slack after\|unchanged" $(ECO_DIR)/eco_func.rpt $(ECO_DIR)/eco_shift.rpt
 
 $(FINAL_DIR)/frp.gds: $(FINAL_DIR)/inputs.sha256
 	$(PNR) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \

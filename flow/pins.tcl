@@ -34,7 +34,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         if {$pin ne ""} {
             place_pin -pin_name $pin -layer $pin_layer_horizontal \
                 -location [list 0 [expr {$first + $slot * $lane_pin_pitch}]] \
-                -pin_size $pin_size -force_to_die_boundary
+                -pin_size $pin_size_horizontal -force_to_die_boundary
         }
         incr slot
     }
@@ -43,7 +43,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # ---- Core clock, south edge --------------------------------------------------
 
 place_pin -pin_name core_clk -layer $pin_layer_vertical \
-    -location [list [expr {$die_width / 2}] 0] -pin_size $pin_size -force_to_die_boundary
+    -location [list [expr {$die_width / 2}] 0] -pin_size $pin_size_vertical -force_to_die_boundary
 
 # ---- Other interfaces --------------------------------------------------------
 

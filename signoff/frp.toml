@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/frp/synth/frp.v"
-def = "build/frp/place/frp_placed.def"
+def = "build/frp/final/frp.def"
+gds = "build/frp/final/frp.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,0 +1,238 @@
+# ------------------------------------------------------------------------------
+# cts.tcl  clock trees, timing repair and legalization
+# ------------------------------------------------------------------------------
+
+source flow/config.tcl
+set input_database $place_dir/frp_placed.odb
+source flow/setup.tcl
+source flow/reports.tcl
+
+set cts_dir $build_dir/cts
+file mkdir $cts_dir
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+estimate_parasitics -placement
+
+# ---- Clock muxes at their pins ------------------------------------------------
+
+# Each clock mux is moved to its clock pin, and the mux and the net from the
+# pin are kept as they are, so that no buffer or Vt swap lands between pin
+# and mux. Every tree then starts at its mux output.
+set core [$block getCoreArea]
+foreach port [get_ports {core_clk rx_clk*}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set mux [$iterm getInst]
+        set master [$mux getMaster]
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin_box yMin]))}]
+        $mux setLocation $x $y
+        set_dont_touch [get_cells [$mux getName]]
+    }
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ---- Clock trees -------------------------------------------------------------
+
+# LVT buffers only, the Vt of the flops and clock muxes, so that the rx
+# trees reach their capture flops within 120 ps. Leaves of 40 sinks give
+# each rx tree two levels below its mux. A slew aim of 60 ps at SS keeps
+# the core_clk tree near 310 ps of insertion, where 50 ps gave 348 ps on
+# the same placement.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root    BUFx16f_ASAP7_75t_L
+
+clock_tree_synthesis \
+    -buf_list             $clock_buffers \
+    -root_buf             $clock_root \
+    -max_skew             15 \
+    -max_slew             60 \
+    -sink_clustering_size 40 \
+    -no_gate_clones
+
+report_cts -out_file $cts_dir/cts.rpt
+
+# ---- Lane trees in their regions ---------------------------------------------
+
+# The tree builder places its buffers outside any group. Each buffer that
+# drives an rx tree joins its lane's group, so that legalization keeps the
+# tree in the region at the lane's pins.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set group [$block findGroup lane_group_$lane]
+    set joined 0
+    foreach cell [get_fanout -from [get_ports rx_clk$lane] -only_cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        $group addInst $inst
+        incr joined
+    }
+    puts "lane $lane: $joined tree cells joined lane_group_$lane"
+}
+
+# ---- Lane data delay ---------------------------------------------------------
+
+# The rx clock passes the mux and two buffer levels, while each lane input
+# passes only its port buffer. Two LVT buffers before every capture flop
+# give the data path as many stages of the same Vt, so that the data to
+# clock offset stays near zero and tracks from SS to FF.
+set delay_buffer BUFx2_ASAP7_75t_L
+for {set lane 0} {$lane < 4} {incr lane} {
+    set group [$block findGroup lane_group_$lane]
+    foreach pin [get_fanout -from [get_ports [list rx_valid$lane rx_data${lane}*]] -endpoints_only] {
+        set flop [$block findInst [get_full_name [$pin instance]]]
+        for {set stage 0} {$stage < 2} {incr stage} {
+            set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+                            -location [lmap value [$flop getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+                            -buffer_name lane${lane}_data_delay -net_name lane${lane}_data_delay]
+            set inst [$block findInst [get_full_name $buffer]]
+            $group addInst $inst
+            set_dont_touch $buffer
+        }
+    }
+}
+
+# ---- Scan clock to the lanes -------------------------------------------------
+
+# In shift every register runs on scan_clk through its own mux, and each
+# lane tree is about 170 ps shorter than the core tree at SS. The lane to core
+# crossings and the scan ports of the lane chains then miss hold in shift.
+# A chain of buffers on scan_clk ahead of the four lane muxes gives the lane
+# registers the core registers' mean arrival in shift. The functional lane
+# clocks never pass it.
+proc tree_latency {clock mux corner} {
+    set total 0.0
+    set pins [register_clock_pins $clock]
+    foreach pin $pins {
+        lassign [clock_edge_arrival $pin $clock $corner] early late
+        set total [expr {$total + [mid $early $late]}]
+    }
+    lassign [clock_edge_arrival [get_pins -of_objects $mux -filter "name==Y"] $clock $corner] early late
+    return [expr {$total / [llength $pins] - [mid $early $late]}]
+}
+
+proc scan_clock_delay {mux} {
+    lassign [clock_edge_arrival [get_pins -of_objects $mux -filter "name==B1"] core_clk ss] early late
+    return [mid $early $late]
+}
+
+# Shift arrival at the registers behind each mux, less the mux itself
+proc shift_arrivals {} {
+    global lane_muxes lane_trees core_mux core_tree
+    set lanes [lmap mux $lane_muxes tree $lane_trees {expr {[scan_clock_delay $mux] + $tree}}]
+    return [list [tcl::mathfunc::min {*}$lanes] [expr {[scan_clock_delay $core_mux] + $core_tree}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_mux   [get_cells *core_clock_mux*gate*]
+set core_tree  [tree_latency core_clk $core_mux ss]
+set lane_muxes {}
+set lane_trees {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    set mux [get_cells "*lane?$lane?*rx_clock_mux*gate*"]
+    lappend lane_muxes $mux
+    lappend lane_trees [tree_latency rx_clk$lane $mux ss]
+}
+set lane_scan_pins [lmap mux $lane_muxes {get_pins -of_objects $mux -filter "name==B1"}]
+
+# scan_clk is timed as data from a temporary input delay while the chain
+# is built, since the functional mode defines no scan clock.
+set_input_delay 0 -clock core_clk [get_ports scan_clk]
+unset_dont_touch $lane_muxes
+set scan_buffer BUFx4_ASAP7_75t_L
+set stages 0
+lassign [shift_arrivals] lane_arrival core_arrival
+set shortfall [expr {$core_arrival - $lane_arrival}]
+while {$lane_arrival < $core_arrival} {
+    set shortfall [expr {$core_arrival - $lane_arrival}]
+    set buffer [insert_buffer -buffer_cell $scan_buffer -load_pins $lane_scan_pins -load_pins_on_diff_nets \
+                    -buffer_name lane_scan_delay -net_name lane_scan_delay]
+    set_dont_touch $buffer
+    incr stages
+    if {$stages > 40} {
+        error "the scan clock chain to the lanes passed 40 buffers"
+    }
+    estimate_parasitics -placement
+    lassign [shift_arrivals] lane_arrival core_arrival
+}
+
+# The last buffer stays only if it brings the lanes nearer the core.
+if {$stages > 0 && $lane_arrival - $core_arrival > $shortfall} {
+    unset_dont_touch $buffer
+    remove_buffers $buffer
+    incr stages -1
+    estimate_parasitics -placement
+    lassign [shift_arrivals] lane_arrival core_arrival
+}
+unset_input_delay -clock core_clk [get_ports scan_clk]
+set_dont_touch $lane_muxes
+puts [format "scan clock to the lanes: %d buffers, lane %.1f ps, core %.1f ps from scan_clk at SS" \
+          $stages $lane_arrival $core_arrival]
+
+detailed_placement
+
+# ---- Constraints behind the tree ---------------------------------------------
+
+# Port delays count from the mean register arrival once the tree exists, so
+# the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_trees $cts_dir/clock_tree_before_repair.rpt
+report_timing_summary $cts_dir/timing_before_repair.rpt
+
+# ---- Timing repair -----------------------------------------------------------
+
+set setup_margin 10
+set hold_margin  2
+
+# The kit's hold buffers fall under the dont-use pattern for weak cells.
+# They are freed for hold repair alone.
+set hold_cells [get_lib_cells */HB*_ASAP7_75t_R]
+
+# Sign-off found rebuffered pins and scan enable pins up to 19 ps over their
+# 320 ps slew limit at SS. Design rules are repaired first, with a margin
+# and with scan_en freed, so that the scan enable tree is buffered too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+
+# scan_en is freed for hold repair, so that the shift paths from each QN to
+# the next SI are repaired on the same trees as the functional paths. Chain
+# neighbours often hang on different branches of the tree, and about 10,000
+# of these paths sit within 10 ps at FF. The small margin keeps the hold
+# buffers near 7,500 instead of 10,300; the routed stages repair again.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---- Reports -----------------------------------------------------------------
+
+report_clock_trees $cts_dir/clock_tree.rpt
+report_timing_summary $cts_dir/timing_summary.rpt
+report_checks -scenes ss -path_delay max -group_path_count 3 -fields {slew capacitance fanout} > $cts_dir/timing_ss.rpt
+report_checks -scenes ff -path_delay min -group_path_count 3 -fields {slew capacitance fanout} > $cts_dir/hold_ff.rpt
+report_checks -scenes ss -path_delay min -group_path_count 3 > $cts_dir/hold_ss.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $cts_dir/design_rules.rpt
+report_design_area
+
+# ---- Save --------------------------------------------------------------------
+
+write_db      $cts_dir/frp_cts.odb
+write_def     $cts_dir/frp_cts.def
+write_sdc     $cts_dir/frp_cts.sdc
