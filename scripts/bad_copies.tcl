@@ -20,6 +20,9 @@ if {$fault eq "lane_delay"} {
     set pin  [get_pins {gen_lane[2].u_lane_rx.capture_data[7]$_DFF_P_/D}]
     set flop [$block findInst [get_full_name [$pin instance]]]
     set location [lmap value [$flop getLocation] {expr {double($value) / $dbu}}]
+    # After routing, the clock tree stage marks the matched lane data nets
+    # dont-touch; the copy frees the one that it edits.
+    unset_dont_touch [get_nets -of_objects $pin]
     for {set stage 0} {$stage < 6} {incr stage} {
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -location $location \
             -buffer_name selftest_delay -net_name selftest_delay
@@ -35,6 +38,10 @@ if {$fault eq "lane_delay"} {
     foreach inst [$block getInsts] {
         set name [[$inst getMaster] getName]
         if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem vt] || [string match TAPCELL* $name]} {
+            continue
+        }
+        # Dont-touch cells, the matched lane cells among them, are skipped.
+        if {[$inst isDoNotTouch]} {
             continue
         }
         if {[incr index] % 3 == 0} {

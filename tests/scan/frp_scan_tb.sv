@@ -112,6 +112,10 @@ module frp_scan_tb;
   // The macros are never reset. Their words and read registers are given
   // known values, so that every D that reads them is known at capture. The
   // simulator warns of a second writer of the model's variables here.
+  // The read registers are set again after the load shift: in its first
+  // cycles the read address comes from flops that are still unknown, which
+  // the simulator turns into an unknown read word, where silicon would read
+  // some word of the preloaded contents.
   task automatic preload_macros();
     for (int word = 0; word < 128; word++) begin
       dut.\u_reassembly_buffer.gen_bank[0].u_low.u_macro .memory[word] = {$urandom, $urandom};
@@ -123,6 +127,10 @@ module frp_scan_tb;
       dut.\u_reassembly_buffer.gen_bank[3].u_low.u_macro .memory[word] = {$urandom, $urandom};
       dut.\u_reassembly_buffer.gen_bank[3].u_high.u_macro .memory[word] = {$urandom, $urandom};
     end
+    preload_read_registers();
+  endtask
+
+  task automatic preload_read_registers();
     dut.\u_reassembly_buffer.gen_bank[0].u_low.u_macro .rdata_out = {$urandom, $urandom};
     dut.\u_reassembly_buffer.gen_bank[0].u_high.u_macro .rdata_out = {$urandom, $urandom};
     dut.\u_reassembly_buffer.gen_bank[1].u_low.u_macro .rdata_out = {$urandom, $urandom};
@@ -248,6 +256,7 @@ module frp_scan_tb;
       for (int cycle = 0; cycle < CHAIN_LONGEST; cycle++) begin
         shift_cycle();
       end
+      preload_read_registers();
       capture(capture_domain);
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         received[chain].delete();
