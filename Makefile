@@ -16,7 +16,7 @@ SIGNOFF_JOBS ?= 8
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Checks of the sign-off command that run on every landing
-CI_CHECKS    ?= lock,design,bench,mutants
+CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
 .PHONY: synth equivalence tools-check ci-signoff bench model floorplan place early check-floorplan ci signoff clean FORCE
 
