@@ -21,8 +21,8 @@ frp Block Specification carries its fix. R16 came from the derivation of
 the completion queue bound and R17 from the protocol models. Testbench
 runs are named by their +test argument. The last column names the runs
 and scripts that cover the finding and says whether they pass at the
-current state, which is the RTL at FILTER_COUNT = 6 and the placement of
-run place-5. A cover that belongs to a later stage of the flow reads "not
+current state, which is the RTL at FILTER_COUNT = 6 and the routed
+layout of run signoff-1. A cover that belongs to a later stage of the flow reads "not
 yet run", and no result is claimed for it.
 
 The findings are given in the following table.
@@ -69,8 +69,8 @@ The findings are given in the following table.
      - high
      - The synchronized core reset is part of every clock gate's enable.
      - +test=core_reset with filters configured passes. The four-state
-       reset check (no control output unknown after reset) is not yet
-       run.
+       reset check (no control output unknown after reset) passes on
+       the RTL and on the final netlist of run signoff-1.
    * - R4
      - core_rst_n pulses while the link runs. The lane FIFO read pointers
        reset while the write pointers hold, so stale words are popped,
@@ -96,8 +96,8 @@ The findings are given in the following table.
        beside the reader's release.
      - Runs place-1 to place-5 and ``make check-floorplan``. Run place-5
        gives 52.7% density west of the column and 63.6% east, and
-       check-floorplan passed 65 of 65 items on run place-4. The check is
-       not yet run on place-5, and routing is not yet run.
+       check-floorplan passed 65 of 65 items on run place-4 and runs in
+       CI. Run signoff-1 routed with no overflow and no router violation.
    * - R6
      - A message starts at pointer 14 and writes slots 14, 15, 0 and 1,
        leaving the pointer at 18. A drop rebuilds the pointer from a
@@ -126,8 +126,9 @@ The findings are given in the following table.
      - medium
      - The lane clock mux, its tree and the matched data cells are LVT,
        at about 105 ps, and LVT is the first Vt given to synthesis.
-     - The insertion and skew script on the clock tree and routed
-       databases, and the lane offset report at SS and FF. Not yet run.
+     - The insertion and skew script and the lane offset report on the
+       routed database of run signoff-1: rx insertion at most 107.8 ps at
+       SS, spread 3.2 ps, offsets within -46.5 to +7.4 ps. Passes.
    * - R9
      - The capacity of one flit per core cycle needs the lanes clocked at
        0.889 ns, but the sign-off power check allows no clock faster than
@@ -138,8 +139,8 @@ The findings are given in the following table.
        link_flits_per_kcycle. A second run clocks the lanes at the core
        period and reports flits_per_kcycle. Both are goals of the limits.
      - +test=workload (link_flits_per_kcycle 1,000) and +test=capacity
-       (flits_per_kcycle 1,000) pass in the sign-off bench check. The
-       sign-off power and goals checks are not yet run.
+       (flits_per_kcycle 1,000) pass in the sign-off bench check; the
+       power and goals checks pass in run signoff-1.
    * - R10
      - The trigger's internal budget of 384 ps would have to hold about
        300 ps of clock insertion as well as the clock-to-output delay.
@@ -147,8 +148,8 @@ The findings are given in the following table.
      - No change. The port delays are counted from the mean core_clk
        arrival at the registers, so the insertion cancels for port
        registers near the mean, which sign-off holds to 30 ps in ASAP7.
-     - Output setup slack in the sign-off timing runs, not yet run. Run
-       place-5 has no negative slack with ideal clocks.
+     - Output setup slack in the sign-off slack check of run signoff-1,
+       with port skew 17.3 ps. Passes.
    * - R11
      - The leading lane's deskew queue holds four words at 2.1 ns of skew,
        which filled the depth of 4 first planned. The outline was to be
@@ -159,7 +160,7 @@ The findings are given in the following table.
        synthesis after FILTER_COUNT is set.
      - +test=training, lanes landing about 0.7, 1.0 and 1.99 link cycles
        apart, passes. The outline was sized from the netlist at
-       FILTER_COUNT = 6 in run place-5 and is not yet frozen.
+       FILTER_COUNT = 6 in run place-5 and is frozen from commit 721c887.
    * - R12
      - VC 7's ring fills at flit 3 of a five-flit message, one drop is
        counted and the VC ignores the rest. A link reset then loses flits
@@ -198,8 +199,9 @@ The findings are given in the following table.
      - Capture stops every clock low, sets scan_en and scan_mode to 0,
        pulses one functional clock domain, stops it low and returns
        scan_mode and scan_en to 1 before shifting.
-     - A simulation of the capture sequence on the scan netlist. Not yet
-       run.
+     - ``make scan-capture``, the capture sequence on the final netlist
+       for the core domain and lane 0, and its selftest with a double
+       pulse. Passes.
    * - R15
      - Filter 0 has a zero mask and tracing enabled, so it hits every
        message. A read packet on VC 31 then asks for a trace record and a
@@ -237,8 +239,8 @@ The findings are given in the following table.
        applies only to a legal continuation with fewer than five flits
        written.
      - The messages model (``make model``), whose VARIANT 5 fails on the
-       old table, passes. The full-size cases written for the testbench
-       are not yet run.
+       old table, passes, and the full-size cases of the testbench pass
+       in the sign-off bench check.
 
 ===========================================================================
 Results at the Current State
@@ -253,11 +255,11 @@ and testbench.
 ==================================== =============================================
 Run or check                         Result
 ==================================== =============================================
-Bench, 11 runs of design.json        every run passes in the bench check (19 of
-                                     19 items) and in the simulator
+Bench, 12 runs of design.json        every run passes in the bench check (20 of
+                                     20 items) and in the simulator
 Line and branch coverage             99.5% of lines (413 of 415), 99.4% of
                                      branches (174 of 175)
-Mutants, all and control             90% (27 of 30 caught), 100% (20 of 20)
+Mutants, all and control             96.7% (29 of 30 caught), 100% (20 of 20)
 ``make model``                       messages 248,160 states in 57 s, pipeline
                                      1,091,240 states in 125 s, no error found
 ``make model-variants``              every variant fails with its expected
@@ -268,8 +270,11 @@ workload, capacity                   link_flits_per_kcycle 1,000,
                                      flits_per_kcycle 1,000
 Runs place-1 to place-5              placement and trial global route only,
                                      place-5 met setup with ideal clocks
-``make check-floorplan``             65 of 65 items on run place-4, not yet run
-                                     on place-5
+``make check-floorplan``             65 of 65 items on run place-4, in CI
+                                     on the placement of each landing
+Run signoff-1, full sign-off         SIGNOFF PASS, 28 checks passed, both modes
+                                     at every corner
+``make own-checks`` on signoff-1     6 checks and 6 selftests pass
 ==================================== =============================================
 
 ===========================================================================
@@ -326,10 +331,6 @@ The following items are open at the current state:
 * No run is known to place a flit in the aligner's flit register in the
   first cycle in which the tracker sees a link reset, so the rule that
   discards such a flit without a count is not shown by a test.
-* ``make check-floorplan`` has not been run on run place-5, and the three
-  overflowing global-route edges of that run were not located.
-* The clock trees, hold repair, detailed routing, extraction, static IR
-  drop, the sign-off timing, power and goals checks, the insertion and
-  skew script, the lane offset report, the four-state reset check and the
-  scan capture simulation are not yet run.
-* The outline is not yet frozen.
+* About 7,400 hold buffers stand in the routed design, 4,952 of them on
+  scan inputs (run signoff-1).
+* The RTL, the outline and the pins are frozen from commit 721c887.

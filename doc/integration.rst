@@ -181,3 +181,13 @@ report       timing, within ±60 ps
 The macro's Liberty view is typical only. Its timing carries a 10% derate,
 and every figure of the block's Liberty that rests on a macro path is an
 estimate. The lane interface arcs do not pass through a macro.
+
+RTL Freeze
+==========
+
+From commit 721c887 on, the RTL, the outline and the pin placement of
+``frp`` are frozen. The die is 108.486 by 160.380 um (17,399 um²) and the
+core 104.166 by 156.060 um (16,256 um²); the pins stand where the floorplan's
+pin script places them, lanes on the west edge in lane order with each
+lane's clock centred. A later RTL change names in its commit the report,
+review or failing test that calls for it.
