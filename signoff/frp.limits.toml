@@ -102,3 +102,17 @@ min = 1000
 [[goal]]
 figure = "bench_flits_per_kcycle"
 min = 1000
+
+# Trigger bound: at most 16 core cycles from the last flit leaving the lane
+# FIFOs to the trigger output, for messages of every length
+
+[[goal]]
+figure = "bench_trigger_latency_max_cycles"
+max = 16
+
+# Outline fixed at RTL freeze: 56% starting utilization of the frozen netlist
+# and the eight macros, die 108.486 x 160.380 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 17400
