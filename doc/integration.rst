@@ -118,11 +118,10 @@ muxes and captures across clock domains:
 Pins and Floorplan
 ===========================================================================
 
-The block is a rectangle about 1.5 times as tall as it is wide. In the
-current placement (run place-5) the die is 108.486 × 160.380 um. The
-outline is not yet frozen and may change with the netlist until RTL
-freeze. Its derivation is given in the frp Block Specification, section
-"Floorplan". The pin sides are given in the following table.
+The block is a rectangle about 1.5 times as tall as it is wide. The die
+is 108.486 × 160.380 um and the core 104.166 × 156.060 um, frozen with the
+RTL and the pins at commit 721c887. The derivation is given in the frp
+Block Specification, section "Floorplan". The pin sides are given in the following table.
 
 ========= ==============================================================
 Edge      Pins

@@ -999,9 +999,13 @@ of 6,863.1 um² at FILTER_COUNT = 6 the core needs (6,863.1 + 2,247.2) /
 0.56 = 16,268 um². The width is √(16,268 / 1.5) = 104.14 um, rounded to
 1,929 sites of 0.054 um (104.166 um), and the height is rounded to 578
 rows of 0.27 um (156.060 um). The die adds a margin of 2.16 um on each
-side. The outline is sized again from every new netlist, because one
-filter moves about 580 um² of cells, and it is frozen at RTL freeze. It is
-not yet frozen.
+side, so the die is 108.486 × 160.380 um (17,399 um²).
+
+This outline was derived from the netlist of run place-5 and frozen with
+the RTL at commit 721c887. The floorplan now takes the core as a fixed
+input and only measures the share that a netlist and the macros fill. The
+floorplan check fails when that share leaves the window of 55% to 57%,
+which holds about 160 um² of cells on either side of the frozen netlist.
 
 The figures measured at placement in run place-5 are given in the
 following table.

@@ -92,6 +92,8 @@ set west_share [expr {$west_area / $cell_area}]
 
 # ---- Outline -----------------------------------------------------------------
 
+# The core is fixed. Only the netlist's share of it is measured here.
+
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -101,12 +103,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set site_count  [expr {int(round($core_width / $site_width))}]
-set core_width  [expr {$site_count * $site_width}]
-set row_count   [expr {int(round($core_area / $core_width / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
+set site_count  [expr {round($core_width / $site_width)}]
+set row_count   [expr {round($core_height / $row_height)}]
+if {abs($site_count * $site_width - $core_width) > 1e-6 || abs($row_count * $row_height - $core_height) > 1e-6} {
+    error "the core $core_width x $core_height um is off the site grid"
+}
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: the netlist and macros fill %.2f%% of the frozen core" [expr {100 * $utilization}]]
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -220,7 +223,7 @@ puts $report [format "%-24s %12.3f um" core_width $core_width]
 puts $report [format "%-24s %12.3f um" core_height $core_height]
 puts $report [format "%-24s %12.3f um" die_width $die_width]
 puts $report [format "%-24s %12.3f um" die_height $die_height]
-puts $report [format "%-24s %12.4f" utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-24s %12.4f" utilization $utilization]
 puts $report [format "%-24s %12.3f um" column_x_split [expr {$split_x - $core_x0}]]
 puts $report [format "%-24s %12.3f um" column_x [expr {$column_x - $core_x0}]]
 puts $report [format "%-24s %12.3f um" column_y [expr {$column_y - $core_y0}]]

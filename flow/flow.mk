@@ -50,7 +50,8 @@ check-floorplan: $(PLACE_DIR)/frp_placed.def
 	@tail -1 $(PLACE_DIR)/check_floorplan.rpt
 
 # The check must fail on a copy of the placed design with one low macro
-# mirrored about the x axis, and on that item.
+# mirrored about the x axis, and on a netlist that lost half its unnamed
+# cells, each on that item.
 SELFTEST_DIR := $(PLACE_DIR)/selftest
 
 check-floorplan-selftest: $(PLACE_DIR)/frp_placed.def
@@ -64,6 +65,14 @@ check-floorplan-selftest: $(PLACE_DIR)/frp_placed.def
 	@grep -E "^orientation low bank [0-9] +MX +R0 +FAIL" $(SELFTEST_DIR)/check_floorplan.rpt \
 	    || { echo "selftest: the check failed, but not on the flipped macro"; exit 1; }
 	@echo "check-floorplan-selftest: the flipped macro was caught"
+	awk '/^ *[A-Za-z0-9_]+ +_[0-9]*[0-4]_ *\($$/ { skip = 1 } !skip { print } skip && /^ *\);/ { skip = 0 }' \
+	    $(FLOW_NETLIST) > $(SELFTEST_DIR)/thinned_netlist.v
+	@if FRP_NETLIST=$(SELFTEST_DIR)/thinned_netlist.v FRP_CHECK_REPORT=$(SELFTEST_DIR)/check_thinned.rpt \
+	    $(PNR) scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check_thinned.log 2>&1; then \
+	    echo "selftest: the check passed a netlist that fills too little of the core"; exit 1; fi
+	@grep -E "^utilization at floorplan +0\.[0-9]+ +0\.55 to 0\.57 +FAIL" $(SELFTEST_DIR)/check_thinned.rpt \
+	    || { echo "selftest: the check failed, but not on the utilization"; exit 1; }
+	@echo "check-floorplan-selftest: the thinned netlist was caught"
 
 # ---- Pictures ----------------------------------------------------------------
 

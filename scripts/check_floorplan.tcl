@@ -148,12 +148,17 @@ if {$synth_cells == 0.0} {
 
 # ---- Outline -----------------------------------------------------------------
 
+set frozen_width  $core_width
+set frozen_height $core_height
 set core_width  [expr {[$core xMax] - [$core xMin]}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 set core_area   [expr {double($core_width) * $core_height / ($dbu * $dbu)}]
 set utilization [expr {($synth_cells + $synth_macros) / $core_area}]
-result "utilization at floorplan" [format %.4f $utilization] "$target_utilization +-0.005" \
-    [expr {abs($utilization - $target_utilization) <= 0.005}]
+lassign $utilization_window utilization_low utilization_high
+result "utilization at floorplan" [format %.4f $utilization] "$utilization_low to $utilization_high" \
+    [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}]
+result "core outline" "[um $core_width] x [um $core_height]" "$frozen_width x $frozen_height frozen" \
+    [expr {[um $core_width] == [format %.3f $frozen_width] && [um $core_height] == [format %.3f $frozen_height]}]
 set ratio [expr {double($core_height) / $core_width}]
 result "core aspect (height/width)" [format %.3f $ratio] "$aspect_ratio +-0.05" \
     [expr {abs($ratio - $aspect_ratio) <= 0.05}]
