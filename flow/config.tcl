@@ -85,6 +85,10 @@ set lane_chain_count     4
 set core_chain_count     16
 set chain_balance        0.05
 set sync_first_stage     *stage1_q*
+# Registers that a held reset sets: synchronous resets as synthesis names
+# them, and the second stage of each reset synchronizer. Lane chains have no
+# register of the first kind, because the lane's reset folds into enables.
+set reset_flop_patterns  {*$_SDFF* *reset_sync.stage2_q*}
 
 # ---- Placement ---------------------------------------------------------------
 

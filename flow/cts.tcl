@@ -6,6 +6,7 @@ source flow/config.tcl
 set input_database $place_dir/frp_placed.odb
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/scan.tcl
 
 set cts_dir $build_dir/cts
 file mkdir $cts_dir
@@ -75,6 +76,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
     puts "lane $lane: $joined tree cells joined lane_group_$lane"
 }
 
+# ---- Scan chains by clock leaf ------------------------------------------------
+
+restitch_scan_chains $place_dir/scan_chains.txt $cts_dir/scan_chains.txt
+
 # ---- Lane data delay ---------------------------------------------------------
 
 # The rx clock passes the mux and two buffer levels, while each lane input
@@ -103,8 +108,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # lane tree is about 170 ps shorter than the core tree at SS. The lane to core
 # crossings and the scan ports of the lane chains then miss hold in shift.
 # A chain of buffers on scan_clk ahead of the four lane muxes gives the lane
-# registers the core registers' mean arrival in shift. The functional lane
-# clocks never pass it.
+# registers the core registers' mean arrival in shift, less a lead of 15 ps
+# at SS. The lead keeps the lane capture flops ahead of the tester's input
+# timing, which counts from the mean arrival, and costs only a few hold
+# buffers on the lane to core paths. The functional lane clocks never pass
+# it.
 proc tree_latency {clock mux corner} {
     set total 0.0
     set pins [register_clock_pins $clock]
@@ -146,11 +154,12 @@ set lane_scan_pins [lmap mux $lane_muxes {get_pins -of_objects $mux -filter "nam
 set_input_delay 0 -clock core_clk [get_ports scan_clk]
 unset_dont_touch $lane_muxes
 set scan_buffer BUFx4_ASAP7_75t_L
+set lane_lead   15.0
 set stages 0
 lassign [shift_arrivals] lane_arrival core_arrival
-set shortfall [expr {$core_arrival - $lane_arrival}]
-while {$lane_arrival < $core_arrival} {
-    set shortfall [expr {$core_arrival - $lane_arrival}]
+set shortfall [expr {$core_arrival - $lane_lead - $lane_arrival}]
+while {$lane_arrival < $core_arrival - $lane_lead} {
+    set shortfall [expr {$core_arrival - $lane_lead - $lane_arrival}]
     set buffer [insert_buffer -buffer_cell $scan_buffer -load_pins $lane_scan_pins -load_pins_on_diff_nets \
                     -buffer_name lane_scan_delay -net_name lane_scan_delay]
     set_dont_touch $buffer
@@ -162,11 +171,29 @@ while {$lane_arrival < $core_arrival} {
     lassign [shift_arrivals] lane_arrival core_arrival
 }
 
-# The last buffer stays only if it brings the lanes nearer the core.
-if {$stages > 0 && $lane_arrival - $core_arrival > $shortfall} {
+# One buffer moves the lanes by about 45 ps at SS, so the last one is sized,
+# or removed, to bring the lanes nearest their target.
+if {$stages > 0} {
+    set best_master [get_property $buffer ref_name]
+    set best_error  [expr {abs($lane_arrival + $lane_lead - $core_arrival)}]
     unset_dont_touch $buffer
-    remove_buffers $buffer
-    incr stages -1
+    foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                    BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+        replace_cell $buffer $master
+        estimate_parasitics -placement
+        lassign [shift_arrivals] lane_arrival core_arrival
+        if {abs($lane_arrival + $lane_lead - $core_arrival) < $best_error} {
+            set best_master $master
+            set best_error  [expr {abs($lane_arrival + $lane_lead - $core_arrival)}]
+        }
+    }
+    replace_cell $buffer $best_master
+    set_dont_touch $buffer
+    if {$shortfall < $best_error} {
+        unset_dont_touch $buffer
+        remove_buffers $buffer
+        incr stages -1
+    }
     estimate_parasitics -placement
     lassign [shift_arrivals] lane_arrival core_arrival
 }

@@ -90,7 +90,7 @@ ECO_DIR   := $(FLOW_BUILD)/eco
 FINAL_DIR := $(FLOW_BUILD)/final
 
 CTS_INPUTS   := $(PLACE_DIR)/frp_placed.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
-                flow/reports.tcl flow/cts.tcl
+                flow/reports.tcl flow/scan.tcl flow/cts.tcl
 ROUTE_INPUTS := $(CTS_DIR)/frp_cts.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
                 flow/reports.tcl flow/route.tcl
 ECO_INPUTS   := $(ROUTE_DIR)/frp_routed.odb $(ROUTE_DIR)/frp_routed.spef $(FLOW_SDC) $(SHIFT_SDC) \
@@ -154,6 +154,32 @@ $(FINAL_DIR)/frp.gds: $(FINAL_DIR)/inputs.sha256
 routed-picture: $(FINAL_DIR)/frp.gds
 	QT_QPA_PLATFORM=offscreen FRP_PICTURE_MODE=routed FRP_PICTURE_DEF=$(FINAL_DIR)/frp.def \
 	    $(OPENROAD) scripts/picture.tcl
+
+# ---- Final floorplan and scan check ------------------------------------------
+
+# The same check on the final layout, with the chains as the clock tree
+# stage ordered them. A listing with two stages of chain 5 swapped must fail
+# on the chain links.
+check-final-floorplan: $(FINAL_DIR)/frp.gds
+	FRP_CHECK_DEF=$(FINAL_DIR)/frp.def FRP_CHECK_CHAINS=$(CTS_DIR)/scan_chains.txt \
+	    FRP_CHECK_REPORT=$(FINAL_DIR)/check_floorplan.rpt \
+	    $(PNR) scripts/check_floorplan.tcl > $(FINAL_DIR)/check_floorplan.log 2>&1 \
+	    || { cat $(FINAL_DIR)/check_floorplan.rpt; exit 1; }
+	@tail -1 $(FINAL_DIR)/check_floorplan.rpt
+
+check-final-floorplan-selftest: $(FINAL_DIR)/frp.gds
+	@mkdir -p $(FINAL_DIR)/selftest
+	awk '$$1 == 5 && $$2 == 11 { held = $$0; next } { print } $$1 == 5 && $$2 == 12 { print held }' \
+	    $(CTS_DIR)/scan_chains.txt > $(FINAL_DIR)/selftest/swapped_chains.txt
+	@if FRP_CHECK_DEF=$(FINAL_DIR)/frp.def FRP_CHECK_CHAINS=$(FINAL_DIR)/selftest/swapped_chains.txt \
+	    FRP_CHECK_REPORT=$(FINAL_DIR)/selftest/check_floorplan.rpt \
+	    $(PNR) scripts/check_floorplan.tcl > $(FINAL_DIR)/selftest/check_floorplan.log 2>&1; then \
+	    echo "selftest: the check passed a listing with two stages swapped"; exit 1; fi
+	@grep -E "^chain links broken +[1-9]" $(FINAL_DIR)/selftest/check_floorplan.rpt \
+	    || { echo "selftest: the check failed, but not on the chain links"; exit 1; }
+	@echo "check-final-floorplan-selftest: the swapped stages were caught"
+
+.PHONY: check-final-floorplan check-final-floorplan-selftest
 
 # ---- Placement gate ----------------------------------------------------------
 

@@ -47,10 +47,10 @@ proc swap_scan_flops {} {
 
 # ---- Chain stitching ---------------------------------------------------------
 
-proc chain_order {flops} {
-    # Serpentine through bands of 4 rows, so that each link stays short.
+proc chain_order {flops {band_rows 4}} {
+    # Serpentine through bands of rows, so that each link stays short.
     set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
-    set band_height [expr {4 * $row_height}]
+    set band_height [expr {$band_rows * $row_height}]
     set keyed {}
     foreach flop $flops {
         lassign [$flop getLocation] x y
@@ -117,25 +117,7 @@ proc stitch_scan_chains {listing_file} {
         }
     }
 
-    # No chain may end on the first stage of a synchronizer.
-    set fixed {}
-    foreach chain $chains {
-        lassign $chain clock flops
-        set last [expr {[llength $flops] - 1}]
-        set index $last
-        while {$index >= 0 && [string match $sync_first_stage [[lindex $flops $index] getName]]} {
-            incr index -1
-        }
-        if {$index < 0} {
-            error "chain on $clock holds only synchronizer first stages"
-        }
-        if {$index != $last} {
-            set end [lindex $flops $index]
-            set flops [concat [lreplace $flops $index $index] [list $end]]
-        }
-        lappend fixed [list $clock $flops]
-    }
-    set chains $fixed
+    set chains [lmap chain $chains {chain_end_fixed $chain}]
 
     # Stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -162,7 +144,40 @@ proc stitch_scan_chains {listing_file} {
     }
     global_connect
 
-    # Listing for the checks and the shift simulation
+    write_chain_listing $chains $listing_file
+    puts "scan: [llength $chains] chains written to $listing_file"
+}
+
+# ---- Chain ends --------------------------------------------------------------
+
+# A chain ends on a flop that the synchronous reset clears, so that scan_out
+# is known after reset, and never on a synchronizer's first stage. The last
+# such flop is moved to the end.
+proc chain_end_fixed {chain} {
+    global sync_first_stage reset_flop_patterns
+    lassign $chain clock flops
+    set index [expr {[llength $flops] - 1}]
+    while {$index >= 0} {
+        set name [[lindex $flops $index] getName]
+        set reset 0
+        foreach pattern $reset_flop_patterns {
+            set reset [expr {$reset || [string match $pattern $name]}]
+        }
+        if {$reset && ![string match $sync_first_stage $name]} {
+            break
+        }
+        incr index -1
+    }
+    if {$index < 0} {
+        error "chain on $clock holds no reset flop outside the synchronizer first stages"
+    }
+    set end [lindex $flops $index]
+    return [list $clock [concat [lreplace $flops $index $index] [list $end]]]
+}
+
+# ---- Chain listing -----------------------------------------------------------
+
+proc write_chain_listing {chains listing_file} {
     set listing [open $listing_file w]
     puts $listing "# Scan chains of frp, written by flow/scan.tcl. Every SDFH stage inverts (QN to SI)."
     puts $listing [format "# %-5s %-9s %-12s %-13s %s" chain clock scan_in scan_out length]
@@ -183,7 +198,173 @@ proc stitch_scan_chains {listing_file} {
         incr index
     }
     close $listing
-    puts "scan: [llength $chains] chains written to $listing_file"
+}
+
+# ---- Chains by clock leaf ----------------------------------------------------
+
+# Once the clock trees exist, each domain's flops are chained leaf by leaf:
+# the leaf buffers in a serpentine over the core, and the flops of one leaf
+# in placement order. Chain neighbours then share a leaf or hang on
+# neighbouring leaves, so that the shift path from QN to SI needs no hold
+# buffer. The core domain is cut into equal chains again, and each chain
+# keeps its scan ports.
+proc restitch_scan_chains {old_listing new_listing} {
+    global lane_chain_count core_chain_count
+    set block [ord::get_db_block]
+
+    # Old chains, their head nets and their tails toward scan_out
+    set clocks {}
+    set members [dict create]
+    set listing [open $old_listing]
+    while {[gets $listing line] >= 0} {
+        if {[regexp {^chain\s+(\d+)\s+(\S+)} $line -> index clock]} {
+            lappend clocks $clock
+        } elseif {[regexp {^(\d+)\s+\d+\s+(\S+)$} $line -> index name]} {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "chain $index member $name is not in the design"
+            }
+            dict lappend members $index $inst
+        }
+    }
+    close $listing
+    set chain_count [llength $clocks]
+    if {$chain_count != $lane_chain_count + $core_chain_count} {
+        error "$old_listing lists $chain_count chains"
+    }
+
+    set heads {}
+    set tails {}
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set flops [dict get $members $index]
+        lappend heads [[[lindex $flops 0] findITerm SI] getNet]
+        lappend tails [scan_tail $block $index [[[lindex $flops end] findITerm QN] getNet]]
+    }
+
+    # New order, leaf by leaf
+    set domains [dict create]
+    for {set index 0} {$index < $chain_count} {incr index} {
+        dict lappend domains [lindex $clocks $index] {*}[dict get $members $index]
+    }
+    set chains {}
+    for {set lane 0} {$lane < $lane_chain_count} {incr lane} {
+        lappend chains [list rx_clk$lane [leaf_order [dict get $domains rx_clk$lane]]]
+    }
+    foreach group [split_even [leaf_order [dict get $domains core_clk]] $core_chain_count] {
+        lappend chains [list core_clk $group]
+    }
+    set chains [lmap chain $chains {chain_end_fixed $chain}]
+
+    # Rewire every scan input, then the tails
+    set old_nets {}
+    foreach chain $chains {
+        foreach flop [lindex $chain 1] {
+            set si [$flop findITerm SI]
+            lappend old_nets [$si getNet]
+            $si disconnect
+        }
+    }
+    set index 0
+    foreach chain $chains {
+        lassign $chain clock flops
+        set previous [lindex $heads $index]
+        foreach flop $flops {
+            [$flop findITerm SI] connect $previous
+            set output [$flop findITerm QN]
+            set previous [$output getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_link_${index}_[$flop getId]"]
+                $output connect $previous
+            }
+        }
+        set tail [lindex $tails $index]
+        $tail disconnect
+        $tail connect $previous
+        [$tail getInst] setLocation {*}[[lindex $flops end] getLocation]
+        incr index
+    }
+    set removed [remove_idle_buffers $block $old_nets]
+    write_chain_listing $chains $new_listing
+    puts "scan: [llength $chains] chains ordered by clock leaf, $removed idle link buffers removed"
+}
+
+# The input pin that leads from a chain's last flop toward its scan_out port:
+# the scan_out buffer, or the first buffer that repair put after the flop.
+proc scan_tail {block index net} {
+    set port_net [[$block findBTerm scan_out\[$index\]] getNet]
+    set hops 0
+    while {$port_net ne "NULL" && $hops < 20} {
+        set driver [$port_net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        if {[$input getNet] eq $net} {
+            return $input
+        }
+        set port_net [$input getNet]
+        incr hops
+    }
+    error "no buffer path from the last flop of chain $index to scan_out\[$index\]"
+}
+
+proc leaf_order {flops} {
+    # Leaf buffers in bands of about one leaf's width, then each leaf's flops
+    set block [ord::get_db_block]
+    set leaves [dict create]
+    foreach flop $flops {
+        set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "the clock pin of [$flop getName] has no driver"
+        }
+        dict lappend leaves [$driver getInst] $flop
+    }
+    set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+    set spread_area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                           * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set leaf_rows [expr {max(2, round(sqrt($spread_area / [dict size $leaves]) / $row_height))}]
+    set ordered {}
+    foreach leaf [chain_order [dict keys $leaves] $leaf_rows] {
+        lappend ordered {*}[chain_order [dict get $leaves $leaf] 2]
+    }
+    return $ordered
+}
+
+# Buffers left without a load once the links moved are removed, with the
+# nets that then connect nothing.
+proc remove_idle_buffers {block nets} {
+    set removed 0
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] > 0} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            lappend nets $input
+            incr removed
+        }
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+    return $removed
 }
 
 proc scan_port_net {block port} {

@@ -56,7 +56,7 @@ if {$fault eq "lane_delay"} {
 # Position 12 of chain 5 takes its scan input from position 10, so that the
 # chain is one stage shorter than its listing says.
 } elseif {$fault eq "chain_skip"} {
-    set listing [open $place_dir/scan_chains.txt]
+    set listing [open $build_dir/cts/scan_chains.txt]
     set names {}
     while {[gets $listing line] >= 0} {
         if {[regexp {^5 (11|12) (\S+)$} $line -> position name]} {

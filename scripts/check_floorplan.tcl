@@ -475,41 +475,42 @@ proc clock_sources {iterm depth} {
 }
 
 proc scan_driver {iterm} {
-    # Source of a scan input: a flop's QN or a port, through buffers only
-    set net [$iterm getNet]
+    # Source of a scan input: a flop's QN or a port, through buffers, hold
+    # buffers and pairs of inverters that repair put on the link
+    return [trace_back [$iterm getNet] 1]
+}
+
+proc trace_back {net ports} {
+    set inversions 0
     while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return "port [string map {\\ {}} [$bterm getName]]"
+        foreach bterm [expr {$ports ? [$net getBTerms] : {}}] {
+            return "port [string map {\\ {}} [$bterm getName]][parity $inversions]"
         }
+        set ports 1
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return none
         }
         set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return "pin [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"
+        set cell [[$inst getMaster] getName]
+        if {[string match INV* $cell]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $cell]} {
+            return "pin [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName][parity $inversions]"
         }
         set net [[$inst findITerm A] getNet]
     }
     return none
 }
 
+proc parity {inversions} {
+    return [expr {$inversions % 2 ? " inverted" : ""}]
+}
+
 proc port_driver {port} {
-    # Flop pin behind an output port, through buffers only
+    # Flop pin behind an output port, through the same cells
     global block
-    set net [[$block findBTerm $port] getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return none
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return "pin [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName]"
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    return none
+    return [trace_back [[$block findBTerm $port] getNet] 0]
 }
 
 set scan_flops [dict create]
@@ -549,6 +550,7 @@ set core_lengths {}
 set impure 0
 set broken 0
 set sync_ends 0
+set unreset_ends 0
 set missing 0
 dict for {index chain} $chains {
     lassign $chain clock scan_in scan_out length
@@ -592,11 +594,19 @@ dict for {index chain} $chains {
     if {[string match $sync_first_stage [lindex $names end]]} {
         incr sync_ends
     }
+    set reset_end 0
+    foreach pattern $reset_flop_patterns {
+        set reset_end [expr {$reset_end || [string match $pattern [lindex $names end]]}]
+    }
+    if {!$reset_end} {
+        incr unreset_ends
+    }
 }
 result "chain members not scan flops" $missing 0 [expr {$missing == 0}]
 result "chain links broken" $broken 0 [expr {$broken == 0}]
 result "flops outside their chain domain" $impure 0 [expr {$impure == 0}]
 result "chains ending on sync stage 1" $sync_ends 0 [expr {$sync_ends == 0}]
+result "chains ending on unreset flops" $unreset_ends 0 [expr {$unreset_ends == 0}]
 set unchained [expr {[dict size $scan_flops] - [dict size $seen]}]
 set repeated [llength [lmap count [dict values $seen] {expr {$count > 1 ? $count : [continue]}}]]
 result "scan flops not in a chain" $unchained 0 [expr {$unchained == 0}]

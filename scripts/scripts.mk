@@ -5,9 +5,10 @@
 CHECK_DIR      := build/checks
 REPORT_DIR     := $(BUILD)/reports
 SELFTEST_CHECK := $(CHECK_DIR)/selftest
-CHAIN_LISTING  := $(BUILD)/place/scan_chains.txt
+CHAIN_LISTING  := $(BUILD)/cts/scan_chains.txt
 
-OWN_CHECKS     := lane-offset clock-report cell-report scan-shift scan-capture four-state
+OWN_CHECKS     := lane-offset clock-report cell-report scan-shift scan-capture four-state \
+                  check-final-floorplan
 OWN_SELFTESTS  := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_SELFTESTS)

@@ -161,8 +161,8 @@ module frp_four_state_tb;
   int unknown_cycles [22];
 
   // Counts of unknown cycles: trace_valid, trigger, then each scan_out bit.
-  // A scan output shows the last flop of its chain, which may hold data that
-  // no reset clears, so it is counted but is not a control output.
+  // Every chain ends on a flop that the reset sets, so a scan output must be
+  // known from reset on, like the control outputs.
   always @(negedge core_clk) begin
     if (checking) begin
       if ($isunknown(trace_valid)) unknown_cycles[0]++;
@@ -170,10 +170,10 @@ module frp_four_state_tb;
       for (int chain = 0; chain < 20; chain++) begin
         if ($isunknown(scan_out[chain])) unknown_cycles[2 + chain]++;
       end
-      if ($isunknown({trace_valid, trigger})) begin
+      if ($isunknown({trace_valid, trigger, scan_out})) begin
         errors++;
         if (errors <= ERROR_LIMIT) begin
-          $error("unknown control output: trace_valid %b trigger %b", trace_valid, trigger);
+          $error("unknown output: trace_valid %b trigger %b scan_out %b", trace_valid, trigger, scan_out);
         end
       end
     end
