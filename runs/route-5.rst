@@ -59,6 +59,8 @@ skew 29.0 ps and insertion 290.2 ps at SS, scan_clk skew 39.4 ps in shift
 at SS).
 The final design holds 63,048 cells and macros, 2,887 of them SLVT.
 
+Correction: the 2,887 counted the 2,105 SLVT fill cells too, and the 63,040 logic cells hold 782 SLVT cells (1.24%).
+
 3. Note
 -------
 

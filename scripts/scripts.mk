@@ -8,7 +8,7 @@ SELFTEST_CHECK := $(CHECK_DIR)/selftest
 CHAIN_LISTING  := $(BUILD)/cts/scan_chains.txt
 
 OWN_CHECKS     := lane-offset clock-report cell-report scan-shift scan-capture four-state \
-                  check-final-floorplan
+                  check-final-floorplan hold-buffers
 OWN_SELFTESTS  := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_SELFTESTS)
@@ -142,6 +142,12 @@ cell-report:
 	@$(call last_pass,$(REPORT_DIR)/cell_report.rpt)
 
 # A copy with every third cell swapped to SLVT must fail on the share.
+# A DEF copy whose SLVT fill cells carry masters named FILL and FILLxp5 must
+# fail on exactly those cells, and must keep the SLVT count of the layout
+# itself, so that no fill cell entered it.
+KIT_SLVT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+RENAMED_FILL := $(SELFTEST_CHECK)/renamed_fill
+
 cell-report-selftest:
 	@mkdir -p $(SELFTEST_CHECK)
 	FRP_FAULT=slvt_swap $(PNR) scripts/bad_copies.tcl > $(SELFTEST_CHECK)/slvt_swap_copy.log 2>&1
@@ -151,6 +157,85 @@ cell-report-selftest:
 	@grep -E '^SLVT share +[0-9.]+% +28.0% +FAIL' $(SELFTEST_CHECK)/cell_report_slvt_swap.rpt \
 	    || { echo "cell-report-selftest: the check failed, but not on the SLVT share"; exit 1; }
 	@echo "cell-report-selftest: the SLVT share was caught"
+
+	@layout=$(basename $(CHECK_DATABASE)).def; \
+	[ -f $$layout ] || { echo "cell-report-selftest: no DEF beside $(CHECK_DATABASE)"; exit 1; }; \
+	sed -E 's/^( *- [^ ]+ )FILLER([A-Za-z0-9]*_ASAP7_75t_SL) /\1FILL\2 /' $$layout > $(RENAMED_FILL).def; \
+	awk '/^MACRO FILLER[A-Za-z0-9]*_ASAP7_75t_SL$$/, /^END FILLER/' $(KIT_SLVT_LEF) \
+	    | sed 's/FILLER/FILL/g' > $(RENAMED_FILL).lef; \
+	renamed=$$(grep -cE '^ *- [^ ]+ FILL[A-Za-z0-9]*_ASAP7_75t_SL ' $(RENAMED_FILL).def); \
+	[ $$renamed -gt 0 ] && [ $$(grep -c '^MACRO FILL' $(RENAMED_FILL).lef) -eq 2 ] \
+	    || { echo "cell-report-selftest: no SLVT fill cell was renamed"; exit 1; }; \
+	FRP_CHECK_DEF=$$layout FRP_CHECK_STAGE=fill_kept FRP_REPORT_DIR=$(SELFTEST_CHECK) \
+	    $(PNR) scripts/cell_report.tcl > $(SELFTEST_CHECK)/cell_report_fill_kept.log 2>&1; \
+	if FRP_CHECK_DEF=$(RENAMED_FILL).def FRP_CHECK_LEF=$(RENAMED_FILL).lef FRP_CHECK_STAGE=renamed_fill \
+	    FRP_REPORT_DIR=$(SELFTEST_CHECK) $(PNR) scripts/cell_report.tcl > $(RENAMED_FILL).log 2>&1; then \
+	    echo "cell-report-selftest: the check passed SLVT fill cells under other names"; exit 1; fi; \
+	kept=$$(awk '$$1 == "SLVT" && $$2 == "cells" { print $$3 }' $(SELFTEST_CHECK)/cell_report_fill_kept.rpt); \
+	counted=$$(awk '$$1 == "SLVT" && $$2 == "cells" { print $$3 }' $(SELFTEST_CHECK)/cell_report_renamed_fill.rpt); \
+	grep -Eq "^physical cells misnamed +$$renamed +0 +FAIL" $(SELFTEST_CHECK)/cell_report_renamed_fill.rpt \
+	    && grep -Eq '^physical cells misnamed +0 +0 +pass' $(SELFTEST_CHECK)/cell_report_fill_kept.rpt \
+	    && [ -n "$$kept" ] && [ "$$kept" = "$$counted" ] \
+	    || { echo "cell-report-selftest: the check failed, but not on the $$renamed renamed fill cells" \
+	              "(SLVT cells $$kept, with renamed fill $$counted)"; exit 1; }; \
+	echo "cell-report-selftest: $$renamed SLVT fill cells under other names were caught, SLVT cells stay $$kept"
+
+# ------------------------------------------------------------------------------
+# Hold buffers
+# ------------------------------------------------------------------------------
+
+.PHONY: hold-buffers hold-buffers-selftest
+
+# Classes come from the functional clocks, so the session is held to func.
+hold-buffers:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
+	@rm -f $(REPORT_DIR)/hold_buffers.rpt
+	@FRP_CHECK_MODE=func FRP_CHECK_CORNER=ff $(PNR) scripts/hold_buffers.tcl > $(CHECK_DIR)/hold_buffers.log 2>&1; \
+	[ -f $(REPORT_DIR)/hold_buffers.rpt ] \
+	    || echo "hold_buffers: FAIL, no report (see $(CHECK_DIR)/hold_buffers.log)" > $(REPORT_DIR)/hold_buffers.rpt
+	@cat $(REPORT_DIR)/hold_buffers.rpt
+	@$(call last_pass,$(REPORT_DIR)/hold_buffers.rpt)
+
+# A copy of the latest database in which one hold buffer, with no other hold
+# buffer beside it, drives nothing must fail on that cut alone. Hold buffers
+# whose fanout runs through logic into the cut buffer lose their class too.
+HOLD_CUT := $(SELFTEST_CHECK)/hold_cut
+
+define HOLD_CUT_TCL
+read_db $$::env(FRP_CUT_SOURCE)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^hold[0-9]+$$} [$$inst getName]]} {
+        continue
+    }
+    set iterms [concat [[[$$inst findITerm A] getNet] getITerms] [[[$$inst findITerm Y] getNet] getITerms]]
+    set names  [lmap iterm $$iterms {[$$iterm getInst] getName}]
+    if {[llength [lsearch -all -regexp $$names {^hold[0-9]+$$}]] == 2} {
+        [$$inst findITerm Y] disconnect
+        puts "cut: [$$inst getName]"
+        break
+    }
+}
+write_db $$::env(FRP_CUT_COPY)
+endef
+
+hold-buffers-selftest: export HOLD_CUT_SCRIPT = $(HOLD_CUT_TCL)
+hold-buffers-selftest:
+	@mkdir -p $(SELFTEST_CHECK)
+	@database=$(CHECK_DATABASE); [ -n "$$database" ] || { echo "hold-buffers-selftest: no database"; exit 1; }; \
+	printf '%s\n' "$$HOLD_CUT_SCRIPT" > $(HOLD_CUT).tcl; \
+	FRP_CUT_SOURCE=$$database FRP_CUT_COPY=$(HOLD_CUT).odb $(PNR) $(HOLD_CUT).tcl > $(HOLD_CUT)_copy.log 2>&1
+	@buffer=$$(sed -n 's/^cut: //p' $(HOLD_CUT)_copy.log); \
+	[ -n "$$buffer" ] || { echo "hold-buffers-selftest: no hold buffer was cut"; exit 1; }; \
+	if FRP_CHECK_DB=$(HOLD_CUT).odb FRP_CHECK_STAGE=hold_cut FRP_CHECK_MODE=func FRP_CHECK_CORNER=ff \
+	    FRP_REPORT_DIR=$(SELFTEST_CHECK) FRP_HOLD_REPORT=$(HOLD_CUT).rpt \
+	    $(PNR) scripts/hold_buffers.tcl > $(HOLD_CUT).log 2>&1; then \
+	    echo "hold-buffers-selftest: the check passed a hold buffer that drives nothing"; exit 1; fi; \
+	unclassified=$$(grep -c '^# no class: ' $(HOLD_CUT).rpt); \
+	tail -n 1 $(HOLD_CUT).rpt | grep -Eq " $$unclassified of no class: FAIL$$" \
+	    && grep -qxF "# no class: $$buffer (end $$buffer/Y of no known kind)" $(HOLD_CUT).rpt \
+	    && [ $$(grep -F "(end $$buffer/Y of no known kind)" $(HOLD_CUT).rpt | grep -c '^# no class: ') -eq $$unclassified ] \
+	    || { echo "hold-buffers-selftest: the check failed, but not on the cut $$buffer alone"; exit 1; }; \
+	echo "hold-buffers-selftest: $$buffer, cut from its load, left $$unclassified buffers without a class"
 
 # ------------------------------------------------------------------------------
 # Netlist cell models
