@@ -68,6 +68,12 @@ module frp_align
         count <= count + 3'(push) - 3'(queue_pop[lane]);
       end
     end
+
+    // Pointers inside the queue
+    write_pointer_range : assert property (@(posedge clock) disable iff (link_reset_n !== 1'b1)
+      write_pointer < 3'(QUEUE_DEPTH));
+    read_pointer_range : assert property (@(posedge clock) disable iff (link_reset_n !== 1'b1)
+      read_pointer < 3'(QUEUE_DEPTH));
   end
 
   // --------------------------------------------------------------------------

@@ -177,4 +177,9 @@ module frp_trace_packer
     end
   end
 
+  write_pointer_range : assert property (@(posedge clock) disable iff (core_reset_n !== 1'b1)
+    write_pointer < 2'd3);
+  read_pointer_range : assert property (@(posedge clock) disable iff (core_reset_n !== 1'b1)
+    read_pointer < 2'd3);
+
 endmodule

@@ -1279,7 +1279,54 @@ module frp_tb;
       drain();
       check_drops(first_event, EVENT_PROTOCOL, 7, 7);
       read_drop_counters(7);
+
+      saturate_drop_count(10);
       finish_run();
+    endtask
+
+    // ---- Drop count saturation ----
+
+    function automatic int drops_on(int vc);
+      int total;
+      total = 0;
+      foreach (model.events[i])
+        if (model.events[i].vc == vc && model.events[i].generation == model.generation)
+          total++;
+      return total;
+    endfunction
+
+    task automatic expect_drops(int vc, int count);
+      if (drops_on(vc) != count)
+        frp_log::error($sformatf("stimulus: %0d drops on vc %0d, planned %0d", drops_on(vc), vc, count));
+      read_drop_counters(vc);
+    endtask
+
+    // A first flit on an open VC drops the open message and opens its own, so
+    // every flit adds one drop and the VC stays open. No flit gives more than
+    // one drop on average, which makes this the shortest way to 16'hFFFF.
+    task automatic saturate_drop_count(int vc);
+      drain();
+
+      // One short of saturation
+      send_flit(first_flit(vc, 5, 1'b0));
+      repeat (65534 - drops_on(vc))
+        send_flit(first_flit(vc, random.below(6), 1'b0));
+      drain();
+      expect_drops(vc, 65534);
+
+      // Saturated value
+      send_flit(first_flit(vc, 5, 1'b0));
+      drain();
+      expect_drops(vc, 65535);
+
+      // One drop past saturation, ending with a one-flit message
+      send_flit(first_flit(vc, 5, 1'b1));
+      drain();
+      expect_drops(vc, 65536);
+
+      // VC still takes messages
+      send_packet(message(vc, 5, 3));
+      drain();
     endtask
 
     // ---- Completion queue bound and configuration behind a backlog ----
@@ -1913,8 +1960,12 @@ module frp_tb;
     endcase
   end
 
+  // The drops run sends about 65,600 flits to saturate a drop count
   initial begin
-    #40000.0;
+    real limit_ns;
+    #1.0;
+    limit_ns = test_name == "drops" ? 120000.0 : 40000.0;
+    #(limit_ns - 1.0);
     $display("BENCH FAIL: watchdog expired at %0.1f ns in run %s", $realtime, test_name);
     $finish;
   end
