@@ -82,21 +82,32 @@ restitch_scan_chains $place_dir/scan_chains.txt $cts_dir/scan_chains.txt
 
 # ---- Lane data delay ---------------------------------------------------------
 
-# The rx clock passes the mux and two buffer levels, while each lane input
-# passes only its port buffer. Two LVT buffers before every capture flop
-# give the data path as many stages of the same Vt, so that the data to
-# clock offset stays near zero and tracks from SS to FF.
-set delay_buffer BUFx2_ASAP7_75t_L
+# A BUFx4 follows the two BUFx2 at every capture flop, because lightly
+# loaded BUFx2 stages leave the data 25 ps ahead of the rx clock tree at SS
+# and 19 ps at FF, and the BUFx4 adds 25 ps and 14 ps there. The port
+# buffers are held at the LVT port buffer cell, because timing repair
+# otherwise makes them RVT cells of mixed sizes, which spread a lane by
+# 10 ps at SS.
+set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 for {set lane 0} {$lane < 4} {incr lane} {
     set group [$block findGroup lane_group_$lane]
-    foreach pin [get_fanout -from [get_ports [list rx_valid$lane rx_data${lane}*]] -endpoints_only] {
+    set lane_ports [get_ports [list rx_valid$lane rx_data${lane}*]]
+
+    foreach port $lane_ports {
+        foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+            set cell [get_cells [[$iterm getInst] getName]]
+            replace_cell $cell $port_buffer
+            set_dont_touch $cell
+        }
+    }
+
+    foreach pin [get_fanout -from $lane_ports -endpoints_only] {
         set flop [$block findInst [get_full_name [$pin instance]]]
-        for {set stage 0} {$stage < 2} {incr stage} {
-            set buffer [insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-                            -location [lmap value [$flop getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}] \
+        set location [lmap value [$flop getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+        foreach delay_cell $delay_cells {
+            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
                             -buffer_name lane${lane}_data_delay -net_name lane${lane}_data_delay]
-            set inst [$block findInst [get_full_name $buffer]]
-            $group addInst $inst
+            $group addInst [$block findInst [get_full_name $buffer]]
             set_dont_touch $buffer
         }
     }
