@@ -57,6 +57,43 @@ clock_tree_synthesis \
 
 report_cts -out_file $cts_dir/cts.rpt
 
+# ---- Macro clocks one level up -----------------------------------------------
+
+# Below each bank's write and read gates the tree builder puts a root buffer
+# and one leaf buffer for each macro, so that the macros' clock pins arrive
+# after most registers. The macros ask for 50 ps of hold at every input, and
+# nearly every path into them then needed hold buffers. Each macro clock pin
+# moves to the root buffer's output, one stage earlier, and the idle leaf
+# buffers are removed. Setup into the macros keeps over 150 ps at SS.
+set macro_leaves {}
+foreach macro [get_cells -hierarchical -filter "ref_name==$macro_master"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction==input && is_clock"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf  [[[$iterm getNet] getFirstOutput] getInst]
+        set root_net [[$leaf findITerm A] getNet]
+        set root  [[$root_net getFirstOutput] getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]] || ![string match BUF* [[$root getMaster] getName]]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $root_net
+        lappend macro_leaves $leaf
+    }
+}
+set idle_leaves {}
+foreach leaf [lsort -unique $macro_leaves] {
+    set loads [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0} {
+        lappend idle_leaves $leaf
+    }
+}
+foreach leaf $idle_leaves {
+    set net [[$leaf findITerm Y] getNet]
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $net
+}
+puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $idle_leaves] leaf buffers removed"
+
 # ---- Lane trees in their regions ---------------------------------------------
 
 # The tree builder places its buffers outside any group. Each buffer that
