@@ -13,6 +13,7 @@ BUILD        := build/$(DESIGN)
 SIGNOFF      := signoff/$(DESIGN).toml
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 # Checks of the sign-off command that run on every landing
@@ -81,10 +82,11 @@ ci:
 
 # Everything is rebuilt from the committed files to GDS, then the sign-off
 # command and the project's own checks run. The result fails if either fails.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
