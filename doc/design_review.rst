@@ -257,9 +257,13 @@ Run or check                         Result
 ==================================== =============================================
 Bench, 12 runs of design.json        every run passes in the bench check (20 of
                                      20 items) and in the simulator
-Line and branch coverage             99.5% of lines (413 of 415), 99.4% of
-                                     branches (174 of 175)
+Line and branch coverage             100% of lines (415 of 415), 100% of
+                                     branches (175 of 175)
 Mutants, all and control             96.7% (29 of 30 caught), 100% (20 of 20)
+Queue pointer assertions             every deskew queue pointer below 6 and
+                                     every packer pointer below 3 in all runs,
+                                     which the equivalence check's don't-care
+                                     for reads past them rests on
 ``make model``                       messages 248,160 states in 57 s, pipeline
                                      1,091,240 states in 125 s, no error found
 ``make model-variants``              every variant fails with its expected
@@ -274,7 +278,9 @@ Runs place-1 to place-5              placement and trial global route only,
                                      on the placement of each landing
 Run signoff-1, full sign-off         SIGNOFF PASS, 28 checks passed, both modes
                                      at every corner
-``make own-checks`` on signoff-1     6 checks and 6 selftests pass
+Run signoff-2, clean rebuild         SIGNOFF PASS, 28 checks passed, from a
+                                     fresh clone of 49c81c2 by make signoff
+``make own-checks`` on signoff-2     8 checks and 8 selftests pass
 ==================================== =============================================
 
 ===========================================================================
@@ -304,15 +310,9 @@ The following items are open at the current state:
     the cycle that message_valid marks, and there the load gives the same
     value.
 
-* No run saturates a VC drop count, so the saturation branch of the
-  tracker's drop counters holds the two lines and the one branch that
-  coverage misses. A count of 0xFFFF needs at least 65,535 flits on one
-  VC, because the count cannot be written and a flit adds two drops only
-  when it replaces an open message, which leaves the VC without one. That
-  is about 58 us of simulation with the lanes at the core period, more
-  than the 45 us that all twelve runs take together in the sign-off bench
-  check, whose gate-level and mutant checks repeat every run many times.
-  No such run is planned.
+* The drops run drives VC 10's drop count to saturation, which takes about
+  65,600 link cycles. The bench's runs now take 7.2 s in Verilator and the
+  sign-off gate-level runs 161 s.
 * +test=scan_clock changes scan_mode while the testbench's lane clocks
   run, because those clocks are never all low at once. The capture
   procedure's first step (every clock stopped low) is therefore not
@@ -331,6 +331,16 @@ The following items are open at the current state:
 * No run is known to place a flit in the aligner's flit register in the
   first cycle in which the tracker sees a link reset, so the rule that
   discards such a flit without a count is not shown by a test.
-* About 7,400 hold buffers stand in the routed design, 4,952 of them on
-  scan inputs (run signoff-1).
+* 739 hold buffers stand in the routed design of run signoff-2, 220 of
+  them on shift paths only (10,367 and 9,824 in run signoff-1). The
+  functional ones sit mostly at the macros' 50 ps input hold and at ports
+  whose minimum input delay is 0 from the mean arrival.
+* Five compare points of the sign-off rtl check (u_vc_tracker.abort_pending)
+  rest on random cycles. Synthesis and the check build the count of open
+  VCs as full-adder trees with no internal signal in common, so the
+  check's solver leaves them undecided. The project's equivalence check
+  proves the whole netlist equal to the RTL, and synthesis offers no option
+  that picks an adder tree's form.
+* The sign-off DRC deck has checked 147 of the die's 187 windows over
+  eleven draws of run signoff-2's layout, with no judged marker.
 * The RTL, the outline and the pins are frozen from commit 721c887.

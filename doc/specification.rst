@@ -969,6 +969,16 @@ No chain crosses a clock domain, and no chain ends on a synchronizer's
 first stage. The macros are not on the chains. The ASAP7 scan flop has
 only an inverted output, so the chains invert.
 
+The chains are first stitched by location after global placement, and
+stitched again once the clock trees exist. The second order runs leaf by
+leaf, with the leaf buffers of each domain taken in a serpentine over the
+core and the flops of one leaf in placement order, so that neighbours in a
+chain share a leaf buffer or hang on neighbouring leaves. The shift path
+from one flop to the next then needs no hold buffer in most cases. Every
+chain ends on a register that the reset sets (a register with a
+synchronous reset, or the second stage of a reset synchronizer), so that
+every scan_out is known from reset on.
+
 Capture Procedure
 =================
 
@@ -1168,6 +1178,16 @@ derate, so the mux, the tree and the matched data cells are LVT, at about
 105 ps. The data path uses the same cell family and Vt with a matched
 delay, so that the offset tracks between SS and FF. LVT is the first Vt
 given to synthesis, so flops and clock buffers are LVT throughout.
+
+The clock path passes the mux, a root buffer and a leaf buffer, each
+loaded by 10 to 22 sinks. The data path passes the LVT port buffer (BUFx4)
+and three delay cells at the capture flop, two BUFx2 and one BUFx4. The
+lightly loaded delay cells are faster than loaded clock stages, so the
+third cell is needed to centre the window, and the port buffers are held
+at their cell because timing repair would otherwise give them mixed sizes
+and Vt. The light data stages slow about 1.85 times from FF to SS and the
+clock stages about 1.7 times, so the window is centred at SS, where it is
+widest, and sits about 5 ps early at FF.
 
 Core Port Budgets
 =================
