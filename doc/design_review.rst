@@ -340,7 +340,9 @@ The following items are open at the current state:
   VCs as full-adder trees with no internal signal in common, so the
   check's solver leaves them undecided. The project's equivalence check
   proves the whole netlist equal to the RTL, and synthesis offers no option
-  that picks an adder tree's form.
+  that picks an adder tree's form. A trial copy of the RTL whose count
+  keeps the partial sums of a balanced tree left the same five points
+  undecided.
 * The sign-off DRC deck has checked 147 of the die's 187 windows over
   eleven draws of run signoff-2's layout, with no judged marker.
 * The RTL, the outline and the pins are frozen from commit 721c887.

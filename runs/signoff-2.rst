@@ -190,6 +190,12 @@ to 29,839.
   from the RTL, so its solver cannot relate them. The project's
   equivalence check proves the whole netlist equal to the RTL, with open
   compare points 0, but the sign-off check takes no outside proof.
+  Three attempts missed the target: the synthesis options for registers and
+  provable structure gave a byte-identical netlist, the [[retimed]] entry
+  applies to moved registers and not to undecided points, and an RTL copy
+  that counts in a balanced tree of kept partial sums (kept in the netlist,
+  56.16% utilization) still left the same five points on random cycles.
+  The RTL was left as frozen.
 * Bit 25 of the protocol error counter remains a surviving mutant. The
   counter is read only and needs 33,554,401 flits.
 * 40 of the 187 DRC windows have not been checked.
