@@ -103,7 +103,12 @@ up to 100 MHz, with 40% of its period (4 ns) for the tester on each side
 of the block's scan ports. In functional operation each scan port is
 timed against the clock of its chain with the same 40% of that clock's
 period, as given in the frp Interface, section "Ports". The ASAP7 scan
-flop has only an inverted output, so the chains invert.
+flop has only an inverted output, so the chains invert. Every chain ends
+on a register that the reset sets, so each scan_out is known once the
+resets have been held for the reset sequence. The chain order is fixed
+after the clock trees are built, and the listing of every chain, flop by
+flop, is written beside the clock tree database (scan_chains.txt) for
+pattern generation.
 
 Capture must follow this sequence, to avoid short pulses from the clock
 muxes and captures across clock domains:
