@@ -343,6 +343,7 @@ The following items are open at the current state:
   that picks an adder tree's form. A trial copy of the RTL whose count
   keeps the partial sums of a balanced tree left the same five points
   undecided.
-* The sign-off DRC deck has checked 147 of the die's 187 windows over
-  eleven draws of run signoff-2's layout, with no judged marker.
+* The sign-off DRC deck has checked 163 of the die's 187 windows over 19
+  draws of run signoff-2's layout, with no judged marker. Of the 24
+  windows never drawn, 22 lie on the macro column.
 * The RTL, the outline and the pins are frozen from commit 721c887.

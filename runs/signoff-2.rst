@@ -108,7 +108,7 @@ Static IR drop                       12.25 mV (1.75%)         12.22 mV (1.75%)
 Wire, vias                           378,302 um, 612,988      393,747 um, 577,934
 SLVT share                           1.24%                    1.73%
 Line and branch coverage             99.5%, 99.4%             100%, 100%
-DRC windows checked, judged markers  38 of 187, 0             147 of 187, 0
+DRC windows checked, judged markers  38 of 187, 0             163 of 187, 0
 ===================================  =======================  =======================
 
 The lane offsets of the lane offset script, in ps, are given in the
@@ -173,13 +173,14 @@ the clock stages 1.7 times, so FF sits about 5 ps early.
 The ports, crossings and reset classes follow from the constraints, which
 were not weakened to remove them.
 
-**DRC windows.** The drc check with ``--seed`` 2 to 11, each in its own
+**DRC windows.** The drc check with ``--seed`` 2 to 19, each in its own
 output folder, drew 38 windows each. Their window clips, located by
 scripts/drc_windows.py at the centre of their via shapes on an 11 by 17 grid
-of the die, cover 147 of the 187 windows together with the default draw
+of the die, cover 163 of the 187 windows together with the default draw
 (runs/signoff-2-drc-windows.txt lists each draw's windows). Every draw
-passed with no judged marker; the stock markers per draw ranged from 27,641
-to 29,839.
+passed with no judged marker; the stock markers per draw ranged from 26,232
+to 29,839. Of the 24 windows never drawn, 22 lie on the macro column
+(columns 2 to 4, rows 1 to 14), and c0r6 and c10r1 on cells.
 
 5. Not done
 -----------
@@ -198,5 +199,6 @@ to 29,839.
   The RTL was left as frozen.
 * Bit 25 of the protocol error counter remains a surviving mutant. The
   counter is read only and needs 33,554,401 flits.
-* 40 of the 187 DRC windows have not been checked.
+* 24 of the 187 DRC windows have not been drawn, 22 of them on the macro
+  column.
 * Port skew rose from 17.3 to 24.3 ps against a limit of 30 ps.

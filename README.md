@@ -46,7 +46,7 @@ where the row says so.
 | Power on the workload | reported | 51.19 mW (macros 31.14 mW) |
 | Hold buffers | reported | 739, of which 220 on shift paths only; own hold buffer report |
 | Signal layers | M1 to M7 | M2 to M7 used, none on M8 or M9 |
-| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 147 of 187 windows over eleven draws; pass |
+| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 163 of 187 windows over 19 draws; pass |
 | Coverage of lines and branches | 90% | 100% of lines, 100% of branches |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% |
 | Placed netlist equal to the RTL | proved | proved by the equivalence check (make equivalence, CI) |
@@ -85,8 +85,8 @@ Open, and not judged by the sign-off command:
   equivalence check proves the whole netlist with no open point.
 * One mutant survives the default draw: bit 25 of the protocol error
   counter, which needs 33,554,401 flits.
-* The sign-off DRC deck ran on 147 of the die's 187 windows over eleven
-  draws; 40 windows are unchecked.
+* The sign-off DRC deck ran on 163 of the die's 187 windows over 19
+  draws. Of the 24 windows never drawn, 22 lie on the macro column.
 * About 520 hold buffers on functional paths remain, most at the macros'
   50 ps input hold and at ports with a minimum input delay of 0 (run
   record signoff-2).
