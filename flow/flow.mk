@@ -155,6 +155,55 @@ routed-picture: $(FINAL_DIR)/frp.gds
 	QT_QPA_PLATFORM=offscreen FRP_PICTURE_MODE=routed FRP_PICTURE_DEF=$(FINAL_DIR)/frp.def \
 	    $(OPENROAD) scripts/picture.tcl
 
+# ---- Hand-off views ------------------------------------------------------------
+
+# Each mode and corner is written in a session of its own. The lane offset
+# report joins them, with every capture flop listed.
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEW_SESSIONS := func-ss func-tt func-ff shift-ss shift-tt shift-ff
+
+.PHONY: views
+
+views: $(FINAL_DIR)/frp.gds
+	@mkdir -p $(VIEWS_DIR)
+	@for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%-*}; corner=$${session#*-}; \
+	    FRP_VIEW_MODE=$$mode FRP_VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$$session.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/views_$$session.log; exit 1; }; \
+	    tail -1 $(VIEWS_DIR)/views_$$session.log; \
+	done
+	@for corner in ss ff; do \
+	    FRP_CHECK_CORNER=$$corner FRP_REPORT_DIR=$(VIEWS_DIR) FRP_LANE_FLOPS=1 \
+	        FRP_CHECK_DB=$(FINAL_DIR)/frp.odb FRP_CHECK_STAGE=final FRP_CHECK_SPEF=$(ECO_DIR)/frp_eco.spef \
+	        $(PNR) scripts/lane_offset.tcl > $(VIEWS_DIR)/lane_offset_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/lane_offset_$$corner.log; exit 1; }; \
+	    tail -1 $(VIEWS_DIR)/lane_offset_$$corner.rpt; \
+	done
+	@ls $(VIEWS_DIR)
+
+# Every port must stand in the LEF, the netlist and each Liberty view with
+# its direction, the LEF must match the layout's size and pin places, and
+# each Liberty view must carry the interface arcs. The selftest moves one
+# pin of a LEF copy by one track.
+.PHONY: check-views check-views-selftest
+
+check-views: views
+	$(PNR) scripts/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/check_views.rpt; exit 1; }
+	@tail -1 $(VIEWS_DIR)/check_views.rpt
+
+check-views-selftest: views
+	@mkdir -p $(VIEWS_DIR)/selftest
+	awk '/^  PIN trigger\[0\]/ { moving = 1 } moving && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); moving = 0 } { print }' \
+	    $(VIEWS_DIR)/frp.lef > $(VIEWS_DIR)/selftest/moved_pin.lef
+	@if cmp -s $(VIEWS_DIR)/frp.lef $(VIEWS_DIR)/selftest/moved_pin.lef; then echo "selftest: no pin was moved"; exit 1; fi
+	@if FRP_VIEWS_LEF=$(VIEWS_DIR)/selftest/moved_pin.lef FRP_VIEWS_REPORT=$(VIEWS_DIR)/selftest/check_views.rpt \
+	    $(PNR) scripts/check_views.tcl > $(VIEWS_DIR)/selftest/check_views.log 2>&1; then \
+	    echo "selftest: the check passed a moved pin"; exit 1; fi
+	@grep -E "^LEF pins off their DEF place +1 +0 +FAIL" $(VIEWS_DIR)/selftest/check_views.rpt \
+	    || { echo "selftest: the check failed, but not on the moved pin alone"; exit 1; }
+	@echo "check-views-selftest: the moved pin was caught"
+
 # ---- Final floorplan and scan check ------------------------------------------
 
 # The same check on the final layout, with the chains as the clock tree

@@ -12,6 +12,8 @@ set capture_count    33
 set report_file [setting FRP_LANE_REPORT $report_dir/lane_offset_$check_corner.rpt]
 set rows     {}
 set failures {}
+set flop_rows {}
+set list_flops [setting FRP_LANE_FLOPS 0]
 
 # ---- Lanes -------------------------------------------------------------------
 
@@ -48,6 +50,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
                                   [get_property $pin arrival_max_fall] - [get_property $source arrival_max_fall])}]
         lassign [clock_arrival [get_pins -of_objects $flop -filter "name==CLK"] $clock_port] clock_early clock_late
 
+        lappend flop_rows [list $lane $name $data_early $data_late $clock_early $clock_late \
+                               [expr {$data_early - $clock_late}] [expr {$data_late - $clock_early}]]
         set offset_low  [expr {min($offset_low,  $data_early - $clock_late)}]
         set offset_high [expr {max($offset_high, $data_late - $clock_early)}]
         set clock_low   [expr {min($clock_low,   $clock_late)}]
@@ -88,6 +92,14 @@ puts $out [format "%-6s %-6s %5s %13s %13s %10s %13s  %s" corner lane flops offs
 foreach row $rows {
     lassign $row lane count low high spread insertion result
     puts $out [format "%-6s %-6s %5d %13.1f %13.1f %10.1f %13.1f  %s" $check_corner rx_clk$lane $count $low $high $spread $insertion $result]
+}
+if {$list_flops} {
+    puts $out [format "%-6s %-6s %-48s %8s %8s %8s %8s %8s %8s" corner lane flop data_min data_max clock_min clock_max offset_min offset_max]
+    foreach row $flop_rows {
+        lassign $row lane name data_early data_late clock_early clock_late low high
+        puts $out [format "%-6s %-6s %-48s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" \
+                       $check_corner rx_clk$lane $name $data_early $data_late $clock_early $clock_late $low $high]
+    }
 }
 foreach failure $failures {
     puts $out "# failed: $failure"

@@ -8,7 +8,7 @@ SELFTEST_CHECK := $(CHECK_DIR)/selftest
 CHAIN_LISTING  := $(BUILD)/cts/scan_chains.txt
 
 OWN_CHECKS     := lane-offset clock-report cell-report scan-shift scan-capture four-state \
-                  check-final-floorplan hold-buffers
+                  check-final-floorplan hold-buffers check-views
 OWN_SELFTESTS  := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_SELFTESTS)
