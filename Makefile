@@ -81,7 +81,8 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Everything is rebuilt from the committed files to GDS, then the sign-off
-# command and the project's own checks run. The result fails if either fails.
+# command and the project's own checks run, the hand-off views and their
+# check among them. The result fails if either fails.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
 	rm -rf $(BUILD)

@@ -71,6 +71,53 @@ if {$view_corner eq "ss" && $view_mode eq "func"} {
     write_verilog -remove_cells $physical_cells $views_dir/frp.v
     write_verilog $views_dir/frp_physical.v
     write_abstract_lef -bloat_occupied_layers $views_dir/frp.lef
+
+    # The abstract blocks M8 and M9 over the whole block. Only the grid's
+    # straps stand there, so the M8 obstruction is cut down to the straps
+    # and the M9 one is dropped, where the straps are the supply pins. The
+    # top can then route over the block between them.
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+                    continue
+                }
+                lappend straps [format "     RECT  %.3f %.3f %.3f %.3f ;" \
+                    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+                    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+            }
+        }
+    }
+    if {[llength $straps] == 0} {
+        error "no M8 strap found for the abstract"
+    }
+    set in [open $views_dir/frp.lef]
+    set lines [split [read $in] \n]
+    close $in
+    set out [open $views_dir/frp.lef w]
+    set in_obs 0
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+        }
+        if {$in_obs && [regexp {^\s*LAYER (M8|M9) ;} $line -> layer]} {
+            incr index
+            if {$layer eq "M8"} {
+                puts $out $line
+                puts $out [join $straps \n]
+            }
+            continue
+        }
+        puts -nonewline $out $line[expr {$index < [llength $lines] - 1 ? "\n" : ""}]
+    }
+    close $out
     file copy -force $final_spef $views_dir/frp.spef
     file copy -force $build_dir/final/frp.gds $views_dir/frp.gds
 }
