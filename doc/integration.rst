@@ -39,7 +39,20 @@ scan_clk            10 ns       tester, used in scan shift only
 
 The block's own core_clk tree has at most 350 ps of insertion delay and 80
 ps of skew. Each lane clock's tree inside the block has at most 120 ps of
-insertion delay. The top must bring each lane's data and valid to the pins
+insertion delay. The chip tree balances to the insertion delays measured
+in run signoff-2, which the following table gives. The Liberty views carry
+the same figures as the clock pins' insertion delays.
+
+=================== ======================= ======================= =============
+Clock               SS mean (max)           FF mean (max)           Skew SS / FF
+=================== ======================= ======================= =============
+core_clk            295.6 (308.2)           167.7 (177.1)           29.1 / 19.4
+rx_clk0 to rx_clk3  105.3 to 106.8 (108.7)  61.2 to 62.2 (63.9)     4.4 / 3.7
+scan_clk (shift)    373.0 (388.0)           200.9 (211.7)           44.2 / 28.8
+=================== ======================= ======================= =============
+
+All figures are in ps from the clock pin to the register clock pins, on
+extracted parasitics with the derates of the constraints. The top must bring each lane's data and valid to the pins
 stable from 250 ps before to 250 ps after the lane clock's rising edge,
 which in practice means routing the forwarded clock like its data.
 
@@ -128,17 +141,21 @@ is 108.486 × 160.380 um and the core 104.166 × 156.060 um, frozen with the
 RTL and the pins at commit 721c887. The derivation is given in the frp
 Block Specification, section "Floorplan". The pin sides are given in the following table.
 
-========= ==============================================================
-Edge      Pins
-========= ==============================================================
-West      lanes 0 to 3 in order, lane 0 at the south, in four groups
-          25.92 um apart about the middle of the edge, each lane's clock
-          pin centred in its group with rx_validN beside it and 16 data
-          pins on each side
-East      trace_valid, trace_data, trace_ready, trigger
-North     timestamp
-South     core_clk, core_rst_n, rx_rst_n, scan ports
-========= ==============================================================
+========= ======= ======================================================
+Edge      Layer   Pins
+========= ======= ======================================================
+West      M4      lanes 0 to 3 in order, lane 0 at the south, in four
+                  groups 25.92 um apart about the middle of the edge,
+                  each lane's clock pin centred in its group with
+                  rx_validN beside it and 16 data pins on each side, at a
+                  pitch of 0.576 um
+East      M4      trace_valid, trace_data, trace_ready, trigger
+North     M5      timestamp
+South     M5      core_clk, core_rst_n, rx_rst_n, scan ports
+========= ======= ======================================================
+
+The exact place of every pin is in the LEF view. VDD and VSS are the
+block's M9 straps, 1.6 um wide at a pitch of 21.6 um.
 
 ===========================================================================
 Requirements on the Top
@@ -146,11 +163,14 @@ Requirements on the Top
 
 The block uses M1 to M7 for signals and M8 and M9 for its power grid. Its
 supply pins are its M9 straps, and the top connects its own grid to them.
-The top must route no signal over the block on M1 to M7. The block's
-static IR drop is held within 2% of the supply on each rail (12.6 mV at
-0.63 V), with 2.5 mW for each macro. This 2% is the block's share, so the
-top's grid must keep its own drop within the chip's budget less the
-block's.
+The top must route no signal over the block on M1 to M7, and may route on
+M8 and M9 between the block's straps, which the LEF view obstructs. The
+block's static IR drop is held within 2% of the supply on each rail (12.6
+mV at 0.63 V), with 2.5 mW for each macro. Run signoff-2 measured 12.22 mV
+(1.75%) on the workload, fed at the M9 pins as ideal supplies, at 51.19 mW
+in all (31.14 mW of it the macros' estimate). This 2% is the block's
+share, so the top's grid must keep its own drop within the chip's budget
+less the block's.
 
 The lane pins must not be crowded by other routes at the west edge, so
 that each lane's data and clock arrive matched. The trace fabric spans the
@@ -163,28 +183,49 @@ at the latest.
 Hand-off Views
 ===========================================================================
 
-The block is handed over with the views given in the following table,
-which make builds from a clean checkout. None of them is committed.
+``make views`` builds the views given in the following table from the
+final routed database and its extraction, into build/frp/views. None of
+them is committed, and ``make signoff`` builds them from a clean checkout
+and checks them.
 
-============ ==================================================================
-View         Contents
-============ ==================================================================
-GDS          the merged layout with the macros
-LEF          outline, pins on their edges, obstructions and the M9 supply
-             straps
-Liberty      timing at SS and FF, with setup and hold of rx_dataN and
-             rx_validN against rx_clkN at the pins and the core port arcs
-             against core_clk
-Netlist      the final routed netlist with the scan chains
-SPEF         the extracted parasitics of the final netlist
-SDC          the constraints of the func and shift modes
-Offset       the per-lane data-to-clock offset at SS and FF from extracted
-report       timing, within ±60 ps
-============ ==================================================================
+====================== ==========================================================
+File                   Contents
+====================== ==========================================================
+frp.gds                the merged layout, the macros as the kit's empty cells
+frp.lef                outline, every pin on its layer and edge, VDD and VSS on
+                       M9, obstructions over M1 to M7 and on the M8 straps
+frp_func_ss.lib,       Liberty of the functional mode at SS, TT and FF: setup and
+frp_func_tt.lib,       hold of rx_dataN and rx_validN against rx_clkN, the arcs
+frp_func_ff.lib        of timestamp, trace_ready, trace_data, trace_valid and
+                       trigger against core_clk, and the clock pins' insertion delays
+frp_shift_ss.lib,      the same for scan shift, with the scan ports against
+frp_shift_tt.lib,      scan_clk
+frp_shift_ff.lib
+frp.v,                 the final netlist without and with tap and fill cells
+frp_physical.v
+frp.spef               the extracted parasitics, one RC corner for every corner
+frp_func.sdc,          the constraints of each mode, written out resolved
+frp_shift.sdc
+lane_offset_ss.rpt,    the lane offset report: each lane's offset range, clock
+lane_offset_ff.rpt     spread and insertion against the limits, and the data and
+                       clock arrivals and offset range of each of its 33
+                       capture flops
+====================== ==========================================================
+
+Each Liberty view is written in a session with its corner alone loaded,
+from the mode's constraints without the port driving cell, because the
+model would otherwise count the driver into every arc. ``make check-views``
+requires every port in the LEF, the netlist and every Liberty view with
+the same direction, the LEF's size and pin places to equal the layout's,
+and the interface arcs to be present in each Liberty view. The Liberty
+values have not been compared with flat timing of the routed block.
 
 The macro's Liberty view is typical only. Its timing carries a 10% derate,
 and every figure of the block's Liberty that rests on a macro path is an
-estimate. The lane interface arcs do not pass through a macro.
+estimate, as is the macros' power. The lane interface arcs do not pass
+through a macro. The kit has no LVS deck, so the layout was traced for
+connectivity only, and 24 of the die's 187 DRC windows, 22 of them over
+the macros, were not drawn by the sign-off deck.
 
 RTL Freeze
 ==========
