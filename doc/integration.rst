@@ -52,9 +52,11 @@ scan_clk (shift)    373.0 (388.0)           200.9 (211.7)           44.2 / 28.8
 =================== ======================= ======================= =============
 
 All figures are in ps from the clock pin to the register clock pins, on
-extracted parasitics with the derates of the constraints. The top must bring each lane's data and valid to the pins
-stable from 250 ps before to 250 ps after the lane clock's rising edge,
-which in practice means routing the forwarded clock like its data.
+extracted parasitics with the derates of the constraints.
+
+The top must bring each lane's data and valid to the pins stable from 250
+ps before to 250 ps after the lane clock's rising edge, which in practice
+means routing the forwarded clock like its data.
 
 ===========================================================================
 Resets
