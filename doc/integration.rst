@@ -219,8 +219,12 @@ from the mode's constraints without the port driving cell, because the
 model would otherwise count the driver into every arc. ``make check-views``
 requires every port in the LEF, the netlist and every Liberty view with
 the same direction, the LEF's size and pin places to equal the layout's,
-and the interface arcs to be present in each Liberty view. The Liberty
-values have not been compared with flat timing of the routed block.
+and the interface arcs to be present in each Liberty view. At SS, TT and
+FF it also compares the setup and hold of all 132 lane inputs in the
+functional view with flat timing of the routed block on the same
+parasitics, which they must equal within 1 ps or 1% (the largest
+difference was 0.01 ps). The core port and scan port arcs are checked for
+presence only.
 
 The macro's Liberty view is typical only. Its timing carries a 10% derate,
 and every figure of the block's Liberty that rests on a macro path is an

@@ -183,14 +183,21 @@ views: $(FINAL_DIR)/frp.gds
 
 # Every port must stand in the LEF, the netlist and each Liberty view with
 # its direction, the LEF must match the layout's size and pin places, and
-# each Liberty view must carry the interface arcs. The selftest moves one
-# pin of a LEF copy by one track.
+# each Liberty view must carry the interface arcs, whose lane setup and hold
+# must equal flat timing within 1 ps or 1% at each corner. The selftest
+# moves one pin of a LEF copy by one track, and changes one arc of a
+# Liberty copy by 10 ps.
 .PHONY: check-views check-views-selftest
 
 check-views: views
 	$(PNR) scripts/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
 	    || { cat $(VIEWS_DIR)/check_views.rpt; exit 1; }
 	@tail -1 $(VIEWS_DIR)/check_views.rpt
+	@for corner in ss tt ff; do \
+	    FRP_CHECK_CORNER=$$corner $(PNR) scripts/check_liberty.tcl > $(VIEWS_DIR)/check_liberty_$$corner.log 2>&1 \
+	        || { cat $(VIEWS_DIR)/check_liberty_$$corner.rpt; exit 1; }; \
+	    tail -1 $(VIEWS_DIR)/check_liberty_$$corner.rpt; \
+	done
 
 check-views-selftest: views
 	@mkdir -p $(VIEWS_DIR)/selftest
@@ -203,6 +210,17 @@ check-views-selftest: views
 	@grep -E "^LEF pins off their DEF place +1 +0 +FAIL" $(VIEWS_DIR)/selftest/check_views.rpt \
 	    || { echo "selftest: the check failed, but not on the moved pin alone"; exit 1; }
 	@echo "check-views-selftest: the moved pin was caught"
+	awk '/pin\("rx_data1\[5\]"\)/ { found = 1 } found && /values\("/ { sub(/values\("/, "values(\"10+"); found = 0 } { print }' \
+	    $(VIEWS_DIR)/frp_func_ss.lib | awk '{ if (match($$0, /values\("10\+[-0-9.]+/)) { value = substr($$0, RSTART + 11, RLENGTH - 11); \
+	    sub(/values\("10\+[-0-9.]+/, sprintf("values(\"%.2f", value + 10)) } print }' > $(VIEWS_DIR)/selftest/changed_arc.lib
+	@if cmp -s $(VIEWS_DIR)/frp_func_ss.lib $(VIEWS_DIR)/selftest/changed_arc.lib; then echo "selftest: no arc was changed"; exit 1; fi
+	@if FRP_VIEWS_LIB=$(VIEWS_DIR)/selftest/changed_arc.lib FRP_VIEWS_REPORT=$(VIEWS_DIR)/selftest/check_liberty.rpt \
+	    $(PNR) scripts/check_liberty.tcl > $(VIEWS_DIR)/selftest/check_liberty.log 2>&1; then \
+	    echo "selftest: the check passed a changed arc"; exit 1; fi
+	@grep -qE "^# outside: rx_data1\[5\] hold_rising" $(VIEWS_DIR)/selftest/check_liberty.rpt \
+	    && grep -qE ": 264 of 264 arcs compared, 1 outside" $(VIEWS_DIR)/selftest/check_liberty.rpt \
+	    || { echo "selftest: the check failed, but not on the changed arc alone"; cat $(VIEWS_DIR)/selftest/check_liberty.rpt; exit 1; }
+	@echo "check-views-selftest: the changed arc was caught"
 
 # ---- Final floorplan and scan check ------------------------------------------
 
