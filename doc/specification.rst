@@ -911,8 +911,8 @@ D+4 = t0+9+n   trigger seen at the pin
 
 The trigger is seen at the pin 10, 11, 12, 13 and 13 cycles after t0 for
 lengths 1 to 5. The specification's limit is 16 cycles, which leaves three
-cycles for any stage that the layout needs. With contention, a message
-waits in the completion queue for the reads of the messages ahead of it.
+cycles for any stage that the layout needs. Contention is treated in
+the section below.
 
 The pins show only the capture edge of a message's last word, and t0
 follows that edge by more than one link cycle plus one core cycle (2.125
@@ -935,6 +935,43 @@ Length Derived from t0  Bound from the pins (run)
 The largest latency seen from the capture edge at the pins was 16.12
 cycles, and the largest bound from t0 was 13.99 cycles against the limit
 of 16.
+
+Latency under Contention
+========================
+
+The limit of 16 cycles holds without contention. Only the reader can
+delay a trigger. A message's descriptor waits at the head of the
+completion queue until the reads of every message ahead of it,
+configuration packets included, have been made, one per cycle, and each
+such read moves its trigger one cycle later. The trigger is then seen at
+the pin in t0+9+n+A, where A is the number of reads ahead of the message
+in t0+4. Because A + n never exceeds the pending-read bound of 3V + 1 =
+94, the trigger follows t0 by at most 103 cycles, whatever the message's
+length. The aligner, the tracker, the filters and the trigger register
+never stall, and the output queue refuses a record rather than hold the
+pipeline. The contention that was considered is listed in the following
+table.
+
+====================================== ======================================
+Contention                             Effect on the trigger
+====================================== ======================================
+Reads of earlier messages and packets  one cycle later for each read ahead,
+                                       up to 94
+trace_ready low, output queue full     none, the record is refused and counted
+Several filters hitting one message    none, their lines are ORed in one cycle
+Lane skew within the deskew queues     none after t0
+Full ring on the message's VC          none, the message is dropped without
+                                       a trigger
+====================================== ======================================
+
+The testbench's ``queue_bound`` run builds the 94-read backlog with the
+lanes clocked at the core period, while trace_ready is held low and all
+six filters trigger on three lines. Its figure
+``trigger_latency_contended_max_cycles`` is 103.21 cycles from the pins
+(103 cycles from t0), and the run fails outside 103 to 104 cycles. At the
+1.0 ns lane period a link offers fewer flits than the reader retires, so
+the backlog and the latency stay below these figures. That case was not
+measured.
 
 Throughput
 ==========

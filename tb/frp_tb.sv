@@ -1329,7 +1329,7 @@ module frp_tb;
       drain();
     endtask
 
-    // ---- Completion queue bound and configuration behind a backlog ----
+    // ---- Completion queue bound, configuration and triggers behind a backlog ----
 
     task automatic run_queue_bound();
       power_on();
@@ -1424,7 +1424,99 @@ module frp_tb;
         for (int w = 0; w < 8; w++)
           config_read_wait(REG_VC_DROPS + w);
       end
+
+      contended_trigger_latency();
       finish_run();
+    endtask
+
+    // ---- Trigger latency behind the largest backlog ----
+
+    // Every filter triggers, two on each of three lines, and all but filter 1
+    // hit every message, while trace_ready is held low and the output queue
+    // stays full.
+    // The backlog brings the pending reads to 3V + 1 = 94, and its last
+    // message meets all of them.
+    task automatic contended_trigger_latency();
+      logic [607:0] match;
+      logic [607:0] mask;
+      int           pending_bound;
+      int           latency_bound;
+      int           first_message;
+      int           worst_index;
+      real          worst;
+
+      pending_bound = 3 * (VC_COUNT - 1) + 1;
+      latency_bound = 9 + pending_bound;
+
+      // Six filters on three lines
+      for (int f = 0; f < FILTER_COUNT; f++) begin
+        for (int k = 0; k < 10; k++)
+          config_write(mask_address(f, k), '0);
+        config_write(control_address(f), control_word(1, 0, 1, f % 3));
+      end
+
+      // The scoreboard resolves at most 48 refused records in a row, so only
+      // the 31 backlog messages (class 5) ask for one.
+      match = '0;
+      mask  = '0;
+      match[602:600] = 3'd5;
+      mask[602:600]  = '1;
+      write_filter(1, match, mask, control_word(1, 1, 1, 1));
+      config_read_wait(REG_IDENT);
+      ready_mode = READY_LOW;
+      wait_cycles(8);
+
+      // Backlog, then one-flit messages in every link cycle
+      first_message = model.expected.size();
+      begin
+        frp_packet backlog [$];
+        for (int vc = 0; vc < CONFIG_VC; vc++)
+          backlog.push_back(message(vc, 5, 4));
+        for (int step = 0; step < 4; step++)
+          foreach (backlog[i])
+            send_next(backlog[i]);
+        for (int i = 0; i < 93; i++)
+          send_packet(message(i % CONFIG_VC, i % 3, 1));
+      end
+      wait_sent();
+      wait_cycles(220);
+      if (trace_valid !== 1'b1)
+        frp_log::error("stimulus: no record waiting while trace_ready was low");
+      ready_mode = READY_HIGH;
+      drain();
+
+      worst       = 0.0;
+      worst_index = -1;
+      for (int i = first_message; i < model.expected.size(); i++) begin
+        frp_message message;
+        real        from_t0;
+        message = model.expected[i];
+        if (message.vc == CONFIG_VC || !message.trigger_seen)
+          continue;
+        from_t0 = real'(core_posedge_ps(message.d_seen + 4) - message.last_capture_ps) / core_period_ps
+                  - (link_period_ps + core_period_ps) / core_period_ps;
+        if (from_t0 > worst) begin
+          worst       = from_t0;
+          worst_index = i;
+        end
+      end
+      if (worst_index < 0) begin
+        frp_log::error("no trigger measured behind the backlog");
+        return;
+      end
+      $display("INFO slowest trigger behind the backlog: %s, t0 %0d to %0d, trigger at %0d",
+               model.expected[worst_index].describe(), model.expected[worst_index].t0_low,
+               model.expected[worst_index].t0_high, model.expected[worst_index].d_seen + 4);
+      $display("FIGURE trigger_latency_contended_max_cycles %0.2f", worst);
+
+      // The pin figure exceeds the whole cycles from t0 by less than one, so
+      // it must lie in [bound, bound + 1) when the backlog is the largest.
+      if (worst >= real'(latency_bound + 1))
+        frp_log::error($sformatf("contended trigger latency %0.2f cycles exceeds the bound of %0d",
+                                 worst, latency_bound));
+      if (worst < real'(latency_bound))
+        frp_log::error($sformatf("stimulus: contended trigger latency %0.2f cycles, the backlog never reached %0d reads",
+                                 worst, pending_bound));
     endtask
 
     // ---- Registers, access order and back-pressure ----
