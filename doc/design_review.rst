@@ -281,6 +281,10 @@ Run signoff-1, full sign-off         SIGNOFF PASS, 28 checks passed, both modes
 Run signoff-2, clean rebuild         SIGNOFF PASS, 28 checks passed, from a
                                      fresh clone of 49c81c2 by make signoff
 ``make own-checks`` on signoff-2     8 checks and 8 selftests pass
+Release 1.0, release bars            SIGNOFF PASS, 29 checks passed, from a
+                                     fresh clone of fd8672f; 9 own checks
+                                     and 9 selftests pass, the views' check
+                                     among them
 ==================================== =============================================
 
 ===========================================================================

@@ -17,23 +17,24 @@ place-1 to place-4.
 
 The following table gives one line for each run.
 
-=========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
-Run        Commit        Stage reached       WNS core_clk ps   WNS rx ps        TNS ps               Hold     Overflow        DRC      Area um2
-=========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
-place-1    working tree  trial global route  66.4 (62.7)       153.7 (154.6)    0 (0)                not run  0               not run  12,099 (66%)
-place-2    working tree  trial global route  -78.5 (-457.0)    135.8 (-131.7)   -769.7 (-227,707.4)  not run  151,228 tracks  not run  12,305 (67%)
-place-3    working tree  trial global route  87.3 (78.4)       152.3 (154.7)    0 (0)                not run  0               not run  12,096 (66%)
-place-4    working tree  trial global route  13.9 (30.7)       152.8 (153.9)    0 (0)                not run  0               not run  12,080 (66%)
-place-5    7c21f1e       trial global route  47.7 (57.3)       153.3 (153.8)    0 (0)                not run  3 tracks        not run  10,718 (66%)
-cts-1      working tree  clock tree          60.6              265.4            0                    9.4      not run         not run  not kept
-route-1    working tree  detailed route      95.3              248.4            0                    8.9      0               1,571    13,115 (72%)
-route-2    working tree  GDS                 70.2              207.8            0                    4.4      0               0        13,048 (71%)
-route-3    working tree  GDS                 119.9             208.4            0                    0.7      0               0        12,913 (70%)
-route-4    working tree  GDS                 101.4             209.2            0                    5.6      0               0        11,513 (71%)
-route-5    working tree  GDS                 102.0             209.2            0                    6.7      0               0        11,514 (71%)
-signoff-1  b11a71b       full sign-off       112.2             209.2            0                    6.3      0               0        11,571 (71%)
-signoff-2  49c81c2       full sign-off       101.8             178.0            0                    9.4      0               0        10,856 (67%)
-=========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
+===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
+Run          Commit        Stage reached       WNS core_clk ps   WNS rx ps        TNS ps               Hold     Overflow        DRC      Area um2
+===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
+place-1      working tree  trial global route  66.4 (62.7)       153.7 (154.6)    0 (0)                not run  0               not run  12,099 (66%)
+place-2      working tree  trial global route  -78.5 (-457.0)    135.8 (-131.7)   -769.7 (-227,707.4)  not run  151,228 tracks  not run  12,305 (67%)
+place-3      working tree  trial global route  87.3 (78.4)       152.3 (154.7)    0 (0)                not run  0               not run  12,096 (66%)
+place-4      working tree  trial global route  13.9 (30.7)       152.8 (153.9)    0 (0)                not run  0               not run  12,080 (66%)
+place-5      7c21f1e       trial global route  47.7 (57.3)       153.3 (153.8)    0 (0)                not run  3 tracks        not run  10,718 (66%)
+cts-1        working tree  clock tree          60.6              265.4            0                    9.4      not run         not run  not kept
+route-1      working tree  detailed route      95.3              248.4            0                    8.9      0               1,571    13,115 (72%)
+route-2      working tree  GDS                 70.2              207.8            0                    4.4      0               0        13,048 (71%)
+route-3      working tree  GDS                 119.9             208.4            0                    0.7      0               0        12,913 (70%)
+route-4      working tree  GDS                 101.4             209.2            0                    5.6      0               0        11,513 (71%)
+route-5      working tree  GDS                 102.0             209.2            0                    6.7      0               0        11,514 (71%)
+signoff-1    b11a71b       full sign-off       112.2             209.2            0                    6.3      0               0        11,571 (71%)
+signoff-2    49c81c2       full sign-off       101.8             178.0            0                    9.4      0               0        10,856 (67%)
+release-1.0  fd8672f       release bars        101.8             178.0            0                    9.4      0               0        10,856 (67%)
+===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
 settings, failing paths and decisions.
@@ -57,8 +58,10 @@ a fresh clone with an empty build folder. Run signoff-2 was built so from
 commit 49c81c2 by ``make signoff``, which rebuilds to the GDS and runs the
 sign-off command and the own checks. Its setup slack is sign-off's at SS
 for core_clk and the ECO stage's for the rx clocks, its hold is sign-off's
-at FF, and its area is the cell and macro area over the core. It is the
-current routed layout. The flow was also rebuilt in the working tree at
+at FF, and its area is the cell and macro area over the core. Release 1.0
+was built the same way from commit fd8672f, with the hand-off views, and
+passed the release bars; its layout equals that of run signoff-2 and is
+the current routed layout. The flow was also rebuilt in the working tree at
 commits a47c0cb, 4cb3db3 and 994dfe9 while they were made; those builds are
 not recorded as runs, and the figures in their commit messages come from
 them.

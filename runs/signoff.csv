@@ -1,6 +1,7 @@
 name,figure,value
 frp,bench_flits_per_kcycle,1000
 frp,bench_link_flits_per_kcycle,1000
+frp,bench_trigger_latency_contended_max_cycles,103.21
 frp,bench_trigger_latency_len1_cycles,10.98
 frp,bench_trigger_latency_len2_cycles,11.98
 frp,bench_trigger_latency_len3_cycles,12.99

@@ -11,26 +11,28 @@ receivers sit on the west edge.
 
 <img src="runs/frp_routed.png" alt="Routed layout of frp, run signoff-2" width="280">
 
-The picture shows the routed layout of run signoff-2, built from commit
-49c81c2 in a fresh clone: lanes at the west pins, the column of eight
-macros, the filters east of it. Run signoff-2 ended in **SIGNOFF PASS**:
-every check of the `signoff` command passed in the modes func and shift at
-every corner, and the project's 16 own checks and selftests pass on the
-same build.
+The picture shows the routed layout of release 1.0 (commit fd8672f), the
+same layout as run signoff-2: lanes at the west pins, the column of eight
+macros, the filters east of it. Built from a fresh clone, release 1.0
+ended in **SIGNOFF PASS** under the release bars, with every check of the
+`signoff` command passed in the modes func and shift at every corner, and
+the project's 18 own checks and selftests, the hand-off views and their
+check among them, pass on the same build.
 
 ## Targets and results
 
 The following table holds the specification's targets against the latest
-measurement. Every figure comes from run signoff-2, commit 49c81c2: the
-sign-off command's report, or the project's own checks on the same build
-where the row says so.
+measurement. Every figure comes from the release 1.0 build, commit
+fd8672f, whose layout and figures equal those of run signoff-2 (49c81c2):
+the sign-off command's report, or the project's own checks on the same
+build where the row says so.
 
-| Target | Limit | Measured (run signoff-2, 49c81c2) |
+| Target | Limit | Measured (release 1.0, fd8672f) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, lock compared |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars, 29 checks passed, lock and record compared |
 | Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 |
 | No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 |
-| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99 at most (every length 1 to 5) |
+| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99 at most (every length 1 to 5); 103.21 behind a full reader backlog, which the bound does not cover |
 | Die area | 17,400 um2 | 17,399 um2 (108.486 x 160.380 um) |
 | Setup slack, func, SS / TT / FF | 0 ps | +101.8 / +196.9 / +203.4 ps, TNS 0 |
 | Hold slack, func, SS / TT / FF | 0 ps | +22.1 / +14.9 / +9.4 ps |
@@ -51,6 +53,7 @@ where the row says so.
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% |
 | Placed netlist equal to the RTL | proved | proved by the equivalence check (make equivalence, CI) |
 | Scan shift and capture, four-state reset | pass | pass on the final netlist, every scan_out known from reset; own checks |
+| Hand-off views | GDS, LEF, Liberty with lane timing, netlist, SPEF, SDC, offset report | all built by make views; make check-views passes, lane arcs within 0.01 ps of flat timing at SS, TT and FF |
 
 ## Status
 
@@ -58,11 +61,12 @@ Closed: the specification, the protocol models, the RTL at full size, the
 testbench with its twelve runs, the constraints of both modes, synthesis,
 floorplan on the frozen outline, power grid, scan insertion and placement,
 clock trees with the scan chains reordered by clock leaf, routing, the ECO
-rounds in both modes, the GDS, the full sign-off run from a fresh clone
-(SIGNOFF PASS, run signoff-2) and the project's own checks: lane offset,
-skew and insertion delay, SLVT share and utilization, hold buffers by
-class, floorplan and scan structure on the final layout, scan shift, scan
-capture and the four-state reset check, each seen to fail on a bad input.
+rounds in both modes, the GDS, the hand-off views, the full sign-off run
+from a fresh clone under the release bars (SIGNOFF PASS, release 1.0) and
+the project's own checks: lane offset, skew and insertion delay, SLVT
+share and utilization, hold buffers by class, floorplan and scan structure
+on the final layout, scan shift, scan capture, the four-state reset check
+and the check of the views, each seen to fail on a bad input.
 CI runs the sign-off command's lock, design, bench, coverage and mutants
 checks, the flow to placement with its checks, early sign-off on the placed
 layout and the equivalence proof. `signoff/pending` holds no row: nothing
@@ -91,6 +95,8 @@ Open, and not judged by the sign-off command:
   50 ps input hold and at ports with a minimum input delay of 0 (run
   record signoff-2).
 * Macro timing and power are typical-only estimates (no slow or fast views).
+* The core port and scan port arcs of the Liberty views are checked for
+  presence only, not against flat timing, and one SPEF serves every corner.
 * The scan_clock run changes scan_mode while the lane clocks run, so no run
   shows scan_mode stopping a lane clock.
 
@@ -101,7 +107,8 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench in the
-simulator), `make model` (the protocol models, outside CI), `make signoff`
+simulator), `make model` (the protocol models, outside CI), `make views`
+(the hand-off views in `build/frp/views`), `make check-views`, `make signoff`
 (a rebuild from an empty build folder to the GDS, then the sign-off command
 and the own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`).
 Build results go to `build/`.
@@ -117,4 +124,5 @@ It also needs the ASAP7 platform of the installed OpenROAD flow scripts
 The specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
 design review (`doc/design_review.rst`), the protocol models
-(`doc/protocol_models.rst`), and the run records in `runs/`.
+(`doc/protocol_models.rst`), and the run records in `runs/`, of which
+`runs/release-1.0.rst` records the release.
