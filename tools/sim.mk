@@ -3,14 +3,14 @@
 # Testbench runs in Poppy and in Verilator
 # ==============================================================================
 
-BENCH_DIR      := build/bench
+BENCH_DIR      ?= build/bench
 BENCH_THREADS  ?= 4
 
-# Sources, runs and the first clock's period, as design.json lists them
-BENCH_SOURCES  := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_RUNS      = python3 -c 'import json; [print(a) for a in json.load(open("design.json"))["bench"]["plusargs"]]'
+# Sources, runs and the first clock's period, as the design file lists them
+BENCH_SOURCES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_TOP      := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_RUNS      = python3 -c 'import json; [print(a) for a in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]'
 
 # Kit cells that the clock wrappers instantiate. The platform ships RVT
 # models only, so the LVT and SLVT names are made from them in the build
@@ -50,7 +50,7 @@ endef
 # Poppy
 # ------------------------------------------------------------------------------
 
-bench: $(BENCH_SOURCES) $(BENCH_CELLS) design.json
+bench: $(BENCH_SOURCES) $(BENCH_CELLS) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; \
 	while read -r args; do \
@@ -64,7 +64,7 @@ bench: $(BENCH_SOURCES) $(BENCH_CELLS) design.json
 
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
-$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_CELLS) design.json
+$(BENCH_VERILATOR): $(BENCH_SOURCES) $(BENCH_CELLS) $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -j $(BENCH_THREADS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/verilator \
