@@ -14,7 +14,8 @@ SIGNOFF      := signoff/$(DESIGN).toml
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON  ?= design.json
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Checks of the sign-off command that run on every landing
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
@@ -47,6 +48,7 @@ include tools/synth.mk
 -include flow/flow.mk
 -include scripts/scripts.mk
 -include model/model.mk
+-include eco/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
