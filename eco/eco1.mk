@@ -34,3 +34,79 @@ eco1-bench: $(ECO1_JSON)
 
 eco1-bench-verilator: $(ECO1_JSON)
 	$(MAKE) --no-print-directory bench-verilator DESIGN_JSON=$(ECO1_JSON) BENCH_DIR=$(ECO1_BUILD)/bench
+
+# ---- Synthesis of the patched copy -----------------------------------------------
+
+# The netlist that the equivalence checks compare the ECO layout with. The
+# layout itself is not rebuilt from it.
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_JSON)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON)
+
+# ---- ECO on the routed release database ----------------------------------------
+
+# The functional pass edits, places, repairs and routes the new cells on the
+# release 1.0 database and its extraction; the shift pass checks the touched
+# nets with scan_clk and writes the ECO database. The final stage of the flow
+# then writes its views and GDS into the ECO's folder.
+RELEASE_BUILD := build/frp
+ECO1_DIR      := $(ECO1_BUILD)/eco
+ECO1_FINAL    := $(ECO1_BUILD)/final
+ECO1_INPUTS   := $(RELEASE_BUILD)/final/frp.odb $(RELEASE_BUILD)/eco/frp_eco.spef \
+                 $(RELEASE_BUILD)/cts/scan_chains.txt constraints/frp_func.sdc constraints/frp_shift.sdc \
+                 tools/pnr.mk flow/config.tcl flow/setup.tcl flow/reports.tcl \
+                 eco/eco1.tcl eco/eco1_repair.tcl eco/eco1_shift.tcl
+ECO1_FINAL_INPUTS := $(ECO1_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl
+
+.PHONY: eco1 eco1-gds
+
+eco1: $(ECO1_DIR)/frp_eco.odb
+eco1-gds: $(ECO1_FINAL)/frp.gds
+
+$(RELEASE_BUILD)/final/frp.odb: $(RELEASE_BUILD)/final/frp.gds ;
+$(RELEASE_BUILD)/eco/frp_eco.spef: $(RELEASE_BUILD)/eco/frp_eco.odb ;
+$(RELEASE_BUILD)/cts/scan_chains.txt: $(RELEASE_BUILD)/cts/frp_cts.odb ;
+
+$(ECO1_DIR)/inputs.sha256: $(ECO1_INPUTS) FORCE
+	$(call stamp,$@,$(ECO1_INPUTS),$(PNR))
+
+$(ECO1_FINAL)/inputs.sha256: $(ECO1_FINAL_INPUTS) FORCE
+	$(call stamp,$@,$(ECO1_FINAL_INPUTS),$(PNR) $(PYTHON_EXE))
+
+# The stages before the ECO are links to the release's, so that the own
+# checks find the ECO database as the latest stage of its build.
+$(ECO1_DIR)/frp_eco.odb: $(ECO1_DIR)/inputs.sha256
+	for stage in floorplan place route; do ln -sfn ../frp/$$stage $(ECO1_BUILD)/$$stage; done
+	mkdir -p $(ECO1_BUILD)/cts
+	ln -sfn ../../frp/cts/frp_cts.odb $(ECO1_BUILD)/cts/frp_cts.odb
+	FRP_BUILD=$(ECO1_BUILD) $(PNR) eco/eco1.tcl > $(ECO1_DIR)/eco1_func.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/eco1_func.log; exit 1; }
+	FRP_BUILD=$(ECO1_BUILD) $(PNR) eco/eco1_shift.tcl > $(ECO1_DIR)/eco1_shift.log 2>&1 \
+	    || { tail -20 $(ECO1_DIR)/eco1_shift.log; exit 1; }
+	@grep -h "^cells added\|fail\|^clock \|^placed" $(ECO1_DIR)/eco1.rpt $(ECO1_DIR)/eco1_shift.rpt
+
+$(ECO1_FINAL)/frp.gds: $(ECO1_FINAL)/inputs.sha256
+	FRP_BUILD=$(ECO1_BUILD) FRP_FINAL_SOURCE=$(ECO1_DIR)/frp_eco.odb $(PNR) flow/finish.tcl \
+	    > $(ECO1_FINAL)/finish.log 2>&1 || { tail -20 $(ECO1_FINAL)/finish.log; exit 1; }
+	@tail -1 $(ECO1_FINAL)/finish.log
+
+# ---- Equivalence of the ECO layout with the patched RTL ------------------------
+
+.PHONY: eco1-equivalence
+
+eco1-equivalence: $(ECO1_FINAL)/frp.gds $(ECO1_JSON)
+	$(MAKE) --no-print-directory equivalence BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON) \
+	    EQ_NETLIST=$(ECO1_FINAL)/frp.v
+
+# ---- Own checks on the ECO layout ------------------------------------------------
+
+# The same checks as on release 1.0, on the ECO database, its netlist, its
+# chain listing and the patched RTL, each in a folder of its own.
+ECO1_CHECKS := build/checks/frp_eco1
+
+.PHONY: eco1-own-checks
+
+eco1-own-checks: $(ECO1_FINAL)/frp.gds $(ECO1_JSON)
+	FRP_COPY_DIR=$(ECO1_CHECKS)/selftest $(MAKE) --no-print-directory own-checks BUILD=$(ECO1_BUILD) \
+	    DESIGN_JSON=$(ECO1_JSON) CHECK_DIR=$(ECO1_CHECKS) BENCH_DIR=$(ECO1_BUILD)/bench

@@ -366,13 +366,15 @@ four-state: $(BENCH_CELLS) $(NETLIST_CELLS)
 	@tail -n 1 $(REPORT_DIR)/four_state.rpt | grep -q ': PASS$$'
 
 # An RTL copy whose trace packer loses the reset of trace_valid must fail.
+PACKER_SOURCE = $(filter %frp_trace_packer.sv,$(RTL_FILES))
+
 four-state-selftest: $(BENCH_CELLS)
 	@mkdir -p $(SELFTEST_CHECK)
-	sed -e "s/^\(\s*trace_valid\s*<=\s*\)1'b0;/\1trace_valid;/" rtl/frp_trace_packer.sv \
+	sed -e "s/^\(\s*trace_valid\s*<=\s*\)1'b0;/\1trace_valid;/" $(PACKER_SOURCE) \
 	    > $(SELFTEST_CHECK)/frp_trace_packer.sv
-	@! cmp -s rtl/frp_trace_packer.sv $(SELFTEST_CHECK)/frp_trace_packer.sv \
+	@! cmp -s $(PACKER_SOURCE) $(SELFTEST_CHECK)/frp_trace_packer.sv \
 	    || { echo "four-state-selftest: the reset of trace_valid was not removed"; exit 1; }
-	@sources="$(abspath $(filter-out rtl/frp_trace_packer.sv,$(RTL_FILES)) $(SELFTEST_CHECK)/frp_trace_packer.sv)"; \
+	@sources="$(abspath $(filter-out $(PACKER_SOURCE),$(RTL_FILES)) $(SELFTEST_CHECK)/frp_trace_packer.sv)"; \
 	if $(call four_state_run,selftest,$(CHECK_SIM),$(RTL_LIBRARY),$$sources); then \
 	    echo "four-state-selftest: the check passed a trace_valid without reset"; exit 1; fi
 	@grep -Eq '^unknown cycles: trace_valid [1-9]' $(FOUR_STATE_DIR)/selftest/run.log \

@@ -1,0 +1,101 @@
+include = "signoff/frp.limits.toml"
+name = "frp-eco1"
+design = "build/frp_eco1/design.json"
+
+# ECO 1 on the routed release 1.0 layout: a hold register and two gates on
+# each trigger line. files.synth is the patched RTL synthesized again, which
+# the equivalence check compares with the ECO layout register by register.
+
+[files]
+synth = "build/frp_eco1/synth/frp.v"
+def = "build/frp_eco1/final/frp.def"
+gds = "build/frp_eco1/final/frp.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frp_shift.sdc"]
+
+# Scan ports in the functional mode, where scan_en holds the chains idle. They
+# are timed against the clock of their chain with the shift share of 40%.
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.355]
+
+# Lane FIFO crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_lane[*].u_lane_rx.write_gray", "gen_lane[*].u_lane_rx.read_gray"]
+reason = "lane FIFO pointers count in Gray code, so one bit changes per step, and each bit passes a two-stage frp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lane[*].u_lane_rx.storage"]
+reason = "a FIFO word is written at the lane clock edge that moves its write pointer, and the deskew queue loads it only after that pointer has passed its two-stage frp_sync"
+
+# Resets, asynchronous at the pins and released through two-stage synchronizers
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["gen_lane[*].u_lane_rx.u_lane_reset_sync.stage1_q", "u_link_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "link reset, synchronized into each lane clock and into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "core reset, synchronized into core_clk"
+
+# Scan, stitched in the layout
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches 20 chains, where the RTL leaves scan_in unread and ties scan_out low"
+
+# Release 1.0's final layout as make builds it. Only the ECO's own cells may
+# differ from it. The fill is placed again and is not compared.
+
+[frozen]
+start = "build/frp/final/frp.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 adds a hold register, a NOR2 and an OR2 to each trigger line, and changes nothing else"
+# The eight hold registers are the ECO's new clock sinks, on the nearest core_clk leaf buffers.
+except = ["u_trace_packer.trigger_hold[*]$_SDFF_PP0_"]
+
+# ECO targets
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 16
+
+[[goal]]
+figure = "cells_added"
+max = 64
+
+[[goal]]
+figure = "bench_trigger_min_high_cycles"
+min = 2
