@@ -64,7 +64,8 @@ early: $(BUILD)/place/frp_placed.def
 # The flow runs through global placement, and the placed netlist is then
 # proved equal to the RTL. .ci/run calls each step in turn.
 CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
-            check-floorplan check-floorplan-selftest early equivalence
+            check-floorplan check-floorplan-selftest early equivalence \
+            eco1-ci-signoff eco1-equivalence
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -82,15 +83,20 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Everything is rebuilt from the committed files to GDS, then the sign-off
-# command and the project's own checks run, the hand-off views and their
-# check among them. The result fails if either fails.
+# Release 1.0 and then ECO 1 are rebuilt from the committed files to GDS,
+# then the sign-off command runs on both configurations and the project's
+# own checks on both layouts, the hand-off views and their check among them.
+# The result fails if any of them fails.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD)
 	$(MAKE) gds
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) eco1-gds eco1-synth
+	status=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/frp-eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -98,4 +104,4 @@ signoff:
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD) $(SIGNOFF_OUT) build/bench build/model
+	rm -rf $(BUILD) $(ECO1_BUILD) $(SIGNOFF_OUT) build/bench build/checks build/model

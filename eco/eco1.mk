@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 ECO1_BUILD   := build/frp_eco1
+ECO1_SIGNOFF := signoff/frp_eco1.toml
 ECO1_SOURCE  := $(ECO1_BUILD)/source
 ECO1_JSON    := $(ECO1_BUILD)/design.json
 ECO1_PATCHES := $(wildcard eco/eco1_rtl.patch eco/eco1_tb.patch)
@@ -42,7 +43,7 @@ eco1-bench-verilator: $(ECO1_JSON)
 .PHONY: eco1-synth
 
 eco1-synth: $(ECO1_JSON)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON)
+	$(ECO1_MAKE) synth
 
 # ---- ECO on the routed release database ----------------------------------------
 
@@ -59,6 +60,15 @@ ECO1_INPUTS   := $(RELEASE_BUILD)/final/frp.odb $(RELEASE_BUILD)/eco/frp_eco.spe
                  eco/eco1.tcl eco/eco1_repair.tcl eco/eco1_shift.tcl
 ECO1_FINAL_INPUTS := $(ECO1_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl
 
+# A make run on the ECO's folder sees the flow's stage rules for that folder
+# too, which would lay the patched netlist out from scratch. The ECO's
+# database and GDS are therefore taken as built there, at every level of
+# make, and are made by the rules below beforehand. make passes no -o down
+# by itself, so the command that it runs for $(MAKE) carries them.
+ECO1_OLD  := -o $(ECO1_DIR)/frp_eco.odb -o $(ECO1_FINAL)/frp.gds
+ECO1_MAKE := $(MAKE) --no-print-directory $(ECO1_OLD) MAKE="$(MAKE) $(ECO1_OLD)" \
+             BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON)
+
 .PHONY: eco1 eco1-gds
 
 eco1: $(ECO1_DIR)/frp_eco.odb
@@ -68,25 +78,20 @@ $(RELEASE_BUILD)/final/frp.odb: $(RELEASE_BUILD)/final/frp.gds ;
 $(RELEASE_BUILD)/eco/frp_eco.spef: $(RELEASE_BUILD)/eco/frp_eco.odb ;
 $(RELEASE_BUILD)/cts/scan_chains.txt: $(RELEASE_BUILD)/cts/frp_cts.odb ;
 
-$(ECO1_DIR)/inputs.sha256: $(ECO1_INPUTS) FORCE
+$(ECO1_DIR)/eco1_inputs.sha256: $(ECO1_INPUTS) FORCE
 	$(call stamp,$@,$(ECO1_INPUTS),$(PNR))
 
-$(ECO1_FINAL)/inputs.sha256: $(ECO1_FINAL_INPUTS) FORCE
+$(ECO1_FINAL)/eco1_inputs.sha256: $(ECO1_FINAL_INPUTS) FORCE
 	$(call stamp,$@,$(ECO1_FINAL_INPUTS),$(PNR) $(PYTHON_EXE))
 
-# The stages before the ECO are links to the release's, so that the own
-# checks find the ECO database as the latest stage of its build.
-$(ECO1_DIR)/frp_eco.odb: $(ECO1_DIR)/inputs.sha256
-	for stage in floorplan place route; do ln -sfn ../frp/$$stage $(ECO1_BUILD)/$$stage; done
-	mkdir -p $(ECO1_BUILD)/cts
-	ln -sfn ../../frp/cts/frp_cts.odb $(ECO1_BUILD)/cts/frp_cts.odb
+$(ECO1_DIR)/frp_eco.odb: $(ECO1_DIR)/eco1_inputs.sha256
 	FRP_BUILD=$(ECO1_BUILD) $(PNR) eco/eco1.tcl > $(ECO1_DIR)/eco1_func.log 2>&1 \
 	    || { tail -20 $(ECO1_DIR)/eco1_func.log; exit 1; }
 	FRP_BUILD=$(ECO1_BUILD) $(PNR) eco/eco1_shift.tcl > $(ECO1_DIR)/eco1_shift.log 2>&1 \
 	    || { tail -20 $(ECO1_DIR)/eco1_shift.log; exit 1; }
 	@grep -h "^cells added\|fail\|^clock \|^placed" $(ECO1_DIR)/eco1.rpt $(ECO1_DIR)/eco1_shift.rpt
 
-$(ECO1_FINAL)/frp.gds: $(ECO1_FINAL)/inputs.sha256
+$(ECO1_FINAL)/frp.gds: $(ECO1_FINAL)/eco1_inputs.sha256
 	FRP_BUILD=$(ECO1_BUILD) FRP_FINAL_SOURCE=$(ECO1_DIR)/frp_eco.odb $(PNR) flow/finish.tcl \
 	    > $(ECO1_FINAL)/finish.log 2>&1 || { tail -20 $(ECO1_FINAL)/finish.log; exit 1; }
 	@tail -1 $(ECO1_FINAL)/finish.log
@@ -96,8 +101,7 @@ $(ECO1_FINAL)/frp.gds: $(ECO1_FINAL)/inputs.sha256
 .PHONY: eco1-equivalence
 
 eco1-equivalence: $(ECO1_FINAL)/frp.gds $(ECO1_JSON)
-	$(MAKE) --no-print-directory equivalence BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON) \
-	    EQ_NETLIST=$(ECO1_FINAL)/frp.v
+	$(ECO1_MAKE) equivalence EQ_NETLIST=$(ECO1_FINAL)/frp.v
 
 # ---- Own checks on the ECO layout ------------------------------------------------
 
@@ -108,5 +112,30 @@ ECO1_CHECKS := build/checks/frp_eco1
 .PHONY: eco1-own-checks
 
 eco1-own-checks: $(ECO1_FINAL)/frp.gds $(ECO1_JSON)
-	FRP_COPY_DIR=$(ECO1_CHECKS)/selftest $(MAKE) --no-print-directory own-checks BUILD=$(ECO1_BUILD) \
-	    DESIGN_JSON=$(ECO1_JSON) CHECK_DIR=$(ECO1_CHECKS) BENCH_DIR=$(ECO1_BUILD)/bench
+	FRP_CHECK_DB=$(ECO1_DIR)/frp_eco.odb FRP_CHECK_SPEF=$(ECO1_DIR)/frp_eco.spef FRP_CHECK_STAGE=eco \
+	FRP_COPY_DIR=$(ECO1_CHECKS)/selftest $(ECO1_MAKE) own-checks CHECK_DIR=$(ECO1_CHECKS) \
+	    BENCH_DIR=$(ECO1_BUILD)/bench CHECK_DATABASE=$(ECO1_DIR)/frp_eco.odb CHECK_NETLIST=$(ECO1_FINAL)/frp.v \
+	    FLOORPLAN_DATABASE=$(RELEASE_BUILD)/floorplan/frp_floorplan.odb \
+	    PLACED_DATABASE=$(RELEASE_BUILD)/place/frp_placed.odb
+
+# ---- Continuous integration --------------------------------------------------------
+
+# The sign-off command's source checks on the patched copy
+ECO1_CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: eco1-ci-signoff
+
+eco1-ci-signoff: $(ECO1_JSON)
+	signoff run $(ECO1_SIGNOFF) --only $(ECO1_CI_CHECKS) --out $(SIGNOFF_OUT)/frp-eco1.ci -j $(SIGNOFF_JOBS)
+
+# ---- Hand-off views ----------------------------------------------------------------
+
+# make views writes the views of each build into its own folder.
+.PHONY: eco1-views
+
+eco1-views: $(ECO1_FINAL)/frp.gds
+	$(ECO1_MAKE) views
+
+ifneq ($(BUILD),$(ECO1_BUILD))
+views: eco1-views
+endif

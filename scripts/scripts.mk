@@ -7,6 +7,11 @@ REPORT_DIR     := $(BUILD)/reports
 SELFTEST_CHECK := $(CHECK_DIR)/selftest
 CHAIN_LISTING  := $(BUILD)/cts/scan_chains.txt
 
+# Databases of the floorplan and placement stages, which an ECO's build takes
+# from the layout that it starts from
+FLOORPLAN_DATABASE ?= $(BUILD)/floorplan/frp_floorplan.odb
+PLACED_DATABASE    ?= $(BUILD)/place/frp_placed.odb
+
 OWN_CHECKS     := lane-offset clock-report cell-report scan-shift scan-capture four-state \
                   check-final-floorplan hold-buffers check-views
 OWN_SELFTESTS  := $(addsuffix -selftest,$(OWN_CHECKS))
@@ -109,7 +114,7 @@ clock-report:
 # The placed database has no clock tree, and the check must say so.
 clock-report-selftest:
 	@mkdir -p $(SELFTEST_CHECK)
-	@if FRP_CHECK_DB=$(BUILD)/place/frp_placed.odb FRP_CHECK_STAGE=place FRP_REPORT_DIR=$(SELFTEST_CHECK) \
+	@if FRP_CHECK_DB=$(PLACED_DATABASE) FRP_CHECK_STAGE=place FRP_REPORT_DIR=$(SELFTEST_CHECK) \
 	    $(PNR) scripts/clock_report.tcl > $(SELFTEST_CHECK)/clock_report.log 2>&1; then \
 	    echo "clock-report-selftest: the check passed a design without clock trees"; exit 1; fi
 	@grep -q '^# failed: no clock tree' $(SELFTEST_CHECK)/clock_report_func_ss.rpt \
@@ -125,7 +130,7 @@ clock-report-selftest:
 cell-report:
 	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
 	@rm -f $(REPORT_DIR)/cell_report*.rpt
-	@FRP_CHECK_DB=$(BUILD)/floorplan/frp_floorplan.odb FRP_CHECK_STAGE=floorplan \
+	@FRP_CHECK_DB=$(FLOORPLAN_DATABASE) FRP_CHECK_STAGE=floorplan \
 	    $(PNR) scripts/cell_report.tcl > $(CHECK_DIR)/cell_report_floorplan.log 2>&1; \
 	[ -f $(REPORT_DIR)/cell_report_floorplan.rpt ] \
 	    || echo "cell_report floorplan: FAIL, no report" > $(REPORT_DIR)/cell_report_floorplan.rpt
