@@ -158,13 +158,16 @@ routed-picture: $(FINAL_DIR)/frp.gds
 # ---- Hand-off views ------------------------------------------------------------
 
 # Each mode and corner is written in a session of its own. The lane offset
-# report joins them, with every capture flop listed.
-VIEWS_DIR     := $(FLOW_BUILD)/views
+# report joins them, with every capture flop listed. FRP_BUILD on the make
+# command line names another build with the same folders (final, eco,
+# views), such as an ECO's, whose final layout is made elsewhere.
+VIEWS_BUILD   := $(FRP_BUILD)
+VIEWS_DIR     := $(VIEWS_BUILD)/views
 VIEW_SESSIONS := func-ss func-tt func-ff shift-ss shift-tt shift-ff
 
 .PHONY: views
 
-views: $(FINAL_DIR)/frp.gds
+views: $(VIEWS_BUILD)/final/frp.gds
 	@mkdir -p $(VIEWS_DIR)
 	@for session in $(VIEW_SESSIONS); do \
 	    mode=$${session%-*}; corner=$${session#*-}; \
@@ -174,7 +177,8 @@ views: $(FINAL_DIR)/frp.gds
 	done
 	@for corner in ss ff; do \
 	    FRP_CHECK_CORNER=$$corner FRP_REPORT_DIR=$(VIEWS_DIR) FRP_LANE_FLOPS=1 \
-	        FRP_CHECK_DB=$(FINAL_DIR)/frp.odb FRP_CHECK_STAGE=final FRP_CHECK_SPEF=$(ECO_DIR)/frp_eco.spef \
+	        FRP_CHECK_DB=$(VIEWS_BUILD)/final/frp.odb FRP_CHECK_STAGE=final \
+	        FRP_CHECK_SPEF=$(VIEWS_BUILD)/eco/frp_eco.spef \
 	        $(PNR) scripts/lane_offset.tcl > $(VIEWS_DIR)/lane_offset_$$corner.log 2>&1 \
 	        || { tail -20 $(VIEWS_DIR)/lane_offset_$$corner.log; exit 1; }; \
 	    tail -1 $(VIEWS_DIR)/lane_offset_$$corner.rpt; \
@@ -182,45 +186,78 @@ views: $(FINAL_DIR)/frp.gds
 	@ls $(VIEWS_DIR)
 
 # Every port must stand in the LEF, the netlist and each Liberty view with
-# its direction, the LEF must match the layout's size and pin places, and
-# each Liberty view must carry the interface arcs, whose lane setup and hold
-# must equal flat timing within 1 ps or 1% at each corner. The selftest
-# moves one pin of a LEF copy by one track, and changes one arc of a
-# Liberty copy by 10 ps.
+# its direction, and the LEF must match the layout's size and pin places.
+# Every arc of each Liberty view must equal flat timing of its mode and
+# corner within 1 ps or 1%, and each port with a delay in the mode's
+# constraints must have the arcs that flat timing gives it. Pulse widths
+# are compared with flat timing read without the clock tree's reconvergence
+# credit, as the model counts them, and the report notes the credit.
 .PHONY: check-views check-views-selftest
 
 check-views: views
-	$(PNR) scripts/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
+	FRP_VIEWS_DIR=$(VIEWS_DIR) $(PNR) scripts/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
 	    || { cat $(VIEWS_DIR)/check_views.rpt; exit 1; }
 	@tail -1 $(VIEWS_DIR)/check_views.rpt
-	@for corner in ss tt ff; do \
-	    FRP_CHECK_CORNER=$$corner $(PNR) scripts/check_liberty.tcl > $(VIEWS_DIR)/check_liberty_$$corner.log 2>&1 \
-	        || { cat $(VIEWS_DIR)/check_liberty_$$corner.rpt; exit 1; }; \
-	    tail -1 $(VIEWS_DIR)/check_liberty_$$corner.rpt; \
-	done
+	@failed=0; \
+	for session in $(VIEW_SESSIONS); do \
+	    mode=$${session%-*}; corner=$${session#*-}; report=$(VIEWS_DIR)/check_liberty_$${mode}_$$corner.rpt; \
+	    FRP_VIEWS_DIR=$(VIEWS_DIR) FRP_CHECK_MODE=$$mode FRP_CHECK_CORNER=$$corner \
+	        $(PNR) scripts/check_liberty.tcl > $(VIEWS_DIR)/check_liberty_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    if [ -f $$report ]; then grep "^# outside" $$report | head -20; tail -1 $$report; \
+	    else echo "check_liberty $$mode $$corner: no report"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The selftest moves one pin of a LEF copy by one track. In copies of the
+# func SS view it raises the first entry of one lane hold table by 10 ps,
+# and every entry of one late trigger clock-to-output table by 10 ps. Each
+# copy must fail on its change alone, and an unchanged copy must pass.
+SELFTEST_VIEWS := $(VIEWS_DIR)/selftest
+check_copy = FRP_VIEWS_DIR=$(VIEWS_DIR) FRP_VIEWS_LIB=$(SELFTEST_VIEWS)/$(1).lib \
+             FRP_VIEWS_REPORT=$(SELFTEST_VIEWS)/$(1).rpt $(PNR) scripts/check_liberty.tcl \
+             > $(SELFTEST_VIEWS)/$(1).log 2>&1
+caught_alone = grep -qF "\# outside: $(2): view" $(SELFTEST_VIEWS)/$(1).rpt \
+               && [ "$$(grep -c '^\# outside' $(SELFTEST_VIEWS)/$(1).rpt)" -eq 1 ]
 
 check-views-selftest: views
-	@mkdir -p $(VIEWS_DIR)/selftest
+	@mkdir -p $(SELFTEST_VIEWS)
 	awk '/^  PIN trigger\[0\]/ { moving = 1 } moving && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); moving = 0 } { print }' \
-	    $(VIEWS_DIR)/frp.lef > $(VIEWS_DIR)/selftest/moved_pin.lef
-	@if cmp -s $(VIEWS_DIR)/frp.lef $(VIEWS_DIR)/selftest/moved_pin.lef; then echo "selftest: no pin was moved"; exit 1; fi
-	@if FRP_VIEWS_LEF=$(VIEWS_DIR)/selftest/moved_pin.lef FRP_VIEWS_REPORT=$(VIEWS_DIR)/selftest/check_views.rpt \
-	    $(PNR) scripts/check_views.tcl > $(VIEWS_DIR)/selftest/check_views.log 2>&1; then \
+	    $(VIEWS_DIR)/frp.lef > $(SELFTEST_VIEWS)/moved_pin.lef
+	@if cmp -s $(VIEWS_DIR)/frp.lef $(SELFTEST_VIEWS)/moved_pin.lef; then echo "selftest: no pin was moved"; exit 1; fi
+	@if FRP_VIEWS_DIR=$(VIEWS_DIR) FRP_VIEWS_LEF=$(SELFTEST_VIEWS)/moved_pin.lef FRP_VIEWS_REPORT=$(SELFTEST_VIEWS)/check_views.rpt \
+	    $(PNR) scripts/check_views.tcl > $(SELFTEST_VIEWS)/check_views.log 2>&1; then \
 	    echo "selftest: the check passed a moved pin"; exit 1; fi
-	@grep -E "^LEF pins off their DEF place +1 +0 +FAIL" $(VIEWS_DIR)/selftest/check_views.rpt \
+	@grep -E "^LEF pins off their DEF place +1 +0 +FAIL" $(SELFTEST_VIEWS)/check_views.rpt \
 	    || { echo "selftest: the check failed, but not on the moved pin alone"; exit 1; }
 	@echo "check-views-selftest: the moved pin was caught"
+	cp $(VIEWS_DIR)/frp_func_ss.lib $(SELFTEST_VIEWS)/unchanged.lib
+	@$(call check_copy,unchanged) \
+	    || { echo "selftest: the check failed an unchanged copy"; cat $(SELFTEST_VIEWS)/unchanged.rpt; exit 1; }
+	@tail -1 $(SELFTEST_VIEWS)/unchanged.rpt
 	awk '/pin\("rx_data1\[5\]"\)/ { found = 1 } found && /values\("/ { sub(/values\("/, "values(\"10+"); found = 0 } { print }' \
 	    $(VIEWS_DIR)/frp_func_ss.lib | awk '{ if (match($$0, /values\("10\+[-0-9.]+/)) { value = substr($$0, RSTART + 11, RLENGTH - 11); \
-	    sub(/values\("10\+[-0-9.]+/, sprintf("values(\"%.2f", value + 10)) } print }' > $(VIEWS_DIR)/selftest/changed_arc.lib
-	@if cmp -s $(VIEWS_DIR)/frp_func_ss.lib $(VIEWS_DIR)/selftest/changed_arc.lib; then echo "selftest: no arc was changed"; exit 1; fi
-	@if FRP_VIEWS_LIB=$(VIEWS_DIR)/selftest/changed_arc.lib FRP_VIEWS_REPORT=$(VIEWS_DIR)/selftest/check_liberty.rpt \
-	    $(PNR) scripts/check_liberty.tcl > $(VIEWS_DIR)/selftest/check_liberty.log 2>&1; then \
-	    echo "selftest: the check passed a changed arc"; exit 1; fi
-	@grep -qE "^# outside: rx_data1\[5\] hold_rising" $(VIEWS_DIR)/selftest/check_liberty.rpt \
-	    && grep -qE ": 264 of 264 arcs compared, 1 outside" $(VIEWS_DIR)/selftest/check_liberty.rpt \
-	    || { echo "selftest: the check failed, but not on the changed arc alone"; cat $(VIEWS_DIR)/selftest/check_liberty.rpt; exit 1; }
-	@echo "check-views-selftest: the changed arc was caught"
+	    sub(/values\("10\+[-0-9.]+/, sprintf("values(\"%.2f", value + 10)) } print }' > $(SELFTEST_VIEWS)/changed_lane_arc.lib
+	@if cmp -s $(VIEWS_DIR)/frp_func_ss.lib $(SELFTEST_VIEWS)/changed_lane_arc.lib; then echo "selftest: no lane arc was changed"; exit 1; fi
+	@if $(call check_copy,changed_lane_arc); then echo "selftest: the check passed a changed lane arc"; exit 1; fi
+	@$(call caught_alone,changed_lane_arc,rx_data1[5] rx_clk1 hold_rising late rise_constraint) \
+	    || { echo "selftest: the check failed, but not on the changed lane arc alone"; cat $(SELFTEST_VIEWS)/changed_lane_arc.rpt; exit 1; }
+	@tail -1 $(SELFTEST_VIEWS)/changed_lane_arc.rpt
+	@echo "check-views-selftest: the changed lane arc was caught"
+	awk 'index($$0, "pin(\"trigger[3]\")") { pin = 1 } \
+	     pin && /^ *timing\(\)/ { early = 0 } \
+	     pin && /sdf_cond/ { early = 1 } \
+	     pin && !early && /cell_rise\(/ { table = 1; pin = 0; print; next } \
+	     table && /\}/ { table = 0 } \
+	     table { count = split($$0, part, "\""); size = split(part[2], value, ","); row = ""; \
+	             for (i = 1; i <= size; i++) row = row (i > 1 ? "," : "") sprintf("%.2f", value[i] + 10); \
+	             part[2] = row; $$0 = part[1]; for (i = 2; i <= count; i++) $$0 = $$0 "\"" part[i] } \
+	     { print }' $(VIEWS_DIR)/frp_func_ss.lib > $(SELFTEST_VIEWS)/changed_core_arc.lib
+	@if cmp -s $(VIEWS_DIR)/frp_func_ss.lib $(SELFTEST_VIEWS)/changed_core_arc.lib; then echo "selftest: no core-port arc was changed"; exit 1; fi
+	@if $(call check_copy,changed_core_arc); then echo "selftest: the check passed a changed core-port arc"; exit 1; fi
+	@$(call caught_alone,changed_core_arc,trigger[3] core_clk rising_edge late cell_rise) \
+	    || { echo "selftest: the check failed, but not on the changed core-port arc alone"; cat $(SELFTEST_VIEWS)/changed_core_arc.rpt; exit 1; }
+	@tail -1 $(SELFTEST_VIEWS)/changed_core_arc.rpt
+	@echo "check-views-selftest: the changed core-port arc was caught"
 
 # ---- Final floorplan and scan check ------------------------------------------
 
