@@ -351,3 +351,128 @@ The following items are open at the current state:
   draws of run signoff-2's layout, with no judged marker. Of the 24
   windows never drawn, 22 lie on the macro column.
 * The RTL, the outline and the pins are frozen from commit 721c887.
+
+===========================================================================
+ECO 1, Held Trigger Pulses
+===========================================================================
+
+ECO 1 holds each trigger line for a second core cycle, as the
+specification's section on held pulses gives it, and is made on the routed
+release 1.0 layout. The change, its RTL patch and the plan to make it on
+the routed database were reviewed before the layout work, with the
+requirements, the specification and the change text alone. The findings are
+given in the following table. The runs named are those of the testbench
+patch for ECO 1, on the patched copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - With the RTL patch applied, all twelve runs of the release 1.0
+       testbench fail. Its scoreboard takes the held second cycle for the
+       next message's pulse (workload: cycle 111, trigger 00110001 for
+       message 23, expected 00010001), and the scan_clock run expects 0
+       after the first scan_clk edge, where the held line is still high.
+     - high
+     - The testbench patch predicts every line in every cycle as the lines
+       raised in that cycle or the one before, ends held pulses at the
+       core reset, and expects the held line after the first scan_clk edge.
+     - All twelve runs pass on the patched copy and fail on the release
+       1.0 RTL; a hold of three cycles and a line without its hold fail
+       too.
+   * - E2
+     - A pulse of two core cycles (1777.8 ps) equals one period of the
+       matrix clock at half rate. With one matrix edge on the rising edge
+       of the pulse, the next falls on its falling edge, and both samples
+       can resolve to 0. Any narrowing of the pulse at the pin widens that
+       window.
+     - medium
+     - None in this build. The change fixes the hold at two cycles. A
+       third cycle needs a second hold register on each line and a change
+       of the requirement, so the margin is stated for integration.
+     - Not covered: no run models the matrix's synchronizer.
+   * - E3
+     - Raises of one line three cycles apart give 2 cycles high, 1 low, 2
+       high. The single low cycle (888.9 ps) is shorter than one matrix
+       period, so the matrix may see one pulse or two.
+     - low
+     - The interface and the specification state that raises four or more
+       cycles apart are needed for two pulses at the matrix, and that
+       raises two or fewer cycles apart join.
+     - trigger_latency, directed cases of raises one, two and three cycles
+       apart, each with its exact waveform.
+   * - E4
+     - Read literally, "hold register D on the trigger register's D net"
+       after the OR2 is inserted puts the hold register on its own output,
+       and the line stays high from the first hit until the reset (cycles
+       11 to 51 in a model of one line). Leaving the reset out of the held
+       term keeps the line high one cycle into the reset.
+     - medium
+     - The ECO loads the hold register from the net of the data cell ahead
+       of the OR2, and gates its held term with the active-high core reset
+       that the same data cell takes (NOR2 of the reset and the hold
+       register's QN).
+     - The equivalence check (make eco1-equivalence), the sign-off equiv
+       and rtl checks on frp-eco1, and the twelve runs on the ECO's final
+       netlist (gatesim).
+   * - E5
+     - The equivalence checks match registers by name, and the chain end
+       rule takes a register as reset by its name. Hold registers under
+       other names would leave them unmatched.
+     - medium
+     - The hold registers take the names that synthesis gives the patched
+       RTL, u_trace_packer.trigger_hold[i]$_SDFF_PP0_.
+     - equiv and rtl on frp-eco1, and the final floorplan check (chains
+       ending on unreset flops 0).
+   * - E6
+     - The scan checks read the chain listing written at clock tree
+       synthesis. After the ECO, chains 11 and 12 gain 5 and 3 stages and
+       change parity, so a stale listing fails both chains and leaves 8
+       flops unchained.
+     - medium
+     - The ECO writes its own listing with each hold register after its
+       trigger register, and the ECO build's checks read it.
+     - Scan shift through all 20 chains (11 and 12 at 867 and 864 stages)
+       and the final floorplan and scan check on the ECO layout.
+   * - E7
+     - A pulse raised in the last cycle before the reset reaches the logic
+       lasts one cycle. A hold register that misses its reset gives a pulse
+       two cycles after the reset with no hit.
+     - low
+     - The interface states the one-cycle case. The reset in a held pulse
+       and the hit in the first cycle after the reset are directed cases.
+     - trigger_latency, directed cases; a copy whose hold register is not
+       reset fails that run.
+   * - E8
+     - The port skew of 24.3 ps that release 1.0 reported against 30 ps is
+       the scan_clk figure in shift (limit 500 ps). The core_clk port
+       registers lie within 6.4 ps of their mean at SS (limit 44.4 ps).
+     - low
+     - The README names each clock's figure. The hold registers hang on the
+       nearest core_clk leaf, and the trigger registers keep their leaves.
+     - Sign-off clocks check on frp-eco1, port skew items per clock and
+       corner.
+   * - E9
+     - The IDENT register still reads version 16'h0100, so software cannot
+       tell release 1.1 from release 1.0.
+     - low
+     - None. The change asks for no register change, and a new constant
+       would change the register read multiplexer beyond the trigger
+       cells. The release is told by the integration views.
+     - Not covered.
+   * - E10
+     - The testbench reaches the hit in the first cycle after the reset
+       because the reset synchronizer takes two cycles in simulation. The
+       specification allows three, and that run would then stop with a
+       stimulus error, not pass silently.
+     - low
+     - None: the stimulus error makes such a change visible.
+     - trigger_latency.
+
+The ECO's own results are given in its run record, eco-1.

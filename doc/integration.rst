@@ -186,9 +186,12 @@ Hand-off Views
 ===========================================================================
 
 ``make views`` builds the views given in the following table from the
-final routed database and its extraction, into build/frp/views. None of
-them is committed, and ``make signoff`` builds them from a clean checkout
-and checks them.
+final routed database and its extraction, for release 1.0 into
+build/frp/views and for release 1.1 (ECO 1) into build/frp_eco1/views.
+None of them is committed, and ``make signoff`` builds both sets from a
+clean checkout and checks them. The two sets differ in the trigger
+registers' clock-to-output arcs and in the netlist, SPEF and GDS; their
+pins and outline are the same.
 
 ====================== ==========================================================
 File                   Contents
@@ -218,13 +221,37 @@ Each Liberty view is written in a session with its corner alone loaded,
 from the mode's constraints without the port driving cell, because the
 model would otherwise count the driver into every arc. ``make check-views``
 requires every port in the LEF, the netlist and every Liberty view with
-the same direction, the LEF's size and pin places to equal the layout's,
-and the interface arcs to be present in each Liberty view. At SS, TT and
-FF it also compares the setup and hold of all 132 lane inputs in the
-functional view with flat timing of the routed block on the same
-parasitics, which they must equal within 1 ps or 1% (the largest
-difference was 0.01 ps). The core port and scan port arcs are checked for
-presence only.
+the same direction, and the LEF's size and pin places to equal the
+layout's. It compares every table of every timing arc of the six Liberty
+views (lanes, core ports, scan ports, clock latency, pulse width and
+minimum period) with flat timing of the routed block in a session of the
+same mode and corner on the same parasitics, evaluated at the session's
+slew and at the 4 fF load plus the pin's own capacitance, within 1 ps or
+1%. Release 1.0 gave 2,380 tables per functional view and 2,332 per shift
+view with the largest difference 0.73 ps, and ECO 1 the same figures.
+
+The following must be known to time the block from these views:
+
+* The clock-to-output and clock latency arcs carry no derate, and the
+  setup, hold and pulse width values do. The top must keep its 5% cell
+  derate on the frp instance, or its clock-to-output reads about 20 ps
+  early.
+* The pulse widths of the clock pins are those of the model, which leaves
+  out the reconvergence credit of the block's own tree. They ask for a
+  pulse wider than the block needs, by 24 and 21 ps (high and low) on
+  core_clk, about 8 ps on each rx clock and 31 and 29 ps on scan_clk at
+  SS.
+* The views hold setup and hold arcs of core_rst_n and rx_rst_n, which the
+  block's constraints exempt as asynchronous resets. The top must carry
+  the same exceptions.
+* scan_en is held by case analysis in both modes and has no arc.
+
+In release 1.1 each trigger line is high for at least two core cycles
+(1777.8 ps), exactly one period of the cross-trigger matrix at half rate.
+The matrix sees every pulse only when its synchronizer resolves one of the
+two samples that fall on the pulse, so the route from the trigger pins
+to the matrix must keep the pulse width, and raises of one line must be
+four or more core cycles apart to be seen as two pulses.
 
 The macro's Liberty view is typical only. Its timing carries a 10% derate,
 and every figure of the block's Liberty that rests on a macro path is an

@@ -140,7 +140,10 @@ Core Reset
 A core reset clears the configuration, every filter, every counter and
 the output queue. trace_valid and trigger are 0 from at most 3 cycles
 after core_rst_n falls until the cycle after the reset is released, and
-trace_ready is ignored in that time. Records and triggers of messages in
+trace_ready is ignored in that time. In release 1.1 a held trigger pulse
+ends when the reset reaches the logic, so a pulse raised in the last cycle
+before that can be one cycle long. A message that hits in the first cycle
+after the release gives a pulse of two cycles. Records and triggers of messages in
 flight when core_rst_n falls may appear only until the reset reaches the
 logic. Alignment is kept, so no training is needed.
 
@@ -242,13 +245,32 @@ D−1 of its message or packet.
 Trigger
 ===========================================================================
 
-trigger[i] is high for exactly one cycle, cycle D+4 = t0+9+n, for each
-message that hits a filter whose trigger enable is set and whose trigger
-select is i. Several hitting filters with the same select give one pulse.
-Messages decoded in consecutive cycles give pulses in consecutive cycles.
-The trigger lines do not depend on trace_ready or on the output queue.
-The pulse is seen at the pin 10, 11, 12, 13 and 13 cycles after t0 for L
-= 1 to 5, against the specification's limit of 16.
+In release 1.0, trigger[i] is high for exactly one cycle, cycle D+4 =
+t0+9+n, for each message that hits a filter whose trigger enable is set
+and whose trigger select is i. Several hitting filters with the same select
+give one pulse. Messages decoded in consecutive cycles give pulses in
+consecutive cycles. The trigger lines do not depend on trace_ready or on
+the output queue. The pulse rises at the pin 10, 11, 12, 13 and 13 cycles
+after t0 for L = 1 to 5, against the specification's limit of 16.
+
+Release 1.1 (ECO 1) holds each line for a second cycle. trigger[i] is high
+in cycle c when release 1.0 would raise it in cycle c or in cycle c-1, and
+the rising edge keeps its cycle. The following table gives the line for
+messages that raise it in the cycles named.
+
+=========================== ==================================================
+Raised in (release 1.0)     trigger[i] in release 1.1
+=========================== ==================================================
+c                           high in c and c+1, exactly two cycles
+c and c+1                   high in c to c+2, three cycles
+c and c+2                   high in c to c+3, four cycles, one pulse
+c and c+3                   high in c and c+1, low in c+2, high in c+3, c+4
+=========================== ==================================================
+
+A pulse is two cycles or longer, except where a core reset cuts it (see
+Core Reset). Each line stays a core_clk register driven to the pin through
+its port buffer, with the output delay of 480 ps and its pin on the east
+edge.
 
 ===========================================================================
 Configuration
@@ -454,6 +476,14 @@ one address or resource in one cycle, or states that the order is free.
        packet never hits.
    * - A read while a filter traces every message
      - The packet gets its response and no record, count or trigger.
+   * - Two messages that raise one trigger line two or fewer cycles apart
+       (release 1.1)
+     - Each rising edge keeps its cycle, and the held pulses join into one
+       high stretch with no low cycle. Raises three cycles apart give one
+       low cycle between two pulses.
+   * - A core reset during a held trigger pulse (release 1.1)
+     - The pulse ends when the reset reaches the logic, and the line stays
+       0 until the cycle after the release.
    * - A link reset during an open message
      - The message is aborted and counted once in its VC's drop count and
        in LINK_ABORTS, and none of its flits is read. Its remaining flits

@@ -163,7 +163,8 @@ Core reset alone
    with both pointers at 0, the queues are empty, every filter is disabled
    with its match, mask and counter at 0, and every status counter is 0.
    trace_valid and trigger are 0 during the reset and in the first cycle
-   after it, and trace_ready is ignored. The lanes and the aligner keep
+   after it, and trace_ready is ignored. In release 1.1 a held trigger
+   pulse ends when the reset reaches the logic. The lanes and the aligner keep
    running, so alignment survives a core reset. Flits presented to the
    tracker while ``core_reset_n`` is low are discarded without a count. A
    first flit presented in the first cycle after the release is accepted.
@@ -880,7 +881,45 @@ filter with its trigger enable set and its trigger select equal to i. The
 trigger register is loaded at the end of D+3, so the pulse is seen at the pin in
 cycle D+4 = t0+9+n. Messages that hit in consecutive cycles give
 consecutive pulses. The trigger lines are independent of trace_ready and
-of the output queue.
+of the output queue. This is the behaviour of release 1.0.
+
+Held Pulses (Release 1.1)
+=========================
+
+The cross-trigger matrix synchronizes each line into its own clock, which
+runs at half the core rate in its low-power state, so a pulse of one core
+cycle can fall between two of its samples. From release 1.1, built by ECO
+1, each line is held for at least two core cycles. trigger[i] is high in
+cycle c when the release 1.0 logic raises it in cycle c or in cycle c-1.
+The behaviour is given in the following table for hits on one line.
+
+=========================== ==================================================
+Release 1.0 raises the line Release 1.1 line
+=========================== ==================================================
+in c                        high in c and c+1
+in c and c+1                high in c to c+2
+in c and c+2                high in c to c+3, with no low cycle between
+in c and c+3                high in c, c+1, c+3 and c+4, low in c+2
+=========================== ==================================================
+
+The rising edge keeps its cycle D+4, so the latencies of the next section
+hold for both releases. Each line has a hold register beside the trigger
+register, loaded with the trigger register's next value. The trigger
+register takes that next value ORed with the hold register, gated by the
+core reset, so the line is still driven from a core_clk register through
+the port buffer alone. A core reset clears both registers. The line is 0
+during the reset and in the first cycle after it, and a held pulse ends
+when the reset reaches the logic, so a pulse that the reset cuts can last
+one cycle. A hit in the first cycle after the reset gives a pulse of two
+cycles. The hold registers are scan flops in the core chains.
+
+Two pulses on one line are seen as two by the matrix only when the line is
+low for at least one matrix period between them, which takes release 1.0
+raises four or more cycles apart with the matrix at half rate. A pulse of
+two core cycles equals one matrix period, so the matrix sees it whenever
+its synchronizer resolves one of the two edges it samples near the pulse
+to 1. The margin of that case is set by the matrix's synchronizer, and is
+stated for integration.
 
 ===========================================================================
 Latency and Throughput
@@ -959,6 +998,8 @@ Reads of earlier messages and packets  one cycle later for each read ahead,
                                        up to 94
 trace_ready low, output queue full     none, the record is refused and counted
 Several filters hitting one message    none, their lines are ORed in one cycle
+Two messages on one line within two    none on the rising edge; in release
+cycles                                 1.1 their held pulses join into one
 Lane skew within the deskew queues     none after t0
 Full ring on the message's VC          none, the message is dropped without
                                        a trigger
