@@ -139,3 +139,14 @@ eco1-views: $(ECO1_FINAL)/frp.gds
 ifneq ($(BUILD),$(ECO1_BUILD))
 views: eco1-views
 endif
+
+# ---- Picture of the ECO cells ------------------------------------------------------
+
+# Highlighting needs the GUI's selection, so the picture is drawn by a GUI
+# session on the offscreen platform, which the script's last line closes.
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO1_FINAL)/frp.gds
+	QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -no_init -no_splash eco/eco1_picture.tcl \
+	    > $(ECO1_FINAL)/picture.log 2>&1 <<< exit
+	@tail -1 $(ECO1_FINAL)/picture.log

@@ -333,7 +333,7 @@ foreach entry $lines {
 
 # In the functional mode scan_en is freed, so that the new scan links are
 # timed for hold as well. The shift pass checks them again with scan_clk.
-set hold_margin 2
+set hold_margin [setting FRP_ECO1_HOLD_MARGIN 2]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 lassign [repair_touched [dict keys $touched] $hold_margin eco1_func $added $record] repair_cells touched_names

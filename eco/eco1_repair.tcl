@@ -68,12 +68,18 @@ proc repair_touched {net_names hold_margin prefix eco_cells record} {
             break
         }
         set changed 0
+        set buffered {}
         foreach failure $failures {
             lassign $failure corner delay endpoint slack path
             if {$delay eq "min"} {
+                if {[get_full_name $endpoint] in $buffered} {
+                    continue
+                }
+                lappend buffered [get_full_name $endpoint]
                 set index  [llength $added]
                 set buffer [insert_buffer -buffer_cell $eco_hold_cell -load_pins $endpoint \
                                 -buffer_name ${prefix}_hold_$index -net_name ${prefix}_hold_net_$index]
+                set buffer [[ord::get_db_block] findInst [get_full_name $buffer]]
                 lappend added $buffer
                 set net_names [concat $net_names [lmap iterm [$buffer getITerms] {
                     expr {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] ? [[$iterm getNet] getName] : [continue]}

@@ -42,7 +42,7 @@ if {[llength $eco_cells] == 0 || [llength $touched] == 0 || "NULL" in $eco_cells
 
 # ---- Check and repair --------------------------------------------------------
 
-set hold_margin 2
+set hold_margin [setting FRP_ECO1_HOLD_MARGIN 2]
 set failures [touched_failures $touched $hold_margin]
 record_failures $record "paths through the touched nets that fail in shift" $failures
 
