@@ -148,5 +148,5 @@ endif
 
 eco1-picture: $(ECO1_FINAL)/frp.gds
 	QT_QPA_PLATFORM=offscreen openroad -gui -threads 4 -no_init -no_splash eco/eco1_picture.tcl \
-	    > $(ECO1_FINAL)/picture.log 2>&1 <<< exit
+	    > $(ECO1_FINAL)/picture.log 2>&1
 	@tail -1 $(ECO1_FINAL)/picture.log

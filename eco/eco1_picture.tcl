@@ -47,3 +47,4 @@ save_image -area [list $x0 $y0 $x1 $y1] -width 500 \
     -display_option {{Instances/Physical/Fill cell} false} \
     $picture_dir/frp_eco1_cells.png
 puts "picture of [expr {$x1 - $x0}] x [expr {$y1 - $y0}] um at ($x0, $y0) written"
+exit
