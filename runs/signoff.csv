@@ -22,3 +22,27 @@ frp,setup_slack_ns,0.101824
 frp,synth_cells,45853
 frp,timed_endpoints,61970
 frp,wire_length_um,393747
+frp-eco1,bench_flits_per_kcycle,1000
+frp-eco1,bench_link_flits_per_kcycle,1000
+frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
+frp-eco1,bench_trigger_latency_len1_cycles,10.98
+frp-eco1,bench_trigger_latency_len2_cycles,11.98
+frp-eco1,bench_trigger_latency_len3_cycles,12.99
+frp-eco1,bench_trigger_latency_len4_cycles,13.99
+frp-eco1,bench_trigger_latency_len5_cycles,13.99
+frp-eco1,bench_trigger_latency_max_cycles,13.99
+frp-eco1,bench_trigger_min_high_cycles,2
+frp-eco1,bench_trigger_pin_latency_max_cycles,16.12
+frp-eco1,cell_area_um2,8613.51
+frp-eco1,core_area_um2,16256.1
+frp-eco1,die_area_um2,17399
+frp-eco1,excepted_endpoints,1660
+frp-eco1,exceptions,14
+frp-eco1,hold_slack_ns,0.009704
+frp-eco1,max_delays_ns,0.8889
+frp-eco1,period_ns,0.8889
+frp-eco1,power_mw,51.2086
+frp-eco1,setup_slack_ns,0.101347
+frp-eco1,synth_cells,46053
+frp-eco1,timed_endpoints,62002
+frp-eco1,wire_length_um,393900
