@@ -285,6 +285,14 @@ Release 1.0, release bars            SIGNOFF PASS, 29 checks passed, from a
                                      fresh clone of fd8672f; 9 own checks
                                      and 9 selftests pass, the views' check
                                      among them
+Release 1.1 (ECO 1), release bars    SIGNOFF PASS, 30 checks passed, from a
+                                     fresh clone of c50e08f, goals 8 of 8;
+                                     18 own checks and selftests pass on
+                                     each layout
+Bench on the patched copy            12 runs pass, trigger_min_high_cycles
+                                     2, trigger_latency_max_cycles 13.99;
+                                     100% lines and branches, mutants 96.7%
+                                     and 100%
 ==================================== =============================================
 
 ===========================================================================
