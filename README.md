@@ -24,7 +24,8 @@ both layouts.
 
 Release 1.1 holds each trigger line for at least two core cycles, so that
 the cross-trigger matrix, which samples the lines at half the core rate in
-its low-power state, sees every pulse. trigger[i] is high in cycle c when
+its low-power state, takes a sample within every pulse. The margin of that
+sample is the matrix synchronizer's (see Status). trigger[i] is high in cycle c when
 release 1.0 raises it in c or c-1, and the rising edge keeps its cycle
 (specification, section "Held Pulses (Release 1.1)"). It is made as ECO 1
 on the routed release 1.0 database: a scan hold register, a NOR2 and an
