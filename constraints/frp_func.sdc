@@ -7,7 +7,15 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period  888.9 [get_ports core_clk]
+# The build sets the core_clk period in ps (FRP_CORE_PERIOD), 888.9 for the
+# 1.125 GHz slice and 800 for the 1.25 GHz grade. The lane crossings below
+# take the same figure.
+set core_period 888.9
+if {[info exists ::env(FRP_CORE_PERIOD)]} {
+    set core_period $::env(FRP_CORE_PERIOD)
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name rx_clk0  -period 1000.0 [get_ports rx_clk0]
 create_clock -name rx_clk1  -period 1000.0 [get_ports rx_clk1]
 create_clock -name rx_clk2  -period 1000.0 [get_ports rx_clk2]
@@ -82,8 +90,10 @@ set_output_delay {*}$core_outside -max 480 [get_ports trigger*]
 
 # The scan ports carry no data in this mode, because scan_en holds every scan
 # flop on D. Each is still timed against the clock of its chain, with 40% of
-# that period on each side as in shift. Chains 0 to 3 hold lanes 0 to 3, and
-# chains 4 to 19 the core.
+# that period on each side as in shift, in whole ps. Chains 0 to 3 hold lanes
+# 0 to 3, and chains 4 to 19 the core.
+set scan_core_budget [expr {int(0.4 * $core_period)}]
+
 foreach lane {0 1 2 3} {
     set lane_outside [at_mean_arrival rx_clk$lane]
     set_input_delay  {*}$lane_outside -min   0 [get_ports "scan_in\[$lane\]"]
@@ -94,9 +104,9 @@ foreach lane {0 1 2 3} {
 
 for {set chain 4} {$chain < 20} {incr chain} {
     set_input_delay  {*}$core_outside -min   0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$core_outside -max 355 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$core_outside -max $scan_core_budget [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$core_outside -min   0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$core_outside -max 355 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$core_outside -max $scan_core_budget [get_ports "scan_out\[$chain\]"]
 }
 
 # ------------------------------------------------------------------------------
@@ -107,7 +117,6 @@ for {set chain 4} {$chain < 20} {incr chain} {
 # core_clk period of data path so that a synchronized Gray pointer never runs
 # ahead of the FIFO word that it announces. Hold is not checked across them.
 # No path joins two lanes, so the lane clocks need no exception between them.
-set core_period 888.9
 
 set write_pointers    [get_pins *u_lane_rx.write_gray*/CLK]
 set write_first_stage [get_pins *u_lane_rx.u_write_pointer_sync.stage1_q*/D]
