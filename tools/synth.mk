@@ -35,7 +35,7 @@ LIBERTY_LIST  = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(LIB
 synth: $(SYNTH_DIR)/frp.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call stamp,$@,tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES),FILTER_COUNT=$(FILTER_COUNT) $(SYNTH_TOOLS) $(FLOW_HOME))
+	$(call stamp,$@,tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(GRADE_SETTINGS),FILTER_COUNT=$(FILTER_COUNT) $(SYNTH_TOOLS) $(FLOW_HOME))
 
 $(SYNTH_DIR)/frp.v: $(SYNTH_DIR)/inputs.sha256
 	gatesyn tools/synth.tcl $(FILTER_COUNT) $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
