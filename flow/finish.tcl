@@ -62,7 +62,11 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(gds_file)
+# No timestamps, so that a rebuild of the same layout gives the same bytes
+save = db.SaveLayoutOptions()
+save.set_format_from_filename(gds_file)
+save.gds2_write_timestamps = False
+layout.write(gds_file, save)
 print(f"{gds_file}: top {top.name}, {len(used)} cells, empty: {' '.join(empty) or 'none'}")
 }
 
