@@ -71,6 +71,23 @@ set pin_size_vertical    {0.024 0.084}
 
 set supply_pin_layer     M9
 
+# ---- Clock trees -------------------------------------------------------------
+
+# A speed grade may override these and the repair margins below through the
+# environment, from its own settings file.
+set cts_max_skew         [setting FRP_CTS_MAX_SKEW 15]
+set cts_max_slew         [setting FRP_CTS_MAX_SLEW 60]
+set cts_cluster_size     [setting FRP_CTS_CLUSTER_SIZE 40]
+
+# ---- Timing repair -----------------------------------------------------------
+
+set cts_setup_margin     [setting FRP_CTS_SETUP_MARGIN 10]
+set cts_hold_margin      [setting FRP_CTS_HOLD_MARGIN 2]
+set route_setup_margin   [setting FRP_ROUTE_SETUP_MARGIN 5]
+set route_hold_margin    [setting FRP_ROUTE_HOLD_MARGIN 2]
+set eco_setup_margin     [setting FRP_ECO_SETUP_MARGIN 0]
+set eco_hold_margin      [setting FRP_ECO_HOLD_MARGIN 2]
+
 # ---- Routing -----------------------------------------------------------------
 
 set min_signal_layer     M2

@@ -50,9 +50,9 @@ set clock_root    BUFx16f_ASAP7_75t_L
 clock_tree_synthesis \
     -buf_list             $clock_buffers \
     -root_buf             $clock_root \
-    -max_skew             15 \
-    -max_slew             60 \
-    -sink_clustering_size 40 \
+    -max_skew             $cts_max_skew \
+    -max_slew             $cts_max_slew \
+    -sink_clustering_size $cts_cluster_size \
     -no_gate_clones
 
 report_cts -out_file $cts_dir/cts.rpt
@@ -266,8 +266,8 @@ report_timing_summary $cts_dir/timing_before_repair.rpt
 
 # ---- Timing repair -----------------------------------------------------------
 
-set setup_margin 10
-set hold_margin  2
+set setup_margin $cts_setup_margin
+set hold_margin  $cts_hold_margin
 
 # The kit's hold buffers fall under the dont-use pattern for weak cells.
 # They are freed for hold repair alone.

@@ -26,7 +26,7 @@ set physical_cells [concat $tap_master $fillers]
 
 # Hold ends within 2 ps count as failing, because the sign-off extraction
 # reads a little less hold slack than this one.
-set hold_margin 2
+set hold_margin $eco_hold_margin
 
 # ---- Violations --------------------------------------------------------------
 
@@ -103,7 +103,7 @@ if {$mode eq "shift"} {
 if {$limit_violations > 0} {
     repair_design
 }
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]

@@ -23,8 +23,8 @@ report_timing_summary $route_dir/timing_global_route.rpt
 # Repair on global-route parasitics, with the routes of the changed nets
 # updated in place. scan_en is freed for the design rules and for hold, as
 # in the clock tree stage.
-set setup_margin 5
-set hold_margin  2
+set setup_margin $route_setup_margin
+set hold_margin  $route_hold_margin
 
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
