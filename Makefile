@@ -11,6 +11,7 @@ SHELL        := /bin/bash
 DESIGN       := frp
 BUILD        := build/$(DESIGN)
 SIGNOFF      := signoff/$(DESIGN).toml
+SIGNOFF_NAME := $(DESIGN)
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -19,6 +20,18 @@ RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 # Checks of the sign-off command that run on every landing
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
+
+# Builds that the flow lays out from their own netlist: release 1.0 and the
+# 1.25 GHz grade. A grade's make names its settings file, which is exported
+# to synthesis and to every layout stage.
+RELEASE_BUILD  := build/frp
+LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25
+GRADE_SETTINGS ?=
+
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+export $(filter FRP_%,$(.VARIABLES))
+endif
 
 .PHONY: synth equivalence tools-check ci-signoff bench model floorplan place early check-floorplan ci signoff clean FORCE
 
@@ -49,13 +62,14 @@ include tools/synth.mk
 -include scripts/scripts.mk
 -include model/model.mk
 -include eco/eco1.mk
+-include flow/grade.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
 # ------------------------------------------------------------------------------
 
 early: $(BUILD)/place/frp_placed.def
-	signoff run $(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/$(DESIGN).early -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF) --early $< --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME).early -j $(SIGNOFF_JOBS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -65,7 +79,9 @@ early: $(BUILD)/place/frp_placed.def
 # proved equal to the RTL. .ci/run calls each step in turn.
 CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             check-floorplan check-floorplan-selftest early equivalence \
-            eco1-ci-signoff eco1-equivalence
+            eco1-ci-signoff eco1-equivalence \
+            grade-ci-signoff grade-place grade-place-gate grade-check-floorplan \
+            grade-early grade-equivalence
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -83,20 +99,23 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0 and then ECO 1 are rebuilt from the committed files to GDS,
-# then the sign-off command runs on both configurations and the project's
-# own checks on both layouts, the hand-off views and their check among them.
-# The result fails if any of them fails.
+# Release 1.0, ECO 1 and the 1.25 GHz grade are rebuilt from the committed
+# files to GDS, then the sign-off command runs on the three configurations
+# and the project's own checks on the three layouts, the hand-off views and
+# their check among them. The result fails if any of them fails.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
-	rm -rf $(BUILD) $(ECO1_BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD)
 	$(MAKE) gds
 	$(MAKE) eco1-gds eco1-synth
+	$(MAKE) grade-gds
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/frp-eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/$(GRADE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -104,4 +123,4 @@ signoff:
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(SIGNOFF_OUT) build/bench build/checks build/model
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(SIGNOFF_OUT) build/bench build/checks build/model

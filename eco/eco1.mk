@@ -51,7 +51,6 @@ eco1-synth: $(ECO1_JSON)
 # release 1.0 database and its extraction; the shift pass checks the touched
 # nets with scan_clk and writes the ECO database. The final stage of the flow
 # then writes its views and GDS into the ECO's folder.
-RELEASE_BUILD := build/frp
 ECO1_DIR      := $(ECO1_BUILD)/eco
 ECO1_FINAL    := $(ECO1_BUILD)/final
 ECO1_INPUTS   := $(RELEASE_BUILD)/final/frp.odb $(RELEASE_BUILD)/eco/frp_eco.spef \
@@ -60,14 +59,9 @@ ECO1_INPUTS   := $(RELEASE_BUILD)/final/frp.odb $(RELEASE_BUILD)/eco/frp_eco.spe
                  eco/eco1.tcl eco/eco1_repair.tcl eco/eco1_shift.tcl
 ECO1_FINAL_INPUTS := $(ECO1_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl
 
-# A make run on the ECO's folder sees the flow's stage rules for that folder
-# too, which would lay the patched netlist out from scratch. The ECO's
-# database and GDS are therefore taken as built there, at every level of
-# make, and are made by the rules below beforehand. make passes no -o down
-# by itself, so the command that it runs for $(MAKE) carries them.
-ECO1_OLD  := -o $(ECO1_DIR)/frp_eco.odb -o $(ECO1_FINAL)/frp.gds
-ECO1_MAKE := $(MAKE) --no-print-directory $(ECO1_OLD) MAKE="$(MAKE) $(ECO1_OLD)" \
-             BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON)
+# A make run on the ECO's folder has no stage rules of the flow (LAYOUT_BUILDS),
+# so its database and GDS come from the rules below alone.
+ECO1_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO1_BUILD) DESIGN_JSON=$(ECO1_JSON)
 
 .PHONY: eco1 eco1-gds
 
@@ -136,7 +130,7 @@ eco1-ci-signoff: $(ECO1_JSON)
 eco1-views: $(ECO1_FINAL)/frp.gds
 	$(ECO1_MAKE) views
 
-ifneq ($(BUILD),$(ECO1_BUILD))
+ifeq ($(BUILD),$(RELEASE_BUILD))
 views: eco1-views
 endif
 

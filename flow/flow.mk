@@ -14,14 +14,19 @@ export FRP_NETLIST = $(FLOW_NETLIST)
 export FRP_SDC     = $(FLOW_SDC)
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
-                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+                    flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl $(GRADE_SETTINGS) $(FRP_PIN_TABLE)
 PLACE_INPUTS     := $(FLOORPLAN_DIR)/frp_floorplan.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl \
-                    flow/setup.tcl flow/place.tcl flow/scan.tcl
+                    flow/setup.tcl flow/place.tcl flow/scan.tcl $(GRADE_SETTINGS)
 
 .PHONY: floorplan place check-floorplan check-floorplan-selftest pictures
 
 floorplan: $(FLOORPLAN_DIR)/frp_floorplan.odb
 place: $(PLACE_DIR)/frp_placed.def
+
+# Stage rules exist only for the builds that the flow lays out, so that an
+# ECO's build, which starts from a routed database, has no rules of its own
+# for the same files.
+ifneq ($(filter $(BUILD),$(LAYOUT_BUILDS)),)
 
 # ---- Content stamps ----------------------------------------------------------
 
@@ -41,6 +46,8 @@ $(PLACE_DIR)/frp_placed.def: $(PLACE_DIR)/inputs.sha256
 	$(PNR) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	    || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@cat $(PLACE_DIR)/timing_summary.rpt
+
+endif
 
 # ---- Checks ------------------------------------------------------------------
 
@@ -90,12 +97,12 @@ ECO_DIR   := $(FLOW_BUILD)/eco
 FINAL_DIR := $(FLOW_BUILD)/final
 
 CTS_INPUTS   := $(PLACE_DIR)/frp_placed.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
-                flow/reports.tcl flow/scan.tcl flow/cts.tcl
+                flow/reports.tcl flow/scan.tcl flow/cts.tcl $(GRADE_SETTINGS)
 ROUTE_INPUTS := $(CTS_DIR)/frp_cts.odb $(FLOW_SDC) tools/pnr.mk flow/config.tcl flow/setup.tcl \
-                flow/reports.tcl flow/route.tcl
+                flow/reports.tcl flow/route.tcl $(GRADE_SETTINGS)
 ECO_INPUTS   := $(ROUTE_DIR)/frp_routed.odb $(ROUTE_DIR)/frp_routed.spef $(FLOW_SDC) $(SHIFT_SDC) \
-                tools/pnr.mk flow/config.tcl flow/setup.tcl flow/reports.tcl flow/eco.tcl
-FINAL_INPUTS := $(ECO_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl
+                tools/pnr.mk flow/config.tcl flow/setup.tcl flow/reports.tcl flow/eco.tcl $(GRADE_SETTINGS)
+FINAL_INPUTS := $(ECO_DIR)/frp_eco.odb tools/pnr.mk flow/config.tcl flow/finish.tcl $(GRADE_SETTINGS)
 
 .PHONY: cts route eco gds routed-picture
 
@@ -103,6 +110,8 @@ cts: $(CTS_DIR)/frp_cts.odb
 route: $(ROUTE_DIR)/frp_routed.odb
 eco: $(ECO_DIR)/frp_eco.odb
 gds: $(FINAL_DIR)/frp.gds
+
+ifneq ($(filter $(BUILD),$(LAYOUT_BUILDS)),)
 
 # ---- Content stamps ----------------------------------------------------------
 
@@ -148,6 +157,8 @@ $(FINAL_DIR)/frp.gds: $(FINAL_DIR)/inputs.sha256
 	$(PNR) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
 	    || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/finish.log
+
+endif
 
 # ---- Routed picture ----------------------------------------------------------
 

@@ -12,6 +12,33 @@ proc bus_bits {pattern} {
     return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
 }
 
+# ---- Frozen pins -------------------------------------------------------------
+
+# A build that replaces an earlier layout in its outline, such as the 1.25 GHz
+# grade, places every pin where that layout has it, from a table of its pin
+# shapes (FRP_PIN_TABLE), instead of by interface below.
+set pin_table [setting FRP_PIN_TABLE ""]
+if {$pin_table ne ""} {
+    set table [open $pin_table]
+    set placed 0
+    foreach line [split [read $table] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    close $table
+    if {$placed != [llength [get_ports *]]} {
+        error "the pin table $pin_table places $placed pins of [llength [get_ports *]] ports"
+    }
+    puts "pins: $placed placed from $pin_table"
+    return
+}
+
 # ---- Lanes, west edge --------------------------------------------------------
 
 # The four lane groups sit close together about the middle of the west edge,
