@@ -9,10 +9,12 @@ set check_mode   [setting FRP_CHECK_MODE func]
 set report_dir   [setting FRP_REPORT_DIR $build_dir/reports]
 file mkdir $report_dir
 
-if {![dict exists $corner_list $check_corner]} {
-    error "corner $check_corner is not one of [dict keys $corner_list]"
+# The flow repairs at SS and FF. A check may also read TT, as sign-off does.
+set check_corners {ss SS tt TT ff FF}
+if {![dict exists $check_corners $check_corner]} {
+    error "corner $check_corner is not one of [dict keys $check_corners]"
 }
-set corner_tag [dict get $corner_list $check_corner]
+set corner_tag [dict get $check_corners $check_corner]
 set mode_sdc   [dict get {func constraints/frp_func.sdc shift constraints/frp_shift.sdc} $check_mode]
 
 # ---- Database ----------------------------------------------------------------
