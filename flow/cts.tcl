@@ -94,6 +94,34 @@ foreach leaf $idle_leaves {
 }
 puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $idle_leaves] leaf buffers removed"
 
+# ---- Lane trees of two levels ------------------------------------------------
+
+# The rx insertion budget of 120 ps holds the clock mux, one root buffer and
+# one level of leaf buffers. Where the tree builder puts a middle level of
+# buffers under a lane's root, about 16 ps are added, so those buffers are
+# removed and the root drives the leaves.
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+for {set lane 0} {$lane < 4} {incr lane} {
+    set mux  [lindex [get_cells "*lane?$lane?*rx_clock_mux*gate*"] 0]
+    set root [[lindex [input_loads [[[sta::sta_to_db_inst $mux] findITerm Y] getNet]] 0] getInst]
+    set middle {}
+    foreach iterm [input_loads [[$root findITerm Y] getNet]] {
+        set buffer [$iterm getInst]
+        set below [lmap load [input_loads [[$buffer findITerm Y] getNet]] {[[$load getInst] getMaster] getName}]
+        if {[string match BUF* [[$buffer getMaster] getName]] && [llength $below] > 0
+            && [lsearch -not -glob $below BUF*] < 0} {
+            lappend middle [$buffer getName]
+        }
+    }
+    if {[llength $middle] > 0} {
+        remove_buffers {*}$middle
+    }
+    puts "lane $lane: [llength $middle] middle tree buffers removed"
+}
+
 # ---- Lane trees in their regions ---------------------------------------------
 
 # The tree builder places its buffers outside any group. Each buffer that
