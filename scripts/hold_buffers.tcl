@@ -75,6 +75,11 @@ proc pin_kind {pin side} {
     if {[string match *reset_sync* $cell]} {
         return [list reset {}]
     }
+    # A clock gate's enable is checked like a register input, on the gate's clock
+    if {$side eq "end" && [string match ICG* $ref] && [get_property $pin lib_pin_name] eq "ENA"} {
+        set gate_clock [get_pins -of_objects [$pin instance] -filter "lib_pin_name==CLK"]
+        return [list register [lsort -unique [lmap clock [get_property $gate_clock clocks] {get_name $clock}]]]
+    }
     if {[dict exists $register_clocks $cell]} {
         return [list register [dict get $register_clocks $cell]]
     }
