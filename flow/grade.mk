@@ -35,13 +35,20 @@ pin-table: $(ECO1_FINAL)/frp.gds
 # ---- Stages ------------------------------------------------------------------
 
 GRADE_STAGES := synth floorplan place cts route eco gds place-gate check-floorplan \
-                early equivalence own-checks views check-views pictures routed-picture bench
+                early equivalence own-checks views check-views bench
 
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-ci-signoff
 
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_JSON)
 	$(GRADE_MAKE) $* CHECK_DIR=$(GRADE_CHECKS) BENCH_DIR=$(GRADE_BUILD)/bench \
 	    FRP_COPY_DIR=$(GRADE_CHECKS)/selftest
+
+# ---- Picture -----------------------------------------------------------------
+
+.PHONY: grade-picture
+
+grade-picture: $(GRADE_JSON)
+	$(GRADE_MAKE) routed-picture FRP_PICTURE_NAME=frp_1g25_routed.png
 
 # ---- Continuous integration --------------------------------------------------
 

@@ -7,6 +7,7 @@ source flow/config.tcl
 set def_file    [setting FRP_PICTURE_DEF $place_dir/frp_placed.def]
 set picture_dir [setting FRP_PICTURE_DIR runs]
 set mode        [setting FRP_PICTURE_MODE placed]
+set routed_name [setting FRP_PICTURE_NAME frp_routed.png]
 
 read_lef $tech_lef
 foreach vt $vt_list {
@@ -19,7 +20,7 @@ read_def $def_file
 
 if {$mode eq "routed"} {
     save_image -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-        $picture_dir/frp_routed.png
+        $picture_dir/$routed_name
     exit
 }
 
