@@ -484,3 +484,90 @@ patch for ECO 1, on the patched copy of the sources.
      - trigger_latency.
 
 The ECO's own results are given in its run record, eco-1.
+
+===========================================================================
+The 1.25 GHz Grade
+===========================================================================
+
+The grade lays release 1.1's RTL out anew for a core_clk of 0.8 ns in the
+same outline and pins. The job was reviewed before the new build, with the
+requirements, the specification and the change text alone, for the timing
+budgets at 0.8 ns, the trigger bound in time, the clock tree and OCV, hold
+at FF, IR drop and synchronizer resolution. The findings are given in the
+following table. Runs 1g25-start, 1g25-1 and 1g25-2 are recorded in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - Two core cycles at 0.8 ns last 1,600 ps. A cross-trigger matrix
+       that keeps the half rate of the 1.125 GHz slice samples every
+       1,777.8 ps, so a pulse from +90 to +1,690 ps after one of its edges
+       holds no sample, and about 10% of pulses at random phase are missed
+       without any metastability.
+     - medium
+     - The integration notes state that the matrix's half-rate clock must
+       come from the grade's core_clk (a period of 1,600 ps or less), and
+       give the pulse and gap figures in ps for each build. A matrix on
+       the slower clock would need a third held cycle, which is an RTL
+       change outside the grade.
+     - bench_trigger_min_high_cycles 2 at period_ns 0.8 (run 1g25-2). No
+       run models the matrix.
+   * - G2
+     - At 0.8 ns the logic and clock power rise with the frequency while
+       the macros' 2.5 mW each and their accesses, paced by the link, do
+       not. Release 1.1 drew 12.22 mV of 12.6 mV, and if all logic and
+       clock power scaled the drop would reach about 12.72 mV (2.02%).
+     - medium
+     - The drop was measured at the grade's power before and after the new
+       build. The grid stays release 1.0's, because the measured drop
+       stays inside the limit; halving the M5 strap pitch over the logic
+       was the change held ready.
+     - ir on run 1g25-start (1.79%, 52.76 mW) and run 1g25-2 (1.81%,
+       12.68 mV, 53.39 mW).
+   * - G3
+     - The macro has a typical view only, so its paths carry a 10% derate.
+       If the macro slowed like the kit's cells (about 1.35 times from TT
+       to SS), its 218 ps read would take about 294 ps, 54 ps more than
+       the derated model. At 888.9 ps every path had 101.8 ps of slack,
+       which hid this.
+     - medium
+     - Macro input and output paths are reported as a class of their own
+       in every run, marked as estimates. They keep more than 54 ps of
+       setup slack at SS, so no margin is added to repair.
+     - Path classes of runs 1g25-start (macro inputs +131.9 ps, outputs
+       +153.7 ps at SS) and 1g25-2.
+   * - G4
+     - The constraints held the period in three places: the clock, the
+       lane crossing bounds and the scan port budgets of 355 ps (40% of
+       888.9 ps). Changing the clock alone leaves the bounds at 888.9 ps
+       against the locked 0.8 ns, and keeps the scan ports at 44% of the
+       period.
+     - low
+     - One setting (FRP_CORE_PERIOD) gives the clock, the bounds and the
+       scan port budgets (40% in whole ps, 320 ps at 0.8 ns); release
+       1.0's constraints come out unchanged.
+     - sdc on frp-1g25 (max_delays_ns 0.8) and a release 1.0 rebuild with
+       a byte-identical final DEF.
+   * - G5
+     - The trigger bound of 16 core cycles is 12.8 ns at 0.8 ns against
+       14.2 ns before. Nothing outside counts the bound in ns, and the
+       testbench counts it in core cycles of the period it runs at.
+     - rejected
+     - None needed.
+     - bench_trigger_latency_max_cycles 14 at period_ns 0.8 (run 1g25-2).
+
+The review also worked through the following cases, which do not fail: the
+port budgets inside the block at 0.8 ns, the lane FIFO and deskew queue
+depths with the core faster than the link, the Gray pointer bounds, the
+completion queue bound, the port register skew limit of 40 ps, the macro's
+minimum period, and hold, which does not depend on the period. The
+synchronizer resolution time falls by 88.9 ps, but neither the project nor
+the kit gives the flops' resolution constant, so no MTBF is stated.
