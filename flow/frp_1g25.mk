@@ -5,7 +5,9 @@
 
 # Each setting here replaces release 1.0's value for the grade's build alone.
 # The build exports them to synthesis and every layout stage, and every stage
-# is redone when this file changes.
+# is redone when this file changes. The Vt use, repair margins, clock tree
+# targets and power grid keep release 1.0's values (flow/config.tcl, the
+# stage scripts), with which run 1g25-3 met every target of the grade.
 
 # ------------------------------------------------------------------------------
 # Constraints and synthesis

@@ -36,6 +36,10 @@ signoff-2    49c81c2       full sign-off       101.8             178.0          
 release-1.0  fd8672f       release bars        101.8             178.0            0                    9.4      0               0        10,856 (67%)
 eco-1        c50e08f       ECO to GDS          101.3             178.0            0                    9.7      0               0        10,861 (67%)
 release-1.1  c50e08f       release bars        101.3             178.0            0                    9.7      0               0        10,861 (67%)
+1g25-start   c50e08f       timing at 0.8 ns    12.4              177.6            0                    9.7      not run         not run  10,861 (67%)
+1g25-1       working tree  full sign-off       64.9              176.8            0                    9.8      not recorded    0        11,091 (68%)
+1g25-2       working tree  full sign-off       47.1              176.6            0                    5.5      not recorded    0        11,079 (68%)
+1g25-3       working tree  full sign-off       51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -72,10 +76,23 @@ commits a47c0cb, 4cb3db3 and 994dfe9 while they were made; those builds are
 not recorded as runs, and the figures in their commit messages come from
 them.
 
+Runs 1g25-start to 1g25-3 belong to the 1.25 GHz grade, whose core_clk
+period is 800 ps. Run 1g25-start timed release 1.1's layout with the
+grade's constraints; its figures are sign-off's, with the rx figure from
+the path class script on the same extraction. Runs 1g25-1 to 1g25-3 were
+built by ``make grade-gds`` in the working tree from the commits that their
+records name, and ran the full sign-off. Their setup and hold are
+sign-off's (hold is the worst of both modes at FF), the rx figure is the
+route stage's for runs 1g25-1 and 1g25-2 and the path class script's for
+run 1g25-3, and the overflow is the global route's after repair. The DRC
+column is the router's violations and the sign-off deck's judged markers.
+
 2. Pictures
 -----------
 
-The routed picture (frp_routed.png) is drawn by ``make routed-picture``
+The grade's routed picture (frp_1g25_routed.png) is drawn by ``make
+grade-picture`` from the final DEF of run 1g25-3, in the same way as
+release 1.0's. The routed picture (frp_routed.png) is drawn by ``make routed-picture``
 (scripts/picture.tcl) from the final DEF of run signoff-2, with the supply
 nets hidden. The picture of the ECO cells (frp_eco1_cells.png) is drawn by
 ``make eco1-picture`` (eco/eco1_picture.tcl) from the final DEF of run
