@@ -187,11 +187,12 @@ Hand-off Views
 
 ``make views`` builds the views given in the following table from the
 final routed database and its extraction, for release 1.0 into
-build/frp/views and for release 1.1 (ECO 1) into build/frp_eco1/views.
-None of them is committed, and ``make signoff`` builds both sets from a
-clean checkout and checks them. The two sets differ in the trigger
-registers' clock-to-output arcs and in the netlist, SPEF and GDS; their
-pins and outline are the same.
+build/frp/views, for release 1.1 (ECO 1) into build/frp_eco1/views and for
+the 1.25 GHz grade into build/frp_1g25/views. None of them is committed,
+and ``make signoff`` builds the three sets from a clean checkout and checks
+them. Release 1.0 and release 1.1 differ in the trigger registers'
+clock-to-output arcs and in the netlist, SPEF and GDS. The grade is a
+layout of its own. The three sets have the same pins and outline.
 
 ====================== ==========================================================
 File                   Contents
@@ -259,6 +260,46 @@ estimate, as is the macros' power. The lane interface arcs do not pass
 through a macro. The kit has no LVS deck, so the layout was traced for
 connectivity only, and 24 of the die's 187 DRC windows, 22 of them over
 the macros, were not drawn by the sign-off deck.
+
+===========================================================================
+The 1.25 GHz Grade
+===========================================================================
+
+The grade is a drop-in replacement for release 1.1 on a core_clk of 0.8
+ns: the same outline, pins, pin order, function and port delays in ps,
+with a layout of its own. Its views belong to that clock alone. The
+Liberty views in build/frp_1g25/views are written from constraints with a
+core_clk period of 0.8 ns and the lane crossings bounded to 0.8 ns, and
+those of release 1.0 and release 1.1 at 0.8889 ns, so a top must take the
+set whose clock it runs. Each set's SDC files give the period that its
+views were written with. The lane clocks and scan_clk are the same in all
+three.
+
+The grade's clock trees reach the registers as given in the following
+table, from run 1g25-3, in ps from the clock pin on extracted parasitics.
+
+=================== ======================= ======================= =============
+Clock               SS mean (max)           FF mean (max)           Skew SS / FF
+=================== ======================= ======================= =============
+core_clk            305.8 (317.5)           182.1 (190.2)           21.9 / 16.6
+rx_clk0 to rx_clk3  104.7 to 105.8 (107.5)  61.0 to 61.7 (63.3)     4.1 / 3.7
+scan_clk (shift)    384.2 (398.4)           215.2 (225.1)           44.9 / 32.1
+=================== ======================= ======================= =============
+
+At 0.8 ns the grade drew 53.35 mW on the workload (31.18 mW of it the
+macros' estimate), and its static drop was 12.81 mV (1.83%) of the
+block's 2% share, fed at the M9 pins as ideal supplies.
+
+A held trigger pulse lasts at least two core cycles, which is 1,600 ps in
+the grade. The cross-trigger matrix must therefore take its half-rate
+clock from the grade's core_clk, with a period of 1,600 ps or less. A
+matrix that kept the 1,777.8 ps period of the 1.125 GHz slice would miss
+about one pulse in ten without any metastability, which only a third held
+cycle, an RTL change, would cure.
+
+IDENT reads 64'h4652_5000_0006_0100 in release 1.0, release 1.1 and the
+grade, so software cannot tell which build a chip holds. The chip's own
+identification must record it.
 
 RTL Freeze
 ==========

@@ -272,6 +272,10 @@ Core Reset). Each line stays a core_clk register driven to the pin through
 its port buffer, with the output delay of 480 ps and its pin on the east
 edge.
 
+The 1.25 GHz grade behaves as release 1.1, in cycles of its 0.8 ns
+core_clk, so a pulse lasts at least 1,600 ps there against 1,777.8 ps in
+release 1.1.
+
 ===========================================================================
 Configuration
 ===========================================================================
@@ -310,6 +314,13 @@ to read-only registers are ignored. The registers are given in the
 following table, for f from 0 to FILTER_COUNT − 1 and k from 0 to 9. Bits
 not listed read 0. At the default FILTER_COUNT of 6 the filters occupy
 0x100 to 0x1B5, and IDENT reads 64'h4652_5000_0006_0100.
+
+IDENT reads the same value in release 1.0, release 1.1 and the 1.25 GHz
+grade, and no other register or packet differs between them, so software
+cannot tell the builds apart. Only the trigger pins show release 1.1 and
+the grade (pulses of two cycles or more), and only the clock period shows
+the grade. The chip's own identification must therefore record which build
+it holds.
 
 .. list-table::
    :header-rows: 1

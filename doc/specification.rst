@@ -1368,3 +1368,47 @@ cycle at the smallest size at which the write and read sides meet on one
 slot, and checks slot ownership, data, order and deadlock. Their sizes,
 what they leave out and their results are given in the document frp
 Protocol Models.
+
+===========================================================================
+The 1.25 GHz Grade
+===========================================================================
+
+The 1.25 GHz grade is release 1.1 laid out anew for a core_clk period of
+0.8 ns. Its function, ports, pin places, outline, lane clocks, port delays
+in ps, reset behaviour and every other target of this specification are
+those of release 1.1. It is built from the same patched sources in a build
+of its own (build/frp_1g25), whose settings file (flow/frp_1g25.mk) holds
+the period and the frozen pin table. This section gives only what the
+shorter period changes.
+
+Budgets at 0.8 ns
+=================
+
+The port delays keep their values in ps, so the share inside the block
+shrinks by 88.9 ps, as given in the following table.
+
+============================ ========== ========== ================================
+Port                         Outside    Inside     Path inside the block
+============================ ========== ========== ================================
+trace_valid, trace_data      445 ps     330 ps     output register to pin
+trigger                      480 ps     295 ps     trigger register to pin
+timestamp                    355 ps     420 ps     pin to port register
+trace_ready                  400 ps     375 ps     pin to output stage load and pop
+============================ ========== ========== ================================
+
+Each lane crossing and each asynchronous reset pin is bounded to 800 ps,
+one core period. A FIFO word still stays stable for more than two core
+periods before the deskew queue loads it. In the functional mode the scan
+ports keep 40% of their chain's period on each side, 320 ps for the core
+chains. The port registers must lie within 40 ps (5% of the period) of
+the mean core_clk arrival.
+
+Cycles and Time
+===============
+
+The trigger bound stays 16 core cycles, which is 12.8 ns at the grade. Every
+latency of section "Latency and Throughput" counts in core cycles and holds
+unchanged, and a held pulse lasts at least two core cycles, 1,600 ps. A
+link at 1.0 GHz offers at most 800 flits per 1,000 core cycles, so the
+capacity of one flit per core cycle is shown with the lanes clocked at the
+core period, as for the slice at 1.125 GHz.
