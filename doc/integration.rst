@@ -261,6 +261,16 @@ through a macro. The kit has no LVS deck, so the layout was traced for
 connectivity only, and 24 of the die's 187 DRC windows, 22 of them over
 the macros, were not drawn by the sign-off deck.
 
+RTL Freeze
+==========
+
+From commit 721c887 on, the RTL, the outline and the pin placement of
+``frp`` are frozen. The die is 108.486 by 160.380 um (17,399 um²) and the
+core 104.166 by 156.060 um (16,256 um²); the pins stand where the floorplan's
+pin script places them, lanes on the west edge in lane order with each
+lane's clock centred. A later RTL change names in its commit the report,
+review or failing test that calls for it.
+
 ===========================================================================
 The 1.25 GHz Grade
 ===========================================================================
@@ -300,13 +310,3 @@ cycle, an RTL change, would cure.
 IDENT reads 64'h4652_5000_0006_0100 in release 1.0, release 1.1 and the
 grade, so software cannot tell which build a chip holds. The chip's own
 identification must record it.
-
-RTL Freeze
-==========
-
-From commit 721c887 on, the RTL, the outline and the pin placement of
-``frp`` are frozen. The die is 108.486 by 160.380 um (17,399 um²) and the
-core 104.166 by 156.060 um (16,256 um²); the pins stand where the floorplan's
-pin script places them, lanes on the west edge in lane order with each
-lane's clock centred. A later RTL change names in its commit the report,
-review or failing test that calls for it.
