@@ -293,6 +293,13 @@ Bench on the patched copy            12 runs pass, trigger_min_high_cycles
                                      2, trigger_latency_max_cycles 13.99;
                                      100% lines and branches, mutants 96.7%
                                      and 100%
+Run 1g25-start                       release 1.1 at 0.8 ns: every timing
+                                     check passes, +12.4 ps of setup at
+                                     SS, 52.76 mW, 1.79% drop
+Run 1g25-3                           the grade's full sign-off: every check
+                                     passes but record (no recorded row
+                                     yet), +51.6 ps at SS; 18 own checks
+                                     and selftests pass
 ==================================== =============================================
 
 ===========================================================================
@@ -518,7 +525,7 @@ runs/.
        give the pulse and gap figures in ps for each build. A matrix on
        the slower clock would need a third held cycle, which is an RTL
        change outside the grade.
-     - bench_trigger_min_high_cycles 2 at period_ns 0.8 (run 1g25-2). No
+     - bench_trigger_min_high_cycles 2 at period_ns 0.8 (run 1g25-3). No
        run models the matrix.
    * - G2
      - At 0.8 ns the logic and clock power rise with the frequency while
@@ -530,8 +537,8 @@ runs/.
        build. The grid stays release 1.0's, because the measured drop
        stays inside the limit; halving the M5 strap pitch over the logic
        was the change held ready.
-     - ir on run 1g25-start (1.79%, 52.76 mW) and run 1g25-2 (1.81%,
-       12.68 mV, 53.39 mW).
+     - ir on run 1g25-start (1.79%, 52.76 mW) and on run 1g25-3 and
+       release 1.2 (1.83%, 12.81 mV, 53.35 mW).
    * - G3
      - The macro has a typical view only, so its paths carry a 10% derate.
        If the macro slowed like the kit's cells (about 1.35 times from TT
@@ -543,7 +550,7 @@ runs/.
        in every run, marked as estimates. They keep more than 54 ps of
        setup slack at SS, so no margin is added to repair.
      - Path classes of runs 1g25-start (macro inputs +131.9 ps, outputs
-       +153.7 ps at SS) and 1g25-2.
+       +153.7 ps at SS) and 1g25-3 (+185.5 ps, +172.9 ps).
    * - G4
      - The constraints held the period in three places: the clock, the
        lane crossing bounds and the scan port budgets of 355 ps (40% of
@@ -562,7 +569,7 @@ runs/.
        testbench counts it in core cycles of the period it runs at.
      - rejected
      - None needed.
-     - bench_trigger_latency_max_cycles 14 at period_ns 0.8 (run 1g25-2).
+     - bench_trigger_latency_max_cycles 14 at period_ns 0.8 (run 1g25-3).
 
 The review also worked through the following cases, which do not fail: the
 port budgets inside the block at 0.8 ns, the lane FIFO and deskew queue

@@ -102,3 +102,17 @@ Mutants, all and control                96.7%, 100%     96.7%, 100%
   run signoff-2 records.
 * The contended trigger latency was measured with the lanes at the core
   period only.
+
+6. Hashes
+---------
+
+The final DEF of release 1.0, as ``make gds`` builds it, has the SHA-256
+96f4c7c29d8b5dcfa1a9b30ff74ba9c7bda2f347aacb4277de55923a67d2e13e, in run
+signoff-2, in this release, in release 1.1's clean rebuild and in each
+rebuild made while release 1.2 was built. The GDS of this
+release carried the date of its writing and so had no repeatable hash.
+From commit 5060807 on the GDS is written without timestamps, and release
+1.0's GDS rebuilt so has the SHA-256
+0cd1d2343ed55795e1f7d2b92ce6af54ffc48096f7d5582bc140237eff37e7a5, which
+release 1.2's clean rebuild gave again (runs/release-1.2.rst).
+

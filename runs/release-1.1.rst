@@ -69,3 +69,14 @@ six Liberty views of each build with flat timing, and gave for both:
 The items of run record eco-1, section 7, stand. The DRC deck drew 103 of
 the die's 187 windows of the ECO layout over four draws, the six that hold
 the ECO cells among them, and 163 of release 1.0's over 19.
+
+6. Hashes
+---------
+
+The final DEF of release 1.1 (ECO 1), as ``make eco1-gds`` builds it, has
+the SHA-256 90b19f1749bef23abefcb539bf07192d6e640a58eb19b36b2da189e5f9d8a21c,
+in this release and in each rebuild made while release 1.2 was built. The GDS of this release carried
+the date of its writing. Written without timestamps from commit 5060807 on,
+it has the SHA-256
+75a9e75902281c97aecb7b69ce5cae136879e9404ed1177c1d5453ee6a0afd48, which
+release 1.2's clean rebuild gave again (runs/release-1.2.rst).
