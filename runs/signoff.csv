@@ -22,6 +22,30 @@ frp,setup_slack_ns,0.101824
 frp,synth_cells,45853
 frp,timed_endpoints,61970
 frp,wire_length_um,393747
+frp-1g25,bench_flits_per_kcycle,1000
+frp-1g25,bench_link_flits_per_kcycle,1000
+frp-1g25,bench_trigger_latency_contended_max_cycles,103.22
+frp-1g25,bench_trigger_latency_len1_cycles,11
+frp-1g25,bench_trigger_latency_len2_cycles,12
+frp-1g25,bench_trigger_latency_len3_cycles,13
+frp-1g25,bench_trigger_latency_len4_cycles,14
+frp-1g25,bench_trigger_latency_len5_cycles,14
+frp-1g25,bench_trigger_latency_max_cycles,14
+frp-1g25,bench_trigger_min_high_cycles,2
+frp-1g25,bench_trigger_pin_latency_max_cycles,16.25
+frp-1g25,cell_area_um2,8826.08
+frp-1g25,core_area_um2,16256.1
+frp-1g25,die_area_um2,17399
+frp-1g25,excepted_endpoints,1660
+frp-1g25,exceptions,14
+frp-1g25,hold_slack_ns,0.009693
+frp-1g25,max_delays_ns,0.8
+frp-1g25,period_ns,0.8
+frp-1g25,power_mw,53.3532
+frp-1g25,setup_slack_ns,0.05156
+frp-1g25,synth_cells,46005
+frp-1g25,timed_endpoints,62002
+frp-1g25,wire_length_um,391205
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
