@@ -300,6 +300,11 @@ Run 1g25-3                           the grade's full sign-off: every check
                                      passes but record (no recorded row
                                      yet), +51.6 ps at SS; 18 own checks
                                      and selftests pass
+Release 1.2, release bars            SIGNOFF PASS, 30 checks passed, from a
+                                     fresh clone of 0746466, goals 5 of 5,
+                                     frozen pins, order and outline; 18 own
+                                     checks and selftests pass on each of
+                                     the three layouts
 ==================================== =============================================
 
 ===========================================================================

@@ -40,6 +40,7 @@ release-1.1  c50e08f       release bars        101.3             178.0          
 1g25-1       working tree  full sign-off       64.9              176.8            0                    9.8      not recorded    0        11,091 (68%)
 1g25-2       working tree  full sign-off       47.1              176.6            0                    5.5      not recorded    0        11,079 (68%)
 1g25-3       working tree  full sign-off       51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
+release-1.2  0746466       release bars        51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -86,6 +87,9 @@ sign-off's (hold is the worst of both modes at FF), the rx figure is the
 route stage's for runs 1g25-1 and 1g25-2 and the path class script's for
 run 1g25-3, and the overflow is the global route's after repair. The DRC
 column is the router's violations and the sign-off deck's judged markers.
+Release 1.2 was built from commit 0746466 in a fresh clone by ``make
+signoff`` and passed the release bars of frp-1g25; its layout equals that
+of run 1g25-3.
 
 2. Pictures
 -----------
