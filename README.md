@@ -88,7 +88,8 @@ release 1.0, its lock, design, bench and mutants checks on the patched copy
 and its lock, design and bench checks on the grade, the flow to placement
 of release 1.0 and of the grade with their checks, early sign-off on both
 placed layouts, and the equivalence proofs of both placed netlists and of
-the ECO netlist. CI took 11 min 6 s on a clean clone. `signoff/pending`
+the ECO netlist. CI took 9 min 56 s on a clean clone of commit 5c9afe9
+(18 steps passed), and 11 min 6 s on one of commit 0746466. `signoff/pending`
 holds no row: nothing fails.
 
 Flat timing across a hierarchy does not apply: `frp` is one flat level.
