@@ -13,6 +13,11 @@ EQ_DIR       := $(BUILD)/eqcheck
 EQ_NETLIST   ?= $(BUILD)/place/frp_placed.v
 EQ_TOOLS      = $(shell eqcheck --version 2>/dev/null) $(SYNTH_TOOLS)
 
+# A netlist with inferred clock gates is proved with the hints of its own
+# synthesis run, which name the enable of each gate.
+EQ_HINTS       = $(if $(FRP_CLOCK_GATE_MIN_BITS),hints,stages)
+EQ_CLOCK_GATES = $(if $(FRP_CLOCK_GATE_MIN_BITS),as_enables,as_cells)
+
 # Slow-corner libraries, LVT first, with the macro last
 LIB_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY      := $(foreach vt,LVT RVT SLVT, \
@@ -55,7 +60,7 @@ equivalence: $(EQ_DIR)/equivalent
 $(BUILD)/place/frp_placed.v: $(BUILD)/place/frp_placed.def ;
 
 $(EQ_DIR)/inputs.sha256: $(EQ_NETLIST) $(SYNTH_DIR)/frp.v FORCE
-	$(call stamp,$@,$(EQ_NETLIST) tools/eqcheck.yaml $(RTL_FILES),FILTER_COUNT=$(FILTER_COUNT) $(EQ_TOOLS) $(FLOW_HOME))
+	$(call stamp,$@,$(EQ_NETLIST) tools/eqcheck.yaml $(RTL_FILES),FILTER_COUNT=$(FILTER_COUNT) $(EQ_CLOCK_GATES) $(EQ_TOOLS) $(FLOW_HOME))
 
 $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha256
 	rm -rf $(EQ_DIR)/run $@
@@ -67,8 +72,8 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha256
 	     -e 's/^(\s*)output(\s+\[19:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
 	    $(EQ_NETLIST) > $(EQ_DIR)/run/in/netlist.v
 	! grep -Eq '^\s*output\b.*\bscan_out\b' $(EQ_DIR)/run/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/run/in/stages
-	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" tools/eqcheck.yaml > $(EQ_DIR)/run/job.yaml
+	cp -r $(SYNTH_DIR)/$(EQ_HINTS) $(EQ_DIR)/run/in/hints
+	sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@CLOCK_GATES@|$(EQ_CLOCK_GATES)|" tools/eqcheck.yaml > $(EQ_DIR)/run/job.yaml
 	cd "$$(realpath $(EQ_DIR)/run)" && eqcheck --config job.yaml 2>&1 | tee eqcheck.out | tail -3
 	touch $@
 

@@ -80,8 +80,20 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # or more register and macro pins are buffered by the estimate.
 set_layout_estimate -figures {latency 0 pin_trees 8}
 
-file delete -force $out_dir/stages
+# Clock gates of FRP_CLOCK_GATE_CELL for enable groups of at least
+# FRP_CLOCK_GATE_MIN_BITS registers, in the low-power revision alone. The
+# gate's test enable is tied low here, and the scan stage ties it to
+# scan_en. The hints tell the equivalence check which enables became gates.
+set gate_min_bits [expr {[info exists ::env(FRP_CLOCK_GATE_MIN_BITS)] ? $::env(FRP_CLOCK_GATE_MIN_BITS) : ""}]
+if {$gate_min_bits ne ""} {
+    set_clock_gating -cells $::env(FRP_CLOCK_GATE_CELL) -min_bits $gate_min_bits
+}
+
+file delete -force $out_dir/stages $out_dir/hints
 synthesize -stages $out_dir/stages
+if {$gate_min_bits ne ""} {
+    write_hints $out_dir/hints
+}
 
 # ------------------------------------------------------------------------------
 # Reports and netlist
