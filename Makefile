@@ -21,11 +21,12 @@ RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # Checks of the sign-off command that run on every landing
 CI_CHECKS    ?= lock,design,bench,coverage,mutants
 
-# Builds that the flow lays out from their own netlist: release 1.0 and the
-# 1.25 GHz grade. A grade's make names its settings file, which is exported
-# to synthesis and to every layout stage.
+# Builds that the flow lays out from their own netlist: release 1.0, the
+# 1.25 GHz grade and the low-power revision. A grade's or revision's make
+# names its settings file, which is exported to synthesis and to every
+# layout stage.
 RELEASE_BUILD  := build/frp
-LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25
+LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp
 GRADE_SETTINGS ?=
 
 ifneq ($(GRADE_SETTINGS),)
@@ -63,6 +64,7 @@ include tools/synth.mk
 -include model/model.mk
 -include eco/eco1.mk
 -include flow/grade.mk
+-include flow/lp.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
@@ -81,7 +83,8 @@ CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             check-floorplan check-floorplan-selftest early equivalence \
             eco1-ci-signoff eco1-equivalence \
             grade-ci-signoff grade-place grade-place-gate grade-check-floorplan \
-            grade-early grade-equivalence
+            grade-early grade-equivalence \
+            lp-ci-signoff lp-place lp-place-gate lp-check-floorplan lp-early lp-equivalence
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -99,23 +102,27 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0, ECO 1 and the 1.25 GHz grade are rebuilt from the committed
-# files to GDS, then the sign-off command runs on the three configurations
-# and the project's own checks on the three layouts, the hand-off views and
-# their check among them. The result fails if any of them fails.
+# Release 1.0, ECO 1, the 1.25 GHz grade and the low-power revision are
+# rebuilt from the committed files to GDS, then the sign-off command runs on
+# the four configurations and the project's own checks on the four layouts,
+# the hand-off views and their check among them. The result fails if any of
+# them fails.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD)
 	$(MAKE) gds
 	$(MAKE) eco1-gds eco1-synth
 	$(MAKE) grade-gds
+	$(MAKE) lp-gds
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/frp-eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/$(GRADE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(LP_SIGNOFF) --out $(SIGNOFF_OUT)/$(LP_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) lp-own-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -123,4 +130,4 @@ signoff:
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(SIGNOFF_OUT) build/bench build/checks build/model
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(SIGNOFF_OUT) build/bench build/checks build/model

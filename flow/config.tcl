@@ -87,6 +87,7 @@ set route_setup_margin   [setting FRP_ROUTE_SETUP_MARGIN 5]
 set route_hold_margin    [setting FRP_ROUTE_HOLD_MARGIN 2]
 set eco_setup_margin     [setting FRP_ECO_SETUP_MARGIN 0]
 set eco_hold_margin      [setting FRP_ECO_HOLD_MARGIN 2]
+set recovery_setup_margin [setting FRP_RECOVERY_SETUP_MARGIN 20]
 
 # ---- Routing -----------------------------------------------------------------
 

@@ -55,14 +55,42 @@ proc record_ends {record title ends} {
 }
 
 report_timing_summary $eco_dir/timing_before_$mode.rpt
+
+# ---- Power recovery ----------------------------------------------------------
+
+# A build that asks for it gives the setup slack above its recovery margin
+# back as smaller cells and slower Vts, on the extracted routing of the
+# functional round. The repair below then mends what that took.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set power_recovery [setting FRP_POWER_RECOVERY 0]
+set recovered_cells 0
+if {$mode eq "func" && $power_recovery > 0} {
+    remove_fillers
+    repair_timing -recover_power $power_recovery -setup_margin $recovery_setup_margin
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            incr recovered_cells
+        }
+    }
+    report_timing_summary $eco_dir/timing_after_recovery.rpt
+}
+
 set failing [failing_ends]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set record [open $eco_dir/eco_$mode.rpt w]
 puts $record "mode $mode, constraints $sdc_file, extracted parasitics $spef_file"
 puts $record "slew and capacitance violations before the ECO: $limit_violations"
+if {$power_recovery > 0 && $mode eq "func"} {
+    puts $record "power recovery on $power_recovery% of the paths with slack: $recovered_cells cells resized or swapped"
+}
 record_ends $record "ends under 0 ps of setup or $hold_margin ps of hold slack before the ECO" $failing
 
-if {[llength $failing] == 0 && $limit_violations == 0} {
+if {[llength $failing] == 0 && $limit_violations == 0 && $recovered_cells == 0} {
     puts $record "no setup, hold, slew or capacitance violation at SS or FF: the database is kept unchanged"
     close $record
     report_timing_summary $eco_dir/timing_summary_$mode.rpt
@@ -77,12 +105,9 @@ if {[llength $failing] == 0 && $limit_violations == 0} {
 
 # ---- Repair ------------------------------------------------------------------
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+if {$recovered_cells == 0} {
+    remove_fillers
 }
-
-remove_fillers
 global_route -start_incremental
 
 # In the functional mode scan_en is freed, so that the scan enable tree is

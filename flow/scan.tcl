@@ -11,10 +11,21 @@ proc swap_scan_flops {} {
     set db    [ord::get_db]
     set scan_enable [[$block findBTerm scan_en] getNet]
     set count 0
+    set gates_opened 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {[regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} {
             set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+        } elseif {[string match ICG* $master]} {
+            # Gates that synthesis infers come with their test enable tied
+            # low, which would stop their registers in shift.
+            set test_enable [$inst findITerm SE]
+            if {[$test_enable getNet] ne $scan_enable} {
+                $test_enable disconnect
+                $test_enable connect $scan_enable
+                incr gates_opened
+            }
+            continue
         } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
             error "flop $master of [$inst getName] has no scan twin"
         } else {
@@ -42,7 +53,7 @@ proc swap_scan_flops {} {
         error "no flop was swapped for a scan flop"
     }
     global_connect
-    puts "scan: $count flops swapped"
+    puts "scan: $count flops swapped, test enables of $gates_opened clock gates tied to scan_en"
 }
 
 # ---- Chain stitching ---------------------------------------------------------
@@ -311,8 +322,69 @@ proc scan_tail {block index net} {
     error "no buffer path from the last flop of chain $index to scan_out\[$index\]"
 }
 
+# Parent of a clock tree cell: the driver of a buffer's input or of a clock
+# gate's clock pin. The walk stops at the clock muxes.
+proc tree_parent {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+        set input [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+        set input [$inst findITerm CLK]
+    } else {
+        return NULL
+    }
+    set driver [[$input getNet] getFirstOutput]
+    return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+proc tree_walk {children node} {
+    if {![dict exists $children $node]} {
+        return [list $node]
+    }
+    set ordered {}
+    foreach child [chain_order [lsort -unique [dict get $children $node]] 2] {
+        lappend ordered {*}[tree_walk $children $child]
+    }
+    return $ordered
+}
+
+# Leaves in the order of a depth-first walk of the clock tree, so that a
+# link between two leaves joins branches that split as low as they can.
+# Links across branches that split near the root carry most of the clock
+# skew, and each needed a shift hold buffer at FF.
+proc tree_leaf_order {leaves} {
+    set children [dict create]
+    set roots {}
+    foreach leaf [dict keys $leaves] {
+        set node $leaf
+        while {1} {
+            set parent [tree_parent $node]
+            if {$parent eq "NULL"} {
+                lappend roots $node
+                break
+            }
+            set known [dict exists $children $parent]
+            dict lappend children $parent $node
+            if {$known} {
+                break
+            }
+            set node $parent
+        }
+    }
+    set ordered {}
+    foreach root [lsort -unique $roots] {
+        foreach node [tree_walk $children $root] {
+            if {[dict exists $leaves $node]} {
+                lappend ordered $node
+            }
+        }
+    }
+    return $ordered
+}
+
 proc leaf_order {flops} {
-    # Leaf buffers in bands of about one leaf's width, then each leaf's flops
+    # Leaf buffers in bands of about one leaf's width, or in clock tree
+    # order, then each leaf's flops
     set block [ord::get_db_block]
     set leaves [dict create]
     foreach flop $flops {
@@ -328,8 +400,13 @@ proc leaf_order {flops} {
                            * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set leaf_rows [expr {max(2, round(sqrt($spread_area / [dict size $leaves]) / $row_height))}]
+    if {[setting FRP_CHAIN_ORDER bands] eq "tree"} {
+        set leaf_list [tree_leaf_order $leaves]
+    } else {
+        set leaf_list [chain_order [dict keys $leaves] $leaf_rows]
+    }
     set ordered {}
-    foreach leaf [chain_order [dict keys $leaves] $leaf_rows] {
+    foreach leaf $leaf_list {
         lappend ordered {*}[chain_order [dict get $leaves $leaf] 2]
     }
     return $ordered

@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# lp.mk  the low-power revision, laid out anew in release 1.1's outline
+# ------------------------------------------------------------------------------
+
+LP_BUILD    := build/frp_lp
+LP_NAME     := frp-lp
+LP_FILE     := flow/frp_lp.mk
+LP_SIGNOFF  := signoff/frp_lp.toml
+LP_JSON     := $(LP_BUILD)/design.json
+LP_PERIOD   := $(shell sed -n 's/^FRP_CORE_PERIOD *:= *//p' $(LP_FILE))
+LP_CHECKS   := build/checks/frp_lp
+
+# The revision's build runs in a make of its own, like the grade's, with its
+# own settings file exported to synthesis and every layout stage.
+LP_MAKE     := $(MAKE) --no-print-directory BUILD=$(LP_BUILD) DESIGN_JSON=$(LP_JSON) \
+               GRADE_SETTINGS=$(LP_FILE) SIGNOFF=$(LP_SIGNOFF) SIGNOFF_NAME=$(LP_NAME)
+
+# ---- Design file -------------------------------------------------------------
+
+# Release 1.1's patched sources and testbench at release 1.1's period
+$(LP_JSON): $(ECO1_JSON) flow/grade_json.py $(LP_FILE)
+	@mkdir -p $(dir $@)
+	python3 flow/grade_json.py $(ECO1_JSON) $(LP_PERIOD) > $@
+
+# ---- Stages ------------------------------------------------------------------
+
+LP_STAGES := synth floorplan place cts route eco gds place-gate check-floorplan \
+             early equivalence own-checks views check-views bench
+
+.PHONY: $(addprefix lp-,$(LP_STAGES)) lp-ci-signoff lp-picture
+
+$(addprefix lp-,$(LP_STAGES)): lp-%: $(LP_JSON)
+	$(LP_MAKE) $* CHECK_DIR=$(LP_CHECKS) BENCH_DIR=$(LP_BUILD)/bench \
+	    FRP_COPY_DIR=$(LP_CHECKS)/selftest
+
+# ---- Picture -----------------------------------------------------------------
+
+lp-picture: $(LP_JSON)
+	$(LP_MAKE) routed-picture FRP_PICTURE_NAME=frp_lp_routed.png
+
+# ---- Continuous integration --------------------------------------------------
+
+LP_CI_CHECKS ?= lock,design,bench
+
+lp-ci-signoff: $(LP_JSON)
+	signoff run $(LP_SIGNOFF) --only $(LP_CI_CHECKS) --out $(SIGNOFF_OUT)/$(LP_NAME).ci -j $(SIGNOFF_JOBS)
+
+ifeq ($(BUILD),$(RELEASE_BUILD))
+views: lp-views
+endif
