@@ -73,12 +73,9 @@ read_db $check_database
 
 # ---- Constraints and parasitics ----------------------------------------------
 
-if {$tree_built} {
-    set ::clock_tree_built 1
-}
-read_sdc $mode_sdc
-set_propagated_clock [all_clocks]
-
+# The extraction is read ahead of the SDC, because the SDC sets the core
+# port budgets against the register nearest the mean clock arrival. Read
+# after it, that register is chosen on unloaded wires.
 if {$check_spef ne ""} {
     read_spef -corner $check_corner $check_spef
     with_output_to_variable annotation {report_parasitic_annotation}
@@ -86,7 +83,16 @@ if {$check_spef ne ""} {
         error "no count of unannotated drivers in the annotation report"
     }
     set check_parasitics "extracted ($check_spef), $unannotated drivers unannotated"
-} else {
+}
+
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
+# Estimates need the clocks, so they follow the SDC
+if {$check_spef eq ""} {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement

@@ -40,6 +40,14 @@ if {$check_mode eq "func"} {
         "macro outputs"                      [list -from [macro_pins output]] \
         "trace and trigger outputs"          [list -to [get_ports {trace_valid trace_data* trigger*}]] \
         "scan ports"                         [list -through [get_ports {scan_in* scan_out*}]]
+
+    # Gate enables: the RTL's own gates, and those that synthesis infers
+    foreach {label pattern} {"RTL clock gate enables" *u_cell "inferred clock gate enables" clockgate*} {
+        set gates [get_cells -quiet -filter "ref_name=~ICG*" $pattern]
+        if {[llength $gates] > 0} {
+            lappend classes $label [list -to [get_pins -of_objects $gates -filter "name==ENA"]]
+        }
+    }
 } else {
     lappend classes \
         "input ports"  [list -from [all_inputs -no_clocks]] \
@@ -48,6 +56,12 @@ if {$check_mode eq "func"} {
 
 # ---- Slack -------------------------------------------------------------------
 
+# Classes at core_clk ports can read up to 2 ps off sign-off's figures,
+# because their budgets take the register nearest the mean clock arrival as
+# reference and the place-and-route tool picks a neighbour of sign-off's
+# choice. On the 1g25-3 layout, with sign-off's extraction, core_clk read
+# 51.2, 154.9 and 200.9 ps at SS, TT and FF against 51.6, 152.9 and 200.7.
+# The flow's own SPEF reads 47.6 ps at SS.
 proc slack_line {selection delay} {
     set worst [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $worst] == 0} {
