@@ -385,3 +385,35 @@ four-state-selftest: $(BENCH_CELLS)
 	@grep -Eq '^unknown cycles: trace_valid [1-9]' $(FOUR_STATE_DIR)/selftest/run.log \
 	    || { echo "four-state-selftest: the check failed, but not on trace_valid"; exit 1; }
 	@echo "four-state-selftest: the unreset trace_valid was caught"
+
+# ------------------------------------------------------------------------------
+# Power by unit and kind
+# ------------------------------------------------------------------------------
+
+# Workload power of a sign-off run split by unit and by kind, with the enable
+# groups of a synthesis with clock gates. Not a pass or fail check: the
+# report fails only on a table that it cannot read whole.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+POWER_GROUPS  ?= build/frp_lp/synth/registers.tsv
+POWER_NETLIST ?= $(BUILD)/final/frp.v
+POWER_REPORT  ?= $(REPORT_DIR)/power_breakdown.rpt
+power_report   = python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --groups $(POWER_GROUPS) \
+                 --power $(1) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+                 --title "$(SIGNOFF_NAME), sign-off run $(POWER_SIGNOFF)" --report $(2)
+
+.PHONY: power-report power-report-selftest
+
+power-report:
+	@mkdir -p $(dir $(POWER_REPORT))
+	$(call power_report,$(POWER_SIGNOFF)/power/instances.tsv,$(POWER_REPORT))
+
+# A power table without its last thousand instances must be refused.
+power-report-selftest:
+	@mkdir -p $(SELFTEST_CHECK)
+	head -n -1000 $(POWER_SIGNOFF)/power/instances.tsv > $(SELFTEST_CHECK)/short_power.tsv
+	@if $(call power_report,$(SELFTEST_CHECK)/short_power.tsv,$(SELFTEST_CHECK)/power_breakdown.rpt) \
+	    > $(SELFTEST_CHECK)/power_report.log 2>&1; then \
+	    echo "power-report-selftest: a table without 1000 instances was read"; exit 1; fi
+	@grep -q "netlist cells have no power figure" $(SELFTEST_CHECK)/power_report.log \
+	    || { echo "power-report-selftest: the report failed, but not on the missing instances"; exit 1; }
+	@echo "power-report-selftest: the short power table was refused"

@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# power_breakdown.py  workload power by unit and by kind
+# ------------------------------------------------------------------------------
+
+import argparse
+import collections
+import re
+import sys
+
+UNITS = [
+    ("lane receivers", r"gen_lane\["),
+    ("align", r"u_align\."),
+    ("VC tracker", r"u_vc_tracker\."),
+    ("reader", r"u_reader\."),
+    ("decoder", r"u_header_decoder\."),
+    ("filters", r"gen_filter\["),
+    ("trace packer", r"u_trace_packer\."),
+    ("completion queue", r"u_completion_queue\."),
+    ("buffer banks", r"u_reassembly_buffer\."),
+    ("configuration", r"u_config\."),
+]
+MACRO_MASTER = "fakeregfile_128x64"
+CLOCK_PORTS = {"core_clk", "rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "scan_clk"}
+
+
+def fail(message):
+    sys.exit(f"power_breakdown: FAIL, {message}")
+
+
+# ---- Netlist -----------------------------------------------------------------
+
+def read_netlist(path):
+    """Cells as name -> (master, {pin: [nets]}), from a flat netlist."""
+    text = open(path).read()
+    body = text[text.index(");", text.index("module")) + 2:]
+    cells = {}
+    statement = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$", re.S)
+    for chunk in body.split(";"):
+        chunk = chunk.strip()
+        if not chunk or chunk.startswith(("wire", "input", "output", "inout", "assign", "endmodule", "//")):
+            continue
+        match = statement.match(chunk)
+        if not match:
+            if "(" in chunk:
+                fail(f"unparsed netlist statement: {chunk[:120]}")
+            continue
+        master, name, pins_text = match.groups()
+        name = name.lstrip("\\")
+        pins = {}
+        for pin, nets in re.findall(r"\.([A-Za-z0-9_]+)\s*\(([^()]*)\)", pins_text):
+            nets = nets.strip().strip("{}")
+            pins[pin] = [net.strip().lstrip("\\") for net in nets.split(",") if net.strip()]
+        cells[name] = (master, pins)
+    if not cells:
+        fail(f"no cell read from {path}")
+    return cells
+
+
+def pin_direction(master, pin):
+    if master.startswith(MACRO_MASTER):
+        return "out" if pin.startswith("rdata") else "in"
+    return "out" if pin in {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"} else "in"
+
+
+def is_register(master):
+    return master.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC_DFF"))
+
+
+def is_gate(master):
+    return master.startswith("ICG")
+
+
+def is_buffer(master):
+    return master.startswith(("BUF", "INV", "HB", "CKINV"))
+
+
+def vt_of(master):
+    match = re.search(r"_ASAP7_75t_([A-Z]+)$", master)
+    return {"L": "LVT", "R": "RVT", "SL": "SLVT"}.get(match.group(1), "?") if match else "macro"
+
+
+# ---- Power and activity ----------------------------------------------------------
+
+def read_power(path):
+    power = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            fail(f"unexpected header in {path}: {header}")
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 6:
+                fail(f"unparsed power line: {line.strip()}")
+            power[fields[0]] = (fields[1], *(float(value) for value in fields[2:]))
+    return power
+
+
+def read_activity(path):
+    activity = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+    if not activity:
+        fail(f"no activity read from {path}")
+    return activity
+
+
+def read_groups(path):
+    """Registers by the inferred gate in front of them, from a register record."""
+    groups = collections.defaultdict(list)
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 6:
+                fail(f"unparsed register record line: {line.strip()}")
+            match = re.match(r"behind the clock gate (\S+)$", fields[5])
+            if match and not match.group(1).endswith("u_cell"):
+                groups[match.group(1)].append(fields[2].lstrip("\\"))
+    return groups
+
+
+# ---- Classification ----------------------------------------------------------
+
+def unit_of(name):
+    for unit, pattern in UNITS:
+        if re.match(pattern, name):
+            return unit
+    return None
+
+
+def classify(cells):
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in cells.items():
+        for pin, nets in pins.items():
+            for net in nets:
+                if pin_direction(master, pin) == "out":
+                    drivers[net] = (name, pin)
+                else:
+                    loads[net].append((name, pin))
+
+    # Clock network: every cell on the path from a clock port or clock mux to
+    # a register, gate or macro clock pin, with its depth below the mux.
+    clock_cells = {}
+    registers = {}
+    for name, (master, pins) in cells.items():
+        if not (is_register(master) or is_gate(master) or master.startswith(MACRO_MASTER)):
+            continue
+        clock_pin = "CLK" if "CLK" in pins else next((pin for pin in pins if "clk" in pin.lower()), None)
+        if clock_pin is None:
+            continue
+        path = []
+        source = "port"
+        net = pins[clock_pin][0]
+        while net in drivers:
+            driver, _ = drivers[net]
+            driver_master = cells[driver][0]
+            if is_gate(driver_master):
+                source = driver
+                break
+            if "clock_mux" in driver:
+                path.append(driver)
+                source = driver
+                break
+            if not is_buffer(driver_master):
+                source = driver
+                break
+            path.append(driver)
+            input_pin = "A"
+            net = cells[driver][1][input_pin][0]
+        for depth, cell in enumerate(reversed(path)):
+            clock_cells[cell] = min(depth, clock_cells.get(cell, depth))
+        if is_register(master):
+            registers[name] = source
+    return drivers, loads, clock_cells, registers
+
+
+def assign_units(cells, drivers, loads):
+    """Named cells take their name's unit; unnamed ones that of the cells they feed."""
+    unit = {name: unit_of(name) for name in cells}
+    queue = collections.deque(name for name, value in unit.items() if value)
+    while queue:
+        name = queue.popleft()
+        master, pins = cells[name]
+        for pin, nets in pins.items():
+            if pin_direction(master, pin) != "in":
+                continue
+            for net in nets:
+                driver = drivers.get(net)
+                if driver and unit[driver[0]] is None:
+                    unit[driver[0]] = unit[name]
+                    queue.append(driver[0])
+    return unit
+
+
+# ---- Report ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--power", required=True, help="instances.tsv of the power check")
+    parser.add_argument("--activity", required=True, help="the workload's pin activity")
+    parser.add_argument("--groups", required=True, help="register record of a synthesis with clock gating")
+    parser.add_argument("--baseline", help="instances.tsv of a layout without the inferred gates")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    cells = read_netlist(args.netlist)
+    power = read_power(args.power)
+    activity = read_activity(args.activity)
+    groups = read_groups(args.groups)
+    baseline = read_power(args.baseline) if args.baseline else None
+    drivers, loads, clock_cells, registers = classify(cells)
+    units = assign_units(cells, drivers, loads)
+
+    missing = [name for name in cells if name not in power]
+    if missing:
+        fail(f"{len(missing)} netlist cells have no power figure, such as {missing[0]}")
+
+    def milliwatts(name, column=4):
+        return power[name][column] * 1e3
+
+    total = sum(milliwatts(name) for name in power)
+    by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    by_kind = collections.defaultdict(lambda: [0, 0.0])
+    leakage = collections.defaultdict(lambda: [0, 0.0])
+    grouped = {register for members in groups.values() for register in members}
+
+    for name, (master, internal, switching, leak, cell_total) in power.items():
+        if cell_total == 0.0 and master.startswith(("FILLER", "TAPCELL", "DECAP")):
+            continue
+        hold = re.match(r"hold[0-9]+$", name) or master.startswith("HB")
+        if master.startswith(MACRO_MASTER):
+            unit, kind = "macros", "macros"
+        elif name in clock_cells or is_gate(master) or "clock_mux" in name:
+            unit = "clock network"
+            if is_gate(master):
+                kind = "clock network, gates (%s)" % ("RTL" if name.endswith("u_cell") else "inferred")
+            elif "clock_mux" in name:
+                kind = "clock network, clock muxes"
+            else:
+                kind = "clock network, buffers at level %d" % (clock_cells[name] + 1)
+        elif hold:
+            unit, kind = "hold buffers", "hold buffers"
+        elif is_register(master):
+            unit = units.get(name) or "other logic"
+            source = registers.get(name, "port")
+            if is_gate(cells[source][0]) if source in cells else False:
+                kind = "registers behind RTL gates" if source.endswith("u_cell") else "registers behind inferred gates"
+            elif name in grouped:
+                kind = "enable registers, not gated"
+            else:
+                kind = "free-running registers"
+        else:
+            unit = units.get(name) or "other logic"
+            kind = "combinational and data buffers"
+        row = by_unit[unit]
+        row[0] += 1
+        row[1] += internal * 1e3
+        row[2] += switching * 1e3
+        row[3] += leak * 1e3
+        row[4] += cell_total * 1e3
+        by_kind[kind][0] += 1
+        by_kind[kind][1] += cell_total * 1e3
+        leakage[vt_of(master)][0] += 1
+        leakage[vt_of(master)][1] += leak * 1e3
+
+    # Enable groups: width, share of cycles with the gate open, and the power
+    # of their registers in this layout
+    group_rows = []
+    for gate, members in groups.items():
+        present = [member for member in members if member in power]
+        enable = activity.get(f"{gate}.ENA")
+        share = enable[1] if enable else None
+        register_power = sum(milliwatts(member) for member in present)
+        gate_power = milliwatts(gate) if gate in power else None
+        prefix = members[0]
+        for member in members[1:]:
+            while not member.startswith(prefix):
+                prefix = prefix[:-1]
+        ungated = sum(baseline[member][4] * 1e3 for member in members if member in baseline) if baseline else None
+        group_rows.append((len(members), share, register_power, gate_power, gate, prefix.rstrip("[._") or members[0], ungated))
+
+    lines = [f"# {args.title}", f"# total {total:.3f} mW on the workload, {len(power)} instances", ""]
+    lines.append("## Power by unit, mW")
+    lines.append(f"{'unit':<24}{'cells':>8}{'internal':>10}{'switching':>11}{'leakage':>9}{'total':>9}{'share':>8}")
+    for unit in [name for name, _ in UNITS] + ["other logic", "macros", "clock network", "hold buffers"]:
+        if unit in by_unit:
+            count, internal, switching, leak, cell_total = by_unit[unit]
+            lines.append(f"{unit:<24}{count:>8}{internal:>10.3f}{switching:>11.3f}{leak:>9.3f}{cell_total:>9.3f}{cell_total / total:>8.1%}")
+    lines.append("")
+    lines.append("## Power by kind, mW")
+    lines.append(f"{'kind':<46}{'cells':>8}{'total':>9}{'share':>8}")
+    for kind in sorted(by_kind):
+        count, cell_total = by_kind[kind]
+        lines.append(f"{kind:<46}{count:>8}{cell_total:>9.3f}{cell_total / total:>8.1%}")
+    lines.append("")
+    lines.append("## Leakage by Vt, mW")
+    for vt in sorted(leakage):
+        count, leak = leakage[vt]
+        lines.append(f"{vt:<46}{count:>8}{leak:>9.3f}")
+    lines.append("")
+    lines.append("## Enable groups by width: registers, gates, mean enable share, register and gate power in mW,")
+    lines.append("## and the same registers' power in the layout without inferred gates")
+    lines.append(f"{'width':<12}{'groups':>8}{'registers':>11}{'enable':>9}{'registers_mw':>14}{'gates_mw':>10}{'ungated_mw':>12}")
+    bins = [(1, 1), (2, 3), (4, 7), (8, 15), (16, 31), (32, 63), (64, 10 ** 6)]
+    for low, high in bins:
+        rows = [row for row in group_rows if low <= row[0] <= high]
+        if not rows:
+            continue
+        shares = [row[1] for row in rows if row[1] is not None]
+        mean_share = sum(share * row[0] for share, row in zip(shares, rows)) / sum(row[0] for row in rows) if len(shares) == len(rows) else None
+        gate_power = [row[3] for row in rows if row[3] is not None]
+        label = f"{low}" if low == high else f"{low}-{high}" if high < 10 ** 6 else f"{low}+"
+        share_text = f"{mean_share:>9.3f}" if mean_share is not None else f"{'-':>9}"
+        gates_text = f"{sum(gate_power):>10.3f}" if gate_power else f"{'-':>10}"
+        ungated = [row[6] for row in rows if row[6] is not None]
+        ungated_text = f"{sum(ungated):>12.3f}" if ungated else f"{'-':>12}"
+        lines.append(f"{label:<12}{len(rows):>8}{sum(row[0] for row in rows):>11}{share_text}{sum(row[2] for row in rows):>14.3f}{gates_text}{ungated_text}")
+    lines.append("")
+    lines.append("## Enable groups, widest first")
+    lines.append(f"{'width':>6}{'enable':>9}{'registers_mw':>14}{'gate_mw':>9}  group")
+    for width, share, register_power, gate_power, gate, prefix, _ in sorted(group_rows, key=lambda row: (-row[0], row[5])):
+        share_text = f"{share:>9.3f}" if share is not None else f"{'-':>9}"
+        gate_text = f"{gate_power:>9.4f}" if gate_power is not None else f"{'-':>9}"
+        lines.append(f"{width:>6}{share_text}{register_power:>14.4f}{gate_text}  {prefix} ({gate})")
+    open(args.report, "w").write("\n".join(lines) + "\n")
+    print("\n".join(lines[:60]))
+
+
+if __name__ == "__main__":
+    main()
