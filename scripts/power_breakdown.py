@@ -145,39 +145,40 @@ def classify(cells):
                 else:
                     loads[net].append((name, pin))
 
-    # Clock network: every cell on the path from a clock port or clock mux to
-    # a register, gate or macro clock pin, with its depth below the mux.
+    # Clock network: every buffer, inverter, mux and gate reached from a
+    # clock port on the way to clock pins, with its stage below the muxes.
+    # Stages ahead of a mux (the scan clock to the lanes) count as 0.
     clock_cells = {}
     registers = {}
-    for name, (master, pins) in cells.items():
-        if not (is_register(master) or is_gate(master) or master.startswith(MACRO_MASTER)):
+    frontier = [(net, 0, False) for net in CLOCK_PORTS]
+    seen = set()
+    while frontier:
+        net, level, below_mux = frontier.pop()
+        if net in seen:
             continue
-        clock_pin = "CLK" if "CLK" in pins else next((pin for pin in pins if "clk" in pin.lower()), None)
-        if clock_pin is None:
-            continue
-        path = []
-        source = "port"
-        net = pins[clock_pin][0]
-        while net in drivers:
-            driver, _ = drivers[net]
-            driver_master = cells[driver][0]
-            if is_gate(driver_master):
-                source = driver
-                break
-            if "clock_mux" in driver:
-                path.append(driver)
-                source = driver
-                break
-            if not is_buffer(driver_master):
-                source = driver
-                break
-            path.append(driver)
-            input_pin = "A"
-            net = cells[driver][1][input_pin][0]
-        for depth, cell in enumerate(reversed(path)):
-            clock_cells[cell] = min(depth, clock_cells.get(cell, depth))
-        if is_register(master):
-            registers[name] = source
+        seen.add(net)
+        for load, pin in loads.get(net, []):
+            master, pins = cells[load]
+            output = None
+            if "clock_mux" in load and not is_gate(master):
+                output = pins.get("Y", [None])[0]
+                clock_cells[load] = 0
+                next_level, next_below = 0, True
+            elif is_gate(master) and pin == "CLK":
+                output = pins["GCLK"][0]
+                clock_cells[load] = level + 1 if below_mux else 0
+                next_level, next_below = clock_cells[load], below_mux
+            elif is_buffer(master) and pin == "A":
+                output = pins.get("Y", [None])[0]
+                clock_cells[load] = level + 1 if below_mux else 0
+                next_level, next_below = clock_cells[load], below_mux
+            elif is_register(master) and pin == "CLK":
+                source = drivers.get(net, ("port", None))[0]
+                while source in cells and is_buffer(cells[source][0]):
+                    source = drivers.get(cells[source][1]["A"][0], ("port", None))[0]
+                registers[load] = source
+            if output:
+                frontier.append((output, next_level, next_below))
     return drivers, loads, clock_cells, registers
 
 
@@ -245,8 +246,10 @@ def main():
                 kind = "clock network, gates (%s)" % ("RTL" if name.endswith("u_cell") else "inferred")
             elif "clock_mux" in name:
                 kind = "clock network, clock muxes"
+            elif clock_cells.get(name, 0) == 0:
+                kind = "clock network, buffers ahead of the muxes"
             else:
-                kind = "clock network, buffers at level %d" % (clock_cells[name] + 1)
+                kind = "clock network, buffers at stage %d" % clock_cells[name]
         elif hold:
             unit, kind = "hold buffers", "hold buffers"
         elif is_register(master):
@@ -256,8 +259,10 @@ def main():
                 kind = "registers behind RTL gates" if source.endswith("u_cell") else "registers behind inferred gates"
             elif name in grouped:
                 kind = "enable registers, not gated"
+            elif "rx_clock_mux" in source:
+                kind = "free-running registers, lane clocks"
             else:
-                kind = "free-running registers"
+                kind = "free-running registers, core_clk"
         else:
             unit = units.get(name) or "other logic"
             kind = "combinational and data buffers"
@@ -286,7 +291,7 @@ def main():
             while not member.startswith(prefix):
                 prefix = prefix[:-1]
         ungated = sum(baseline[member][4] * 1e3 for member in members if member in baseline) if baseline else None
-        group_rows.append((len(members), share, register_power, gate_power, gate, prefix.rstrip("[._") or members[0], ungated))
+        group_rows.append((len(members), share, register_power, gate_power, gate, prefix.rstrip("[._") or members[0], ungated, unit_of(members[0])))
 
     lines = [f"# {args.title}", f"# total {total:.3f} mW on the workload, {len(power)} instances", ""]
     lines.append("## Power by unit, mW")
@@ -325,9 +330,27 @@ def main():
         ungated_text = f"{sum(ungated):>12.3f}" if ungated else f"{'-':>12}"
         lines.append(f"{label:<12}{len(rows):>8}{sum(row[0] for row in rows):>11}{share_text}{sum(row[2] for row in rows):>14.3f}{gates_text}{ungated_text}")
     lines.append("")
+    lines.append("## Enable groups by unit")
+    lines.append(f"{'unit':<24}{'groups':>8}{'registers':>11}{'enable':>9}{'registers_mw':>14}{'gates_mw':>10}{'ungated_mw':>12}")
+    by_group_unit = collections.defaultdict(list)
+    for row in group_rows:
+        by_group_unit[row[7] or "other logic"].append(row)
+    for unit in [name for name, _ in UNITS] + ["other logic"]:
+        rows = by_group_unit.get(unit)
+        if not rows:
+            continue
+        registers = sum(row[0] for row in rows)
+        known = [row for row in rows if row[1] is not None]
+        share_text = f"{sum(row[1] * row[0] for row in known) / registers:>9.3f}" if len(known) == len(rows) else f"{'-':>9}"
+        gate_power = [row[3] for row in rows if row[3] is not None]
+        gates_text = f"{sum(gate_power):>10.3f}" if gate_power else f"{'-':>10}"
+        ungated = [row[6] for row in rows if row[6] is not None]
+        ungated_text = f"{sum(ungated):>12.3f}" if ungated else f"{'-':>12}"
+        lines.append(f"{unit:<24}{len(rows):>8}{registers:>11}{share_text}{sum(row[2] for row in rows):>14.3f}{gates_text}{ungated_text}")
+    lines.append("")
     lines.append("## Enable groups, widest first")
     lines.append(f"{'width':>6}{'enable':>9}{'registers_mw':>14}{'gate_mw':>9}  group")
-    for width, share, register_power, gate_power, gate, prefix, _ in sorted(group_rows, key=lambda row: (-row[0], row[5])):
+    for width, share, register_power, gate_power, gate, prefix, _, _ in sorted(group_rows, key=lambda row: (-row[0], row[5])):
         share_text = f"{share:>9.3f}" if share is not None else f"{'-':>9}"
         gate_text = f"{gate_power:>9.4f}" if gate_power is not None else f"{'-':>9}"
         lines.append(f"{width:>6}{share_text}{register_power:>14.4f}{gate_text}  {prefix} ({gate})")

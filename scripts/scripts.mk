@@ -203,7 +203,8 @@ hold-buffers:
 
 # A copy of the latest database in which one hold buffer, with no other hold
 # buffer beside it, drives nothing must fail on that cut alone. Hold buffers
-# whose fanout runs through logic into the cut buffer lose their class too.
+# whose fanout runs through logic into the cut buffer lose their class too,
+# and so do those behind the pins that the cut left undriven.
 HOLD_CUT := $(SELFTEST_CHECK)/hold_cut
 
 define HOLD_CUT_TCL
@@ -215,7 +216,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     set iterms [concat [[[$$inst findITerm A] getNet] getITerms] [[[$$inst findITerm Y] getNet] getITerms]]
     set names  [lmap iterm $$iterms {[$$iterm getInst] getName}]
     if {[llength [lsearch -all -regexp $$names {^hold[0-9]+$$}]] == 2} {
-        [$$inst findITerm Y] disconnect
+        set output [$$inst findITerm Y]
+        foreach iterm [[$$output getNet] getITerms] {
+            if {[$$iterm getInst] ne $$inst} {
+                puts "undriven: [[$$iterm getInst] getName]/[[$$iterm getMTerm] getName]"
+            }
+        }
+        $$output disconnect
         puts "cut: [$$inst getName]"
         break
     }
@@ -236,9 +243,11 @@ hold-buffers-selftest:
 	    $(PNR) scripts/hold_buffers.tcl > $(HOLD_CUT).log 2>&1; then \
 	    echo "hold-buffers-selftest: the check passed a hold buffer that drives nothing"; exit 1; fi; \
 	unclassified=$$(grep -c '^# no class: ' $(HOLD_CUT).rpt); \
+	{ echo "(end $$buffer/Y of no known kind)"; \
+	  sed -n 's/^undriven: \(.*\)/(start \1 of no known kind)/p' $(HOLD_CUT)_copy.log; } > $(HOLD_CUT).reasons; \
 	tail -n 1 $(HOLD_CUT).rpt | grep -Eq " $$unclassified of no class: FAIL$$" \
 	    && grep -qxF "# no class: $$buffer (end $$buffer/Y of no known kind)" $(HOLD_CUT).rpt \
-	    && [ $$(grep -F "(end $$buffer/Y of no known kind)" $(HOLD_CUT).rpt | grep -c '^# no class: ') -eq $$unclassified ] \
+	    && [ $$(grep '^# no class: ' $(HOLD_CUT).rpt | grep -cFf $(HOLD_CUT).reasons) -eq $$unclassified ] \
 	    || { echo "hold-buffers-selftest: the check failed, but not on the cut $$buffer alone"; exit 1; }; \
 	echo "hold-buffers-selftest: $$buffer, cut from its load, left $$unclassified buffers without a class"
 
