@@ -99,7 +99,10 @@ puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $i
 # The rx insertion budget of 120 ps holds the clock mux, one root buffer and
 # one level of leaf buffers. Where the tree builder puts a middle level of
 # buffers under a lane's root, about 16 ps are added, so those buffers are
-# removed and the root drives the leaves.
+# removed and the root drives the leaves. The builder has no bound of its
+# own for these nets: built in a call of their own, the lane trees came out
+# alike at cluster sizes of 40 and 80. It put a middle level under one lane
+# of the 1.25 GHz grade (2 buffers), and under none in the other builds.
 proc input_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }

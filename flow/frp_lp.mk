@@ -6,7 +6,7 @@
 # Each setting here replaces release 1.0's value for the revision's build
 # alone. The build exports them to synthesis and every layout stage, and
 # every stage is redone when this file changes. The figures behind each
-# value are those of runs lp-start to lp-4.
+# value are those of runs lp-start to lp-4, and run lp-5 is the build.
 
 # ------------------------------------------------------------------------------
 # Constraints and synthesis
@@ -16,9 +16,9 @@
 FRP_CORE_PERIOD := 888.9
 
 # Enable groups of two registers or more get a clock gate. A gate costs
-# about 2 uW on the workload, its own power and its clock pin's load on the
-# tree, and each gated register saves about 1.4 uW at the mean enable share
-# of 9% (run lp-start), so that a single register does not pay.
+# about 2.0 uW on the workload, its own power and its clock pin's load on
+# the tree, and each gated register saves about 1.25 uW at the mean enable
+# share of 9% (run lp-start), so that a single register does not pay.
 FRP_CLOCK_GATE_MIN_BITS := 2
 
 # ICGx2 drives ten registers where ICGx1 drives six, so that 309 gates
