@@ -48,3 +48,15 @@ lp-ci-signoff: $(LP_JSON)
 ifeq ($(BUILD),$(RELEASE_BUILD))
 views: lp-views
 endif
+
+# ---- Clock gates in the routed layout -------------------------------------------
+
+# Highlighting needs the GUI's selection, so the picture is drawn by a GUI
+# session on the offscreen platform, which the script's last line closes.
+.PHONY: lp-gate-picture
+
+lp-gate-picture: $(LP_JSON)
+	$(LP_MAKE) gds
+	QT_QPA_PLATFORM=offscreen FRP_BUILD=$(LP_BUILD) openroad -gui -threads 4 -no_init -no_splash \
+	    scripts/gate_picture.tcl > $(LP_BUILD)/final/gate_picture.log 2>&1
+	@tail -1 $(LP_BUILD)/final/gate_picture.log
