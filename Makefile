@@ -123,6 +123,7 @@ signoff:
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
 	$(MAKE) lp-own-checks || status=1; \
+	$(MAKE) lp-lef-check || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -60,3 +60,18 @@ lp-gate-picture: $(LP_JSON)
 	QT_QPA_PLATFORM=offscreen FRP_BUILD=$(LP_BUILD) openroad -gui -threads 4 -no_init -no_splash \
 	    scripts/gate_picture.tcl > $(LP_BUILD)/final/gate_picture.log 2>&1
 	@tail -1 $(LP_BUILD)/final/gate_picture.log
+
+# ---- Abstract against release 1.1's -----------------------------------------------
+
+# The revision replaces release 1.1 in its outline and pins, so its LEF must
+# equal release 1.1's byte for byte. The selftest's copy with one pin moved
+# by a track must differ.
+.PHONY: lp-lef-check
+
+lp-lef-check: $(LP_JSON)
+	$(MAKE) --no-print-directory eco1-views
+	$(LP_MAKE) views check-views-selftest CHECK_DIR=$(LP_CHECKS) FRP_COPY_DIR=$(LP_CHECKS)/selftest
+	cmp $(LP_BUILD)/views/frp.lef $(ECO1_BUILD)/views/frp.lef
+	@if cmp -s $(LP_BUILD)/views/selftest/moved_pin.lef $(ECO1_BUILD)/views/frp.lef; then \
+	    echo "lp-lef-check: a LEF with a moved pin compared equal"; exit 1; fi
+	@echo "lp-lef-check: the revision's LEF equals release 1.1's, and a moved pin is told apart"
