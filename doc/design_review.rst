@@ -583,3 +583,118 @@ completion queue bound, the port register skew limit of 40 ps, the macro's
 minimum period, and hold, which does not depend on the period. The
 synchronizer resolution time falls by 88.9 ps, but neither the project nor
 the kit gives the flops' resolution constant, so no MTBF is stated.
+
+===========================================================================
+The Low-Power Revision
+===========================================================================
+
+The revision lays release 1.1's RTL out anew at 0.8889 ns in the same
+outline and pins, with clock gates that synthesis infers for enable
+register groups. The job was reviewed before the new build, with the
+requirements, the specification and the change text alone, for gate enable
+timing, skew and insertion with gates in the tree, hold at the enables,
+scan through gated registers, the four-state reset of the gate latches,
+the workload as a measure of power, and IR drop. The findings are given in
+the following table. Runs lp-start to lp-5 are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Synthesis ties the test enable (SE) of every inferred gate low, and
+       the scan stage swapped only flops. In shift, scan_en is 1 but each
+       gate still follows its functional enable, which the shifted data
+       drive, so the chains through its registers lose bits.
+     - high
+     - The scan stage ties SE of each clock gate that is not on scan_en to
+       scan_en, as the RTL's own gates have it (341 gates in run lp-5).
+       scan_en rather than scan_mode, because both are 1 in shift and the
+       capture procedure holds scan_en at 0.
+     - Own scan shift through all 20 chains and scan capture on the lp-5
+       netlist; the floorplan log's count of gates tied.
+   * - P2
+     - Gates on the lane FIFO words (8 groups of 32 bits on each rx
+       clock) would add one ICG stage, 46 to 78 ps at SS, to the rx trees,
+       whose worst insertion is 108.7 ps against 120 ps, and spread a lane
+       by at least 46 ps against 25 ps.
+     - high
+     - None needed. Synthesis keeps the multiplexers of every enable whose
+       paths carry the crossing bounds, so the lane FIFO words and the
+       deskew queues get no gate (162 bits with a late or untimed enable),
+       and the rx trees hold no gate.
+     - Own clock report: rx insertion 106.1 to 109.1 ps and spread 4.4 ps
+       at most at SS (run lp-5).
+   * - P3
+     - A gate stage in the core_clk tree adds 46 to 78 ps where release
+       1.1 has 41.8 ps below the insertion limit of 350 ps, so a balanced
+       tree could reach 354 to 386 ps.
+     - high
+     - Seen in run lp-2: with ICGx2 gates the builder balanced the tree to
+       366.7 ps. The slew aim of 70 ps (FRP_CTS_MAX_SLEW) took it to
+       314.9 ps (run lp-4).
+     - Own clock report: 297.2 ps and 25.5 ps of skew at SS (run lp-5).
+   * - P4
+     - A gate's clock pin sits above its registers in the tree, so its
+       enable has some 75 to 180 ps less than a register's D pin, and
+       synthesis, which estimates with no tree latency, cannot see it.
+     - medium
+     - None needed after layout. The gate enables are a path class of
+       their own, and synthesis leaves out any gate whose enable is late.
+     - Path classes: inferred gate enables +181.7 ps of setup at SS
+       (run lp-5, sign-off extraction).
+   * - P5
+     - An enable that is X in reset sets the gate's latch X, and a
+       register behind it with a synchronous reset then sees no clean
+       edge and stays X.
+     - medium
+     - None needed. Synthesis leaves a gate out where the enable is x in
+       the asynchronous reset of its registers, and the four-state check
+       runs on the gated netlist.
+     - Own four-state check on the lp-5 netlist: trace_valid and the
+       triggers known after reset. It judges the outputs, not each gated
+       register.
+   * - P6
+     - In shift every gate is open and scan_clk reaches the gated
+       registers one ICG stage later, so the links into and out of gated
+       leaves need more hold buffers at FF.
+     - medium
+     - The chains link the clock leaves in the order of a walk down the
+       tree, with the gates as cells of the walk (FRP_CHAIN_ORDER).
+     - Own hold buffer report: 358 shift-only buffers in run lp-2a, 32 in
+       lp-3, 42 in lp-5.
+   * - P7
+     - The register policy keep might leave every enable register with
+       its multiplexer, so that nothing is gated.
+     - rejected
+     - None needed.
+     - Run lp-1: 513 gates for 3,103 registers.
+   * - P8
+     - The workload runs at the full link rate with 32 VCs interleaved. A
+       debug slice that idles more would save more, and the gain measured
+       here holds only for that traffic.
+     - low
+     - The integration notes give the power on this workload with the
+       enable shares behind it.
+     - Run lp-start: enable shares by unit.
+   * - P9
+     - Gates whose enables rise together switch their registers' clock
+       load at once, which the static drop does not show.
+     - low
+     - None. The static drop falls with the power.
+     - ir: 1.69% (run lp-5) against 1.75%. No run judges the dynamic drop.
+   * - P10
+     - Hold at a gate enable at FF.
+     - rejected
+     - None needed. The gate's clock leads the registers that launch its
+       enable, so the hold check gains margin.
+     - Path classes: inferred gate enables +66.6 ps of hold at FF (run
+       lp-5).
+
+The revision's own results, and those of releases 1.0 to 1.2 beside them,
+are given in run lp-5 and in the README.

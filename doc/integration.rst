@@ -188,11 +188,13 @@ Hand-off Views
 ``make views`` builds the views given in the following table from the
 final routed database and its extraction, for release 1.0 into
 build/frp/views, for release 1.1 (ECO 1) into build/frp_eco1/views and for
-the 1.25 GHz grade into build/frp_1g25/views. None of them is committed,
-and ``make signoff`` builds the three sets from a clean checkout and checks
-them. Release 1.0 and release 1.1 differ in the trigger registers'
-clock-to-output arcs and in the netlist, SPEF and GDS. The grade is a
-layout of its own. The three sets have the same pins and outline.
+the 1.25 GHz grade into build/frp_1g25/views and for the low-power
+revision into build/frp_lp/views. None of them is committed, and ``make
+signoff`` builds the four sets from a clean checkout and checks them.
+Release 1.0 and release 1.1 differ in the trigger registers'
+clock-to-output arcs and in the netlist, SPEF and GDS. The grade and the
+revision are layouts of their own. The four sets have the same pins and
+outline, and the revision's LEF is release 1.1's byte for byte.
 
 ====================== ==========================================================
 File                   Contents
@@ -310,3 +312,48 @@ cycle, an RTL change, would cure.
 IDENT reads 64'h4652_5000_0006_0100 in release 1.0, release 1.1 and the
 grade, so software cannot tell which build a chip holds. The chip's own
 identification must record it.
+
+===========================================================================
+The Low-Power Revision
+===========================================================================
+
+The low-power revision is a drop-in replacement for release 1.1 at the
+same core_clk of 0.8889 ns: the same outline, pins, pin order, LEF,
+function and port delays, with a layout of its own in which synthesis has
+put clock gates in front of 3,271 enable registers. It drew 47.88 mW on
+the workload, against 51.21 mW for release 1.1 (31.14 mW of both are the
+macros' estimate), and its static drop was 11.83 mV (1.69%) of the block's
+2% share, fed at the M9 pins as ideal supplies. The saving rests on the
+testbench's workload, in which the completion queue's gated registers load
+in 0.3% of the cycles, the VC tracker's in 1.7%, the trace packer's in
+8.4% and the reader's in 41.2%. A slice that idles more saves more, and
+one whose messages keep the reader busy saves less.
+
+The revision's clock trees reach the registers as given in the following
+table, from run lp-5, in ps from the clock pin on extracted parasitics.
+
+=================== ======================= ======================= =============
+Clock               SS mean (max)           FF mean (max)           Skew SS / FF
+=================== ======================= ======================= =============
+core_clk            283.6 (297.2)           170.5 (180.0)           25.5 / 20.0
+rx_clk0 to rx_clk3  104.7 to 107.8 (109.1)  61.0 to 62.8 (64.1)     4.4 / 4.0
+scan_clk (shift)    361.1 (377.6)           204.0 (215.7)           51.8 / 39.1
+=================== ======================= ======================= =============
+
+The gates are the kit's integrated clock gates (ICGx2), each a latch on
+its enable and an AND on the clock, behind core_clk alone. The lane clock
+domains hold no gate. In shift, scan_en opens every gate through its test
+enable, so all 20 chains shift through the gated registers as through the
+others, and the chain listings give their order. In capture, scan_en is 0
+and each gate follows its functional enable, so a gated register captures
+only in a cycle in which its enable is high, as in functional operation,
+so a pattern generator must model the gate for those registers. The
+equivalence check proves the gated netlist equal to the RTL from reset,
+so the reset and power-on sequence is release 1.1's. A gate latches its
+enable while core_clk is low, so the enables are known only once core_clk
+has run with the reset held, which the 8 held core cycles of the power-on
+sequence cover; a top that holds core_clk stopped during reset must run it
+for those cycles before the release.
+
+IDENT reads 64'h4652_5000_0006_0100 in the revision too, so software
+cannot tell it from releases 1.0 to 1.2.

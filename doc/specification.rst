@@ -1412,3 +1412,50 @@ unchanged, and a held pulse lasts at least two core cycles, 1,600 ps. A
 link at 1.0 GHz offers at most 800 flits per 1,000 core cycles, so the
 capacity of one flit per core cycle is shown with the lanes clocked at the
 core period, as for the slice at 1.125 GHz.
+
+===========================================================================
+The Low-Power Revision
+===========================================================================
+
+The low-power revision is release 1.1 laid out anew at the same core_clk
+period of 0.8889 ns, with clock gates in front of its enable registers.
+Its function, ports, pin places, LEF, outline, port delays, reset
+behaviour and every target of this specification are those of release
+1.1, and its power on the workload is at most 48.2 mW, 15% of release
+1.1's 20.07 mW outside the macros below release 1.1's 51.21 mW. It is
+built from the same patched sources in a build of its own (build/frp_lp),
+whose settings file (flow/frp_lp.mk) holds the gate cell and width, the
+clock tree's slew aim, the scan chain order and the frozen pin table. This
+section gives only what the gates change.
+
+Clock Gates
+===========
+
+Synthesis puts an integrated clock gate (ICGx2) in front of every group of
+two or more core_clk registers that load on one enable, where the enable
+meets its timing and carries no crossing bound. The registers keep their
+names and their count, 15,016. The gates are given in the following table
+by unit, from the build of run lp-5.
+
+================= ======= ========= ===========================================
+Unit              Gates   Registers Registers behind the gates
+================= ======= ========= ===========================================
+Completion queue  129     1,548     entries, head slot, VC and length
+VC tracker        131     608       per-VC pointers, message starts, counts
+Reader            42      571       message data, messages, read state
+Trace packer      39      544       output buffer, drop counts
+================= ======= ========= ===========================================
+
+The lane receivers, the aligner's deskew queues and the lane FIFO words
+keep their multiplexers, because their paths carry the lane crossing
+bounds, so no gate stands in a lane clock tree. The filters' and the buffer
+banks' registers stay behind the RTL's own 140 gates.
+
+Scan and Reset
+==============
+
+The test enable of every gate is tied to scan_en, so every gate is open in
+shift and all 20 chains shift through the gated registers. In capture
+each gate follows its functional enable. The reset sequence is release
+1.1's, and core_clk must run while core_rst_n is held, so that the gates
+latch their enables before the release.
