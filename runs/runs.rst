@@ -41,6 +41,15 @@ release-1.1  c50e08f       release bars        101.3             178.0          
 1g25-2       working tree  full sign-off       47.1              176.6            0                    5.5      not recorded    0        11,079 (68%)
 1g25-3       working tree  full sign-off       51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
 release-1.2  0746466       release bars        51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
+lp-start     0746466       power of rel. 1.1   101.3             178.0            0                    9.7      not run         not run  10,861 (67%)
+lp-1         working tree  power and timing    119.4             176.0            0                    7.9      not recorded    not rec. not recorded
+lp-2a        working tree  power and timing    46.2              not recorded     0                    9.4      1 track         0        not recorded
+lp-2b        working tree  power and timing    28.4              not recorded     0                    5.8      not recorded    0        not recorded
+lp-2c        working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
+lp-3         working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
+lp-4a        working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
+lp-4b        working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
+lp-5         a1563d6       full sign-off       76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -91,8 +100,25 @@ Release 1.2 was built from commit 0746466 in a fresh clone by ``make
 signoff`` and passed the release bars of frp-1g25; its layout equals that
 of run 1g25-3.
 
+Runs lp-start to lp-5 belong to the low-power revision, at release 1.1's
+period of 888.9 ps. Run lp-start is release 1.1's layout of release 1.2's
+sign-off, and its figures are that run's. Runs lp-1 to lp-4b were built by
+``make lp-gds`` in the working tree, each in a folder of its own with one
+setting changed on the command line as its record gives, and ran the
+sign-off checks that their records name. Their setup and hold are
+sign-off's where the power and timing checks ran, the rx figure is the
+path class script's, and their power is in their records. Run lp-5 was
+built from commit a1563d6 and ran the full sign-off; its rx figure is the
+path class script's on sign-off's extraction. The DRC column of the lp
+runs is the router's violations.
+
 2. Pictures
 -----------
+
+The revision's routed picture (frp_lp_routed.png) is drawn by ``make
+lp-gate-picture`` (scripts/gate_picture.tcl) from the final DEF of run
+lp-5, with the 341 inferred clock gates in green and the RTL's 140 gates
+in yellow, and signal wires, supplies and fill hidden.
 
 The grade's routed picture (frp_1g25_routed.png) is drawn by ``make
 grade-picture`` from the final DEF of run 1g25-3, in the same way as
