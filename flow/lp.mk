@@ -75,3 +75,23 @@ lp-lef-check: $(LP_JSON)
 	@if cmp -s $(LP_BUILD)/views/selftest/moved_pin.lef $(ECO1_BUILD)/views/frp.lef; then \
 	    echo "lp-lef-check: a LEF with a moved pin compared equal"; exit 1; fi
 	@echo "lp-lef-check: the revision's LEF equals release 1.1's, and a moved pin is told apart"
+
+# ---- Registers by gate ------------------------------------------------------------
+
+# Every register of the revision behind its gate or on its free-running
+# clock. The count must equal release 1.1's.
+.PHONY: lp-register-groups
+
+lp-register-groups: $(LP_JSON)
+	$(LP_MAKE) synth
+	$(MAKE) --no-print-directory eco1-synth
+	@mkdir -p $(LP_BUILD)/reports
+	python3 scripts/register_groups.py --registers $(LP_BUILD)/synth/registers.tsv \
+	    --expect $$(grep -vc '^#' $(ECO1_BUILD)/synth/registers.tsv) --report $(LP_BUILD)/reports/register_groups.rpt
+	@if python3 scripts/register_groups.py --registers $(LP_BUILD)/synth/registers.tsv \
+	    --expect $$(( $$(grep -vc '^#' $(ECO1_BUILD)/synth/registers.tsv) + 1 )) \
+	    --report $(LP_BUILD)/reports/register_groups_selftest.rpt > $(LP_BUILD)/reports/register_groups_selftest.log 2>&1; \
+	then echo "lp-register-groups: a count one over release 1.1's passed"; exit 1; fi
+	@grep -q 'where the reference build has' $(LP_BUILD)/reports/register_groups_selftest.log \
+	    || { echo "lp-register-groups: the selftest failed, but not on the count"; exit 1; }
+	@echo "lp-register-groups: a count one over release 1.1's was caught"
