@@ -70,3 +70,27 @@ frp-eco1,setup_slack_ns,0.101347
 frp-eco1,synth_cells,46053
 frp-eco1,timed_endpoints,62002
 frp-eco1,wire_length_um,393900
+frp-lp,bench_flits_per_kcycle,1000
+frp-lp,bench_link_flits_per_kcycle,1000
+frp-lp,bench_trigger_latency_contended_max_cycles,103.21
+frp-lp,bench_trigger_latency_len1_cycles,10.98
+frp-lp,bench_trigger_latency_len2_cycles,11.98
+frp-lp,bench_trigger_latency_len3_cycles,12.99
+frp-lp,bench_trigger_latency_len4_cycles,13.99
+frp-lp,bench_trigger_latency_len5_cycles,13.99
+frp-lp,bench_trigger_latency_max_cycles,13.99
+frp-lp,bench_trigger_min_high_cycles,2
+frp-lp,bench_trigger_pin_latency_max_cycles,16.12
+frp-lp,cell_area_um2,8568.14
+frp-lp,core_area_um2,16256.1
+frp-lp,die_area_um2,17399
+frp-lp,excepted_endpoints,1660
+frp-lp,exceptions,14
+frp-lp,hold_slack_ns,0.008636
+frp-lp,max_delays_ns,0.8889
+frp-lp,period_ns,0.8889
+frp-lp,power_mw,47.8794
+frp-lp,setup_slack_ns,0.07629
+frp-lp,synth_cells,43661
+frp-lp,timed_endpoints,62624
+frp-lp,wire_length_um,383338
