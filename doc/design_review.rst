@@ -305,6 +305,19 @@ Release 1.2, release bars            SIGNOFF PASS, 30 checks passed, from a
                                      frozen pins, order and outline; 18 own
                                      checks and selftests pass on each of
                                      the three layouts
+Run lp-start                         release 1.1 by unit and kind: 20.07 mW
+                                     outside the macros, 4.46 mW in enable
+                                     registers at a mean enable share of 9%
+Run lp-5                             the revision's full sign-off: every
+                                     check passes but record (no recorded
+                                     row yet), 47.88 mW, +76.3 ps at SS
+Release 1.3, release bars            SIGNOFF PASS, 30 checks passed, from a
+                                     fresh clone of 8bf133d, goals 6 of 6
+                                     with power_mw 47.88 mW, frozen pins,
+                                     order and outline; 18 own checks and
+                                     selftests pass on each of the four
+                                     layouts, the revision's LEF equals
+                                     release 1.1's
 ==================================== =============================================
 
 ===========================================================================
@@ -356,7 +369,9 @@ The following items are open at the current state:
   first cycle in which the tracker sees a link reset, so the rule that
   discards such a flit without a count is not shown by a test.
 * 739 hold buffers stand in the routed design of run signoff-2, 220 of
-  them on shift paths only (10,367 and 9,824 in run signoff-1). The
+  them on shift paths only (10,367 and 9,824 in run signoff-1). Run
+  1g25-hold traces the shift-only ones to the scan restitch by clock leaf,
+  and the low-power revision links its chains in tree order (42). The
   functional ones sit mostly at the macros' 50 ps input hold and at ports
   whose minimum input delay is 0 from the mean arrival.
 * Five compare points of the sign-off rtl check (u_vc_tracker.abort_pending)

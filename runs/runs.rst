@@ -42,7 +42,7 @@ release-1.1  c50e08f       release bars        101.3             178.0          
 1g25-3       working tree  full sign-off       51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
 release-1.2  0746466       release bars        51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
 lp-start     0746466       power of rel. 1.1   101.3             178.0            0                    9.7      not run         not run  10,861 (67%)
-lp-1         working tree  power and timing    119.4             176.0            0                    7.9      not recorded    not rec. not recorded
+lp-1         working tree  power and timing    119.4             176.0            0                    7.9      not recorded    --       not recorded
 lp-2a        working tree  power and timing    46.2              not recorded     0                    9.4      1 track         0        not recorded
 lp-2b        working tree  power and timing    28.4              not recorded     0                    5.8      not recorded    0        not recorded
 lp-2c        working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
@@ -50,6 +50,7 @@ lp-3         working tree  power               not run           not run        
 lp-4a        working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
 lp-4b        working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
 lp-5         a1563d6       full sign-off       76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
+release-1.3  8bf133d       release bars        76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its

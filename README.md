@@ -7,17 +7,39 @@ message header into a 96-bit summary, matches messages against six
 programmable filters, and sends 160-bit trace records and eight trigger lines
 to the debug system. It is one flat block in ASAP7 with about 54,000 placed
 cells and eight register-file macros, and its lane receivers sit on the west
-edge. It comes in two grades of the same outline and pins: the slice at a
-1.125 GHz core clock (releases 1.0 and 1.1) and the 1.25 GHz grade (release
-1.2).
+edge. It comes in three builds of the same outline and pins: the slice at a
+1.125 GHz core clock (releases 1.0 and 1.1), the 1.25 GHz grade (release
+1.2) and the low-power revision of the 1.125 GHz slice (release 1.3).
 
-<img src="runs/frp_1g25_routed.png" alt="Routed layout of the 1.25 GHz grade, run 1g25-3" width="280">
+<img src="runs/frp_lp_routed.png" alt="Routed layout of the low-power revision, run lp-5, clock gates marked" width="280">
 
-The picture shows the routed layout of the 1.25 GHz grade, run 1g25-3, the
-same layout as release 1.2: lanes at the west pins, the column of eight
-macros, the filters east of it. Release 1.0's layout is in
-`runs/frp_routed.png`, and release 1.1 adds ECO 1's 24 cells to it
+The picture shows the routed layout of the low-power revision, run lp-5,
+the same layout as release 1.3: lanes at the west pins, the column of eight
+macros, the filters east of it, with the 341 clock gates that synthesis
+inferred in green and the RTL's 140 gates in yellow. The grade's layout is
+in `runs/frp_1g25_routed.png` and release 1.0's in `runs/frp_routed.png`,
+and release 1.1 adds ECO 1's 24 cells to release 1.0's
 (`runs/frp_eco1_cells.png`).
+
+## Release 1.3
+
+Release 1.3 is the low-power revision, a drop-in replacement for release
+1.1 at the same core_clk of 0.8889 ns. It has release 1.1's function, with
+held trigger pulses, its outline, pins, pin order and LEF, and every target
+of the specification, and draws 47.88 mW on the workload against release
+1.1's 51.21 mW, 3.33 mW or 16.6% less outside the macros. It is a new
+layout of release 1.1's patched sources in a build of its own
+(`build/frp_lp`, `make lp-gds`), in which synthesis puts clock gates
+(ICGx2) in front of 3,271 enable registers in 341 groups of two or more.
+Its settings that differ from release 1.0's stand in `flow/frp_lp.mk`, each
+with the run that measured it: the gate cell and the minimum group width,
+the clock tree's slew aim of 70 ps, which keeps the insertion under 350 ps
+with the gates in the tree, scan chains linked in clock tree order, which
+take the shift-only hold buffers from 358 to 42, and release 1.1's pin
+table. Every gate's test enable is tied to scan_en, so all 20 chains shift
+through the gated registers. Releases 1.0, 1.1 and 1.2 stay buildable with
+the same final DEFs and GDS (`make gds`, `make eco1-gds`, `make
+grade-gds`).
 
 ## Release 1.2
 
@@ -35,41 +57,63 @@ stay buildable with the same final DEFs (`make gds`, `make eco1-gds`).
 ## Targets and results
 
 The following table holds the specification's targets against release
-1.2, configuration frp-1g25, run release-1.2 from commit 0746466, with
-releases 1.1 (frp-eco1, commit c50e08f) and 1.0 (frp, commit fd8672f)
-beside it. Every figure comes from the sign-off command's report, or from
-the project's own checks where the row says so. Where a limit follows the
-period, the grade's comes first.
+1.3, configuration frp-lp, run release-1.3 from commit 8bf133d, with
+releases 1.2 (frp-1g25, commit 0746466), 1.1 (frp-eco1, commit c50e08f)
+and 1.0 (frp, commit fd8672f) beside it. Every figure comes from the
+sign-off command's report, or from the project's own checks where the row
+says so. Where a limit follows the period, the grade's comes second.
 
-| Target | Limit | Release 1.2 (1.25 GHz) | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS |
-| core_clk period | 0.8 ns (0.8889 ns) | 0.8 ns | 0.8889 ns | 0.8889 ns |
-| Pins, pin order, outline against release 1.1 | unchanged | 0, 0, 0 changes (frozen check) | -- | -- |
-| Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 |
-| No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 |
-| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 14 at most; 103.22 behind a full reader backlog | 13.99; 103.21 | 13.99; 103.21 |
-| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,600 ps) | 2 (1,777.8 ps) | 1 |
-| Die area | 17,400 um2 | 17,399 um2 (108.486 x 160.380 um) | 17,399 um2 | 17,399 um2 |
-| Setup slack, func, SS / TT / FF | 0 ps | +51.6 / +152.9 / +200.7 ps, TNS 0 | +101.3 / +196.9 / +203.4 ps | +101.8 / +196.9 / +203.4 ps |
-| Hold slack, func, SS / TT / FF | 0 ps | +26.1 / +17.0 / +9.7 ps | +22.1 / +14.9 / +9.7 ps | +22.1 / +14.9 / +9.4 ps |
-| Setup and hold slack, shift | 0 ps | setup +5638 ps at SS, hold +9.7 ps at FF | +5599 ps, +9.7 ps | +5598 ps, +9.4 ps |
-| core_clk skew and insertion at SS | 80 ps, 350 ps | 21.9 ps, 317.5 ps (FF 16.6, 190.2); own clock report | 29.1 ps, 308.2 ps | the same |
-| rx clock insertion, spread at one lane, SS | 120 ps, 25 ps | 107.5 ps, 4.1 ps at most; own clock report | 108.7 ps, 4.4 ps | the same |
-| Lane data-to-clock offset at SS and FF | ±60 ps | SS -24.5 to +27.2 ps, FF -15.9 to +6.8 ps; own lane offset | SS -25.3 to +26.1, FF -16.0 to +6.1 ps | the same |
-| Port registers from the mean arrival, core_clk / rx / scan_clk | 40 (44.4), 50, 500 ps | 9.3 / 1.6 / 27.2 ps at SS | 6.4 / 1.5 / 24.3 ps | 6.4 / 1.5 / 24.3 ps |
-| SLVT share of cells | 28% | 1.90% (1,033 of 54,398 cells); own cell report | 1.73% | 1.73% |
-| Utilization at the floorplan (netlist and macros) | 55% to 57% of the frozen core | 56.14%; 68.6% of the core after routing | 56.04%; 67.3% | the same |
-| Static IR drop per rail | 2% | 1.83% (12.81 mV) | 1.75% (12.22 mV) | 1.75% |
-| Power on the workload | reported | 53.35 mW (macros 31.18 mW, estimate) | 51.21 mW | 51.19 mW |
-| Hold buffers | reported | 1,286; own hold buffer report | 739 | 739 |
-| Signal layers | M1 to M7 | none above M7 | the same | the same |
-| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 127 of 187 windows over 7 draws; pass | 0; 103 of 187 windows over 4 draws; pass | 0; 163 of 187 windows over 19 draws |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Placed netlist equal to the RTL | proved | proved (make grade-equivalence, CI) | ECO netlist proved | proved |
-| Scan shift and capture, four-state reset | pass | pass through all 20 chains; own checks | pass | pass |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_1g25/views; every arc of the six Liberty views within 0.78 ps of flat timing | build/frp_eco1/views | build/frp/views |
+| Target | Limit | Release 1.3 (low power) | Release 1.2 (1.25 GHz) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS |
+| core_clk period | 0.8889 ns (0.8 ns) | 0.8889 ns | 0.8 ns | 0.8889 ns | 0.8889 ns |
+| Pins, pin order, outline against release 1.1 | unchanged | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes | -- | -- |
+| Power on the workload | 48.2 mW (release 1.3); reported | 47.88 mW (macros 31.14 mW, estimate) | 53.35 mW | 51.21 mW | 51.19 mW |
+| Power outside the macros | 15% below release 1.1's | 16.74 mW, 16.6% below 20.07 mW | 22.17 mW | 20.07 mW | -- |
+| Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 | 1000 |
+| No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 | 1000 |
+| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99; 103.21 behind a full reader backlog | 14 at most; 103.22 | 13.99; 103.21 | 13.99; 103.21 |
+| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,777.8 ps) | 2 (1,600 ps) | 2 (1,777.8 ps) | 1 |
+| Die area | 17,400 um2 | 17,399 um2 (108.486 x 160.380 um) | 17,399 um2 | 17,399 um2 | 17,399 um2 |
+| Setup slack, func, SS / TT / FF | 0 ps | +76.3 / +195.8 / +202.9 ps, TNS 0 | +51.6 / +152.9 / +200.7 ps | +101.3 / +196.9 / +203.4 ps | +101.8 / +196.9 / +203.4 ps |
+| Hold slack, func, SS / TT / FF | 0 ps | +27.0 / +16.2 / +8.6 ps | +26.1 / +17.0 / +9.7 ps | +22.1 / +14.9 / +9.7 ps | +22.1 / +14.9 / +9.4 ps |
+| Setup and hold slack, shift | 0 ps | setup +5623 ps at SS, hold +8.6 ps at FF | +5638 ps, +9.7 ps | +5599 ps, +9.7 ps | +5598 ps, +9.4 ps |
+| core_clk skew and insertion at SS | 80 ps, 350 ps | 25.5 ps, 297.2 ps (FF 20.0, 180.0), gates in the tree; own clock report | 21.9 ps, 317.5 ps | 29.1 ps, 308.2 ps | the same |
+| rx clock insertion, spread at one lane, SS | 120 ps, 25 ps | 109.1 ps, 4.4 ps at most; own clock report | 107.5 ps, 4.1 ps | 108.7 ps, 4.4 ps | the same |
+| Lane data-to-clock offset at SS and FF | ±60 ps | SS -26.5 to +27.9 ps, FF -17.5 to +6.9 ps; own lane offset | SS -24.5 to +27.2, FF -15.9 to +6.8 ps | SS -25.3 to +26.1, FF -16.0 to +6.1 ps | the same |
+| Port registers from the mean arrival, core_clk / rx / scan_clk | 40 (44.4), 50, 500 ps | 8.5 / 1.5 / 30.3 ps at SS | 9.3 / 1.6 / 27.2 ps | 6.4 / 1.5 / 24.3 ps | 6.4 / 1.5 / 24.3 ps |
+| SLVT share of cells | 28% | 1.64% (836 of 50,866 cells); own cell report | 1.90% | 1.73% | 1.73% |
+| Utilization at the floorplan (netlist and macros) | 55% to 57% of the frozen core | 55.13%; 66.5% of the core after routing | 56.14%; 68.6% | 56.04%; 67.3% | the same |
+| Static IR drop per rail | 2% | 1.69% (11.83 mV) | 1.83% (12.81 mV) | 1.75% (12.22 mV) | 1.75% |
+| Registers, and behind clock gates | 15,016 as release 1.1 | 15,016; 3,271 behind 341 inferred gates, 7,524 behind the RTL's 140, 4,221 free-running, each listed by group in runs/lp-5-register-groups.txt | 15,016; 7,524 behind 140 | the same | 15,008 |
+| Hold buffers | reported | 678, 42 on shift paths only; own hold buffer report | 1,286, 740 | 739, 220 | 739, 220 |
+| Signal layers | M1 to M7 | none above M7 | the same | the same | the same |
+| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 112 of 187 windows over 5 draws; pass | 0; 0 judged markers in 127 of 187 windows over 7 draws; pass | 0; 103 of 187 windows over 4 draws; pass | 0; 163 of 187 windows over 19 draws |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| Placed netlist equal to the RTL | proved | proved with the synthesis hints (make lp-equivalence, CI) | proved | ECO netlist proved | proved |
+| Scan shift and capture, four-state reset | pass | pass through all 20 chains, gated registers among them; own checks | pass | pass | pass |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_lp/views; every arc of the six Liberty views within 0.71 ps of flat timing | build/frp_1g25/views | build/frp_eco1/views | build/frp/views |
+
+The revision's power outside the macros is given by unit in the following
+table, in mW, from run lp-5 against release 1.1 (run lp-start), split by
+`scripts/power_breakdown.py` from the sign-off command's instance table.
+
+| Unit | Release 1.3 | Release 1.1 | Change |
+|---|---|---|---|
+| Lane receivers | 2.306 | 2.296 | +0.010 |
+| Align | 1.947 | 1.939 | +0.008 |
+| VC tracker | 1.819 | 2.485 | -0.666 |
+| Reader | 1.088 | 1.659 | -0.571 |
+| Decoder | 0.196 | 0.191 | +0.005 |
+| Filters | 1.386 | 1.320 | +0.066 |
+| Trace packer | 1.114 | 1.781 | -0.667 |
+| Completion queue | 0.716 | 2.262 | -1.546 |
+| Buffer banks | 0.670 | 0.648 | +0.022 |
+| Configuration and other logic | 0.563 | 0.560 | +0.003 |
+| Clock network, gates included | 4.659 | 4.681 | -0.022 |
+| Hold buffers | 0.279 | 0.249 | +0.030 |
+| Total outside the macros | 16.742 | 20.072 | -3.330 |
 
 ## Status
 
@@ -78,29 +122,31 @@ testbench with its twelve runs, the constraints of both modes, synthesis,
 floorplan on the frozen outline, power grid, scan insertion and placement,
 clock trees with the scan chains reordered by clock leaf, routing, the ECO
 rounds in both modes, the GDS, the hand-off views, release 1.0, ECO 1 with
-release 1.1, and the 1.25 GHz grade with release 1.2. The project's own
-checks (lane offset, skew and insertion delay, SLVT share and utilization,
-hold buffers by class, floorplan and scan structure on the final layout,
-scan shift, scan capture, the four-state reset check and the check of the
-views) run on all three layouts, each seen to fail on a bad input. CI runs
-the sign-off command's lock, design, bench, coverage and mutants checks for
-release 1.0, its lock, design, bench and mutants checks on the patched copy
-and its lock, design and bench checks on the grade, the flow to placement
-of release 1.0 and of the grade with their checks, early sign-off on both
-placed layouts, and the equivalence proofs of both placed netlists and of
-the ECO netlist. CI took 9 min 56 s on a clean clone of commit 5c9afe9
-(18 steps passed), and 11 min 6 s on one of commit 0746466. `signoff/pending`
-holds no row: nothing fails.
+release 1.1, the 1.25 GHz grade with release 1.2, and the low-power
+revision with release 1.3. The project's own checks (lane offset, skew and
+insertion delay, SLVT share and utilization, hold buffers by class,
+floorplan and scan structure on the final layout, scan shift, scan
+capture, the four-state reset check and the check of the views) run on all
+four layouts, each seen to fail on a bad input, and the revision's LEF is
+compared with release 1.1's. CI runs the sign-off command's lock, design,
+bench, coverage and mutants checks for release 1.0, its lock, design,
+bench and mutants checks on the patched copy and its lock, design and bench
+checks on the grade and on the revision, the flow to placement of release
+1.0, the grade and the revision with their checks, early sign-off on the
+three placed layouts, and the equivalence proofs of the three placed
+netlists and of the ECO netlist, 24 steps. With 18 steps, before the
+revision, CI took 11 min 6 s on a clean clone of commit 0746466.
+`signoff/pending` holds no row: nothing fails.
 
 Flat timing across a hierarchy does not apply: `frp` is one flat level.
 
 **RTL freeze.** From commit 721c887 on, the RTL, the outline and the pin
 placement are frozen: die 108.486 x 160.380 um (17,399 um2), core 104.166 x
 156.060 um (16,256 um2), pins as `flow/pins.tcl` places them for release
-1.0. The grade places the same pins from a table of release 1.1's pin
-shapes (`flow/frozen_pins.txt`), and its sign-off configuration holds them
-to release 1.1's final DEF. ECO 1 and the grade take a patched copy of the
-RTL; rtl/ is unchanged.
+1.0. The grade and the revision place the same pins from a table of
+release 1.1's pin shapes (`flow/frozen_pins.txt`), and their sign-off
+configurations hold them to release 1.1's final DEF. ECO 1, the grade and
+the revision take a patched copy of the RTL; rtl/ is unchanged.
 
 Open, and not judged by the sign-off command:
 
@@ -108,7 +154,7 @@ Open, and not judged by the sign-off command:
   cross-trigger matrix must take its half-rate clock from the grade's
   core_clk, or it misses about one pulse in ten (design review G1). No run
   models the matrix.
-* IDENT reads 16'h0100 in all three releases, so software cannot tell them
+* IDENT reads 16'h0100 in all four releases, so software cannot tell them
   apart; the chip's own identification must record the build.
 * Five compare points of the sign-off rtl check (u_vc_tracker.abort_pending)
   rest on random cycles in every build: synthesis and the check build the
@@ -120,7 +166,19 @@ Open, and not judged by the sign-off command:
   draws, with no judged marker. Of the 60 never drawn, 38 lie over and
   beside the macro column.
 * The grade holds 1,286 hold buffers, 740 of them on shift paths only,
-  against 739 and 220 in release 1.0.
+  against 739 and 220 in release 1.0. Run 1g25-hold finds the cause in the
+  scan restitch by clock leaf; the revision links its chains in clock tree
+  order (42 shift-only buffers), and the grade's released layout stays as
+  it is.
+* The revision's power saving rests on the testbench's workload, in which
+  the gated registers load in 0.3% (completion queue) to 41.2% (reader) of
+  the cycles. Its static drop is judged; no run judges the dynamic drop
+  where many gate enables rise together.
+* The four-state reset check judges trace_valid and the triggers after
+  reset, not each register behind an inferred gate; the equivalence proof
+  from reset covers those registers.
+* Power recovery after routing (FRP_POWER_RECOVERY) gave 0.03 mW for 91 ps
+  of setup slack in run lp-2, and is not used.
 * Macro timing and power are typical-only estimates (no slow or fast views).
 * The Liberty views' clock pulse widths leave out the block's reconvergence
   credit, and one SPEF serves every corner.
@@ -138,14 +196,18 @@ simulator), `make model` (the protocol models, outside CI), `make gds`
 (release 1.0), `make eco1-gds` (ECO 1 on the release 1.0 database, into
 `build/frp_eco1`), `make grade-gds` (the 1.25 GHz grade, into
 `build/frp_1g25`; every flow stage also as `make grade-STAGE`),
-`make eco1-bench`, `make grade-bench`, `make eco1-equivalence` and
-`make grade-equivalence`, `make views` (the hand-off views of the three
-builds), `make check-views`, `make own-checks`, `make eco1-own-checks` and
-`make grade-own-checks`, `make pin-table` (the grade's pin table from
-release 1.1's layout), and `make signoff` (a rebuild from an empty build
-folder of release 1.0, ECO 1 and the grade to the GDS, then the sign-off
-command on `signoff/frp.toml`, `signoff/frp_eco1.toml` and
-`signoff/frp_1g25.toml` and the own checks on the three layouts;
+`make lp-gds` (the low-power revision, into `build/frp_lp`; every flow
+stage also as `make lp-STAGE`), `make eco1-bench`, `make grade-bench`,
+`make lp-bench`, `make eco1-equivalence`, `make grade-equivalence` and
+`make lp-equivalence`, `make views` (the hand-off views of the four
+builds), `make check-views`, `make own-checks`, `make eco1-own-checks`,
+`make grade-own-checks` and `make lp-own-checks`, `make lp-lef-check`,
+`make lp-register-groups`, `make lp-gate-picture`, `make power-report` (power by unit and kind from a
+sign-off run), `make pin-table` (the pin table from release 1.1's layout),
+and `make signoff` (a rebuild from an empty build folder of release 1.0,
+ECO 1, the grade and the revision to the GDS, then the sign-off command on
+`signoff/frp.toml`, `signoff/frp_eco1.toml`, `signoff/frp_1g25.toml` and
+`signoff/frp_lp.toml` and the own checks on the four layouts;
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`). Build results go to
 `build/`.
 
@@ -158,9 +220,11 @@ It also needs the ASAP7 platform of the installed OpenROAD flow scripts
 ## Documents
 
 The specification (`doc/specification.rst`, with the grade in its section
-"The 1.25 GHz Grade"), the interface (`doc/interface.rst`), the integration
-notes (`doc/integration.rst`), the design review (`doc/design_review.rst`),
-the protocol models (`doc/protocol_models.rst`), and the run records in
-`runs/`, of which `runs/release-1.0.rst`, `runs/release-1.1.rst` and
-`runs/release-1.2.rst` record the releases, `runs/eco-1.rst` the ECO and
-`runs/1g25-start.rst` to `runs/1g25-3.rst` the grade's runs.
+"The 1.25 GHz Grade" and the revision in "The Low-Power Revision"), the
+interface (`doc/interface.rst`), the integration notes
+(`doc/integration.rst`), the design review (`doc/design_review.rst`), the
+protocol models (`doc/protocol_models.rst`), and the run records in
+`runs/`, of which `runs/release-1.0.rst` to `runs/release-1.3.rst` record
+the releases, `runs/eco-1.rst` the ECO, `runs/1g25-start.rst` to
+`runs/1g25-3.rst` and `runs/1g25-hold.rst` the grade's runs, and
+`runs/lp-start.rst` to `runs/lp-5.rst` the revision's.
