@@ -711,5 +711,49 @@ the following table. Runs lp-start to lp-5 are recorded in runs/.
      - Path classes: inferred gate enables +66.6 ps of hold at FF (run
        lp-5).
 
+Three findings on release 1.2 were answered with the revision, as given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4
+     - The grade holds 740 shift-only hold buffers against 220 in release
+       1.0, with the same scan order by clock leaf, and no record gave the
+       cause.
+     - medium
+     - The restitch joins clock leaves that part high in the tree, which
+       the grade's 1,137 leaves do far more often than release 1.0's 723.
+       The revision chains the leaves in tree order; the grade's released
+       layout stays as it is.
+     - Run 1g25-hold (a test copy of the grade from 178 to 2), run lp-3
+       (358 to 32), run lp-5 (42).
+   * - R5
+     - The path class script read the grade's core_clk setup 3 ps above
+       the sign-off command's figure.
+     - low
+     - The own timing sessions read the extraction ahead of the
+       constraints, whose core port budgets take the register nearest the
+       mean clock arrival. The script states the 2 ps that remain.
+     - 51.2, 154.9 and 200.9 ps at SS, TT and FF against sign-off's 51.6,
+       152.9 and 200.7 ps on the grade's layout.
+   * - R6
+     - The lane trees meet their 120 ps budget through a step after the
+       tree builder that removes middle buffers.
+     - low
+     - The builder takes no bound for the lane nets alone: built in a call
+       of their own at cluster sizes of 40 and 80 the lane trees came out
+       alike. The step stays, with the reason in the clock tree script.
+       At the revision's slew aim of 70 ps the builder put three middle
+       buffers under lane 0, which the step removed.
+     - Run lp-5's clock tree log (3 middle buffers removed under lane 0,
+       none under the others), rx insertion 109.1 ps at SS.
+
 The revision's own results, and those of releases 1.0 to 1.2 beside them,
 are given in run lp-5 and in the README.

@@ -102,7 +102,8 @@ puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $i
 # removed and the root drives the leaves. The builder has no bound of its
 # own for these nets: built in a call of their own, the lane trees came out
 # alike at cluster sizes of 40 and 80. It put a middle level under one lane
-# of the 1.25 GHz grade (2 buffers), and under none in the other builds.
+# of the 1.25 GHz grade (2 buffers) and of the low-power revision, whose
+# slew aim is 70 ps (3 buffers), and under none in release 1.0.
 proc input_loads {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }

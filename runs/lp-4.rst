@@ -42,8 +42,10 @@ Power, mW                    47.73   --      47.79
 The skew aim left the tree as it was. The builder's tree had 23.7 ps of
 skew in both runs, which it reported as passing either aim. The slew aim of 70 ps let the builder drive the
 leaves with more, smaller stages and took the insertion down by 54 ps, for
-0.06 mW and 181 more hold buffers. The rx trees and their insertion of
-104.6 to 107.6 ps at SS did not change.
+0.06 mW and 181 more hold buffers. At that aim the builder also put a
+middle level of three buffers under lane 2's root, which the lane step
+after the builder removed, and the rx insertion stayed at 106.5 to 107.6
+ps at SS.
 
 3. Decision
 -----------

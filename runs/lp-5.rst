@@ -9,8 +9,9 @@ with the settings of flow/frp_lp.mk: ICGx2 clock gates for enable groups of
 two registers or more, the tree's slew aim at 70 ps, and scan chains in
 tree order. Synthesis put in 341 gates for 3,271 registers and left 16 bits
 in small sets and 162 with a late or untimed enable ungated. The scan stage
-tied the 341 test enables to scan_en. The functional ECO round found no end
-to repair and kept the routed database, and the shift round repaired 22
+tied the 341 test enables to scan_en. The lane step after the tree builder
+removed three middle buffers under lane 0's root. The functional ECO
+round found no end to repair and kept the routed database, and the shift round repaired 22
 ends at synchronizers. The sign-off command ran every check:
 
 ::
