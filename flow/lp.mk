@@ -95,3 +95,11 @@ lp-register-groups: $(LP_JSON)
 	@grep -q 'where the reference build has' $(LP_BUILD)/reports/register_groups_selftest.log \
 	    || { echo "lp-register-groups: the selftest failed, but not on the count"; exit 1; }
 	@echo "lp-register-groups: a count one over release 1.1's was caught"
+
+# ---- Gates at their registers -----------------------------------------------------
+
+.PHONY: lp-gate-placement
+
+lp-gate-placement: $(LP_JSON)
+	$(LP_MAKE) gds
+	python3 scripts/gate_placement.py --netlist $(LP_BUILD)/final/frp.v --def $(LP_BUILD)/final/frp.def

@@ -75,6 +75,16 @@ The 341 gates hold 3,271 registers: 1,548 in the completion queue at an
 enable share of 0.3%, 608 in the VC tracker (1.7%), 571 in the reader
 (41.2%) and 544 in the trace packer (8.4%).
 
+The placer put each gate at its registers, and the tree builder built
+under the gates where their registers spread. ``make lp-gate-placement``
+gives the following figures.
+
+::
+
+    inferred gates 341, 278 driving their registers directly, 63 through tree buffers
+    gate to the centre of its registers: median 2.1, 90% 4.7, most 13.4 um
+    span of a gate's registers: median 6.6, 90% 21.1, most 128.7 um
+
 3. Timing and clocks
 --------------------
 

@@ -31,7 +31,8 @@ run through the power check:
 
 The share of cycles in which a group's enable is high is the static
 probability of its gate's ENA pin on the workload. The probe drew 48.43 mW.
-Both reports are kept in runs/lp-start-power.txt.
+Both reports are kept in runs/lp-start-power.txt, the probe's with each of
+its 540 enable groups, its width, enable share and power.
 
 2. Power by unit
 ----------------
