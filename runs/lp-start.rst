@@ -25,7 +25,8 @@ run through the power check:
 ::
 
     make lp-gds LP_BUILD=build/frp_lp_probe LAYOUT_BUILDS=build/frp_lp_probe \
-        FRP_CLOCK_GATE_MIN_BITS=1 FRP_CLOCK_GATE_CELL=ICGx1_ASAP7_75t_L
+        FRP_CLOCK_GATE_MIN_BITS=1 FRP_CLOCK_GATE_CELL=ICGx1_ASAP7_75t_L \
+        FRP_CTS_MAX_SLEW=60 FRP_CHAIN_ORDER=bands
     signoff run signoff/frp_lp.toml -D layout=build/frp_lp_probe --only power \
         --out build/signoff/frp-lp.probe
 
