@@ -134,9 +134,10 @@ bench and mutants checks on the patched copy and its lock, design and bench
 checks on the grade and on the revision, the flow to placement of release
 1.0, the grade and the revision with their checks, early sign-off on the
 three placed layouts, and the equivalence proofs of the three placed
-netlists and of the ECO netlist. CI took 11 min 48 s on a clean clone of
-commit 2dd0f6f (24 steps passed), and 11 min 6 s with the 18 steps of
-release 1.2 on one of commit 0746466.
+netlists and of the ECO netlist. CI took 11 min 20 s on a clean clone of
+commit 42a9ff8 and 11 min 48 s on one of commit 2dd0f6f (24 steps passed
+in each), and 11 min 6 s with the 18 steps of release 1.2 on one of
+commit 0746466.
 `signoff/pending` holds no row: nothing fails.
 
 Flat timing across a hierarchy does not apply: `frp` is one flat level.
