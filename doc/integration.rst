@@ -405,3 +405,27 @@ the trial change (run b0-trial), one spare flop clocked so from a
 free-running core_clk leaf of 13 registers left core_clk skew at SS at
 30 ps and added 0.1 ps of insertion, and the change redrew V1 to V5 and
 M2 to M6.
+
+===========================================================================
+Metal Change B1
+===========================================================================
+
+B1 (release 1.5) is a drop-in replacement for base B0, with the same
+outline, pins, pin order, LEF and port delays. It is made in the metal
+and via masks alone, so the base layers of B0 are used unchanged. Its
+netlist, parasitics and GDS are its own.
+
+Two things change for the integrator. STATUS bit 1 reads 1 once the block
+has dropped a message on a full VC ring, a trace record or a read response
+since the core reset, so software can poll one bit in place of
+OVERFLOW_DROPS, TRACE_DROPS and RESPONSE_DROPS. Only the core reset
+clears it. Releases 1.0 to 1.4 read 0 in this bit. IDENT reads
+64'h4652_5000_0006_1401, with 16'h1401 in bits 15:0, so software tells B1
+from base B0 by bits 7:0. The drops that a STATUS read sees are given in
+the frp Block Specification, section "Metal Change B1".
+
+The flag's flop joins one core_clk scan chain, which becomes one flop
+longer. Pattern generation must therefore use B1's chain listing, not
+B0's.
+
+.. B1-FIGURES: masks, spares used, procedure

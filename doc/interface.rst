@@ -318,7 +318,9 @@ not listed read 0. At the default FILTER_COUNT of 6 the filters occupy
 IDENT reads the same value in release 1.0, release 1.1, the 1.25 GHz grade
 and the low-power revision, so software cannot tell those builds apart.
 From base B0 (release 1.4) on, bits 15:8 of IDENT name the base and bits
-7:0 the metal change made on it. Base B0 reads 64'h4652_5000_0006_1400.
+7:0 the metal change made on it. Base B0 reads 64'h4652_5000_0006_1400,
+and B1 (release 1.5), its first metal change, reads
+64'h4652_5000_0006_1401.
 
 .. list-table::
    :header-rows: 1
@@ -334,12 +336,13 @@ From base B0 (release 1.4) on, bits 15:8 of IDENT name the base and bits
      - RO
      - constant
      - [63:32] 32'h4652_5000, [23:16] FILTER_COUNT, [15:8] base, [7:0] metal
-       change (16'h0100 up to release 1.3, 16'h1400 in base B0)
+       change (16'h0100 up to release 1.3, 16'h1400 in base B0, 16'h1401
+       in B1)
    * - 0x001
      - STATUS
      - RO
      - 0
-     - [0] aligned
+     - [0] aligned, [1] lost (B1 on, 0 before)
    * - 0x002
      - TRACE_DROPS
      - RO
@@ -399,9 +402,13 @@ From base B0 (release 1.4) on, bits 15:8 of IDENT name the base and bits
      - 0
      - [31:0] event counter, wraps
 
-STATUS reads 0 after a link reset until the marker is seen. The core
-reset clears every register except IDENT and STATUS, and a link reset
-clears only STATUS.
+STATUS bit 0 reads 0 after a link reset until the marker is seen. From B1
+on, STATUS bit 1 is set by every drop that OVERFLOW_DROPS, TRACE_DROPS or
+RESPONSE_DROPS counts and holds until the core reset, so one read tells
+whether the block has dropped data. The drops that a STATUS read sees are
+given in the frp Block Specification, section "Metal Change B1". The core
+reset clears every register except IDENT and STATUS bit 0, and a link
+reset clears only STATUS bit 0.
 
 The compare vector is {summary[95:0], message[511:0]}, where message bits
 127 to 0 are flit 0, header included, bits 255 to 128 are flit 1, and so

@@ -722,12 +722,13 @@ given in the following table, for f from 0 to FILTER_COUNT − 1 and k from
      - RO
      - constant
      - [63:32] 32'h4652_5000, [23:16] FILTER_COUNT, [15:0] version,
-       16'h0100 to release 1.3, 16'h1400 in base B0 (section Base B0)
+       16'h0100 to release 1.3, 16'h1400 in base B0 (section Base B0),
+       16'h1401 in B1 (section Metal Change B1)
    * - 0x001
      - STATUS
      - RO
      - 0
-     - [0] aligned
+     - [0] aligned, [1] lost from B1 on (section Metal Change B1)
    * - 0x002
      - TRACE_DROPS
      - RO
@@ -1495,8 +1496,8 @@ Bits         Field       Value
 ============ =========== =====================================================
 
 Releases 1.0 to 1.3 predate the split and read 16'h0100 in bits 15:0.
-Base B0 reads 64'h4652_5000_0006_1400, and its first metal change will read
-64'h4652_5000_0006_1401.
+Base B0 reads 64'h4652_5000_0006_1400, and B1, its first metal change,
+reads 64'h4652_5000_0006_1401.
 
 Spare Cells
 ===========
@@ -1552,3 +1553,74 @@ other), with its QN feeding the next stage's SI in place of the old link;
 the chain's listing and the scan shift test must then follow the change.
 A flop left off the chains loses the faults in its own cone and must be
 listed as such.
+
+===========================================================================
+Metal Change B1
+===========================================================================
+
+B1 is the first metal-only change on base B0 and is release 1.5. It adds a
+loss flag in STATUS bit 1, which tells software that the block has dropped
+data since the core reset, and raises IDENT's metal part to 8'h01. Its
+outline, pins, pin places, LEF, port delays, power goal of 48.2 mW and
+every other target of this specification are those of base B0. The flag is
+built from B0's spare cells and the new identification from B0's tie
+cells, in the metal and via layers alone, as section "Metal-Only Change"
+describes. The RTL is B0's patched sources with the change's own patch,
+and the layout starts from B0's final DEF in a build of its own
+(build/frp_b1).
+
+Loss Flag
+=========
+
+The flag is the register ``lost`` of the configuration unit. It is 0 after
+the core reset and is set at the clock edge at which one of the following
+counters counts:
+
+* OVERFLOW_DROPS, for a message dropped because its VC's ring is full,
+* TRACE_DROPS, for a trace record dropped on a full output queue,
+* RESPONSE_DROPS, for a read response lost on a full output queue.
+
+Once set, the flag holds until the next core reset. A link reset, a write
+to STATUS and a counter that wraps to 0 leave it set. Protocol errors and
+link aborts do not set it. Releases 1.0 to 1.4 read 0 in STATUS bit 1.
+
+STATUS is read in the packet's cycle D+1, as bit 0 is, so a STATUS read
+sees every drop counted at or before the edge that starts its cycle D+1.
+These are the drops counted in cycles up to and including D, each at the
+edge that ends its cycle. That cycle is t0+3 of the flit for an overflow
+(section "Drop Rules"), and D+3 of the message or packet for a trace record
+or read response. The counters are read at the stages given in the
+following table.
+
+=============================== ========= ===========================================
+Register                        Read in   Drops seen by a read of a packet in D
+=============================== ========= ===========================================
+STATUS bit 1                    D+1       counted at or before the edge that starts D+1
+OVERFLOW_DROPS                  D+1       the same as STATUS bit 1
+TRACE_DROPS, RESPONSE_DROPS     D+3       counted at or before the edge that starts D+3
+=============================== ========= ===========================================
+
+A STATUS read therefore agrees with an OVERFLOW_DROPS read at the same
+place in the packet stream. A trace record or read response dropped in the
+packet's cycle D+1 or D+2 is counted by a TRACE_DROPS or RESPONSE_DROPS
+read at that place, but only the next STATUS read sees it. Those are the
+records of messages decoded in cycles D−2 and D−1, and the response of a
+read packet decoded there, which software excludes by keeping one read
+outstanding (section "Pipeline Order"). As for OVERFLOW_DROPS, the flag's
+order with flits still in flight is free.
+
+Netlist Change
+==============
+
+The flag is a spare DFFHQNx1 clocked from a free-running core_clk leaf.
+Spare gates form its next state from three nets of B0's netlist, the
+inverted output of u_vc_tracker.overflow_pending and the enables of the
+clock gates in front of TRACE_DROPS and RESPONSE_DROPS. Both enables are
+also high in reset, which does no harm because a NOR2 applies the
+synchronous reset after the OR of the events. Two AO22 gates decode STATUS
+from existing address compare nets and insert the flag into the D input of
+bit 1 of the configuration unit's read register (u_config.count_value[1]).
+A further AO22 on scan_en is the flop's scan multiplexer, and the flop
+joins the nearest core_clk chain, which becomes one flop longer. Bit 0 of
+IDENT's metal part moves its read pins from
+u_config.u_ident.gen_bit[0].u_low to .u_high.
