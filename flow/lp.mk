@@ -79,22 +79,76 @@ lp-lef-check: $(LP_JSON)
 # ---- Registers by gate ------------------------------------------------------------
 
 # Every register of the revision behind its gate or on its free-running
-# clock. The count must equal release 1.1's.
-.PHONY: lp-register-groups
+# clock, with the clock port that its clock pin traces to in the layout
+# netlist. The count must equal release 1.1's. The report and its selftest
+# also run alone on the built files.
+.PHONY: lp-register-groups lp-register-groups-report lp-register-groups-selftest
+
+REGISTER_GROUPS     ?= scripts/register_groups.py
+REGISTER_GROUPS_DIR ?= $(LP_BUILD)/reports
+REGISTER_SELFTEST   := $(REGISTER_GROUPS_DIR)/register_groups_selftest
+LP_REGISTERS        := $(LP_BUILD)/synth/registers.tsv
+LP_NETLIST          := $(LP_BUILD)/final/frp.v
+KIT_LEF_DIR         := $(FLOW_HOME)/platforms/asap7/lef
+REGISTER_LEFS       := $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+REFERENCE_REGISTERS  = $$(grep -vc '^\#' $(ECO1_BUILD)/synth/registers.tsv)
+
+# $(call register_groups,REGISTERS,NETLIST,COUNT,REPORT)
+register_groups = python3 $(REGISTER_GROUPS) --registers $(1) --netlist $(2) --lef $(REGISTER_LEFS) \
+                  --expect $(3) --report $(4)
 
 lp-register-groups: $(LP_JSON)
-	$(LP_MAKE) synth
+	$(LP_MAKE) synth gds
 	$(MAKE) --no-print-directory eco1-synth
-	@mkdir -p $(LP_BUILD)/reports
-	python3 scripts/register_groups.py --registers $(LP_BUILD)/synth/registers.tsv \
-	    --expect $$(grep -vc '^#' $(ECO1_BUILD)/synth/registers.tsv) --report $(LP_BUILD)/reports/register_groups.rpt
-	@if python3 scripts/register_groups.py --registers $(LP_BUILD)/synth/registers.tsv \
-	    --expect $$(( $$(grep -vc '^#' $(ECO1_BUILD)/synth/registers.tsv) + 1 )) \
-	    --report $(LP_BUILD)/reports/register_groups_selftest.rpt > $(LP_BUILD)/reports/register_groups_selftest.log 2>&1; \
-	then echo "lp-register-groups: a count one over release 1.1's passed"; exit 1; fi
-	@grep -q 'where the reference build has' $(LP_BUILD)/reports/register_groups_selftest.log \
-	    || { echo "lp-register-groups: the selftest failed, but not on the count"; exit 1; }
-	@echo "lp-register-groups: a count one over release 1.1's was caught"
+	$(MAKE) --no-print-directory lp-register-groups-report lp-register-groups-selftest
+
+lp-register-groups-report:
+	@mkdir -p $(REGISTER_GROUPS_DIR)
+	$(call register_groups,$(LP_REGISTERS),$(LP_NETLIST),$(REFERENCE_REGISTERS),$(REGISTER_GROUPS_DIR)/register_groups.rpt)
+
+# Three copies of the inputs. A count one over release 1.1's must fail on
+# the count. A core_clk register renamed into lane 2 must stay on core_clk,
+# where a rule by name would put it on rx_clk2. A register of filter 0
+# clocked from the tree under filter 1's control gate must fail on its gate.
+REGISTER_MOVED      := u_core_reset_sync.stage1_q
+REGISTER_MOVED_NAME := gen_lane[2].u_lane_rx.stage1_q
+REGISTER_REWIRED    := gen_filter[0].u_filter.control_enable
+REGISTER_DONOR      := gen_filter[1].u_filter.control_enable
+
+lp-register-groups-selftest:
+	@mkdir -p $(REGISTER_SELFTEST)
+	@if $(call register_groups,$(LP_REGISTERS),$(LP_NETLIST),$$(( $(REFERENCE_REGISTERS) + 1 )),$(REGISTER_SELFTEST)/count.rpt) \
+	    > $(REGISTER_SELFTEST)/count.log 2>&1; \
+	then echo "lp-register-groups-selftest: a count one over release 1.1's passed"; exit 1; fi
+	@grep -q 'where the reference build has' $(REGISTER_SELFTEST)/count.log \
+	    || { echo "lp-register-groups-selftest: the check failed, but not on the count"; exit 1; }
+	@echo "lp-register-groups-selftest: a count one over release 1.1's was caught"
+
+	@sed 's/$(subst .,\.,$(REGISTER_MOVED))/$(REGISTER_MOVED_NAME)/g' $(LP_REGISTERS) > $(REGISTER_SELFTEST)/moved.tsv
+	@sed 's/$(subst .,\.,$(REGISTER_MOVED))/$(REGISTER_MOVED_NAME)/g' $(LP_NETLIST) > $(REGISTER_SELFTEST)/moved.v
+	@grep -qF '$(REGISTER_MOVED_NAME)$$_DFF_P_' $(REGISTER_SELFTEST)/moved.tsv && grep -qF '\$(REGISTER_MOVED_NAME)$$_DFF_P_ ' $(REGISTER_SELFTEST)/moved.v \
+	    || { echo "lp-register-groups-selftest: $(REGISTER_MOVED) was not renamed"; exit 1; }
+	@$(call register_groups,$(REGISTER_SELFTEST)/moved.tsv,$(REGISTER_SELFTEST)/moved.v,$(REFERENCE_REGISTERS),$(REGISTER_SELFTEST)/moved.rpt) \
+	    > $(REGISTER_SELFTEST)/moved.log 2>&1 \
+	    || { echo "lp-register-groups-selftest: the renamed copy failed (see $(REGISTER_SELFTEST)/moved.log)"; exit 1; }
+	@clock=$$(awk -F'\t' -v name='$(REGISTER_MOVED_NAME)' '$$1 == "free-running" { count = split($$5, members, " "); \
+	    for (position = 1; position <= count; position++) if (members[position] == name) print $$3 }' $(REGISTER_SELFTEST)/moved.rpt); \
+	[ "$$clock" = core_clk ] \
+	    || { echo "lp-register-groups-selftest: $(REGISTER_MOVED_NAME), clocked by core_clk, was put on '$$clock'"; exit 1; }; \
+	echo "lp-register-groups-selftest: $(REGISTER_MOVED) renamed $(REGISTER_MOVED_NAME) stayed on core_clk"
+
+	@REWIRED='\$(REGISTER_REWIRED)$$_SDFF_PP0_ ' DONOR='\$(REGISTER_DONOR)$$_SDFF_PP0_ ' awk ' \
+	    NR == FNR { if (index($$0, ENVIRON["DONOR"]) && match($$0, /\.CLK\([^)]*\)/)) clock = substr($$0, RSTART, RLENGTH); next } \
+	    index($$0, ENVIRON["REWIRED"]) && clock != "" { sub(/\.CLK\([^)]*\)/, clock); rewired++ } { print } \
+	    END { exit rewired != 1 }' $(LP_NETLIST) $(LP_NETLIST) > $(REGISTER_SELFTEST)/rewired.v \
+	    || { echo "lp-register-groups-selftest: the clock pin of $(REGISTER_REWIRED) was not moved"; exit 1; }
+	@if $(call register_groups,$(LP_REGISTERS),$(REGISTER_SELFTEST)/rewired.v,$(REFERENCE_REGISTERS),$(REGISTER_SELFTEST)/rewired.rpt) \
+	    > $(REGISTER_SELFTEST)/rewired.log 2>&1; \
+	then echo "lp-register-groups-selftest: a register under another filter's gate passed"; exit 1; fi
+	@grep -qF 'register $(REGISTER_REWIRED) traces to $(subst control_enable,u_control_gate.u_cell,$(REGISTER_DONOR)),' \
+	    $(REGISTER_SELFTEST)/rewired.log \
+	    || { echo "lp-register-groups-selftest: the check failed, but not on the gate of $(REGISTER_REWIRED)"; exit 1; }
+	@echo "lp-register-groups-selftest: $(REGISTER_REWIRED) under filter 1's gate was caught"
 
 # ---- Gates at their registers -----------------------------------------------------
 
