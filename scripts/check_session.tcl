@@ -48,13 +48,58 @@ if {[setting FRP_CHECK_DB ""] ne ""} {
 if {$check_database eq "" || ![file readable $check_database]} {
     error "no placed or later database under $build_dir"
 }
+if {$check_spef ne ""} {
+    set check_source "the flow's own, $check_stage stage ($check_spef), not the sign-off command's"
+}
 if {[setting FRP_CHECK_SPEF ""] ne ""} {
-    set check_spef [setting FRP_CHECK_SPEF ""]
+    set check_spef   [setting FRP_CHECK_SPEF ""]
+    set check_source "named by FRP_CHECK_SPEF ($check_spef), not checked against a sign-off run"
 }
 if {$check_spef ne "" && ![file readable $check_spef]} {
     error "the $check_stage database has no parasitics at $check_spef"
 }
 set tree_built [expr {$check_stage ni {place}}]
+
+# ---- Sign-off extraction -----------------------------------------------------
+
+# A sign-off run's SPEF of the corner replaces the flow's own. The run must
+# have read the DEF written beside the database, or its parasitics would
+# land on another layout, so the DEF's SHA-256 is held to the run's record.
+set signoff_run [setting FRP_CHECK_SIGNOFF ""]
+if {$signoff_run ne ""} {
+    if {[setting FRP_CHECK_SPEF ""] ne ""} {
+        error "FRP_CHECK_SIGNOFF and FRP_CHECK_SPEF both name an extraction"
+    }
+    set check_spef $signoff_run/parasitics/$corner_tag.spef
+    if {![file readable $check_spef]} {
+        error "the sign-off run $signoff_run has no $corner_tag extraction at $check_spef"
+    }
+
+    set layout_def [file rootname $check_database].def
+    if {![file readable $layout_def]} {
+        error "no DEF beside the $check_stage database at $layout_def"
+    }
+    set run_record $signoff_run/report.json
+    if {![file readable $run_record]} {
+        error "the sign-off run $signoff_run has no report at $run_record"
+    }
+    set def_key $build_dir/final/frp.def
+    set in [open $run_record]
+    set record [read $in]
+    close $in
+    set key_at [string first "\"$def_key\"" $record]
+    if {$key_at < 0
+        || ![regexp {^"[^"]*": *"([0-9a-f]{64})"} [string range $record $key_at end] -> recorded_hash]} {
+        error "the sign-off run $signoff_run records no SHA-256 of $def_key"
+    }
+    set layout_hash [lindex [exec sha256sum $layout_def] 0]
+    if {$layout_hash ne $recorded_hash} {
+        error "the sign-off run $signoff_run was extracted from another $def_key\
+            ([string range $recorded_hash 0 11]) than $layout_def ([string range $layout_hash 0 11])"
+    }
+    set check_source "the sign-off command's, run $signoff_run ($corner_tag.spef), extracted from\
+        $def_key, SHA-256 [string range $recorded_hash 0 11] as $layout_def"
+}
 
 # ---- Libraries of one corner -------------------------------------------------
 
@@ -82,7 +127,7 @@ if {$check_spef ne ""} {
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         error "no count of unannotated drivers in the annotation report"
     }
-    set check_parasitics "extracted ($check_spef), $unannotated drivers unannotated"
+    set check_parasitics "$check_source, $unannotated drivers unannotated"
 }
 
 if {$tree_built} {
@@ -96,7 +141,7 @@ if {$check_spef eq ""} {
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
-    set check_parasitics "estimated from placement"
+    set check_parasitics "none, wires estimated from placement"
 }
 
 puts "check session: $check_stage database $check_database, corner $check_corner, mode $check_mode, parasitics $check_parasitics"

@@ -96,7 +96,7 @@ if {$check_mode eq "func"} {
 set out [open $report_file w]
 puts $out "# Clock skew and insertion delay, mode $check_mode, corner $check_corner"
 puts $out "# database   $check_database ($check_stage)"
-puts $out "# parasitics $check_parasitics"
+puts $out "# extraction $check_parasitics"
 puts $out "# arrivals   late rising-edge arrivals at register clock pins, from the clock port"
 puts $out [format "%-6s %-6s %-9s %6s %8s %8s %13s %8s %11s %16s  %s" \
     mode corner clock flops min_ps mean_ps insertion_ps skew_ps skew_limit insertion_limit result]

@@ -94,12 +94,21 @@ lane-offset-selftest:
 # Clock skew and insertion
 # ------------------------------------------------------------------------------
 
+# The limits are judged on the sign-off command's extraction. CLOCK_SIGNOFF
+# names a sign-off run's folder (build/signoff/frp-b0, say), whose SPEF of
+# each corner is then read on the final database, the layout of the DEF
+# that the run read. Without it the latest stage and the flow's own
+# extraction are read, and every report names the extraction that it used.
+CLOCK_SIGNOFF    ?=
+clock_extraction  = $(if $(CLOCK_SIGNOFF),FRP_CHECK_SIGNOFF=$(CLOCK_SIGNOFF) FRP_CHECK_SPEF= \
+                        FRP_CHECK_DB=$(BUILD)/final/frp.odb FRP_CHECK_STAGE=final)
+
 clock-report:
 	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
 	@rm -f $(REPORT_DIR)/clock_report*.rpt
 	@for mode in func shift; do for corner in ss ff; do \
-	    FRP_CHECK_MODE=$$mode FRP_CHECK_CORNER=$$corner $(PNR) scripts/clock_report.tcl \
-	        > $(CHECK_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \
+	    FRP_CHECK_MODE=$$mode FRP_CHECK_CORNER=$$corner FRP_REPORT_DIR=$(REPORT_DIR) $(clock_extraction) \
+	        $(PNR) scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$${mode}_$$corner.log 2>&1; \
 	    [ -f $(REPORT_DIR)/clock_report_$${mode}_$$corner.rpt ] \
 	        || echo "clock_report $$mode $$corner: FAIL, no report (see $(CHECK_DIR)/clock_report_$${mode}_$$corner.log)" \
 	           > $(REPORT_DIR)/clock_report_$${mode}_$$corner.rpt; \
@@ -112,6 +121,12 @@ clock-report:
 	@$(call last_pass,$(REPORT_DIR)/clock_report.rpt)
 
 # The placed database has no clock tree, and the check must say so.
+# A stand-in sign-off run, holding the flow's own SPEF as SS.spef, must be
+# read on the final database when its record gives the SHA-256 of the final
+# DEF, and refused when every digit of that hash is changed.
+CLOCK_RUN   := $(SELFTEST_CHECK)/clock_signoff
+CLOCK_FINAL := $(BUILD)/final/frp
+
 clock-report-selftest:
 	@mkdir -p $(SELFTEST_CHECK)
 	@if FRP_CHECK_DB=$(PLACED_DATABASE) FRP_CHECK_STAGE=place FRP_REPORT_DIR=$(SELFTEST_CHECK) \
@@ -120,6 +135,28 @@ clock-report-selftest:
 	@grep -q '^# failed: no clock tree' $(SELFTEST_CHECK)/clock_report_func_ss.rpt \
 	    || { echo "clock-report-selftest: the check failed, but not for the missing tree"; exit 1; }
 	@echo "clock-report-selftest: the missing clock tree was caught"
+
+	@[ -f $(CLOCK_FINAL).odb ] && [ -f $(CLOCK_FINAL).def ] && [ -f $(BUILD)/eco/frp_eco.spef ] \
+	    || { echo "clock-report-selftest: no final database, final DEF or eco SPEF in $(BUILD)"; exit 1; }; \
+	hash=$$(sha256sum $(CLOCK_FINAL).def | cut -d' ' -f1); \
+	for run in matched stale; do \
+	    rm -rf $(CLOCK_RUN)_$$run; mkdir -p $(CLOCK_RUN)_$$run/parasitics; \
+	    ln -s $(abspath $(BUILD)/eco/frp_eco.spef) $(CLOCK_RUN)_$$run/parasitics/SS.spef; \
+	    recorded=$$hash; [ $$run = stale ] && recorded=$$(echo $$hash | tr 0-9a-f 1-9a-f0); \
+	    printf '{"inputs": {"%s": "%s"}}\n' $(CLOCK_FINAL).def $$recorded > $(CLOCK_RUN)_$$run/report.json; \
+	done; \
+	FRP_CHECK_DB=$(CLOCK_FINAL).odb FRP_CHECK_STAGE=final FRP_CHECK_SPEF= FRP_CHECK_SIGNOFF=$(CLOCK_RUN)_matched \
+	    FRP_CHECK_MODE=func FRP_CHECK_CORNER=ss FRP_REPORT_DIR=$(SELFTEST_CHECK) FRP_CLOCK_REPORT=$(CLOCK_RUN)_matched.rpt \
+	    $(PNR) scripts/clock_report.tcl > $(CLOCK_RUN)_matched.log 2>&1; \
+	grep -q "^# extraction the sign-off command's, run $(CLOCK_RUN)_matched (SS.spef)" $(CLOCK_RUN)_matched.rpt \
+	    || { echo "clock-report-selftest: a sign-off run of the same DEF was not read"; exit 1; }; \
+	if FRP_CHECK_DB=$(CLOCK_FINAL).odb FRP_CHECK_STAGE=final FRP_CHECK_SPEF= FRP_CHECK_SIGNOFF=$(CLOCK_RUN)_stale \
+	    FRP_CHECK_MODE=func FRP_CHECK_CORNER=ss FRP_REPORT_DIR=$(SELFTEST_CHECK) FRP_CLOCK_REPORT=$(CLOCK_RUN)_stale.rpt \
+	    $(PNR) scripts/clock_report.tcl > $(CLOCK_RUN)_stale.log 2>&1; then \
+	    echo "clock-report-selftest: the check read a sign-off run of another DEF"; exit 1; fi; \
+	grep -q "was extracted from another $(BUILD)/final/frp.def" $(CLOCK_RUN)_stale.log \
+	    || { echo "clock-report-selftest: the check failed, but not on the DEF's hash"; exit 1; }; \
+	echo "clock-report-selftest: a sign-off run of another DEF was refused, one of the same DEF read"
 
 # ------------------------------------------------------------------------------
 # Cells and utilization
