@@ -242,6 +242,14 @@ def main():
         fail(f"{mux} is not the compare_write multiplexer of count_value[1]")
     read_data_n = design.net(mux, "A2")
 
+    # The flag joins the OR of read data bit 1 ahead of its last NOR2, on the
+    # input with more setup slack at B0 (237.4 against 164.8 ps at SS on the
+    # sign-off extraction), so the critical input keeps its path.
+    read_nor = design.drivers[read_data_n][0]
+    if not cells[read_nor][0].startswith("NOR2"):
+        fail(f"read data bit 1 is driven by {cells[read_nor][0]}, not a NOR2")
+    read_term = design.net(read_nor, "A")
+
     address_nets = [design.net(design.register(rf"u_config\.compare_address\[{bit}\]\$\S*"), "QN")
                     for bit in range(ADDRESS_BITS)]
     decodes, miss = decode_nets(design, functions, address_nets)
@@ -289,21 +297,30 @@ def main():
                 fail(f"no place for {item}")
         return points
 
-    take("andor", "read merge", where(design.drivers[read_data_n][0], mux))
+    take("andor", "read merge", where(read_term, read_nor))
     if len(miss_nets) == 2:
-        take("andor", "status miss", where(*[design.drivers[net][0] for net in miss_nets], "read merge"))
+        take("andor", "status miss", where(*miss_nets, "read merge"))
     take("andor", "drop or reset", where(trace_enable, response_enable))
     take("nand", "lost or overflow", where(overflow_n))
     take("flop", "flag", where("lost or overflow", "read merge"))
+    take("nor", "lost status", where("status miss" if len(miss_nets) == 2 else miss_nets[0], "flag"))
     take("nor", "no event", where("lost or overflow", "drop or reset"))
     take("nor", "next state", where("no event"))
     take("andor", "scan multiplexer", where("next state", "flag"))
     take("inv", "scan enable inverter", where("scan multiplexer"))
 
     # Reset, scan enable and clock branches nearest their cells
+    # A tapped branch is routed again whole, so the distance counts with the
+    # half perimeter of the branch's pins.
     def nearest(nets, role):
-        return min(nets, key=lambda net: (min(math.dist(point, places[taken[role]])
-                                              for point in design.place_of_net(net) or [(1e9, 1e9)]), net))
+        def cost(net):
+            points = design.place_of_net(net)
+            if not points:
+                return (math.inf, net)
+            xs, ys = [x for x, _ in points], [y for _, y in points]
+            span = max(xs) - min(xs) + max(ys) - min(ys)
+            return (min(math.dist(point, places[taken[role]]) for point in points) + span, net)
+        return min(nets, key=cost)
 
     reset = nearest(reset_nets, "next state")
     enable = nearest(scan_enable, "scan multiplexer")
@@ -329,15 +346,22 @@ def main():
     flag = taken["flag"]
     leaf = min(leaves, key=lambda net: (math.dist(places[design.drivers[net][0]], places[flag]), net))
 
-    # Chain link nearest the flag: it goes between stage k and k + 1
+    # Chain link nearest the flag between stages k and k + 1 of a shortest
+    # core_clk chain, both on free-running leaves, so that the chains stay
+    # balanced and the new links' hold doesn't rest on a gated branch
     header, clocks, members = read_chains(args.chains)
+    shortest = min(len(names) for chain, names in members.items() if clocks[chain] == "core_clk")
     links = []
     for chain, names in members.items():
-        if clocks[chain] != "core_clk":
+        if clocks[chain] != "core_clk" or len(names) != shortest:
             continue
         for position in range(len(names) - 1):
-            following = names[position + 1]
-            links.append((math.dist(places[following], places[flag]), chain, position, following))
+            stages = names[position: position + 2]
+            if all(free_running(design.net(name, "CLK")) for name in stages):
+                middle = [sum(places[name][axis] for name in stages) / 2 for axis in (0, 1)]
+                links.append((math.dist(middle, places[flag]), chain, position, stages[1]))
+    if not links:
+        fail("no chain link between free-running stages")
     _, chain, position, following = min(links)
     scan_data = design.net(following, "SI")
 
@@ -354,7 +378,7 @@ def main():
         rows.append((f"connect {spell(cell)} {pin} {spell(net)}", note))
 
     new_nets = ["b1_lost_n", "b1_lost_d", "b1_lost_next", "b1_no_event", "b1_lost_or_overflow",
-                "b1_drop_or_reset", "b1_scan_en_n", "b1_read_data_1_n"]
+                "b1_drop_or_reset", "b1_scan_en_n", "b1_lost_status", "b1_read_term"]
     if len(miss_nets) == 2:
         new_nets.append("b1_status_miss")
     status_miss = "b1_status_miss" if len(miss_nets) == 2 else miss_nets[0]
@@ -384,10 +408,13 @@ def main():
         for pin, net in (("A1", miss_nets[0]), ("A2", miss_nets[0]), ("B1", miss_nets[1]), ("B2", miss_nets[1])):
             connect("status miss", pin, net)
         connect("status miss", "Y", "b1_status_miss")
-    for pin, net in (("A1", read_data_n), ("A2", status_miss), ("B1", read_data_n), ("B2", "b1_lost_n")):
+    connect("lost status", "A", status_miss)
+    connect("lost status", "B", "b1_lost_n")
+    connect("lost status", "Y", "b1_lost_status")
+    for pin, net in (("A1", read_term), ("A2", read_term), ("B1", "b1_lost_status"), ("B2", "b1_lost_status")):
         connect("read merge", pin, net)
-    connect("read merge", "Y", "b1_read_data_1_n")
-    connect(mux, "A2", "b1_read_data_1_n")
+    connect("read merge", "Y", "b1_read_term")
+    connect(read_nor, "A", "b1_read_term")
 
     # IDENT bit 0 of the metal part moves to its TIEHI
     prefix = "u_config.u_ident.gen_bit[0]"
@@ -408,7 +435,7 @@ def main():
              f"# core reset, high       {reset}",
              f"# scan enable            {enable}",
              f"# STATUS miss            {' | '.join(miss_nets)}",
-             f"# read data bit 1, low   {mux}/A2 ({read_data_n})",
+             f"# read data bit 1, low   {read_nor}/Y ({read_data_n}), term {read_nor}/A ({read_term})",
              f"# clock leaf             {leaf} ({design.drivers[leaf][0]})",
              f"# chain {chain}, between positions {position} and {position + 1} ({following})",
              ""]
@@ -422,7 +449,7 @@ def main():
     if args.listing:
         members[chain].insert(position + 1, flag)
         out = ["# Scan chains of frp B1, written by scripts/b1_changes.py from base B0's listing.",
-               f"# The spare flop {flag} on chain {chain} inverts through its AO22 multiplexer, as an SDFH stage does.",
+               f"# The spare flop {flag} on chain {chain} takes its scan data through an AO22 and inverts at QN, as an SDFH stage does.",
                "# chain clock     scan_in      scan_out      length"]
         for fields in header:
             number = int(fields[1])
