@@ -463,3 +463,68 @@ power-report-selftest:
 	@grep -q "netlist cells have no power figure" $(SELFTEST_CHECK)/power_report.log \
 	    || { echo "power-report-selftest: the report failed, but not on the missing instances"; exit 1; }
 	@echo "power-report-selftest: the short power table was refused"
+
+# ------------------------------------------------------------------------------
+# DRC windows
+# ------------------------------------------------------------------------------
+
+# The drc check of the sign-off command runs on a sample of the die's windows,
+# and each seed draws another. DRC_DEFAULT is the configuration's full run.
+DRC_BUILD   ?= build/frp_b0
+DRC_CONFIG  ?= signoff/frp_b0.toml
+DRC_NAME    ?= frp-b0
+DRC_SEEDS   ?= 2 3 4 5 6 7 8 9
+DRC_JOBS    ?= 4
+DRC_DEFAULT ?= $(SIGNOFF_OUT)/$(DRC_NAME)
+DRC_SEEDED   = $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/$(DRC_NAME).drc-seed$(seed))
+DRC_LIST    ?= $(SIGNOFF_OUT)/$(DRC_NAME).drc-windows.txt
+
+drc_verdict = jq -r --arg def $(DRC_BUILD)/final/frp.def --arg gds $(DRC_BUILD)/final/frp.gds \
+              '[.checks.drc.status, .checks.drc.figures.drc_violations.value, \
+                .checks.drc.figures.drc_stock_markers.value, .inputs[$$def], .inputs[$$gds]] \
+               | map(tostring) | join(" ")' $(1)/report.json
+
+.PHONY: drc-seeds drc-windows drc-windows-selftest
+
+# Two draws at a time, each with its own folder and log
+drc-seeds:
+	@mkdir -p $(SIGNOFF_OUT)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 2 -I {} sh -c \
+	    'signoff run $(DRC_CONFIG) --only drc --seed {} --out $(SIGNOFF_OUT)/$(DRC_NAME).drc-seed{} \
+	     -j $(DRC_JOBS) > $(SIGNOFF_OUT)/$(DRC_NAME).drc-seed{}.log 2>&1; status=$$?; \
+	     echo "seed {}: $$(grep -m 1 " drc " $(SIGNOFF_OUT)/$(DRC_NAME).drc-seed{}.log)"; exit $$status'
+
+# Every draw listed must have judged the DEF and GDS of DRC_BUILD.
+drc-windows:
+	@mkdir -p $(dir $(DRC_LIST))
+	@def=$$(sha256sum < $(DRC_BUILD)/final/frp.def | cut -c 1-64); \
+	gds=$$(sha256sum < $(DRC_BUILD)/final/frp.gds | cut -c 1-64); \
+	( echo "# $(DRC_BUILD)/final: DEF SHA-256 $$def, GDS SHA-256 $$gds"; \
+	for run in $(DRC_DEFAULT) $(DRC_SEEDED); do \
+	    verdict=$$($(call drc_verdict,$$run)) || exit 1; \
+	    set -- $$verdict; \
+	    label="seed $${run##*.drc-seed}"; [ $$run = $(DRC_DEFAULT) ] && label="default draw"; \
+	    if [ "$$4" != $$def ] || [ "$$5" != $$gds ]; then \
+	        echo "drc-windows: $$run judged another layout than $(DRC_BUILD)/final" >&2; exit 1; fi; \
+	    case "$$1 $$2 $$3" in pass\ [0-9]*\ [0-9]*|fail\ [0-9]*\ [0-9]*) ;; \
+	        *) echo "drc-windows: $$run has no drc verdict" >&2; exit 1;; esac; \
+	    echo "# $$label: drc $$1, $$2 judged markers, $$3 stock markers not judged"; \
+	done; \
+	python3 scripts/drc_windows.py $(addsuffix /drc,$(DRC_DEFAULT) $(DRC_SEEDED)) \
+	    | sed -e 's|^$(DRC_DEFAULT)/drc:|default draw:|' -e 's|^.*\.drc-seed\([0-9]*\)/drc:|seed \1:|'; \
+	) > $(DRC_LIST).new || { rm -f $(DRC_LIST).new; exit 1; }; \
+	mv $(DRC_LIST).new $(DRC_LIST)
+	@cat $(DRC_LIST)
+
+# A draw whose report names another DEF must be refused.
+drc-windows-selftest:
+	@mkdir -p $(SELFTEST_CHECK)/drc_run
+	jq '.inputs["$(DRC_BUILD)/final/frp.def"] = "another"' $(firstword $(DRC_SEEDED))/report.json \
+	    > $(SELFTEST_CHECK)/drc_run/report.json
+	ln -sfn $(abspath $(firstword $(DRC_SEEDED)))/drc $(SELFTEST_CHECK)/drc_run/drc
+	@if $(MAKE) --no-print-directory drc-windows DRC_DEFAULT=$(SELFTEST_CHECK)/drc_run \
+	    DRC_LIST=$(SELFTEST_CHECK)/drc_windows.txt > $(SELFTEST_CHECK)/drc_windows.log 2>&1; then \
+	    echo "drc-windows-selftest: a draw of another layout was listed"; exit 1; fi
+	@grep -q "judged another layout" $(SELFTEST_CHECK)/drc_windows.log \
+	    || { echo "drc-windows-selftest: the listing failed, but not on the layout"; exit 1; }
+	@echo "drc-windows-selftest: the draw of another layout was refused"
