@@ -495,10 +495,21 @@ proc scan_driver {iterm} {
 }
 
 proc trace_back {net ports} {
+    lassign [source_pin $net $ports] kind object inversions
+    switch -- $kind {
+        port    { return "port [string map {\\ {}} [$object getName]][parity $inversions]" }
+        pin     { return "pin [string map {\\ {}} [[$object getInst] getName]]/[[$object getMTerm] getName][parity $inversions]" }
+        default { return none }
+    }
+}
+
+# The port or cell pin behind a net, through buffers, hold buffers and
+# inverters, as {port BTERM inversions}, {pin ITERM inversions} or {none}
+proc source_pin {net ports} {
     set inversions 0
     while {$net ne "NULL"} {
         foreach bterm [expr {$ports ? [$net getBTerms] : {}}] {
-            return "port [string map {\\ {}} [$bterm getName]][parity $inversions]"
+            return [list port $bterm $inversions]
         }
         set ports 1
         set driver [$net getFirstOutput]
@@ -510,7 +521,7 @@ proc trace_back {net ports} {
         if {[string match INV* $cell]} {
             incr inversions
         } elseif {![regexp {^(BUF|HB)} $cell]} {
-            return "pin [string map {\\ {}} [$inst getName]]/[[$driver getMTerm] getName][parity $inversions]"
+            return [list pin $driver $inversions]
         }
         set net [[$inst findITerm A] getNet]
     }
@@ -527,21 +538,47 @@ proc port_driver {port} {
     return [trace_back [[$block findBTerm $port] getNet] 0]
 }
 
-set scan_flops [dict create]
+# A spare DFFHQN flop may join a chain after a metal-only change, with a
+# spare AO22 in front of D as its scan multiplexer: A1 the next state, A2
+# scan_en inverted, B1 the scan data and B2 scan_en. No other flop without
+# a scan input is taken as a stage.
+proc scan_multiplexer {flop} {
+    lassign [source_pin [[$flop findITerm D] getNet] 1] kind driver inversions
+    if {$kind ne "pin" || ![string match AO22* [[[$driver getInst] getMaster] getName]]
+            || [[$driver getMTerm] getName] ne "Y" || $inversions != 0} {
+        return [list NULL "D not driven by an AO22 output"]
+    }
+    set multiplexer [$driver getInst]
+    set name        [$multiplexer getName]
+    set select      [trace_back [[$multiplexer findITerm B2] getNet] 1]
+    set deselect    [trace_back [[$multiplexer findITerm A2] getNet] 1]
+    set next_state  [trace_back [[$multiplexer findITerm A1] getNet] 1]
+    if {$select ne "port scan_en"} {
+        return [list $multiplexer "$name/B2 from $select, not scan_en"]
+    }
+    if {$deselect ne "port scan_en inverted"} {
+        return [list $multiplexer "$name/A2 from $deselect, not scan_en inverted"]
+    }
+    if {[string match "port scan_en*" $next_state] || $next_state eq "none"} {
+        return [list $multiplexer "$name/A1 from $next_state, not a next state"]
+    }
+    return [list $multiplexer ""]
+}
+
+set scan_flops  [dict create]
+set spare_flops [dict create]
 set plain_flops 0
-set spare_flops 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
     if {[string match SDF* $cell]} {
         dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $cell] && [string match spare_* [$inst getName]]} {
-        incr spare_flops
+        dict set spare_flops [$inst getName] $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $cell]} {
         incr plain_flops
     }
 }
 result "flops without scan" $plain_flops 0 [expr {$plain_flops == 0}]
-lappend results [list "spare flops, off the chains" $spare_flops - info]
 
 set chains [dict create]
 set members [dict create]
@@ -582,14 +619,35 @@ dict for {index chain} $chains {
         lappend core_lengths $length
     }
     set previous "port $scan_in"
+    set position -1
     foreach name $names {
-        if {![dict exists $scan_flops $name]} {
+        incr position
+        if {[dict exists $scan_flops $name]} {
+            set inst [dict get $scan_flops $name]
+            set scan_data [$inst findITerm SI]
+        } elseif {[dict exists $spare_flops $name]
+                  && [string match DFFHQN* [[[dict get $spare_flops $name] getMaster] getName]]} {
+            set inst [dict get $spare_flops $name]
+            lassign [scan_multiplexer $inst] multiplexer fault
+            set stage "chain $index stage $position $name"
+            if {$multiplexer eq "NULL"} {
+                result $stage $fault "AO22 scan multiplexer" 0
+                set previous none
+                dict incr seen $name
+                continue
+            }
+            if {$fault ne ""} {
+                result $stage $fault "AO22 scan multiplexer" 0
+            } else {
+                result $stage "mux [$multiplexer getName]" "AO22 scan multiplexer" 1
+            }
+            set scan_data [$multiplexer findITerm B1]
+        } else {
             incr missing
             set previous none
             continue
         }
         dict incr seen $name
-        set inst [dict get $scan_flops $name]
         set domain {}
         foreach source [clock_sources [$inst findITerm CLK] 0] {
             if {$source in {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}} {
@@ -601,7 +659,7 @@ dict for {index chain} $chains {
         if {[lsort -unique $domain] ne $clock} {
             incr impure
         }
-        if {[scan_driver [$inst findITerm SI]] ne $previous} {
+        if {[scan_driver $scan_data] ne $previous} {
             incr broken
         }
         set previous "pin $name/QN"
@@ -625,7 +683,11 @@ result "chain links broken" $broken 0 [expr {$broken == 0}]
 result "flops outside their chain domain" $impure 0 [expr {$impure == 0}]
 result "chains ending on sync stage 1" $sync_ends 0 [expr {$sync_ends == 0}]
 result "chains ending on unreset flops" $unreset_ends 0 [expr {$unreset_ends == 0}]
-set unchained [expr {[dict size $scan_flops] - [dict size $seen]}]
+set chained_spares [llength [lmap name [dict keys $spare_flops] {
+    expr {[dict exists $seen $name] ? $name : [continue]}
+}]]
+lappend results [list "spare flops, off the chains" [expr {[dict size $spare_flops] - $chained_spares}] - info]
+set unchained [llength [lmap name [dict keys $scan_flops] {expr {[dict exists $seen $name] ? [continue] : $name}}]]
 set repeated [llength [lmap count [dict values $seen] {expr {$count > 1 ? $count : [continue]}}]]
 result "scan flops not in a chain" $unchained 0 [expr {$unchained == 0}]
 result "scan flops in two chains" $repeated 0 [expr {$repeated == 0}]

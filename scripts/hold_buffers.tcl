@@ -39,6 +39,19 @@ if {[llength $buffers] == 0} {
     lappend failures "no hold buffer found (hold<N> or HB*xp67)"
 }
 
+# A metal-only change may wire spare BUFx2 cells in as hold or long-net
+# buffers. They are counted apart, because the base already holds them.
+set spare_buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_L?[0-9]+_buf_[0-9]+$} [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] > 1} {
+        lappend spare_buffers [$inst getName]
+    }
+}
+
 # ---- Registers by clock ------------------------------------------------------
 
 set register_clocks [dict create]
@@ -246,6 +259,14 @@ foreach name $buffers {
         dict set table $class $key [expr {[dict get $table $class $key] + 1}]
     }
 }
+set spare_rows {}
+foreach name $spare_buffers {
+    lassign [classify $name] class reason
+    if {$class eq "unknown"} {
+        lappend unknowns "$name ($reason)"
+    }
+    lappend spare_rows [list $name [dict get $classes $class]]
+}
 if {[llength $unknowns] > 0} {
     lappend failures "[llength $unknowns] buffers of no class, such as [lindex $unknowns 0]"
 }
@@ -269,6 +290,10 @@ puts $out "# buffers whose class the worst hold path at $check_corner settled: $
 dict for {master count} $others {
     puts $out [format "# others: %-26s %6d" $master $count]
 }
+puts $out "# spare buffers in use, not counted above: [llength $spare_rows]"
+foreach row $spare_rows {
+    puts $out [format "# spare: %-24s %s" {*}$row]
+}
 foreach name [lrange $unknowns 0 19] {
     puts $out "# no class: $name"
 }
@@ -277,7 +302,7 @@ foreach failure $failures {
 }
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
 puts $out "hold_buffers $check_stage: [dict get $total buffers] buffers, [dict get $total chains] chains,\
-           [llength $unknowns] of no class: $verdict"
+           [llength $spare_rows] spare buffers, [llength $unknowns] of no class: $verdict"
 close $out
 
 puts [read [set in [open $report_file]]]

@@ -317,8 +317,12 @@ SCAN_INCLUDE := $(SCAN_DIR)/include/scan_chains.svh
 SCAN_TB      := $(abspath tests/scan/frp_scan_tb.sv)
 MACRO_MODEL  := $(abspath sim/fakeregfile_128x64.sv)
 
-$(SCAN_INCLUDE): $(CHAIN_LISTING) scripts/scan_chain_include.tcl
-	tclsh scripts/scan_chain_include.tcl $(CHAIN_LISTING) $(dir $@)
+# The netlist tells scan flops from spare flops behind a scan multiplexer,
+# whose functional data the capture test samples at the multiplexer.
+$(SCAN_INCLUDE): $(CHAIN_LISTING) scripts/scan_chain_include.tcl $(CHECK_NETLIST)
+	@netlist=$(CHECK_NETLIST); [ -n "$$netlist" ] || { echo "scan include: no netlist"; exit 1; }; \
+	echo "tclsh scripts/scan_chain_include.tcl $(CHAIN_LISTING) $$netlist $(dir $@)"; \
+	tclsh scripts/scan_chain_include.tcl $(CHAIN_LISTING) $$netlist $(dir $@)
 
 # $(call scan_run,NAME,NETLIST,PLUSARGS) runs the testbench in its own folder
 # and leaves the log there. A run passes on exit 0 with its PASS line, which
@@ -528,3 +532,188 @@ drc-windows-selftest:
 	@grep -q "judged another layout" $(SELFTEST_CHECK)/drc_windows.log \
 	    || { echo "drc-windows-selftest: the listing failed, but not on the layout"; exit 1; }
 	@echo "drc-windows-selftest: the draw of another layout was refused"
+
+# ------------------------------------------------------------------------------
+# Spares of a metal-only change
+# ------------------------------------------------------------------------------
+
+# A metal-only change names the build of its base and the identification
+# bits that it must read. Its cells are then held to the base's final DEF
+# and its used spares to the base's island table, and the spare checks join
+# the own checks.
+BASE_BUILD    ?=
+SPARE_IDENT   ?=
+SPARE_PICTURE ?= runs/frp_b1_cells.png
+SPARE_USAGE   := $(REPORT_DIR)/spare_usage.rpt
+SPARE_FAULT   := $(SELFTEST_CHECK)/spare_fault
+KIT_LEF       := $(FLOW_HOME)/platforms/asap7/lef
+spare_usage    = python3 scripts/spare_report.py --netlist $(1) --def $(2) \
+                 --base-netlist $(BASE_BUILD)/final/frp.v --base-def $(BASE_BUILD)/final/frp.def \
+                 $(if $(SPARE_IDENT),--ident $(SPARE_IDENT)) \
+                 $(foreach vt,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 --lef $(KIT_LEF)/fakeregfile_128x64.lef --report $(3)
+
+ifneq ($(BASE_BUILD),)
+OWN_CHECKS    += spare-usage
+OWN_SELFTESTS += spare-usage-selftest spare-stage-selftest four-state-flag-selftest
+endif
+
+.PHONY: spare-usage spare-usage-selftest spare-stage-selftest four-state-flag-selftest spare-picture
+
+spare-usage: $(FINAL_DIR)/frp.gds
+	@[ -n "$(BASE_BUILD)" ] || { echo "spare-usage: no BASE_BUILD"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	$(call spare_usage,$(FINAL_DIR)/frp.v,$(FINAL_DIR)/frp.def,$(SPARE_USAGE))
+
+# A DEF copy with the first used spare moved east by one site must fail on
+# that move alone.
+spare-usage-selftest: $(FINAL_DIR)/frp.gds
+	@[ -n "$(BASE_BUILD)" ] || { echo "spare-usage-selftest: no BASE_BUILD"; exit 1; }
+	@mkdir -p $(SELFTEST_CHECK)
+	@$(call spare_usage,$(FINAL_DIR)/frp.v,$(FINAL_DIR)/frp.def,$(SELFTEST_CHECK)/spare_usage.rpt) \
+	    > $(SELFTEST_CHECK)/spare_usage.log 2>&1 \
+	    || { echo "spare-usage-selftest: the layout itself fails"; exit 1; }
+	@spare=$$(awk '/^## Spares used/ { table = 1; next } table && $$2 ~ /^spare_/ { print $$2; exit }' \
+	    $(SELFTEST_CHECK)/spare_usage.rpt); \
+	[ -n "$$spare" ] || { echo "spare-usage-selftest: no used spare in the report"; exit 1; }; \
+	site=$$(awk '/^UNITS DISTANCE MICRONS/ { print $$4 * 0.054; exit }' $(FINAL_DIR)/frp.def); \
+	awk -v spare=$$spare -v site=$$site '$$1 == "-" && $$2 == spare && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) { \
+	    split(substr($$0, RSTART + 2, RLENGTH - 4), place, " "); \
+	    sub(/\( -?[0-9]+ -?[0-9]+ \)/, sprintf("( %d %d )", place[1] + site, place[2])) } { print }' \
+	    $(FINAL_DIR)/frp.def > $(SELFTEST_CHECK)/moved_spare.def; \
+	if cmp -s $(FINAL_DIR)/frp.def $(SELFTEST_CHECK)/moved_spare.def; then \
+	    echo "spare-usage-selftest: $$spare was not moved"; exit 1; fi; \
+	if $(call spare_usage,$(FINAL_DIR)/frp.v,$(SELFTEST_CHECK)/moved_spare.def,$(SELFTEST_CHECK)/moved_spare.rpt) \
+	    > $(SELFTEST_CHECK)/moved_spare.log 2>&1; then \
+	    echo "spare-usage-selftest: the report passed a used spare moved by a site"; exit 1; fi; \
+	grep -q "^# fault: cell moved against the base: $$spare " $(SELFTEST_CHECK)/moved_spare.rpt \
+	    && [ $$(grep -c '^# fault: ' $(SELFTEST_CHECK)/moved_spare.rpt) -eq 1 ] \
+	    || { echo "spare-usage-selftest: the report failed, but not on $$spare alone"; exit 1; }; \
+	echo "spare-usage-selftest: $$spare, moved by one site, was caught"
+
+# Faulty copies of the final layout, DEF and netlist, around the spare flop
+# that an AO22 scan multiplexer puts on a chain. With mux_select the
+# multiplexer's B2 moves to its A2 net, the inverted scan enable. With
+# flag_reset the input of the flop's next-state gate that comes from a reset
+# synchronizer moves to the gate's own tie net.
+define SPARE_FAULT_TCL
+source flow/config.tcl
+read_lef $$tech_lef
+foreach vt $$vt_list {
+    read_lef $$platform_dir/lef/asap7sc7p5t_28_$${vt}_1x_220121a.lef
+}
+read_lef $$macro_lef
+read_def $$::env(FRP_FAULT_SOURCE)
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    while {$$net ne "NULL" && [$$net getFirstOutput] ne "NULL"} {
+        set inst [[$$net getFirstOutput] getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$$inst getMaster] getName]]} {
+            return $$inst
+        }
+        set net [[$$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+foreach inst [$$block getInsts] {
+    if {[regexp {^spare_L?[0-9]+_flop_[0-9]+$$} [$$inst getName]]} {
+        set mux [driver_of [[$$inst findITerm D] getNet]]
+        if {$$mux ne "NULL" && [string match AO22* [[$$mux getMaster] getName]]} {
+            set flop $$inst
+            break
+        }
+    }
+}
+if {![info exists flop]} {
+    puts "no spare flop behind an AO22"
+    exit 1
+}
+
+set target NULL
+switch $$::env(FRP_FAULT) {
+    mux_select {
+        set moving [$$mux findITerm B2]
+        set target [[$$mux findITerm A2] getNet]
+    }
+    flag_reset {
+        set gate [driver_of [[$$mux findITerm A1] getNet]]
+        foreach pin {A B} {
+            set source [driver_of [[$$gate findITerm $$pin] getNet]]
+            if {$$source ne "NULL" && [string match *reset_sync* [$$source getName]]} {
+                set moving [$$gate findITerm $$pin]
+            }
+        }
+        set tie [$$block findInst [$$gate getName]_tie]
+        if {$$tie ne "NULL"} {
+            set target [[$$tie findITerm L] getNet]
+        }
+    }
+}
+if {![info exists moving] || $$target eq "NULL"} {
+    puts "no pin to move for $$::env(FRP_FAULT) at [$$flop getName]"
+    exit 1
+}
+puts "moved: [[$$moving getInst] getName]/[[$$moving getMTerm] getName] from [[$$moving getNet] getName] to [$$target getName]"
+$$moving disconnect
+$$moving connect $$target
+
+set fillers [concat {*}[lmap vt $$vt_list {list FILLER_ASAP7_75t_$$vt FILLERxp5_ASAP7_75t_$$vt}]]
+write_def $$::env(FRP_FAULT_COPY).def
+write_verilog -remove_cells [concat $$tap_master $$fillers] $$::env(FRP_FAULT_COPY).v
+endef
+
+# $(call spare_fault,KIND) writes the copy and leaves the moved pin in KIND.moved
+define spare_fault
+@mkdir -p $(SELFTEST_CHECK)
+@printf '%s\n' "$$SPARE_FAULT_SCRIPT" > $(SPARE_FAULT).tcl
+FRP_FAULT=$(1) FRP_FAULT_SOURCE=$(FINAL_DIR)/frp.def FRP_FAULT_COPY=$(SPARE_FAULT)_$(1) \
+    $(PNR) $(SPARE_FAULT).tcl > $(SPARE_FAULT)_$(1).log 2>&1 || { tail -5 $(SPARE_FAULT)_$(1).log; exit 1; }
+@sed -n 's/^moved: //p' $(SPARE_FAULT)_$(1).log > $(SPARE_FAULT)_$(1).moved
+@[ -s $(SPARE_FAULT)_$(1).moved ] || { echo "no pin was moved for $(1)"; exit 1; }
+endef
+
+# The floorplan check must fail on the miswired stage alone, and the shift
+# test on its chain alone.
+spare-stage-selftest: export SPARE_FAULT_SCRIPT = $(SPARE_FAULT_TCL)
+spare-stage-selftest: $(FINAL_DIR)/frp.gds $(SCAN_INCLUDE) $(NETLIST_CELLS)
+	$(call spare_fault,mux_select)
+	@moved=$$(cat $(SPARE_FAULT)_mux_select.moved); report=$(SPARE_FAULT)_mux_select.rpt; \
+	if FRP_CHECK_DEF=$(SPARE_FAULT)_mux_select.def FRP_CHECK_CHAINS=$(CHAIN_LISTING) FRP_CHECK_REPORT=$$report \
+	    $(PNR) scripts/check_floorplan.tcl > $(SPARE_FAULT)_mux_select_floorplan.log 2>&1; then \
+	    echo "spare-stage-selftest: the floorplan check passed $$moved"; exit 1; fi; \
+	grep -E '^chain [0-9]+ stage [0-9]+ spare_[^ ]+ +[^ ]+/B2 from port scan_en inverted, not scan_en .*FAIL$$' $$report \
+	    && tail -n 1 $$report | grep -q ', 1 failed$$' \
+	    || { echo "spare-stage-selftest: the floorplan check failed, but not on the stage alone"; exit 1; }; \
+	echo "spare-stage-selftest: $$moved was caught by the floorplan check"
+	@chain=$$(sed -En 's/^chain ([0-9]+) stage .* FAIL$$/\1/p' $(SPARE_FAULT)_mux_select.rpt); \
+	if $(call scan_run,spare_stage_selftest,$(SPARE_FAULT)_mux_select.v,+seed=1); then \
+	    echo "spare-stage-selftest: the shift test passed a miswired spare stage"; exit 1; fi; \
+	log=$(SCAN_DIR)/spare_stage_selftest/run.log; \
+	grep -E "^chain +$$chain length +[0-9]+: [0-9]+ bits compared, [1-9][0-9]* mismatches" $$log \
+	    && [ $$(grep -Ec '^chain .*, 0 mismatches' $$log) -eq 19 ] \
+	    || { echo "spare-stage-selftest: the shift test failed, but not on chain $$chain alone"; exit 1; }; \
+	echo "spare-stage-selftest: the shift test failed on chain $$chain alone"
+
+# The flag then keeps its value through the core reset, and the STATUS reads
+# of the four-state netlist run must fail.
+four-state-flag-selftest: export SPARE_FAULT_SCRIPT = $(SPARE_FAULT_TCL)
+four-state-flag-selftest: $(FINAL_DIR)/frp.gds $(NETLIST_CELLS)
+	$(call spare_fault,flag_reset)
+	@if $(call four_state_run,flag_selftest,$(CHECK_SIM_NETLIST),$(NETLIST_LIBRARY),$(CURDIR)/$(SPARE_FAULT)_flag_reset.v); then \
+	    echo "four-state-flag-selftest: the check passed a flag without reset"; exit 1; fi
+	@grep -E '^after power-on reset: STATUS [0-9a-fA-FxXzZ]+, lost [^0]' $(FOUR_STATE_DIR)/flag_selftest/run.log \
+	    || { echo "four-state-flag-selftest: the check failed, but not on the STATUS read"; exit 1; }
+	@echo "four-state-flag-selftest: $$(cat $(SPARE_FAULT)_flag_reset.moved) was caught"
+
+# Used spares in the first colour and the nets on their pins in the second.
+# The GUI session exits 0 even on a fault, so the picture and the script's
+# last line are checked.
+spare-picture: $(FINAL_DIR)/frp.gds
+	rm -f $(SPARE_PICTURE)
+	QT_QPA_PLATFORM=offscreen FRP_PICTURE_DEF=$(FINAL_DIR)/frp.def FRP_PICTURE_FILE=$(SPARE_PICTURE) \
+	    timeout 300 openroad -gui -threads 4 -no_init -no_splash scripts/b1_picture.tcl \
+	    > $(FINAL_DIR)/spare_picture.log 2>&1 || true
+	@tail -1 $(FINAL_DIR)/spare_picture.log
+	@[ -s $(SPARE_PICTURE) ] && tail -1 $(FINAL_DIR)/spare_picture.log | grep -q '^picture with'

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# spare_report.py  spare islands, their reach and identification tie pairs
+# spare_report.py  spare islands, their use, reach and identification pairs
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -78,7 +78,7 @@ def signal_pins(master, direction):
 # ---- DEF ---------------------------------------------------------------------
 
 def read_components(path, masters):
-    """Placed components as name -> (master, x0, y0, x1, y1) in um."""
+    """Placed components as name -> (master, x0, y0, x1, y1, orientation) in um."""
     units = declared = None
     components = {}
     statement = ""
@@ -112,7 +112,7 @@ def read_components(path, masters):
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             x0, y0 = int(x) / units, int(y) / units
-            components[name.replace("\\", "")] = (master_name, x0, y0, x0 + width, y0 + height)
+            components[name.replace("\\", "")] = (master_name, x0, y0, x0 + width, y0 + height, orient)
             statement = ""
     if units is None or not closed:
         fail(f"{path}: no UNITS or no whole COMPONENTS section")
@@ -157,85 +157,137 @@ def spread(distances):
 
 # ---- Checks ------------------------------------------------------------------
 
-def check_spares(cells, masters, spares, faults):
+def net_pins_of(cells):
     net_pins = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
         for pin, nets in pins.items():
             for net in nets:
                 net_pins[net].append((name, pin))
+    return net_pins
+
+
+def tie_net_of(name, cells, masters):
+    """The net that the spare's own tie cell drives, None for an open output,
+    with False and a fault where there is no such tie cell."""
+    tie = cells.get(f"{name}_tie")
+    if tie is None or masters[tie[0]]["class"] != "CORE TIELOW":
+        return False, f"spare {name} has no tie-low cell {name}_tie"
+    tie_nets = [net for pin in signal_pins(masters[tie[0]], "OUTPUT") for net in tie[1].get(pin, [])]
+    if len(tie_nets) > 1:
+        return False, f"tie cell {name}_tie drives {len(tie_nets)} nets, not one"
+    return True, tie_nets[0] if tie_nets else None
+
+
+def used_spares(cells, masters, spares):
+    """Spares with a signal pin on any net other than their own tie net."""
+    used = set()
+    for name in spares:
+        found, tie_net = tie_net_of(name, cells, masters)
+        if found and any(net != tie_net for nets in cells[name][1].values() for net in nets):
+            used.add(name)
+    return used
+
+
+def check_spares(cells, masters, spares, faults, used=frozenset()):
+    """An unused spare has every input on its own tie net and every output
+    open. A used spare of a metal-only change may have left its tie, in
+    part or whole, but must drive a load, and its tie net, where it still
+    has one, holds no other pin."""
+    net_pins = net_pins_of(cells)
 
     for name, (kind, island) in sorted(spares.items()):
         master_name, pins = cells[name]
         master = masters[master_name]
-        for pin in signal_pins(master, "OUTPUT"):
-            if pins.get(pin):
-                faults.append(f"spare {name} output {pin} is connected to {' '.join(pins[pin])}")
         for pin in pins:
             if pin not in master["pins"]:
                 faults.append(f"spare {name} has pin {pin}, which {master_name} does not have")
 
-        # The tie net is whatever the spare's own tie cell drives.
-        tie = cells.get(f"{name}_tie")
-        if tie is None or masters[tie[0]]["class"] != "CORE TIELOW":
-            faults.append(f"spare {name} has no tie-low cell {name}_tie")
+        found, tie_net = tie_net_of(name, cells, masters)
+        if not found:
+            faults.append(tie_net)
             continue
-        tie_nets = [net for pin in signal_pins(masters[tie[0]], "OUTPUT") for net in tie[1].get(pin, [])]
-        if len(tie_nets) != 1:
-            faults.append(f"tie cell {name}_tie drives {len(tie_nets)} nets, not one")
-            continue
-        tie_net = tie_nets[0]
 
-        for pin in signal_pins(master, "INPUT"):
-            if pins.get(pin) != [tie_net]:
-                faults.append(f"spare {name} input {pin} is on {' '.join(pins.get(pin, [])) or 'no net'}, "
-                              f"not on its own tie net {tie_net}")
-        if kind == "flop":
-            for pin, nets in pins.items():
-                if any(net != tie_net for net in nets):
-                    faults.append(f"spare flop {name} pin {pin} is on {' '.join(nets)}, a scan chain "
-                                  f"or other net than its tie")
+        if name in used:
+            loads = [f"{cell}/{load_pin}" for pin in signal_pins(master, "OUTPUT") for net in pins.get(pin, [])
+                     for cell, load_pin in net_pins[net]
+                     if cell != name and load_pin in signal_pins(masters[cells[cell][0]], "INPUT")]
+            if not loads:
+                faults.append(f"spare {name} is used but drives no input")
+            for pin in signal_pins(master, "INPUT"):
+                if not pins.get(pin):
+                    faults.append(f"used spare {name} input {pin} is on no net")
+        else:
+            if tie_net is None:
+                faults.append(f"tie cell {name}_tie drives 0 nets, not one")
+                continue
+            for pin in signal_pins(master, "OUTPUT"):
+                if pins.get(pin):
+                    faults.append(f"spare {name} output {pin} is connected to {' '.join(pins[pin])}")
+            for pin in signal_pins(master, "INPUT"):
+                if pins.get(pin) != [tie_net]:
+                    faults.append(f"spare {name} input {pin} is on {' '.join(pins.get(pin, [])) or 'no net'}, "
+                                  f"not on its own tie net {tie_net}")
+            if kind == "flop":
+                for pin, nets in pins.items():
+                    if any(net != tie_net for net in nets):
+                        faults.append(f"spare flop {name} pin {pin} is on {' '.join(nets)}, a scan chain "
+                                      f"or other net than its tie")
 
-        strangers = [f"{cell}/{pin}" for cell, pin in net_pins[tie_net] if cell not in (name, f"{name}_tie")]
-        if strangers:
-            faults.append(f"tie net {tie_net} of {name} also has pins of {' '.join(strangers)}")
+        if tie_net is not None:
+            strangers = [f"{cell}/{pin}" for cell, pin in net_pins[tie_net] if cell not in (name, f"{name}_tie")]
+            if strangers:
+                faults.append(f"tie net {tie_net} of {name} also has pins of {' '.join(strangers)}")
 
 
-# ---- Report ------------------------------------------------------------------
+def compare_with_base(components, base_components, faults, shown=10):
+    """Counts of cells added, removed, moved and resized against the base."""
+    added = sorted(set(components) - set(base_components))
+    removed = sorted(set(base_components) - set(components))
+    moved, resized = [], []
+    for name in sorted(set(components) & set(base_components)):
+        master, x0, y0, _, _, orientation = components[name]
+        base_master, base_x0, base_y0, _, _, base_orientation = base_components[name]
+        if master != base_master:
+            resized.append(f"{name} ({base_master} to {master})")
+        if (round(x0, 4), round(y0, 4), orientation) != (round(base_x0, 4), round(base_y0, 4), base_orientation):
+            moved.append(f"{name} ({base_x0:.3f} {base_y0:.3f} {base_orientation} to "
+                         f"{x0:.3f} {y0:.3f} {orientation})")
+    for label, names in (("added", added), ("removed", removed), ("moved", moved), ("resized", resized)):
+        for name in names[:shown]:
+            faults.append(f"cell {label} against the base: {name}")
+        if len(names) > shown:
+            faults.append(f"{len(names) - shown} more cells {label} against the base")
+    return {"added": len(added), "removed": len(removed), "moved": len(moved), "resized": len(resized)}
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", action="append", required=True, help="every LEF file of the masters, repeated")
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
 
-    if os.path.exists(args.report):
-        os.remove(args.report)
+# ---- Inputs ------------------------------------------------------------------
 
-    # Inputs
-    masters = read_lef(args.lef)
-    components = read_components(args.def_file, masters)
-    with open(args.netlist) as handle:
+def read_layout(netlist_path, def_path, masters):
+    """Placed components and netlist cells of one layout, held to each other."""
+    components = read_components(def_path, masters)
+    with open(netlist_path) as handle:
         if not re.search(r"^\s*endmodule\b", handle.read(), re.M):
-            fail(f"{args.netlist}: no endmodule, so the netlist is cut short")
+            fail(f"{netlist_path}: no endmodule, so the netlist is cut short")
     try:
-        cells = netlist.read_netlist(args.netlist)
+        cells = netlist.read_netlist(netlist_path)
     except SystemExit as error:
-        fail(f"{args.netlist}: {error}")
+        fail(f"{netlist_path}: {error}")
 
     unplaced = [name for name in cells if name not in components]
     if unplaced:
-        fail(f"{len(unplaced)} netlist cells have no place in {args.def_file}, such as {unplaced[0]}")
+        fail(f"{len(unplaced)} netlist cells have no place in {def_path}, such as {unplaced[0]}")
     unknown = [name for name, (master, _) in cells.items() if master not in masters]
     if unknown:
         fail(f"{len(unknown)} netlist cells have a master that no LEF file holds, such as {unknown[0]}")
     missing = [name for name, (master, *_) in components.items()
                if masters[master]["class"] in LOGIC_CLASSES and name not in cells]
     if missing:
-        fail(f"{len(missing)} logic components of {args.def_file} are not in the netlist, such as {missing[0]}")
+        fail(f"{len(missing)} logic components of {def_path} are not in the netlist, such as {missing[0]}")
+    return components, cells
 
-    # Spares and their islands
+
+def spares_of(cells, netlist_path):
+    """Spares as name -> (kind, island) and tie cells as name -> island."""
     spares, ties = {}, {}
     for name in cells:
         if not name.startswith("spare_"):
@@ -248,10 +300,55 @@ def main():
         else:
             spares[name] = (match.group(2), match.group(1))
     if not spares:
-        fail(f"no spare cell in {args.netlist}")
+        fail(f"no spare cell in {netlist_path}")
+    return spares, ties
 
+
+def island_order(island):
+    return island.startswith("L"), int(island.lstrip("L"))
+
+
+# ---- Report ------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="every LEF file of the masters, repeated")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--base-netlist", help="the base's netlist, for a metal-only change on it")
+    parser.add_argument("--base-def", help="the base's DEF, for a metal-only change on it")
+    parser.add_argument("--ident", help="the 16 metal-programmable IDENT bits expected, such as 0x1401")
+    args = parser.parse_args()
+    if (args.base_netlist is None) != (args.base_def is None):
+        fail("--base-netlist and --base-def go together")
+    changed = args.base_def is not None
+
+    if os.path.exists(args.report):
+        os.remove(args.report)
+
+    # Inputs
+    masters = read_lef(args.lef)
+    components, cells = read_layout(args.netlist, args.def_file, masters)
+    spares, ties = spares_of(cells, args.netlist)
+
+    # A used spare is one with a pin off its own tie net. Only a metal-only
+    # change on the base may use spares, and only those of the base's table.
     faults = []
-    check_spares(cells, masters, spares, faults)
+    used = set()
+    if changed:
+        base_components, base_cells = read_layout(args.base_netlist, args.base_def, masters)
+        base_spares, _ = spares_of(base_cells, args.base_netlist)
+        base_used = used_spares(base_cells, masters, base_spares)
+        if base_used:
+            fail(f"the base uses {len(base_used)} spares already, such as {sorted(base_used)[0]}")
+        used = used_spares(cells, masters, spares)
+        for name in sorted(used):
+            if spares[name] != base_spares.get(name):
+                faults.append(f"used spare {name} is not in the base's island table")
+        against_base = compare_with_base(components, base_components, faults)
+
+    check_spares(cells, masters, spares, faults, used)
     for tie in ties:
         if tie.removesuffix("_tie") not in spares:
             faults.append(f"tie cell {tie} has no spare")
@@ -274,12 +371,13 @@ def main():
         by_master[("tie", cells[name][0])][0] += 1
         by_master[("tie", cells[name][0])][1] += area(name)
 
-    # Reach of the spares
-    spare_flops = {name: centre(components[name]) for name, (kind, _) in spares.items() if kind == "flop"}
+    # Reach of the spares left
+    free = {name: entry for name, entry in spares.items() if name not in used}
+    spare_flops = {name: centre(components[name]) for name, (kind, _) in free.items() if kind == "flop"}
     if not spare_flops:
-        fail("no spare flop")
+        fail("no spare flop left")
     nearest_flop = Nearest(spare_flops)
-    nearest_spare = Nearest({name: centre(components[name]) for name in spares})
+    nearest_spare = Nearest({name: centre(components[name]) for name in free})
     register_reach, cell_reach = {}, {}
     for name, (master, _) in cells.items():
         if name in spares or name in ties or masters[master]["class"] not in LOGIC_CLASSES:
@@ -317,9 +415,18 @@ def main():
             if distance > PAIR_LIMIT:
                 faults.append(f"identification bit {bit} cells are {distance:.3f} um apart, over {PAIR_LIMIT:g} um")
             pair_rows.append((bit, high_place, low_place, "/".join(drivers) or "none", distance, high_loads, low_loads))
+    ident = None
+    if len(pair_rows) == IDENT_BITS and all(row[3] in ("high", "low") for row in pair_rows):
+        ident = sum(1 << row[0] for row in pair_rows if row[3] == "high")
+    if args.ident is not None and ident != int(args.ident, 0):
+        faults.append(f"identification bits read {'none' if ident is None else f'0x{ident:04x}'}, "
+                      f"not {args.ident}")
 
     # Islands table
-    lines = [f"# Spare islands of {args.def_file}", f"# netlist {args.netlist}", ""]
+    lines = [f"# Spare islands of {args.def_file}", f"# netlist {args.netlist}"]
+    if changed:
+        lines.append(f"# base {args.base_def} and {args.base_netlist}")
+    lines.append("")
     lines.append("## Islands")
     lines.append("Places are cell centres in um, the centre being the mean of the island's spare and tie cells")
     lines.append("and the box that of their outlines. Areas are in um2.")
@@ -330,7 +437,7 @@ def main():
     header += "".join(f"{kind:>6}" for kind in KINDS) + f"{'spare_um2':>11}{'tie_um2':>9}"
     lines.append(header)
     totals = collections.Counter()
-    for island in sorted(islands, key=lambda island: (island.startswith("L"), int(island.lstrip("L")))):
+    for island in sorted(islands, key=island_order):
         entry = islands[island]
         places = [centre(components[name]) for name in entry["cells"]]
         x = sum(place[0] for place in places) / len(places)
@@ -358,11 +465,58 @@ def main():
         lines.append(f"{kind:<8}{master:<26}{count:>7}{total:>10.3f}")
     lines.append("")
 
+    # Use of the spares
+    if changed:
+        lines.append("## Spares used")
+        lines.append("Each used spare with the nets on its pins. A pin left on the spare's own tie net reads tie.")
+        lines.append("")
+        lines.append(f"{'island':>6}  {'spare':<20}{'kind':<7}{'master':<24}pins")
+        for name in sorted(used, key=lambda name: (island_order(spares[name][1]), name)):
+            kind, island = spares[name]
+            _, tie_net = tie_net_of(name, cells, masters)
+            pins = cells[name][1]
+            text = " ".join(f"{pin}={'tie' if nets == [tie_net] else ','.join(nets) or '-'}"
+                            for pin, nets in sorted(pins.items()))
+            lines.append(f"{island:>6}  {name:<20}{kind:<7}{cells[name][0]:<24}{text}")
+        lines.append("")
+
+        lines.append("## Spares left by island")
+        lines.append("Spares with every input on their own tie net and every output open, by island and kind.")
+        lines.append("")
+        lines.append(f"{'island':>6}" + "".join(f"{kind:>6}" for kind in KINDS) + f"{'used':>6}")
+        left_totals = collections.Counter()
+        for island in sorted(islands, key=island_order):
+            members = [name for name in islands[island]["cells"] if name in spares]
+            left = collections.Counter(spares[name][0] for name in members if name not in used)
+            left_totals.update(left)
+            lines.append(f"{island:>6}" + "".join(f"{left[kind]:>6}" for kind in KINDS)
+                         + f"{sum(name in used for name in members):>6}")
+        lines.append(f"{'all':>6}" + "".join(f"{left_totals[kind]:>6}" for kind in KINDS) + f"{len(used):>6}")
+        lines.append("")
+
+        lines.append("## Spares by kind")
+        lines.append(f"{'kind':<8}{'base':>7}{'used':>7}{'left':>7}")
+        used_kinds = collections.Counter(spares[name][0] for name in used)
+        base_kinds = collections.Counter(kind for kind, _ in base_spares.values())
+        for kind in KINDS:
+            lines.append(f"{kind:<8}{base_kinds[kind]:>7}{used_kinds[kind]:>7}{totals[kind] - used_kinds[kind]:>7}")
+        lines.append(f"{'all':<8}{len(base_spares):>7}{len(used):>7}{len(spares) - len(used):>7}")
+        lines.append("")
+
+        lines.append("## Cells against the base")
+        lines.append("Every component of the DEF, fill and tap cells included, by name, master, place and")
+        lines.append("orientation.")
+        lines.append("")
+        lines.append(f"{'components':<12}{'added':>7}{'removed':>9}{'moved':>7}{'resized':>9}")
+        lines.append(f"{len(components):<12}{against_base['added']:>7}{against_base['removed']:>9}"
+                     f"{against_base['moved']:>7}{against_base['resized']:>9}")
+        lines.append("")
+
     # Reach
     lines.append("## Reach")
     lines.append("Euclidean distances between cell centres, in um. The 90th percentile is the nearest rank.")
     lines.append("Standard cells are all logic cells (not fill, decap, tap or macro) other than the spares and")
-    lines.append("their tie cells.")
+    lines.append("their tie cells." + (" Only the spares left are reached." if changed else ""))
     lines.append("")
     lines.append(f"{'from':<16}{'to':<20}{'cells':>7}{'median':>8}{'90%':>8}{'largest':>9}  farthest, and its nearest spare")
     for label, target, reach in (("register", "nearest spare flop", register_reach),
@@ -385,18 +539,30 @@ def main():
     if pair_rows:
         lines.append(f"pairs {len(pair_rows)} of {IDENT_BITS}, farthest apart {max(row[4] for row in pair_rows):.3f} um "
                      f"(limit {PAIR_LIMIT:g} um)")
+    if ident is not None:
+        lines.append(f"identification bits 15:0 read 0x{ident:04x}"
+                     + (f", expected {args.ident}" if args.ident is not None else ""))
     lines.append("")
 
     # Verdict
     lines.append("## Checks")
-    lines.append("Every spare input on its own tie net and every output open, no other pin on a tie net, spare")
-    lines.append(f"flops on their tie alone, both cells of each identification bit with one driving, and at most")
-    lines.append(f"{PAIR_LIMIT:g} um between them.")
+    if changed:
+        lines.append("Every unused spare with its inputs on its own tie net and its outputs open, every used")
+        lines.append("spare of the base's table and driving a load, no other pin on a tie net, every component")
+        lines.append("where the base has it, both cells of each identification bit with one driving, and at")
+        lines.append(f"most {PAIR_LIMIT:g} um between them.")
+    else:
+        lines.append("Every spare input on its own tie net and every output open, no other pin on a tie net, spare")
+        lines.append("flops on their tie alone, both cells of each identification bit with one driving, and at most")
+        lines.append(f"{PAIR_LIMIT:g} um between them.")
     lines.append("")
     for fault in faults:
         lines.append(f"# fault: {fault}")
     if faults:
         lines.append(f"spare_report: {len(faults)} fault{'s' if len(faults) > 1 else ''}: FAIL")
+    elif changed:
+        lines.append(f"spare_report: {len(used)} spares used, {len(spares) - len(used)} left, "
+                     f"no cell added, removed, moved or resized: PASS")
     else:
         lines.append("spare_report: PASS")
     with open(args.report, "w") as handle:

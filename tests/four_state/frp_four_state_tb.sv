@@ -15,6 +15,8 @@ module frp_four_state_tb;
   localparam int          SETTLE_CYCLES = 4;
   localparam int          CONTROL_ALL   = 'h7;
   localparam int          ERROR_LIMIT   = 20;
+  localparam logic [11:0] STATUS        = 12'h001;
+  localparam int          READ_CYCLES   = 200;
 
   // --------------------------------------------------------------------------
   // Design
@@ -179,8 +181,9 @@ module frp_four_state_tb;
     end
   end
 
+  // Read responses, VC 31 with class 7, are not counted as records.
   always @(posedge core_clk) begin
-    if (trace_valid === 1'b1 && trace_ready === 1'b1) records++;
+    if (trace_valid === 1'b1 && trace_ready === 1'b1 && trace_data[95:88] !== {5'd31, 3'd7}) records++;
     if (trigger !== 8'h00 && !$isunknown(trigger)) triggers++;
   end
 
@@ -204,6 +207,47 @@ module frp_four_state_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // STATUS reads
+  // --------------------------------------------------------------------------
+
+  logic [7:0]  read_tag = 8'h00;
+  logic [63:0] read_data;
+  bit          read_done = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (trace_valid === 1'b1 && trace_ready === 1'b1 && trace_data[95:88] === {5'd31, 3'd7}
+        && trace_data[87:76] === STATUS && trace_data[75:68] === read_tag) begin
+      read_data <= trace_data[63:0];
+      read_done <= 1'b1;
+    end
+  end
+
+  // A read follows the power-on reset and the core reset, before the filters
+  // are enabled again, when no drop is expected. The lost flag (bit 1) must
+  // then read 0, and the whole word must be known.
+  task automatic read_status(string phase);
+    logic [127:0] packet = header(31, 0, 1'b1, 1'b1);
+    read_tag++;
+    packet[111:108] = 4'd1;
+    packet[107:96]  = STATUS;
+    packet[95:88]   = read_tag;
+    read_done       = 1'b0;
+    link_queue.push_back(packet);
+    wait_link_idle();
+    for (int cycle = 0; cycle < READ_CYCLES && !read_done; cycle++) @(posedge core_clk);
+    if (!read_done) begin
+      $error("%s: no response to the STATUS read", phase);
+      errors++;
+    end else begin
+      $display("%s: STATUS %h, lost %b", phase, read_data, read_data[1]);
+      if ($isunknown(read_data) || read_data[1] !== 1'b0) begin
+        $error("%s: STATUS reads %h, not known with lost 0", phase, read_data);
+        errors++;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
@@ -223,6 +267,7 @@ module frp_four_state_tb;
     core_cycles(4);
 
     send_training();
+    read_status("after power-on reset");
     send_configuration();
     send_messages(40);
     wait_link_idle();
@@ -236,6 +281,7 @@ module frp_four_state_tb;
     core_cycles(RESET_CYCLES);
     core_rst_n = 1'b1;
     wait_link_idle();
+    read_status("after core reset");
     send_configuration();
     send_messages(30);
     wait_link_idle();

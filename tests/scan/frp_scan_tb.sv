@@ -85,8 +85,9 @@ module frp_scan_tb;
     #(SHIFT_PERIOD * 0.5) scan_clk = 1'b0;
   endtask
 
-  // Every SDFH stage inverts, so a chain of odd length delivers the
-  // complement of what entered it.
+  // Every stage inverts, an SDFH flop as well as a spare DFFHQN flop behind
+  // its scan multiplexer, so a chain of odd length delivers the complement
+  // of what entered it.
   function automatic logic expected_out(int chain, int sample);
     int length = CHAIN_LENGTH[chain];
     return sent[chain][sample - length] ^ 1'(length % 2);
@@ -102,6 +103,8 @@ module frp_scan_tb;
   // Capture
   // --------------------------------------------------------------------------
 
+  // The data sample of a spare flop is taken at its multiplexer's A1, which
+  // the flop captures with scan_en low, as a scan flop captures its D.
   logic data_sample  [CHAIN_COUNT][CHAIN_LONGEST];
   logic clock_sample [CHAIN_COUNT][CHAIN_LONGEST];
   logic expected_qn  [CHAIN_COUNT][CHAIN_LONGEST];
