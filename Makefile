@@ -66,6 +66,7 @@ include tools/synth.mk
 -include flow/grade.mk
 -include flow/lp.mk
 -include flow/b0.mk
+-include flow/b1.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
@@ -79,7 +80,8 @@ early: $(BUILD)/place/frp_placed.def
 # ------------------------------------------------------------------------------
 
 # The flow runs through global placement, and the placed netlist is then
-# proved equal to the RTL. .ci/run calls each step in turn.
+# proved equal to the RTL. Base B0 alone is laid out to GDS, for the check
+# of B1's change list against its generator. .ci/run calls each step in turn.
 CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             check-floorplan check-floorplan-selftest early equivalence \
             eco1-ci-signoff eco1-equivalence \
@@ -87,7 +89,8 @@ CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             grade-early grade-equivalence \
             lp-ci-signoff lp-place lp-place-gate lp-check-floorplan lp-early lp-equivalence \
             error-counter-bench error-counter-bench-selftest \
-            b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence
+            b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence \
+            b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -105,35 +108,43 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision and base B0
-# are rebuilt from the committed files to GDS, then the sign-off command runs
-# on the five configurations and the project's own checks on the five
-# layouts, the hand-off views and their check among them. The result fails
-# if any of them fails. The trial metal-only change on base B0 runs from
-# make b0-trial-signoff.
+# Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision, base B0
+# and B1 are rebuilt from the committed files to GDS, then the sign-off
+# command runs on the six configurations and the project's own checks on
+# the six layouts, the hand-off views and their check among them. The
+# result fails if any of them fails. The trial metal-only change on base B0
+# runs from make b0-trial-signoff.
+# The own clock reports read each configuration's sign-off extraction.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD)
 	$(MAKE) gds
 	$(MAKE) eco1-gds eco1-synth
 	$(MAKE) grade-gds
 	$(MAKE) lp-gds
 	$(MAKE) b0-gds
+	$(MAKE) b1-gds b1-synth
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/frp-eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/$(GRADE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(LP_SIGNOFF) --out $(SIGNOFF_OUT)/$(LP_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(B0_SIGNOFF) --out $(SIGNOFF_OUT)/$(B0_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
-	$(MAKE) grade-own-checks || status=1; \
-	$(MAKE) lp-own-checks || status=1; \
+	signoff run $(B1_SIGNOFF) --out $(SIGNOFF_OUT)/$(B1_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(DESIGN) || status=1; \
+	$(MAKE) eco1-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/frp-eco1 || status=1; \
+	$(MAKE) grade-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(GRADE_NAME) || status=1; \
+	$(MAKE) lp-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(LP_NAME) || status=1; \
 	$(MAKE) lp-lef-check || status=1; \
-	$(MAKE) b0-own-checks || status=1; \
+	$(MAKE) b0-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(B0_NAME) || status=1; \
 	$(MAKE) b0-lef-check || status=1; \
 	$(MAKE) b0-spare-report || status=1; \
 	$(MAKE) b0-spare-report-selftest || status=1; \
+	$(MAKE) b1-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(B1_NAME) || status=1; \
+	$(MAKE) b1-lef-check || status=1; \
+	$(MAKE) b1-spare-report || status=1; \
+	$(MAKE) b1-bench-selftest || status=1; \
+	$(MAKE) b1-metal-eco-selftest || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -141,4 +152,5 @@ signoff:
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(SIGNOFF_OUT) build/bench build/checks build/model
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) $(SIGNOFF_OUT) \
+	    build/bench build/checks build/model

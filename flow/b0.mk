@@ -49,15 +49,12 @@ b0-ci-signoff: $(B0_JSON)
 	signoff run $(B0_SIGNOFF) --only $(B0_CI_CHECKS) --out $(SIGNOFF_OUT)/$(B0_NAME).ci -j $(SIGNOFF_JOBS)
 
 # The base's views carry the spare island table and the identification
-# pairs' places as hand-off notes.
+# pairs' places as hand-off notes. make views now builds B1's views, and
+# the base's are built by make b0-views and b0-handoff-notes.
 .PHONY: b0-handoff-notes
 
 b0-handoff-notes: b0-views
 	$(call spare_report,$(B0_BUILD)/final/frp.v,$(B0_BUILD)/final/frp.def,$(B0_BUILD)/views/spare_islands.rpt)
-
-ifeq ($(BUILD),$(RELEASE_BUILD))
-views: b0-views b0-handoff-notes
-endif
 
 # ---- Trial metal-only change -------------------------------------------------
 

@@ -24,12 +24,98 @@ read_def $source_def
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
+# ---- Supply ports ------------------------------------------------------------
+
+# The DEF lists the supply pins first, and a database read from it keeps
+# that order, where the flow's own database holds them last, as the power
+# grid made them. They are made again here, which puts them last, so that
+# the views of the patched layout list their pins in the base's order and
+# its LEF can equal the base's byte for byte. The written DEF is the same.
+set supply_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {
+            list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        lappend pins [list [$bpin getPlacementStatus] $boxes]
+    }
+    lappend supply_ports [list [$bterm getName] [$bterm getNet] [$bterm getIoType] [$bterm getSigType] \
+                              [$bterm isSpecial] $pins]
+    odb::dbBTerm_destroy $bterm
+}
+foreach port $supply_ports {
+    lassign $port name net io_type sig_type special pins
+    set bterm [odb::dbBTerm_create $net $name]
+    $bterm setIoType $io_type
+    $bterm setSigType $sig_type
+    if {$special} {
+        $bterm setSpecial
+    }
+    foreach pin $pins {
+        lassign $pin status boxes
+        set bpin [odb::dbBPin_create $bterm]
+        $bpin setPlacementStatus $status
+        foreach box $boxes {
+            odb::dbBox_create $bpin {*}$box
+        }
+    }
+}
+
 # ---- Change list -------------------------------------------------------------
 
-# Lines read "connect INSTANCE PIN NET", names spelled as in the DEF. They are
-# split by pattern and never as Tcl lists, which would drop the escapes.
+# Lines read "net NAME", "connect INSTANCE PIN NET" or "disconnect INSTANCE
+# PIN", with names spelled as in the DEF, and are applied in order. They are
+# split by pattern and never as Tcl lists, which would drop the escapes. A
+# faulty line is reported and skipped, and the session stops before routing
+# if any line or touched net is faulty.
+#
+# Only spare and tie cells may change what drives a net: the spares and their
+# ties as the placement named them, and the identification tie pairs. Any
+# cell's input may move.
+set driver_cells [setting FRP_METAL_DRIVERS \
+    {^(spare_([0-9]+|L[0-9])_[a-z]+_[0-9]+(_tie)?|u_config\.u_ident\.gen_bit\\\[[0-9]+\\\]\.u_(high|low))$}]
+
+set faults  {}
 set changes {}
+set created {}
 set touched [dict create]
+
+proc supply_net {net} {
+    return [expr {[$net isSpecial] || [$net getSigType] in {POWER GROUND}}]
+}
+
+proc signal_pin {where inst_name pin_name} {
+    global block driver_cells faults
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        lappend faults "$where: no instance $inst_name"
+        return NULL
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+        lappend faults "$where: $inst_name has no pin $pin_name"
+        return NULL
+    }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        lappend faults "$where: $inst_name/$pin_name is a supply pin"
+        return NULL
+    }
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL" && [supply_net $old_net]} {
+        lappend faults "$where: $inst_name/$pin_name is on the supply net [$old_net getName]"
+        return NULL
+    }
+    if {[$iterm isOutputSignal] && ![regexp $driver_cells $inst_name]} {
+        lappend faults "$where: output $inst_name/$pin_name changes, and $inst_name is not a spare or tie cell"
+        return NULL
+    }
+    return $iterm
+}
+
 set number  0
 set list_in [open $change_file]
 foreach line [split [read $list_in] \n] {
@@ -38,60 +124,155 @@ foreach line [split [read $list_in] \n] {
     if {$line eq ""} {
         continue
     }
-    set where "$change_file line $number"
-    if {![regexp {^connect\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> inst_name pin_name net_name]} {
-        error "$where: expected connect INSTANCE PIN NET"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "$where: no instance $inst_name"
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-        error "$where: $inst_name has no signal pin $pin_name"
-    }
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net isSpecial]} {
-        error "$where: no signal net $net_name"
-    }
-    set old_net [$iterm getNet]
-    set old_name -
-    if {$old_net eq $net} {
-        error "$where: $inst_name/$pin_name is on $net_name already"
-    }
-    if {$old_net ne "NULL"} {
-        if {[$old_net isSpecial]} {
-            error "$where: $inst_name/$pin_name is on the special net [$old_net getName]"
+    set where "line $number"
+
+    # New net
+    if {[regexp {^net\s+(\S+)$} $line -> net_name]} {
+        if {[$block findNet $net_name] ne "NULL"} {
+            lappend faults "$where: net $net_name exists"
+            continue
         }
-        set old_name [$old_net getName]
-        dict set touched $old_name $old_net
+        set net [odb::dbNet_create $block $net_name]
+        $net setSigType SIGNAL
+        lappend created $net_name
+        dict set touched $net_name $net
+        lappend changes [list create - - $net_name]
+
+    # Pin left open
+    } elseif {[regexp {^disconnect\s+(\S+)\s+(\S+)$} $line -> inst_name pin_name]} {
+        set iterm [signal_pin $where $inst_name $pin_name]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set old_net [$iterm getNet]
+        if {$old_net eq "NULL"} {
+            lappend faults "$where: $inst_name/$pin_name is open already"
+            continue
+        }
+        dict set touched [$old_net getName] $old_net
         $iterm disconnect
+        lappend changes [list disconnect $inst_name/$pin_name [$old_net getName] -]
+
+    # Pin onto a net, from another net or from open
+    } elseif {[regexp {^connect\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> inst_name pin_name net_name]} {
+        set iterm [signal_pin $where $inst_name $pin_name]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            lappend faults "$where: no net $net_name"
+            continue
+        }
+        if {[supply_net $net]} {
+            lappend faults "$where: $net_name is a supply net"
+            continue
+        }
+        set old_net [$iterm getNet]
+        if {$old_net eq $net} {
+            lappend faults "$where: $inst_name/$pin_name is on $net_name already"
+            continue
+        }
+        set kind     connect
+        set old_name -
+        if {$old_net ne "NULL"} {
+            set kind     move
+            set old_name [$old_net getName]
+            dict set touched $old_name $old_net
+            $iterm disconnect
+        }
+        $iterm connect $net
+        dict set touched $net_name $net
+        lappend changes [list $kind $inst_name/$pin_name $old_name $net_name]
+
+    } else {
+        lappend faults "$where: expected net NAME, connect INSTANCE PIN NET or disconnect INSTANCE PIN"
     }
-    $iterm connect $net
-    dict set touched $net_name $net
-    lappend changes [list $inst_name/$pin_name $old_name $net_name]
 }
 close $list_in
-if {[llength $changes] == 0} {
-    error "$change_file holds no change"
+if {[llength $changes] == 0 && [llength $faults] == 0} {
+    lappend faults "the list holds no change"
 }
 
-# One driver at most, and no old wire
+# ---- Drivers and loads -------------------------------------------------------
+
+# Counted once every line is applied, so that a net may lose its driver on
+# one line and take another on a later one
 dict for {name net} $touched {
     set drivers 0
+    set loads   0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             incr drivers
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
         }
     }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} {
             incr drivers
+        } else {
+            incr loads
         }
     }
     if {$drivers > 1} {
-        error "net $name would have $drivers drivers"
+        lappend faults "net $name has $drivers drivers"
     }
+    if {$name in $created} {
+        if {$drivers == 0} {
+            lappend faults "created net $name has no driver"
+        }
+        if {$loads == 0} {
+            lappend faults "created net $name has no load"
+        }
+    } elseif {$drivers == 0 && $loads > 0} {
+        lappend faults "net $name has loads but no driver"
+    }
+}
+
+# ---- Faulty list -------------------------------------------------------------
+
+proc change_count {kind} {
+    return [llength [lsearch -all -index 0 $::changes $kind]]
+}
+
+proc write_report {summary failures} {
+    global metal_dir source_def change_file changes
+    set report [open $metal_dir/metal_eco.rpt w]
+    puts $report "metal-only ECO of $source_def with $change_file"
+    puts $report ""
+    puts $report [format "%-10s %-56s %-24s %s" change pin "old net" "new net"]
+    foreach change $changes {
+        puts $report [format "%-10s %-56s %-24s %s" {*}$change]
+    }
+    puts $report ""
+    puts $report [format "%-44s %s" "nets created" "[llength $::created]: $::created"]
+    puts $report [format "%-44s %s" "pins moved" [change_count move]]
+    puts $report [format "%-44s %s" "pins connected from open" [change_count connect]]
+    puts $report [format "%-44s %s" "pins disconnected" [change_count disconnect]]
+    foreach {item value} $summary {
+        puts $report [format "%-44s %s" $item $value]
+    }
+    puts $report ""
+    foreach failure $failures {
+        puts $report "FAIL $failure"
+    }
+    puts $report [expr {[llength $failures] ? "metal ECO: FAIL" : "metal ECO: PASS"}]
+    close $report
+
+    set report [open $metal_dir/metal_eco.rpt]
+    puts [read $report]
+    close $report
+}
+
+file delete -force $metal_dir/metal_eco.rpt
+if {[llength $faults] > 0} {
+    write_report {routing "not run, the change list is faulty"} $faults
+    error "metal ECO failed on its change list, see $metal_dir/metal_eco.rpt"
+}
+
+# Old wires of the touched nets
+dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -217,6 +398,32 @@ set output_def $metal_dir/frp_metal.def
 write_def $output_def
 write_db  $metal_dir/frp_metal.odb
 
+# ---- Extraction --------------------------------------------------------------
+
+# Only once the database and the DEF are written, since extraction drops the
+# router's patches. The LEF gives no layer resistance, and the extractor
+# takes the platform's only where timing corners are defined, so the
+# corners and libraries are read as in the flow's own sessions, whose
+# extraction this one then equals on every untouched net.
+set spef_file [setting FRP_METAL_SPEF ""]
+if {$spef_file ne ""} {
+    file delete -force $spef_file
+    define_corners {*}[dict keys $corner_list]
+    dict for {corner tag} $corner_list {
+        foreach vt $vt_list {
+            dict for {group release} $cell_libraries {
+                read_liberty -corner $corner \
+                    [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_$release.lib*]
+            }
+        }
+        read_liberty -corner $corner $macro_lib
+    }
+    source $platform_dir/setRC.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef_file
+}
+
 # ---- Comparison with the source ----------------------------------------------
 
 # Both files come from the same DEF writer, so a net whose record reads the
@@ -300,8 +507,15 @@ set nets_before [dict get $before NETS]
 set nets_after  [dict get $after NETS]
 set wiring_changed {}
 set pins_changed   {}
+set nets_new       {}
 foreach name [lsort -unique [concat $nets_before $nets_after]] {
-    if {![dict exists $before "NETS $name"] || ![dict exists $after "NETS $name"]} {
+    set in_before [dict exists $before "NETS $name"]
+    set in_after  [dict exists $after "NETS $name"]
+    if {!$in_before && $in_after && $name in $created} {
+        lappend nets_new $name
+        continue
+    }
+    if {!$in_before || !$in_after} {
         lappend section_faults "net $name is in one file only"
         continue
     }
@@ -337,7 +551,7 @@ foreach name $wiring_changed {
     }
 }
 foreach name $touched_names {
-    if {$name ni $wiring_changed} {
+    if {$name ni $wiring_changed && $name ni $created} {
         lappend failures "touched net $name kept its old wiring"
     }
 }
@@ -346,34 +560,25 @@ foreach name $pins_changed {
         lappend failures "net $name changed pins but is not in the change list"
     }
 }
+foreach name $created {
+    if {$name ni $nets_new} {
+        lappend failures "created net $name is not in the written DEF"
+    }
+}
 lappend failures {*}$section_faults
 
-set report [open $metal_dir/metal_eco.rpt w]
-puts $report "metal-only ECO of $source_def with $change_file"
-puts $report ""
-puts $report [format "%-60s %-24s %s" pin "old net" "new net"]
-foreach change $changes {
-    puts $report [format "%-60s %-24s %s" {*}$change]
-}
-puts $report ""
-puts $report [format "%-44s %s" "nets touched" "[llength $touched_names]: $touched_names"]
-puts $report [format "%-44s %s" "nets held as special wires" [dict size $held]]
-puts $report [format "%-44s %s" "router violations" $route_violations]
-puts $report [format "%-44s %s" "design rule check of the patched layout" $drc_violations]
-puts $report [format "%-44s %s" "antenna violations" $antenna_violations]
-puts $report [format "%-44s %s" "nets whose wiring differs from the source" \
-                  "[llength $wiring_changed]: $wiring_changed"]
-puts $report [format "%-44s %s" "nets whose pins differ from the source" \
-                  "[llength $pins_changed]: $pins_changed"]
-puts $report [format "%-44s %s" "other sections of the DEF" \
-                  [expr {[llength $section_faults] ? "[llength $section_faults] differences" : "identical"}]]
-puts $report ""
-foreach failure $failures {
-    puts $report "FAIL $failure"
-}
-puts $report [expr {[llength $failures] ? "metal ECO: FAIL" : "metal ECO: PASS"}]
-close $report
-puts [read [open $metal_dir/metal_eco.rpt]]
+write_report [list \
+    "nets touched"                              "[llength $touched_names]: $touched_names" \
+    "nets held as special wires"                [dict size $held] \
+    "router violations"                         $route_violations \
+    "design rule check of the patched layout"   $drc_violations \
+    "antenna violations"                        $antenna_violations \
+    "nets whose wiring differs from the source" "[llength $wiring_changed]: $wiring_changed" \
+    "nets whose pins differ from the source"    "[llength $pins_changed]: $pins_changed" \
+    "nets new in the layout"                    "[llength $nets_new]: $nets_new" \
+    "other sections of the DEF" \
+        [expr {[llength $section_faults] ? "[llength $section_faults] differences" : "identical"}] \
+    "parasitics" [expr {$spef_file eq "" ? "not extracted" : $spef_file}]] $failures
 if {[llength $failures] > 0} {
     error "metal ECO failed, see $metal_dir/metal_eco.rpt"
 }
