@@ -879,3 +879,148 @@ islands up to 40 µm and pulled nine IDENT pairs up to 14 µm apart, and
 that its repairs turned the spare flops to RVT. Spare flops are now held
 as dont_touch from the end of tree building on, and the spares and pairs
 are locked there (run b0-1).
+
+===========================================================================
+Metal Change B1
+===========================================================================
+
+B1 makes the loss flag of STATUS bit 1 from base B0's spares in the metal
+layers alone. The change plan was reviewed before the first layout, with
+B0's netlist, its sign-off extraction and the first layout of run b1-1a,
+for the nets chosen, the flag's stage and reset in every mode, the scan
+hookup, the clock, timing and the masks. Each net tapped was evaluated
+against the function the plan claims (the STATUS decode at all 4096
+addresses, the gate enables over every state of their cones), and the
+change list applied to B0's netlist matched the RTL's next state and read
+data with scan_en at 0 and 1, while a copy with the reset pin moved
+failed. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The read gate stood in series on the critical input of
+       count_value[1]: 164.8 ps of setup at SS in B0, 74.5 ps in run
+       b1-1a, below B0's worst path of 77.0 ps.
+     - medium
+     - The flag joins input A of the NOR2 ahead (237.4 ps in B0) through a
+       spare NOR2 and AO22, and the critical input keeps its path.
+     - Run b1-1b: setup at SS +76.6 ps, on B0's worst path.
+   * - C2
+     - The chain link was taken by distance alone, so chain 14 became the
+       only 863-bit chain, and a link on a gated leaf could hold by 8.6 ps.
+     - medium
+     - The link is taken on a shortest core_clk chain between two stages
+       on free-running leaves. Chain 16 goes from 861 to 862 stages.
+     - Run b1-1b: shift hold +25.4 and +17.2 ps at FF on the new links;
+       scan shift through all 20 chains.
+   * - C3
+     - The 48-load reset branch reached M7 in B0 and is rerouted whole, so
+       M7 and V6 changed.
+     - low
+     - A tapped branch is chosen by distance plus its pins' half
+       perimeter (net4276, 19 loads).
+     - Run b1-1b: V1 to V5 and M2 to M6 changed, M7 and above unchanged.
+   * - C4
+     - The frozen table held no layer, so only the build's GDS comparison
+       guarded M1, M8 and M9.
+     - low
+     - The frozen table holds V7, M8, V8 and M9. M1 is left to the GDS
+       comparison, because the sign-off command counts each new V1
+       landing inside a cell's M1 pin as an M1 change.
+     - Frozen check, 8 of 8 items; layer_diff with M1 held.
+   * - C5
+     - The kit has no antenna rules, so the new nets of up to 35 µm on M2
+       to M6 are not checked for antennas.
+     - low
+     - None possible in this kit. Listed as unchecked in run b1-1.
+     - --
+   * - C6
+     - The chain listing's header said the flop inverts through its AO22,
+       where the inversion is at its QN.
+     - note
+     - Worded again.
+     - --
+   * - C7
+     - The generator finds the gate enables, the reset and the scan enable
+       by structure alone, so a rebuilt base could be tapped wrongly
+       without an error.
+     - note
+     - Kept. The equivalence check against the resynthesized RTL proves
+       every tap, and the generator evaluates the STATUS decode, whose
+       structure synthesis can change most.
+     - Sign-off equiv and rtl checks on frp-b1.
+
+Five findings on release 1.4 were answered with B1, as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R10
+     - The README's power-by-unit table had five cells in its Hold buffers
+       row, with release 1.1's hold buffer count in a power column, and a
+       five-column rule under a four-column header.
+     - low
+     - The table is mended, with B0's and B1's columns beside release
+       1.3's and 1.1's.
+     - README, run b1-1b and release 1.4's run.
+   * - R11
+     - B0's core_clk insertion at SS stood at 322.0 ps (own clock report
+       on the flow's extraction), 326.0 ps (own report on the sign-off
+       command's extraction) and 330.9 ps (tree stage, wires estimated
+       from placement).
+     - medium
+     - The clock report names its extraction, and reads a sign-off run's
+       SPEF of its corner when CLOCK_SIGNOFF names the run, after
+       checking the DEF's SHA-256. make signoff passes each build's run,
+       and the targets table gives the sign-off figure for every build.
+     - runs/clock-extraction.txt; the clock report's selftest refuses a
+       run of another DEF.
+   * - R12
+     - register_groups.py put each register under a clock by its name, so
+       64 core-side lane registers stood under rx_clkN.
+     - medium
+     - Each register's clock pin is traced through buffers, gates and the
+       clock muxes' functional input to its port. The lanes' read
+       pointers and write pointer synchronizers (16 per lane) are on
+       core_clk.
+     - runs/lp-5-register-groups.txt; the selftest fails on the old name
+       rule.
+   * - R13
+     - B0's spare flops are DFFHQNx1 without scan, so each that joins a
+       chain takes an AO22 and a scan_en inverter.
+     - low
+     - For the next base, SDFHx1 spares (see below). B0 stays as it is.
+     - Run b1-1b, the measured case.
+   * - R14
+     - Only 38 of B0's 187 DRC windows had been drawn.
+     - medium
+     - Eight more draws on B0 and sixteen on B1.
+     - runs/b0-drc-windows.txt, runs/b1-drc-windows.txt.
+
+The spare flop of the next base was compared on B1's hookup. An SDFHx1 is
+0.365 µm² against 0.292 µm² for a DFFHQNx1, and joins a chain by its own SI
+and SE pins, where B1's flop took an AO22 (0.131 µm²) and an INVx2
+(0.058 µm²) and three more nets. With SDFHx1 spares the 164 flops of a base
+like B0 would grow by 12.0 µm² (0.07% of the core), and each flop put on a
+chain would save 0.19 µm² of spares and two cells of its island. The new
+links' hold at FF in shift mode was +25.4 ps into B1's flop, behind the
+AO22, and +17.2 ps out of it; an SDFHx1 has no gate ahead of its SI, so
+its incoming link would lose the AO22's delay and may take a spare
+buffer. The functional path is not lengthened in either form, since the
+SDFHx1's multiplexer is inside the cell. The next base should carry
+SDFHx1 spares with their SE on scan_en and SI tied, and keep the AO22
+count for logic.

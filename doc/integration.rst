@@ -428,4 +428,51 @@ The flag's flop joins one core_clk scan chain, which becomes one flop
 longer. Pattern generation must therefore use B1's chain listing, not
 B0's.
 
-.. B1-FIGURES: masks, spares used, procedure
+The flag's flop joins chain 16 between gen_filter[3].u_filter.matched and
+u_trace_packer.summary_record[5], so chain 16 has 862 stages and the
+other core_clk chains keep 861 or 862. The listing is
+build/frp_b1/cts/scan_chains.txt.
+
+Only ten masks are made new for B1, as given in the following table; every
+other mask of B0 is used as it is (run b1-1b, compared layer by layer with
+B0's GDS).
+
+================  ===========================================================
+Masks             Layers
+================  ===========================================================
+New               M2, M3, M4, M5, M6, V1, V2, V3, V4, V5
+B0's, unchanged   M1 and every layer below it, the cells' layers, V6, M7, V7,
+                  M8, V8, M9 and the text layers
+================  ===========================================================
+
+B1 uses ten of B0's 912 spare cells and IDENT bit 0's tie pair, as given
+in the following table. The other 902 spares stay tied and are listed with
+their islands in the view folder's spare table (spare_islands.rpt).
+
+======  ================  ==================================================
+Island  Spare cell        Use
+======  ================  ==================================================
+25      spare_25_flop_1   the flag, clocked from clknet_leaf_91__15529_
+25      spare_25_nand_1   flag or overflow event
+24      spare_24_andor_3  trace drop or response drop
+24      spare_24_nor_2    no event
+24      spare_24_nor_1    next state with the synchronous core reset
+24      spare_24_andor_0  scan multiplexer
+24      spare_24_inv_1    scan_en complement
+12      spare_12_andor_3  STATUS address miss
+23      spare_23_nor_2    STATUS selected and flag set
+20      spare_20_andor_0  flag into read data bit 1
+======  ================  ==================================================
+
+The change was made as follows, from B0's final DEF. The change list
+(eco/b1_changes.txt) was written by scripts/b1_changes.py from B0's
+netlist, DEF and chain listing, and names each spare's island. The
+metal-only stage (flow/metal_eco.tcl) applied its 10 new nets and 40 pin
+connections, held every other net's wiring as fixed shapes, and routed the
+22 touched nets and the 10 new ones again, with 0 router violations and 0
+design rule violations. The final stage wrote the DEF, netlist and GDS, and
+the GDS was compared with B0's layer by layer. The sign-off command judged
+the result with B0's base layers, pins, pin order, outline and the grid
+layers frozen (signoff/frp_b1.toml), and its equivalence checks proved the
+layout's netlist equal to the resynthesis of B0's sources with B1's RTL
+patch. `make b1-gds` repeats the whole procedure.
