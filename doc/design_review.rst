@@ -1008,7 +1008,11 @@ following table.
    * - R14
      - Only 38 of B0's 187 DRC windows had been drawn.
      - medium
-     - Eight more draws on B0 and sixteen on B1.
+     - Eight more draws on B0 (139 of 187 windows over nine draws) and
+       sixteen more on B1 (161 of 187 over 17, the union over both
+       builds). Each of the 15 windows that B1's changed shapes touch was
+       drawn on B1 at least once, one of them (c7r7) only by seed 14. No
+       draw found a judged marker.
      - runs/b0-drc-windows.txt, runs/b1-drc-windows.txt.
 
 The spare flop of the next base was compared on B1's hookup. An SDFHx1 is
