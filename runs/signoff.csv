@@ -46,6 +46,30 @@ frp-1g25,setup_slack_ns,0.05156
 frp-1g25,synth_cells,46005
 frp-1g25,timed_endpoints,62002
 frp-1g25,wire_length_um,391205
+frp-b0,bench_flits_per_kcycle,1000
+frp-b0,bench_link_flits_per_kcycle,1000
+frp-b0,bench_trigger_latency_contended_max_cycles,103.21
+frp-b0,bench_trigger_latency_len1_cycles,10.98
+frp-b0,bench_trigger_latency_len2_cycles,11.98
+frp-b0,bench_trigger_latency_len3_cycles,12.99
+frp-b0,bench_trigger_latency_len4_cycles,13.99
+frp-b0,bench_trigger_latency_len5_cycles,13.99
+frp-b0,bench_trigger_latency_max_cycles,13.99
+frp-b0,bench_trigger_min_high_cycles,2
+frp-b0,bench_trigger_pin_latency_max_cycles,16.12
+frp-b0,cell_area_um2,8670.64
+frp-b0,core_area_um2,16256.1
+frp-b0,die_area_um2,17399
+frp-b0,excepted_endpoints,1660
+frp-b0,exceptions,14
+frp-b0,hold_slack_ns,0.008722
+frp-b0,max_delays_ns,0.8889
+frp-b0,period_ns,0.8889
+frp-b0,power_mw,47.567
+frp-b0,setup_slack_ns,0.076982
+frp-b0,synth_cells,43644
+frp-b0,timed_endpoints,62624
+frp-b0,wire_length_um,376995
 frp-b0-trial,bench_flits_per_kcycle,1000
 frp-b0-trial,bench_link_flits_per_kcycle,1000
 frp-b0-trial,bench_trigger_latency_contended_max_cycles,103.21
@@ -70,6 +94,30 @@ frp-b0-trial,setup_slack_ns,0.076625
 frp-b0-trial,synth_cells,43908
 frp-b0-trial,timed_endpoints,62624
 frp-b0-trial,wire_length_um,376998
+frp-b1,bench_flits_per_kcycle,1000
+frp-b1,bench_link_flits_per_kcycle,1000
+frp-b1,bench_trigger_latency_contended_max_cycles,103.21
+frp-b1,bench_trigger_latency_len1_cycles,10.98
+frp-b1,bench_trigger_latency_len2_cycles,11.98
+frp-b1,bench_trigger_latency_len3_cycles,12.99
+frp-b1,bench_trigger_latency_len4_cycles,13.99
+frp-b1,bench_trigger_latency_len5_cycles,13.99
+frp-b1,bench_trigger_latency_max_cycles,13.99
+frp-b1,bench_trigger_min_high_cycles,2
+frp-b1,bench_trigger_pin_latency_max_cycles,16.12
+frp-b1,cell_area_um2,8670.64
+frp-b1,core_area_um2,16256.1
+frp-b1,die_area_um2,17399
+frp-b1,excepted_endpoints,1660
+frp-b1,exceptions,14
+frp-b1,hold_slack_ns,0.008722
+frp-b1,max_delays_ns,0.8889
+frp-b1,period_ns,0.8889
+frp-b1,power_mw,47.5692
+frp-b1,setup_slack_ns,0.076631
+frp-b1,synth_cells,43660
+frp-b1,timed_endpoints,62626
+frp-b1,wire_length_um,377121
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
@@ -118,27 +166,3 @@ frp-lp,setup_slack_ns,0.07629
 frp-lp,synth_cells,43661
 frp-lp,timed_endpoints,62624
 frp-lp,wire_length_um,383338
-frp-b0,bench_flits_per_kcycle,1000
-frp-b0,bench_link_flits_per_kcycle,1000
-frp-b0,bench_trigger_latency_contended_max_cycles,103.21
-frp-b0,bench_trigger_latency_len1_cycles,10.98
-frp-b0,bench_trigger_latency_len2_cycles,11.98
-frp-b0,bench_trigger_latency_len3_cycles,12.99
-frp-b0,bench_trigger_latency_len4_cycles,13.99
-frp-b0,bench_trigger_latency_len5_cycles,13.99
-frp-b0,bench_trigger_latency_max_cycles,13.99
-frp-b0,bench_trigger_min_high_cycles,2
-frp-b0,bench_trigger_pin_latency_max_cycles,16.12
-frp-b0,cell_area_um2,8670.64
-frp-b0,core_area_um2,16256.1
-frp-b0,die_area_um2,17399
-frp-b0,excepted_endpoints,1660
-frp-b0,exceptions,14
-frp-b0,hold_slack_ns,0.008722
-frp-b0,max_delays_ns,0.8889
-frp-b0,period_ns,0.8889
-frp-b0,power_mw,47.567
-frp-b0,setup_slack_ns,0.076982
-frp-b0,synth_cells,43644
-frp-b0,timed_endpoints,62624
-frp-b0,wire_length_um,376995
