@@ -1617,10 +1617,12 @@ Spare gates form its next state from three nets of B0's netlist, the
 inverted output of u_vc_tracker.overflow_pending and the enables of the
 clock gates in front of TRACE_DROPS and RESPONSE_DROPS. Both enables are
 also high in reset, which does no harm because a NOR2 applies the
-synchronous reset after the OR of the events. Two AO22 gates decode STATUS
-from existing address compare nets and insert the flag into the D input of
-bit 1 of the configuration unit's read register (u_config.count_value[1]).
-A further AO22 on scan_en is the flop's scan multiplexer, and the flop
-joins the nearest core_clk chain, which becomes one flop longer. Bit 0 of
+synchronous reset after the OR of the events. An AO22 decodes STATUS from
+two existing address compare nets, a NOR2 forms STATUS selected and flag
+set, and a further AO22 ORs that into one input of the NOR2 that forms
+read data bit 1 ahead of the configuration unit's read register
+(u_config.count_value[1]), the input with more setup slack. A third AO22
+on scan_en is the flop's scan multiplexer, and the flop joins core_clk
+chain 16, which goes from 861 to 862 stages. Bit 0 of
 IDENT's metal part moves its read pins from
 u_config.u_ident.gen_bit[0].u_low to .u_high.

@@ -57,6 +57,9 @@ b0-1c        working tree  full sign-off       122.6             not recorded   
 b0-1d        8489f75       full sign-off       77.0              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 b0-trial     8489f75       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 release-1.4  8489f75       release bars        77.0              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+b1-1a        4c17225       full sign-off       74.5              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+b1-1b        37c867b       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+release-1.5  bd0c22c       release bars        76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -127,8 +130,19 @@ locked after the tree. Their hold column is sign-off's at FF, and their
 DRC column the router's violations. Run b0-trial is the metal-only change
 on a copy of the fourth, built in the working tree at that commit.
 
+Runs b1-1a and b1-1b are the two layouts of B1 that run b1-1 records, each
+built from B0's final DEF with the change list of its commit and the flow
+in the working tree: the first with the flag's read gate on the critical
+input of count_value[1] and on chain 14, the second, release 1.5's layout,
+after the review. Their DRC column is the router's violations.
+
 2. Pictures
 -----------
+
+B1's picture (frp_b1_cells.png) is drawn by ``make b1-picture``
+(scripts/b1_picture.tcl) from the final DEF of run b1-1b, over the area
+of the used spares, with the ten spares in green and the nets on their
+pins in yellow.
 
 Base B0's routed picture (frp_b0_routed.png) is drawn by ``make
 b0-spare-picture`` (scripts/spare_picture.tcl) from the final DEF of run

@@ -7,11 +7,12 @@ message header into a 96-bit summary, matches messages against six
 programmable filters, and sends 160-bit trace records and eight trigger lines
 to the debug system. It is one flat block in ASAP7 with about 54,000 placed
 cells and eight register-file macros, and its lane receivers sit on the west
-edge. It comes in four builds of the same outline and pins: the slice at a
+edge. It comes in five builds of the same outline and pins: the slice at a
 1.125 GHz core clock (releases 1.0 and 1.1), the 1.25 GHz grade (release
-1.2), the low-power revision of the 1.125 GHz slice (release 1.3), and
-base B0, the revision with spare cells and a metal-programmable IDENT
-(release 1.4).
+1.2), the low-power revision of the 1.125 GHz slice (release 1.3), base
+B0, the revision with spare cells and a metal-programmable IDENT (release
+1.4), and B1, B0's first metal-only change, which adds a loss flag in
+STATUS (release 1.5).
 
 <img src="runs/frp_b0_routed.png" alt="Routed layout of base B0, release 1.4, spare islands and identification cells marked" width="280">
 
@@ -22,7 +23,29 @@ yellow, east of the column. The revision's layout with its clock gates
 marked is in `runs/frp_lp_routed.png`, the grade's in
 `runs/frp_1g25_routed.png` and release 1.0's in `runs/frp_routed.png`, and
 release 1.1 adds ECO 1's 24 cells to release 1.0's
-(`runs/frp_eco1_cells.png`).
+(`runs/frp_eco1_cells.png`). B1's used spares and their nets are drawn in
+`runs/frp_b1_cells.png` (run b1-1b), over the 29.6 x 48.5 um of B0's
+layout that they span.
+
+## Release 1.5
+
+Release 1.5 is B1, the first metal-only change on base B0 and a drop-in
+replacement for it. STATUS bit 1 (`lost`) is set when a message is dropped
+on a VC overflow or a trace record or read response is dropped on a full
+output queue, at the edge at which the matching drop counter counts, and
+holds until the next core reset. It is read with STATUS in the packet's
+cycle D+1 (specification, section "Metal Change B1"). IDENT reads
+64'h4652_5000_0006_1401. B1 is made of ten of B0's spare cells (a flop,
+four AO22, three NOR2, a NAND2 and an inverter, in islands 12, 20, 23, 24
+and 25) and IDENT bit 0's tie pair, joined by ten new nets in the metal
+layers alone: no cell is added, removed, moved or resized, and the masks
+that change are V1 to V5 and M2 to M6. The flag flop joins scan chain 16
+through an AO22 multiplexer. The build starts from B0's final DEF
+(`build/frp_b1`, `make b1-gds`), with the change list in
+`eco/b1_changes.txt` from its generator `scripts/b1_changes.py`, and the
+RTL and testbench changes in `eco/b1_rtl.patch` and `eco/b1_tb.patch`.
+Outline, pins, LEF, port delays, every target and the power goal are
+B0's. Releases 1.0 to 1.4 stay buildable with the same final DEFs and GDS.
 
 ## Release 1.4
 
@@ -79,64 +102,71 @@ stay buildable with the same final DEFs (`make gds`, `make eco1-gds`).
 ## Targets and results
 
 The following table holds the specification's targets against release
-1.4, configuration frp-b0, run release-1.4, and release 1.3,
-configuration frp-lp, run release-1.3 from commit 8bf133d, with releases
-1.2 (frp-1g25, commit 0746466), 1.1 (frp-eco1, commit c50e08f)
-and 1.0 (frp, commit fd8672f) beside it. Every figure comes from the
-sign-off command's report, or from the project's own checks where the row
-says so. Where a limit follows the period, the grade's comes second.
+1.5, configuration frp-b1, run release-1.5 from commit bd0c22c (figures 82413c1), and
+release 1.4, configuration frp-b0, run release-1.4 from commit 8489f75,
+with releases 1.3 (frp-lp, commit 8bf133d), 1.2 (frp-1g25, commit
+0746466), 1.1 (frp-eco1, commit c50e08f) and 1.0 (frp, commit fd8672f)
+beside it. Every figure comes from the sign-off command's report, or from
+the project's own checks where the row says so. The clock rows are taken
+on the sign-off command's extraction of each build (release 1.4's run for
+releases 1.0 to 1.4, `runs/clock-extraction.txt`). Where a limit follows
+the period, the grade's comes second.
 
-| Target | Limit | Release 1.4 (base B0) | Release 1.3 (low power) | Release 1.2 (1.25 GHz) | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS |
-| core_clk period | 0.8889 ns (0.8 ns) | 0.8889 ns | 0.8889 ns | 0.8 ns | 0.8889 ns | 0.8889 ns |
-| Pins, pin order, outline against release 1.1 | unchanged | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes | -- | -- |
-| Power on the workload | 48.2 mW (releases 1.3 and 1.4); reported | 47.57 mW (macros 31.14 mW, estimate); spares 0.45 uW | 47.88 mW (macros 31.14 mW, estimate) | 53.35 mW | 51.21 mW | 51.19 mW |
-| Power outside the macros | 15% below release 1.1's | 16.43 mW, 18.1% below 20.07 mW | 16.74 mW, 16.6% below 20.07 mW | 22.17 mW | 20.07 mW | -- |
-| Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
-| No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 14 at most; 103.22 | 13.99; 103.21 | 13.99; 103.21 |
-| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,600 ps) | 2 (1,777.8 ps) | 1 |
-| Die area | 17,400 um2 | 17,399 um2 | 17,399 um2 (108.486 x 160.380 um) | 17,399 um2 | 17,399 um2 | 17,399 um2 |
-| Setup slack, func, SS / TT / FF | 0 ps | +77.0 / +195.1 / +201.9 ps, TNS 0 | +76.3 / +195.8 / +202.9 ps, TNS 0 | +51.6 / +152.9 / +200.7 ps | +101.3 / +196.9 / +203.4 ps | +101.8 / +196.9 / +203.4 ps |
-| Hold slack, func, SS / TT / FF | 0 ps | +28.2 / +15.8 / +8.7 ps | +27.0 / +16.2 / +8.6 ps | +26.1 / +17.0 / +9.7 ps | +22.1 / +14.9 / +9.7 ps | +22.1 / +14.9 / +9.4 ps |
-| Setup and hold slack, shift | 0 ps | setup +5578 ps at SS, hold +8.7 ps at FF | setup +5623 ps at SS, hold +8.6 ps at FF | +5638 ps, +9.7 ps | +5599 ps, +9.7 ps | +5598 ps, +9.4 ps |
-| core_clk skew and insertion at SS | 80 ps, 350 ps | 30.2 ps, 322.0 ps (FF 23.1, 190.2); own clock report | 25.5 ps, 297.2 ps (FF 20.0, 180.0), gates in the tree; own clock report | 21.9 ps, 317.5 ps | 29.1 ps, 308.2 ps | the same |
-| rx clock insertion, spread at one lane, SS | 120 ps, 25 ps | 107.9 ps, 4.9 ps at most; own clock report | 109.1 ps, 4.4 ps at most; own clock report | 107.5 ps, 4.1 ps | 108.7 ps, 4.4 ps | the same |
-| Lane data-to-clock offset at SS and FF | ±60 ps | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -26.5 to +27.9 ps, FF -17.5 to +6.9 ps; own lane offset | SS -24.5 to +27.2, FF -15.9 to +6.8 ps | SS -25.3 to +26.1, FF -16.0 to +6.1 ps | the same |
-| Port registers from the mean arrival, core_clk / rx / scan_clk | 40 (44.4), 50, 500 ps | 6.6 / 1.2 / 30.6 ps at SS | 8.5 / 1.5 / 30.3 ps at SS | 9.3 / 1.6 / 27.2 ps | 6.4 / 1.5 / 24.3 ps | 6.4 / 1.5 / 24.3 ps |
-| SLVT share of cells | 28% | 1.26% (662 of 52,346 cells); own cell report | 1.64% (836 of 50,866 cells); own cell report | 1.90% | 1.73% | 1.73% |
-| Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core | 56.12% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 55.13%; 66.5% of the core after routing | 56.14%; 68.6% | 56.04%; 67.3% | the same |
-| Static IR drop per rail | 2% | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.83% (12.81 mV) | 1.75% (12.22 mV) | 1.75% |
-| Registers, and behind clock gates | 15,016 as release 1.1 | 15,016 as release 1.3, and 164 spare flops apart; 3,271 behind 341 inferred gates | 15,016; 3,271 behind 341 inferred gates, 7,524 behind the RTL's 140, 4,221 free-running, each listed by group in runs/lp-5-register-groups.txt | 15,016; 7,524 behind 140 | the same | 15,008 |
-| Hold buffers | reported | 613, 32 on shift paths only | 678, 42 on shift paths only; own hold buffer report | 1,286, 740 | 739, 220 | 739, 220 |
-| Signal layers | M1 to M7 | none above M7 | none above M7 | the same | the same | the same |
-| Router violations, DRC, LVS | 0 | 0; 0 judged markers in the 38 windows drawn; pass | 0; 0 judged markers in 112 of 187 windows over 5 draws; pass | 0; 0 judged markers in 127 of 187 windows over 7 draws; pass | 0; 103 of 187 windows over 4 draws; pass | 0; 163 of 187 windows over 19 draws |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100%; bit 25 caught by the error counter bench | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Placed netlist equal to the RTL | proved | proved with the synthesis hints (make b0-equivalence, CI) | proved with the synthesis hints (make lp-equivalence, CI) | proved | ECO netlist proved | proved |
-| Scan shift and capture, four-state reset | pass | pass through all 20 chains, spares off the chains; own checks | pass through all 20 chains, gated registers among them; own checks | pass | pass | pass |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_b0/views with the spare island table; every arc within 0.79 ps of flat timing | build/frp_lp/views; every arc of the six Liberty views within 0.71 ps of flat timing | build/frp_1g25/views | build/frp_eco1/views | build/frp/views |
+| Target | Limit | Release 1.5 (B1) | Release 1.4 (base B0) | Release 1.3 (low power) | Release 1.2 (1.25 GHz) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 8 of 8, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS |
+| core_clk period | 0.8889 ns (0.8 ns) | 0.8889 ns | 0.8889 ns | 0.8889 ns | 0.8 ns | 0.8889 ns | 0.8889 ns |
+| Pins, pin order, outline against release 1.1 | unchanged | 0, 0, 0 changes against B0 (frozen check, with B0's base layers and V7 to M9); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes | -- | -- |
+| Power on the workload | 48.2 mW (releases 1.3 and 1.4); reported | 47.57 mW (macros 31.14 mW, estimate); spare cells 0.002 mW | 47.57 mW (macros 31.14 mW, estimate); spares 0.45 uW | 47.88 mW (macros 31.14 mW, estimate) | 53.35 mW | 51.21 mW | 51.19 mW |
+| Power outside the macros | 15% below release 1.1's | 16.43 mW, 18.1% below 20.07 mW | 16.43 mW, 18.1% below 20.07 mW | 16.74 mW, 16.6% below 20.07 mW | 22.17 mW | 20.07 mW | -- |
+| Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 14 at most; 103.22 | 13.99; 103.21 | 13.99; 103.21 |
+| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,600 ps) | 2 (1,777.8 ps) | 1 |
+| Die area | 17,400 um2 | 17,399 um2 | 17,399 um2 | 17,399 um2 (108.486 x 160.380 um) | 17,399 um2 | 17,399 um2 | 17,399 um2 |
+| Setup slack, func, SS / TT / FF | 0 ps | +76.6 / +195.1 / +201.9 ps, TNS 0 | +77.0 / +195.1 / +201.9 ps, TNS 0 | +76.3 / +195.8 / +202.9 ps, TNS 0 | +51.6 / +152.9 / +200.7 ps | +101.3 / +196.9 / +203.4 ps | +101.8 / +196.9 / +203.4 ps |
+| Hold slack, func, SS / TT / FF | 0 ps | +28.2 / +15.8 / +8.7 ps | +28.2 / +15.8 / +8.7 ps | +27.0 / +16.2 / +8.6 ps | +26.1 / +17.0 / +9.7 ps | +22.1 / +14.9 / +9.7 ps | +22.1 / +14.9 / +9.4 ps |
+| Setup and hold slack, shift | 0 ps | setup +5577 ps at SS, hold +8.7 ps at FF | setup +5578 ps at SS, hold +8.7 ps at FF | setup +5623 ps at SS, hold +8.6 ps at FF | +5638 ps, +9.7 ps | +5599 ps, +9.7 ps | +5598 ps, +9.4 ps |
+| core_clk skew and insertion at SS, on the sign-off extraction | 80 ps, 350 ps | 30.0 ps, 326.0 ps (FF 23.6, 194.3); own clock report | 30.0 ps, 326.0 ps (FF 23.6, 194.3) | 24.0 ps, 295.7 ps (FF 20.8, 180.0), gates in the tree | 22.2 ps, 320.1 ps (FF 17.4, 192.9) | 28.8 ps, 308.0 ps (FF 20.7, 177.9) | the same |
+| rx clock insertion, spread at one lane, SS, on the sign-off extraction | 120 ps, 25 ps | 106.5 ps, 4.4 ps at most; own clock report | 106.5 ps, 4.4 ps at most | 107.7 ps, 3.9 ps at most | 106.6 ps, 3.8 ps | 107.5 ps, 4.0 ps | the same |
+| Lane data-to-clock offset at SS and FF | ±60 ps | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -26.5 to +27.9 ps, FF -17.5 to +6.9 ps; own lane offset | SS -24.5 to +27.2, FF -15.9 to +6.8 ps | SS -25.3 to +26.1, FF -16.0 to +6.1 ps | the same |
+| Port registers from the mean arrival, core_clk / rx / scan_clk | 40 (44.4), 50, 500 ps | 6.6 / 1.2 / 30.7 ps at SS | 6.6 / 1.2 / 30.6 ps at SS | 8.5 / 1.5 / 30.3 ps at SS | 9.3 / 1.6 / 27.2 ps | 6.4 / 1.5 / 24.3 ps | 6.4 / 1.5 / 24.3 ps |
+| SLVT share of cells | 28% | 1.26% (662 of 52,346 cells); own cell report | 1.26% (662 of 52,346 cells); own cell report | 1.64% (836 of 50,866 cells); own cell report | 1.90% | 1.73% | 1.73% |
+| Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core | 56.13% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 56.12% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 55.13%; 66.5% of the core after routing | 56.14%; 68.6% | 56.04%; 67.3% | the same |
+| Static IR drop per rail | 2% | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.83% (12.81 mV) | 1.75% (12.22 mV) | 1.75% |
+| Registers, and behind clock gates | 15,016 as release 1.1 | 15,017: B0's 15,016 and the flag, a spare flop; 163 spare flops left | 15,016 as release 1.3, and 164 spare flops apart; 3,271 behind 341 inferred gates | 15,016; 3,271 behind 341 inferred gates, 7,524 behind the RTL's 140, 4,221 free-running, each listed by group in runs/lp-5-register-groups.txt | 15,016; 7,524 behind 140 | the same | 15,008 |
+| Hold buffers | 0.302 | 0.302 | reported | 613, 32 on shift paths only | 678, 42 on shift paths only; own hold buffer report |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 | the same | the same | the same |
+| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 161 of 187 windows over 17 draws, all 15 windows that the change touches among them; pass | 0; 0 judged markers in 139 of 187 windows over 9 draws; pass | 0; 0 judged markers in 112 of 187 windows over 5 draws; pass | 0; 0 judged markers in 127 of 187 windows over 7 draws; pass | 0; 103 of 187 windows over 4 draws; pass | 0; 163 of 187 windows over 19 draws |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100%; bit 25 caught by the error counter bench | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| Placed netlist equal to the RTL | proved | proved by the sign-off equiv check against the resynthesis of B1's RTL, and the rtl check | proved with the synthesis hints (make b0-equivalence, CI) | proved with the synthesis hints (make lp-equivalence, CI) | proved | ECO netlist proved | proved |
+| Scan shift and capture, four-state reset | pass | pass through all 20 chains, the flag on chain 16 (862 stages) behind its AO22; STATUS bit 1 reads 0 after both resets; own checks | pass through all 20 chains, spares off the chains; own checks | pass through all 20 chains, gated registers among them; own checks | pass | pass | pass |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_b1/views with the spare usage table; every arc within 0.79 ps of flat timing | build/frp_b0/views with the spare island table; every arc within 0.79 ps of flat timing | build/frp_lp/views; every arc of the six Liberty views within 0.71 ps of flat timing | build/frp_1g25/views | build/frp_eco1/views | build/frp/views |
 
-The revision's power outside the macros is given by unit in the following
-table, in mW, from run lp-5 against release 1.1 (run lp-start), split by
-`scripts/power_breakdown.py` from the sign-off command's instance table.
+The power outside the macros is given by unit in the following table, in
+mW, split by `scripts/power_breakdown.py` from the sign-off command's
+instance table: B1 from run release-1.5 (`runs/b1-power.txt`), base B0
+from run release-1.4 (`runs/b0-power.txt`), the revision from run lp-5
+and release 1.1 from run lp-start. The change is the revision's against
+release 1.1.
 
-| Unit | Release 1.3 | Release 1.1 | Change |
-|---|---|---|---|---|
-| Lane receivers | 2.306 | 2.296 | +0.010 |
-| Align | 1.947 | 1.939 | +0.008 |
-| VC tracker | 1.819 | 2.485 | -0.666 |
-| Reader | 1.088 | 1.659 | -0.571 |
-| Decoder | 0.196 | 0.191 | +0.005 |
-| Filters | 1.386 | 1.320 | +0.066 |
-| Trace packer | 1.114 | 1.781 | -0.667 |
-| Completion queue | 0.716 | 2.262 | -1.546 |
-| Buffer banks | 0.670 | 0.648 | +0.022 |
-| Configuration and other logic | 0.563 | 0.560 | +0.003 |
-| Clock network, gates included | 4.659 | 4.681 | -0.022 |
-| Hold buffers | 0.279 | 613, 32 on shift paths only | 0.249 | +0.030 |
-| Total outside the macros | 16.742 | 20.072 | -3.330 |
+| Unit | Release 1.5 (B1) | Release 1.4 (B0) | Release 1.3 | Release 1.1 | Change, 1.3 against 1.1 |
+|---|---|---|---|---|---|
+| Lane receivers | 2.301 | 2.301 | 2.306 | 2.296 | +0.010 |
+| Align | 1.967 | 1.967 | 1.947 | 1.939 | +0.008 |
+| VC tracker | 1.766 | 1.766 | 1.819 | 2.485 | -0.666 |
+| Reader | 1.073 | 1.073 | 1.088 | 1.659 | -0.571 |
+| Decoder | 0.185 | 0.185 | 0.196 | 0.191 | +0.005 |
+| Filters | 1.396 | 1.396 | 1.386 | 1.320 | +0.066 |
+| Trace packer | 1.111 | 1.111 | 1.114 | 1.781 | -0.667 |
+| Completion queue | 0.713 | 0.713 | 0.716 | 2.262 | -1.546 |
+| Buffer banks | 0.675 | 0.675 | 0.670 | 0.648 | +0.022 |
+| Configuration and other logic | 0.572 | 0.572 | 0.563 | 0.560 | +0.003 |
+| Clock network, gates included | 4.368 | 4.367 | 4.659 | 4.681 | -0.022 |
+| Hold buffers | 0.302 | 0.302 | 0.279 | 0.249 | +0.030 |
+| Spare cells | 0.002 | 0.000 | -- | -- | -- |
+| Total outside the macros | 16.432 | 16.430 | 16.742 | 20.072 | -3.330 |
 
 ## Status
 
@@ -146,23 +176,27 @@ floorplan on the frozen outline, power grid, scan insertion and placement,
 clock trees with the scan chains reordered by clock leaf, routing, the ECO
 rounds in both modes, the GDS, the hand-off views, release 1.0, ECO 1 with
 release 1.1, the 1.25 GHz grade with release 1.2, the low-power revision
-with release 1.3, and base B0 with release 1.4 and its trial metal-only
-change. The project's own checks (lane offset, skew and insertion delay,
-SLVT share and utilization, hold buffers by class, floorplan and scan
-structure on the final layout, scan shift, scan capture, the four-state
-reset check and the check of the views) run on all five layouts, each
-seen to fail on a bad input, the revision's and the base's LEFs are
-compared with release 1.1's, and the base's spare report checks its ties
-and IDENT pairs. CI runs the sign-off command's lock, design, bench,
-coverage and mutants checks for release 1.0, its lock, design, bench and
-mutants checks on the patched copy and its lock, design and bench checks
-on the grade, the revision and the base, the flow to placement of release
-1.0, the grade, the revision and the base with their checks, early
-sign-off on the four placed layouts, the equivalence proofs of the four
-placed netlists and of the ECO netlist, and the error counter bench with
-its selftest. CI took 13 min 19 s with 32 steps on a clean clone of commit
-0fde881 and 13 min 52 s on one of commit 2d3517e, against 11 min 20 s with
-24 steps for release 1.3 on commit 42a9ff8.
+with release 1.3, base B0 with release 1.4 and its trial metal-only
+change, and B1 with release 1.5. The project's own checks (lane offset,
+skew and insertion delay on each build's sign-off extraction, SLVT share
+and utilization, hold buffers by class, floorplan and scan structure on
+the final layout, scan shift, scan capture, the four-state reset check and
+the check of the views) run on all six layouts, each seen to fail on a bad
+input, the revision's, the base's and B1's LEFs are compared with release
+1.1's, the base's spare report checks its ties and IDENT pairs, and B1's
+its spares used and left against the base's cells. CI runs the sign-off
+command's lock, design, bench, coverage and mutants checks for release
+1.0, its lock, design, bench and mutants checks on the patched copy and
+its lock, design and bench checks on the grade, the revision, the base and
+B1, the flow to placement of release 1.0, the grade, the revision and the
+base with their checks, early sign-off on the four placed layouts, the
+equivalence proofs of the four placed netlists and of the ECO netlist, the
+error counter bench with its selftest, B1's bench on B0's RTL (which must
+fail), the check of B1's change list against its generator on B0's
+layout, and the metal-only stage's selftest. CI took 17 min 2 s with 36
+steps on a clean clone of commit 014b2f3, while the release rebuild shared
+the machine, against 13 min 19 s with 32 steps for release 1.4 on commit
+0fde881. `make signoff` took 1 h 40 min 11 s for the six builds.
 `signoff/pending` holds no row: nothing fails.
 
 Flat timing across a hierarchy does not apply: `frp` is one flat level.
@@ -182,7 +216,7 @@ Open, and not judged by the sign-off command:
   core_clk, or it misses about one pulse in ten (design review G1). No run
   models the matrix.
 * IDENT reads 16'h0100 in releases 1.0 to 1.3, so software cannot tell
-  them apart; base B0 reads 16'h1400 and carries a metal part.
+  them apart; base B0 reads 16'h1400 and B1 16'h1401.
 * Five compare points of the sign-off rtl check (u_vc_tracker.abort_pending)
   rest on random cycles in every build: synthesis and the check build the
   count of open VCs as different adder trees, which its solver cannot
@@ -193,10 +227,16 @@ Open, and not judged by the sign-off command:
   but the command's mutant check builds its benches on a flattened copy of
   the mutated module, where the counter's name is gone, so the bench runs
   from make in CI and the command's figure stays 29 of 30.
-* Base B0's spare flops carry no scan; a metal change that uses one must
-  add its scan multiplexer from the island's AO22 or list the flop as off
-  the chains. The trial change clocked one spare flop, but put none on a
-  chain and made no functional fix with spare gates.
+* Base B0's spare flops carry no scan, so B1's flag took an AO22 and an
+  inverter to join chain 16. The next base should carry SDFHx1 spares
+  (design review R13).
+* The kit has no antenna rules, so B1's new nets are not checked for
+  antennas.
+* The sign-off DRC drew 161 of B1's 187 windows over 17 draws and 139 of
+  B0's over 9, with no judged marker (`runs/b1-drc-windows.txt`,
+  `runs/b0-drc-windows.txt`). Each of the 15 windows that B1's changed
+  shapes touch was drawn at least once on B1; 26 windows were never drawn,
+  most of them over the macro column.
 * Gating the free-running core_clk registers (design review R9, about
   2.2 mW estimated) needs RTL changes and is untried.
 * The sign-off DRC deck drew 127 of the grade's 187 windows over seven
@@ -236,25 +276,31 @@ simulator), `make model` (the protocol models, outside CI), `make gds`
 `make lp-gds` (the low-power revision, into `build/frp_lp`; every flow
 stage also as `make lp-STAGE`), `make eco1-bench`, `make grade-bench`,
 `make lp-bench`, `make eco1-equivalence`, `make grade-equivalence` and
-`make lp-equivalence`, `make views` (the hand-off views of the four
-builds), `make check-views`, `make own-checks`, `make eco1-own-checks`,
+`make lp-equivalence`, `make check-views`, `make own-checks`, `make eco1-own-checks`,
 `make grade-own-checks` and `make lp-own-checks`, `make lp-lef-check`,
 `make lp-register-groups`, `make lp-gate-picture`, `make b0-gds` (base B0,
 into `build/frp_b0`; every flow stage also as `make b0-STAGE`),
 `make b0-own-checks`, `make b0-lef-check`, `make b0-spare-report` (the
 island table, distances and IDENT pairs) with `make
-b0-spare-report-selftest`, `make b0-spare-picture`, `make b0-trial` (the
+b0-spare-report-selftest`, `make b0-spare-picture`, `make b1-gds` (B1, the
+metal-only change on B0's final DEF, into `build/frp_b1`; its stages as
+`make b1-STAGE`), `make b1-changes-check`, `make b1-own-checks`,
+`make b1-spare-report`, `make b1-picture`, `make b1-lef-check`,
+`make b1-bench-selftest`, `make b1-metal-eco-selftest`, `make drc-seeds`
+and `make drc-windows` (more draws of the sign-off DRC and their
+windows), `make b0-trial` (the
 trial metal-only change on a copy of B0's routed layout, into
 `build/frp_b0_trial`) and `make b0-trial-signoff` (its sign-off on
 `signoff/frp_b0_trial.toml`), `make error-counter-bench` with its
 selftest, `make power-report` (power by unit and kind from a
 sign-off run), `make pin-table` (the pin table from release 1.1's layout),
 and `make signoff` (a rebuild from an empty build folder of release 1.0,
-ECO 1, the grade, the revision and base B0 to the GDS, then the sign-off
-command on `signoff/frp.toml`, `signoff/frp_eco1.toml`,
-`signoff/frp_1g25.toml`, `signoff/frp_lp.toml` and `signoff/frp_b0.toml`
-and the own checks on the five layouts; `SIGNOFF_FLAGS=--record` writes
-`runs/signoff.csv`). Build results go to `build/`.
+ECO 1, the grade, the revision, base B0 and B1 to the GDS, then the
+sign-off command on `signoff/frp.toml`, `signoff/frp_eco1.toml`,
+`signoff/frp_1g25.toml`, `signoff/frp_lp.toml`, `signoff/frp_b0.toml` and
+`signoff/frp_b1.toml` and the own checks on the six layouts;
+`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`). `make views` builds
+B1's hand-off views. Build results go to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed with their versions in `tools/README.rst`, where every command
@@ -266,12 +312,12 @@ It also needs the ASAP7 platform of the installed OpenROAD flow scripts
 
 The specification (`doc/specification.rst`, with the grade in its section
 "The 1.25 GHz Grade", the revision in "The Low-Power Revision" and the base
-in "Base B0"), the
+in "Base B0" and B1 in "Metal Change B1"), the
 interface (`doc/interface.rst`), the integration notes
 (`doc/integration.rst`), the design review (`doc/design_review.rst`), the
 protocol models (`doc/protocol_models.rst`), and the run records in
-`runs/`, of which `runs/release-1.0.rst` to `runs/release-1.4.rst` record
+`runs/`, of which `runs/release-1.0.rst` to `runs/release-1.5.rst` record
 the releases, `runs/eco-1.rst` the ECO, `runs/1g25-start.rst` to
 `runs/1g25-3.rst` and `runs/1g25-hold.rst` the grade's runs,
-`runs/lp-start.rst` to `runs/lp-5.rst` the revision's, and `runs/b0-1.rst`
-and `runs/b0-trial.rst` the base's.
+`runs/lp-start.rst` to `runs/lp-5.rst` the revision's, `runs/b0-1.rst`
+and `runs/b0-trial.rst` the base's, and `runs/b1-1.rst` B1's.
