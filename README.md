@@ -193,10 +193,10 @@ base with their checks, early sign-off on the four placed layouts, the
 equivalence proofs of the four placed netlists and of the ECO netlist, the
 error counter bench with its selftest, B1's bench on B0's RTL (which must
 fail), the check of B1's change list against its generator on B0's
-layout, and the metal-only stage's selftest. CI took 17 min 2 s with 36
-steps on a clean clone of commit 014b2f3, while the release rebuild shared
-the machine, against 13 min 19 s with 32 steps for release 1.4 on commit
-0fde881. `make signoff` took 1 h 40 min 11 s for the six builds.
+layout, and the metal-only stage's selftest. CI took 18 min 41 s with 36
+steps on a clean clone of commit da2c976 and 17 min 2 s on one of commit
+014b2f3, while the release rebuild shared the machine, against 13 min 19 s
+with 32 steps for release 1.4 on commit 0fde881. `make signoff` took 1 h 40 min 11 s for the six builds.
 `signoff/pending` holds no row: nothing fails.
 
 Flat timing across a hierarchy does not apply: `frp` is one flat level.
