@@ -26,7 +26,7 @@ CI_CHECKS    ?= lock,design,bench,coverage,mutants
 # names its settings file, which is exported to synthesis and to every
 # layout stage.
 RELEASE_BUILD  := build/frp
-LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp build/frp_b0
+LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp build/frp_b0 build/frp_c0
 GRADE_SETTINGS ?=
 
 ifneq ($(GRADE_SETTINGS),)
@@ -67,6 +67,7 @@ include tools/synth.mk
 -include flow/lp.mk
 -include flow/b0.mk
 -include flow/b1.mk
+-include flow/c0.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off

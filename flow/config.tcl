@@ -34,10 +34,11 @@ set cell_libraries  {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 # ---- Floorplan ---------------------------------------------------------------
 
 # Core frozen at RTL freeze, sized then for 56% utilization at a height of
-# 1.5 widths. The floorplan check holds a later netlist to the window.
-set core_width           104.166
-set core_height          156.060
-set utilization_window   {0.55 0.57}
+# 1.5 widths. The floorplan check holds a later netlist to the window. A
+# derivative in another outline sets all three from its settings file.
+set core_width           [setting FRP_CORE_WIDTH 104.166]
+set core_height          [setting FRP_CORE_HEIGHT 156.060]
+set utilization_window   [setting FRP_UTILIZATION_WINDOW {0.55 0.57}]
 set aspect_ratio         1.5
 set site_name            asap7sc7p5t
 set core_margin          2.16

@@ -77,7 +77,7 @@ check-floorplan-selftest: $(PLACE_DIR)/frp_placed.def
 	@if FRP_NETLIST=$(SELFTEST_DIR)/thinned_netlist.v FRP_CHECK_REPORT=$(SELFTEST_DIR)/check_thinned.rpt \
 	    $(PNR) scripts/check_floorplan.tcl > $(SELFTEST_DIR)/check_thinned.log 2>&1; then \
 	    echo "selftest: the check passed a netlist that fills too little of the core"; exit 1; fi
-	@grep -E "^utilization at floorplan +0\.[0-9]+ +0\.55 to 0\.57 +FAIL" $(SELFTEST_DIR)/check_thinned.rpt \
+	@grep -E "^utilization at floorplan +0\.[0-9]+ +0\.[0-9]+ to 0\.[0-9]+ +FAIL" $(SELFTEST_DIR)/check_thinned.rpt \
 	    || { echo "selftest: the check failed, but not on the utilization"; exit 1; }
 	@echo "check-floorplan-selftest: the thinned netlist was caught"
 

@@ -1,0 +1,67 @@
+# ==============================================================================
+# frp_c0.mk
+# Settings of C0, the compact derivative, by stage
+# ==============================================================================
+
+# C0 is release 1.5's function laid out anew as a base with spare cells in a
+# smaller outline with pins of its own. Each setting here replaces release
+# 1.0's value for this build alone; those that equal base B0's carry the run
+# that measured them there. The build exports them to synthesis and every
+# layout stage, and every stage is redone when this file changes.
+
+# ------------------------------------------------------------------------------
+# Constraints and synthesis
+# ------------------------------------------------------------------------------
+
+# core_clk period in ps, release 1.1's
+FRP_CORE_PERIOD := 888.9
+
+# Clock gates for enable groups of two registers or more, on ICGx2 cells
+# (runs lp-start, lp-1 and lp-2, as in releases 1.3 to 1.5)
+FRP_CLOCK_GATE_MIN_BITS := 2
+FRP_CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core of 96.282 x 146.610 um (1,783 sites by 543 rows), die 100.602 x
+# 150.930 um or 15,184 um2, at a height of 1.50 widths. The netlist, macros
+# and spares fill about 64.7% of it (design review, section "Compact
+# Derivative C0"). Pins are placed by interface (flow/pins.tcl).
+FRP_CORE_WIDTH := 96.282
+FRP_CORE_HEIGHT := 146.610
+FRP_UTILIZATION_WINDOW := 0.63 0.66
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# Spare islands as in base B0, with scan flops (SDFHx1), so that a spare flop
+# joins a chain by its own SI and SE. 42 islands and the lane islands fill 1%
+# of the core.
+FRP_SPARE_ISLANDS := 42
+FRP_SPARE_MIX := flop SDFHx1_ASAP7_75t_L 3 andor AO22x1_ASAP7_75t_R 4 nor NOR2x1_ASAP7_75t_R 3 \
+                 nand NAND2x1_ASAP7_75t_R 2 inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2 \
+                 xor XOR2x2_ASAP7_75t_R 1
+FRP_SPARE_LANE_MIX := flop SDFHx1_ASAP7_75t_L 2 andor AO22x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 \
+                      nand NAND2x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 1
+FRP_SPARE_TIE := TIELOx1_ASAP7_75t_R
+
+# The tie pairs of IDENT's version bits, set side by side and held
+FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Slew aim of 70 ps, so that insertion stays under 350 ps with the gates
+# (run lp-4)
+FRP_CTS_MAX_SLEW := 70
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains in clock-tree order (run lp-3)
+FRP_CHAIN_ORDER := tree
