@@ -1028,3 +1028,158 @@ buffer. The functional path is not lengthened in either form, since the
 SDFHx1's multiplexer is inside the cell. The next base should carry
 SDFHx1 spares with their SE on scan_en and SI tied, and keep the AO22
 count for logic.
+
+===========================================================================
+Compact Derivative C0
+===========================================================================
+
+C0 lays release 1.5's function out anew in a smaller outline, as a base
+with scan spare flops (specification, section "Compact Derivative C0").
+The area and routing plan below was written from base B0's stage
+databases before C0's first layout and reviewed, with B0's reports, the
+flow's scripts and the plan alone, for the area budget, the macro and
+channel plan and the routing demand beside the column. The outline and
+settings given here are those after the review's findings.
+
+Area Plan
+=========
+
+The outline is fixed at a core of 94.770 x 149.040 µm (1,755 sites by 552
+rows) and a die of 99.090 x 153.360 µm, 15,196 µm² against the slice's
+17,399 µm² (12.7% less), at a height of 1.55 widths. It is held in C0's
+settings file and checked by the floorplan check. B0's synthesized
+netlist and macros with C0's spares (138.9 µm², 1% of the smaller core)
+fill 64.4% of C0's core, against 56.1% of B0's.
+
+B0's standard-cell area grew from synthesis to its final layout as the
+following table gives (runs/b0-area-sources.txt, from
+scripts/area_sources.tcl). The growth is given in points of C0's core
+(14,124.5 µm²).
+
+===================================== ========= ======= =================================
+Source                                µm² in B0 Points  In C0's outline
+===================================== ========= ======= =================================
+Scan swap, DFFHQN to SDFH             1,094.7   7.75    unchanged, one flop per register
+Taps and end caps                     82.7      0.59    about 3% fewer end caps
+Repair buffers, placement and tree    319.8     2.26    shorter wires, about 10% fewer
+Resizing and remapping by repair      90.6      0.64    unchanged
+Synthesized logic removed by repair   -35.5     -0.25   unchanged
+Clock tree buffers, lane data delays  219.7     1.56    about 9% fewer on the smaller area
+Hold buffers (shift only 2.4)         44.8      0.32    unchanged, set by the macros' hold
+Port and scan-out buffers             36.7      0.26    unchanged
+Tie cell copies                       23.6      0.17    unchanged
+Spares and their ties                 161.5     1.14    138.9 µm², 1% of C0's core
+===================================== ========= ======= =================================
+
+B0 stood at 61.9% of its core once the flops carried scan, without the
+spares, and at 67.7% in its final layout. The same netlist stands at
+71.2% of C0's core after the scan swap and at about 77% after routing. The
+shorter outline removes only the wire-driven part of the growth, about
+60 µm² or 0.4 points, because the scan swap and the sizing of the logic
+do not depend on the outline. The placement stage's density rule gives
+about 0.79 of the free rows to the cells, against 0.65 in B0 (target
+0.66), and timing-driven repair added 4.3% of area during B0's global
+placement, so C0's density target keeps 0.03 above the fill.
+
+Macro and Channel Plan
+======================
+
+The column of four banks keeps its height of 137.28 µm and its place in
+the data flow: lanes, aligner, VC tracker and completion queue west of
+it, reader, decoder and filters east, the trace packer at the east pins.
+It leaves 6.48 µm of rows below it and 5.28 µm above it, against 8.64 and
+10.14 µm in B0. The column's west edge follows the split of cell area
+(west share 0.227 of the free width) and lies about 20.6 µm from the
+core's west edge, against 22.7 µm. The hold channels of 4.32 µm at both
+pin edges and the macro halos stay as in B0, so each macro input keeps
+room for its hold buffers. The lane regions (8.97 x 24.03 µm in B0) keep
+their size and density of 0.55.
+
+Routing Demand
+==============
+
+B0's global route was repeated on its clock tree database
+(runs/b0-route-demand.txt, from scripts/route_demand.tcl). 584 nets cross
+the column with pins on both sides: 55 write data nets, 71 read data
+nets, 14 write and 10 read address nets (7 bits each), 9 bank enable
+nets (8 bits), 75 clock nets and 350 other nets. Over the column M4 is
+41.5% used and M6 27.8%, and no gcell of B0 was over its tracks after
+rerouting. Scaled to a core of C0's area with the same wires in every
+strip, no strip exceeds its tracks, but the rows above and below the
+column, where the wires that go round its ends run, would fill M4 to 94%
+and M6 to 87% at a height of 1.50 widths, with 9.33 µm of such rows. The
+core therefore keeps 149.04 µm of height and 11.76 µm of end rows.
+
+Judged at placement and global route, C0 must show no overflow and
+setup at SS within about 5% of the period (44 ps) before detailed
+routing starts.
+
+The review's findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - At a height of 1.50 widths (core 96.282 x 146.610 µm) the column
+       leaves 4.32 µm of rows below it and 5.01 µm above, against
+       18.78 µm in B0, so the wires round its ends would be packed about
+       twice as densely: 505 of 957 M4 gcells and 417 of 928 M6 gcells in
+       those rows over their tracks with B0's wires. B0's first global
+       route pass also overflowed before rerouting cleared it.
+     - high
+     - The core keeps 149.04 µm of height (94.770 µm wide, 1.55 widths),
+       with 11.76 µm of end rows, the most that the die area of
+       15,200 µm² allows at about 1.5 widths. Keeping B0's height
+       (90.450 x 156.060 µm) would have made the die 1.69 widths tall.
+     - First layout of C0: global route overflow and congestion.
+   * - A2
+     - The placement stage's density rule gives 0.80 for C0, not the
+       plan's 0.77, which was the utilization after routing. In B0,
+       timing-driven repair raised the least density that the placer
+       could reach (0.666) above its target of 0.66.
+     - high
+     - The density margin is a setting, 0.03 in C0's settings file.
+     - First layout of C0: the placement density line of the placement
+       log.
+   * - A3
+     - The static drop margin shrinks: B0 drops 1.69% against 2.0%, and
+       C0 carries the same power on a smaller grid with the same strap
+       pitches, about 1.95% by scaling.
+     - medium
+     - None before the layout. If the drop exceeds 2.0%, the M8 and M9
+       straps, which carry power only, go to half their pitch.
+     - Sign-off IR check on C0.
+   * - A4
+     - The column's west edge rounds to the next macro pitch for B0's west
+       share of 0.2273, so the strips of the first estimate were off by
+       0.43 µm.
+     - low
+     - The plan gives the edge as about 20.6 µm. The floorplan report of
+       C0 gives the placed value.
+     - C0's floorplan report.
+   * - A5
+     - B0's mix keeps two AO22 and one inverter in each island as scan
+       multiplexers of its DFFHQN spares. With SDFHx1 spares they are
+       idle: 19.0 µm² over 42 islands, and only 134 spare flops.
+     - low
+     - Two AO22, one inverter and three SDFHx1 in each island, 48
+       islands: 152 spare flops and 138.9 µm² (0.98%). ECO 1's change
+       made from such spares (8 flops, 8 NOR2, 8 AO22) still takes four
+       islands.
+     - Floorplan check, utilization of spare cells.
+   * - A6
+     - Several figures of the first plan were wrong: 64.7% for 64.5%, the
+       placement repair of 293.4 µm² at the placement stage for 299.1 µm²
+       at final, the clock tree stage's repair (20.7 µm²) and the logic
+       removed by repair (-35.5 µm²) left out, 6% fewer end caps for 3%,
+       the scan swap figure with spares against one without, B0's
+       placement density of 0.68 for 0.66, and nets counted as bits.
+     - low
+     - Corrected in the plan above.
+     - runs/b0-area-sources.txt, runs/b0-route-demand.txt.

@@ -39,7 +39,7 @@ set cell_libraries  {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set core_width           [setting FRP_CORE_WIDTH 104.166]
 set core_height          [setting FRP_CORE_HEIGHT 156.060]
 set utilization_window   [setting FRP_UTILIZATION_WINDOW {0.55 0.57}]
-set aspect_ratio         1.5
+set aspect_ratio         [setting FRP_ASPECT_RATIO 1.5]
 set site_name            asap7sc7p5t
 set core_margin          2.16
 
@@ -111,7 +111,7 @@ set reset_flop_patterns  {*$_SDFF* *reset_sync.stage2_q*}
 
 # ---- Placement ---------------------------------------------------------------
 
-set density_margin       0.01
+set density_margin       [setting FRP_DENSITY_MARGIN 0.01]
 set port_buffer          BUFx4_ASAP7_75t_L
 set lane_region_density  0.55
 set lane_region_margin   2.16

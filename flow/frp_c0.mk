@@ -25,24 +25,33 @@ FRP_CLOCK_GATE_CELL := ICGx2_ASAP7_75t_L
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 96.282 x 146.610 um (1,783 sites by 543 rows), die 100.602 x
-# 150.930 um or 15,184 um2, at a height of 1.50 widths. The netlist, macros
-# and spares fill about 64.7% of it (design review, section "Compact
-# Derivative C0"). Pins are placed by interface (flow/pins.tcl).
-FRP_CORE_WIDTH := 96.282
-FRP_CORE_HEIGHT := 146.610
+# Core of 94.770 x 149.040 um (1,755 sites by 552 rows), die 99.090 x
+# 153.360 um or 15,196 um2, at a height of 1.55 widths. The core keeps 149 um
+# of height, so that 11.76 um of rows stay above and below the macro column
+# for the wires round its ends. The netlist, macros and spares fill about
+# 64.4% of it (design review, section "Compact Derivative C0"). Pins are
+# placed by interface (flow/pins.tcl).
+FRP_CORE_WIDTH := 94.770
+FRP_CORE_HEIGHT := 149.040
+FRP_ASPECT_RATIO := 1.55
 FRP_UTILIZATION_WINDOW := 0.63 0.66
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
+# The cells fill about 0.79 of the free rows once the flops carry scan, and
+# timing-driven repair adds about 4% during global placement, so the
+# density target keeps 0.03 above the fill.
+FRP_DENSITY_MARGIN := 0.03
+
 # Spare islands as in base B0, with scan flops (SDFHx1), so that a spare flop
-# joins a chain by its own SI and SE. 42 islands and the lane islands fill 1%
-# of the core.
-FRP_SPARE_ISLANDS := 42
-FRP_SPARE_MIX := flop SDFHx1_ASAP7_75t_L 3 andor AO22x1_ASAP7_75t_R 4 nor NOR2x1_ASAP7_75t_R 3 \
-                 nand NAND2x1_ASAP7_75t_R 2 inv INVx2_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 2 \
+# joins a chain by its own SI and SE. Each island then needs two AO22 and
+# one inverter fewer than B0's, and 48 islands with the lane islands fill
+# 1% of the core.
+FRP_SPARE_ISLANDS := 48
+FRP_SPARE_MIX := flop SDFHx1_ASAP7_75t_L 3 andor AO22x1_ASAP7_75t_R 2 nor NOR2x1_ASAP7_75t_R 3 \
+                 nand NAND2x1_ASAP7_75t_R 2 inv INVx2_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 2 \
                  xor XOR2x2_ASAP7_75t_R 1
 FRP_SPARE_LANE_MIX := flop SDFHx1_ASAP7_75t_L 2 andor AO22x1_ASAP7_75t_R 1 nor NOR2x1_ASAP7_75t_R 1 \
                       nand NAND2x1_ASAP7_75t_R 1 inv INVx2_ASAP7_75t_R 1 buf BUFx2_ASAP7_75t_R 1

@@ -534,6 +534,83 @@ drc-windows-selftest:
 	@echo "drc-windows-selftest: the draw of another layout was refused"
 
 # ------------------------------------------------------------------------------
+# Area by source and routing demand at the macro column
+# ------------------------------------------------------------------------------
+
+# Reports on a finished layout for the plan of a derivative, not pass or fail
+# checks. Each stage database is read in a session of its own, in flow order,
+# and a last session adds the stages up. Growth is also given in points of
+# the core named by the settings file AREA_TARGET.
+AREA_BUILD   ?= build/frp_b0
+AREA_TARGET  ?= flow/frp_c0.mk
+AREA_WORK    ?= $(CHECK_DIR)/area_sources
+AREA_REPORT  ?= runs/b0-area-sources.txt
+ROUTE_REPORT ?= runs/b0-route-demand.txt
+AREA_STAGES  := floorplan place cts route eco final
+AREA_COPY    := $(SELFTEST_CHECK)/area_sources
+area_core     = $(strip $(shell sed -n 's/^FRP_CORE_WIDTH *:= *//p' $(AREA_TARGET)) \
+                        $(shell sed -n 's/^FRP_CORE_HEIGHT *:= *//p' $(AREA_TARGET)))
+
+# $(call area_run,STAGE,FOLDER,REPORT)
+area_run = FRP_AREA_BUILD=$(AREA_BUILD) FRP_AREA_STAGE=$(1) FRP_AREA_DIR=$(2) FRP_AREA_REPORT=$(3) \
+           FRP_AREA_TARGET_CORE="$(area_core)" $(PNR) scripts/area_sources.tcl > $(2)/$(1).log 2>&1
+route_run = FRP_ROUTE_BUILD=$(AREA_BUILD) FRP_ROUTE_REPORT=$(1) FRP_ROUTE_TARGET_CORE="$(area_core)" \
+            $(PNR) scripts/route_demand.tcl > $(2) 2>&1
+
+.PHONY: area-sources area-sources-selftest route-demand route-demand-selftest
+
+area-sources:
+	@[ -n "$(word 2,$(area_core))" ] || { echo "area-sources: no core size in $(AREA_TARGET)"; exit 1; }
+	@mkdir -p $(AREA_WORK) $(dir $(AREA_REPORT))
+	@rm -f $(AREA_WORK)/*.cells $(AREA_WORK)/*.sums
+	@for stage in $(AREA_STAGES) report; do \
+	    $(call area_run,$$stage,$(AREA_WORK),$(AREA_REPORT)) \
+	        || { echo "area-sources: $$stage failed (see $(AREA_WORK)/$$stage.log)"; exit 1; }; \
+	done
+	@cat $(AREA_REPORT)
+
+# A floorplan report with 1 um2 more of synthesized cells must be refused,
+# and so must the stage sums of area-sources with 1 um2 more of hold buffers
+# in the clock tree stage.
+area-sources-selftest:
+	@[ -f $(AREA_WORK)/final.sums ] || { echo "area-sources-selftest: run make area-sources first"; exit 1; }
+	@rm -rf $(AREA_COPY); mkdir -p $(AREA_COPY)
+	awk '$$1 == "cell_area" { $$2 = $$2 + 1 } { print }' $(AREA_BUILD)/floorplan/floorplan.rpt > $(AREA_COPY)/floorplan.rpt
+	@if FRP_AREA_FLOORPLAN_REPORT=$(AREA_COPY)/floorplan.rpt \
+	    $(call area_run,floorplan,$(AREA_COPY),$(AREA_COPY)/report.txt); then \
+	    echo "area-sources-selftest: a floorplan report 1 um2 over the netlist was taken"; exit 1; fi
+	@grep -q "the floorplan report gives" $(AREA_COPY)/floorplan.log \
+	    || { echo "area-sources-selftest: the floorplan stage failed, but not on the synthesis area"; exit 1; }
+	@echo "area-sources-selftest: the floorplan report 1 um2 over the netlist was refused"
+	cp $(AREA_WORK)/*.sums $(AREA_COPY)/
+	awk '$$1 == "hold" { $$2 = $$2 + 1 } { print }' $(AREA_WORK)/cts.sums > $(AREA_COPY)/cts.sums
+	@if $(call area_run,report,$(AREA_COPY),$(AREA_COPY)/report.txt); then \
+	    echo "area-sources-selftest: stage sums 1 um2 off were added up"; exit 1; fi
+	@grep -q "the rows of stage cts miss its measured area by 1.000 um2" $(AREA_COPY)/report.log \
+	    || { echo "area-sources-selftest: the report failed, but not on the clock tree stage"; exit 1; }
+	@echo "area-sources-selftest: the clock tree stage 1 um2 off its measured area was refused"
+
+route-demand:
+	@[ -n "$(word 2,$(area_core))" ] || { echo "route-demand: no core size in $(AREA_TARGET)"; exit 1; }
+	@mkdir -p $(AREA_WORK) $(dir $(ROUTE_REPORT))
+	@$(call route_run,$(ROUTE_REPORT),$(AREA_WORK)/route_demand.log) \
+	    || { echo "route-demand: failed (see $(AREA_WORK)/route_demand.log)"; exit 1; }
+	@cat $(ROUTE_REPORT)
+
+# A floorplan report with the column one macro step east of the macros must
+# be refused.
+route-demand-selftest:
+	@mkdir -p $(AREA_COPY)
+	awk '$$1 == "column_x" { $$2 = $$2 + 0.432 } { print }' $(AREA_BUILD)/floorplan/floorplan.rpt \
+	    > $(AREA_COPY)/moved_column.rpt
+	@if FRP_ROUTE_FLOORPLAN_REPORT=$(AREA_COPY)/moved_column.rpt \
+	    $(call route_run,$(AREA_COPY)/route_demand.txt,$(AREA_COPY)/route_demand.log); then \
+	    echo "route-demand-selftest: a column away from the macros was taken"; exit 1; fi
+	@grep -q "the column rule gives" $(AREA_COPY)/route_demand.log \
+	    || { echo "route-demand-selftest: the report failed, but not on the column"; exit 1; }
+	@echo "route-demand-selftest: the column one step east of the macros was refused"
+
+# ------------------------------------------------------------------------------
 # Spares of a metal-only change
 # ------------------------------------------------------------------------------
 
