@@ -68,6 +68,7 @@ include tools/synth.mk
 -include flow/b0.mk
 -include flow/b1.mk
 -include flow/c0.mk
+-include flow/c0_trial.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
@@ -82,7 +83,8 @@ early: $(BUILD)/place/frp_placed.def
 
 # The flow runs through global placement, and the placed netlist is then
 # proved equal to the RTL. Base B0 alone is laid out to GDS, for the check
-# of B1's change list against its generator. .ci/run calls each step in turn.
+# of B1's change list against its generator and for the selftest of the GDS
+# layer comparison. .ci/run calls each step in turn.
 CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             check-floorplan check-floorplan-selftest early equivalence \
             eco1-ci-signoff eco1-equivalence \
@@ -91,7 +93,8 @@ CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             lp-ci-signoff lp-place lp-place-gate lp-check-floorplan lp-early lp-equivalence \
             error-counter-bench error-counter-bench-selftest \
             b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence \
-            b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest
+            b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest \
+            layer-diff-selftest
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -146,6 +149,7 @@ signoff:
 	$(MAKE) b1-spare-report || status=1; \
 	$(MAKE) b1-bench-selftest || status=1; \
 	$(MAKE) b1-metal-eco-selftest || status=1; \
+	$(MAKE) layer-diff-selftest || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -78,6 +78,10 @@ B1_INPUTS := $(B0_BUILD)/final/frp.def $(B0_BUILD)/final/frp.v $(B0_BUILD)/final
              $(B0_BUILD)/cts/scan_chains.txt $(B1_CHANGES) scripts/b1_changes.py scripts/power_breakdown.py \
              scripts/layer_diff.py tools/pnr.mk flow/config.tcl flow/metal_eco.tcl flow/finish.tcl
 
+# make layer-diff-selftest runs the comparison with the same held layers.
+B1_HELD_LAYERS := --held below:M1 --held M1,M8,M9 \
+                  --held SDT,SLVT,LVT,SRAMDRC,BOUNDARY,TEXT,SRAMVT,P_SUB,235/0
+
 $(B1_BUILD)/inputs.sha256: $(B1_INPUTS) FORCE
 	$(call stamp,$@,$(B1_INPUTS),$(PNR) $(PYTHON_EXE) $(LIBERTY))
 
@@ -96,8 +100,7 @@ $(B1_FINAL)/frp.gds: $(B1_BUILD)/inputs.sha256
 	    $(PNR) flow/finish.tcl > $(B1_METAL)/finish.log 2>&1 || { tail -20 $(B1_METAL)/finish.log; exit 1; }
 	cp $(B1_METAL)/frp_metal.spef $(B1_FINAL)/frp.spef
 	cp $(B1_METAL)/frp_metal.spef $(B1_BUILD)/eco/frp_eco.spef
-	$(PYTHON_EXE) scripts/layer_diff.py $(B0_BUILD)/final/frp.gds $@ --layer-map $(LAYER_MAP) \
-	    --held below:M1 --held M1,M8,M9 --held SDT,SLVT,LVT,SRAMDRC,BOUNDARY,TEXT,SRAMVT,P_SUB,235/0 \
+	$(PYTHON_EXE) scripts/layer_diff.py $(B0_BUILD)/final/frp.gds $@ --layer-map $(LAYER_MAP) $(B1_HELD_LAYERS) \
 	    > $(B1_BUILD)/reports/layer_diff.txt || { rm -f $@; cat $(B1_BUILD)/reports/layer_diff.txt; exit 1; }
 	@tail -3 $(B1_BUILD)/reports/layer_diff.txt
 

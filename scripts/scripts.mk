@@ -794,3 +794,57 @@ spare-picture: $(FINAL_DIR)/frp.gds
 	    > $(FINAL_DIR)/spare_picture.log 2>&1 || true
 	@tail -1 $(FINAL_DIR)/spare_picture.log
 	@[ -s $(SPARE_PICTURE) ] && tail -1 $(FINAL_DIR)/spare_picture.log | grep -q '^picture with'
+
+# ------------------------------------------------------------------------------
+# GDS layer comparison
+# ------------------------------------------------------------------------------
+
+# Base B0's final GDS is compared with itself and with three faulty copies,
+# under B1's held layers. The rule that asks B0's own make for that GDS is in
+# b0.mk, which is read after this file, so its path is spelled out here.
+LAYER_DIFF_BASE  ?= build/frp_b0/final/frp.gds
+LAYER_DIFF_DIR   := $(CHECK_DIR)/layer_diff_selftest
+LAYER_DIFF_CASES := same m1 m8 both
+
+# The M1 rectangle lies between the rails of a filler cell at x 66.15 um,
+# y 80.01 um. The generator refuses it if any M1 shape, a pin or rail of a
+# cell among them, lies within 0.036 um. The M8 shape moved is the southmost
+# power strap.
+LAYER_DIFF_M1    ?= M1:66.150,80.010,66.168,80.100
+LAYER_DIFF_M8    ?= M8:0.4,0
+layer_diff_fault  = $(PYTHON_EXE) scripts/gds_fault.py $(LAYER_DIFF_BASE) $(LAYER_DIFF_DIR)/$(1).gds \
+                    --layer-map $(LAYER_MAP) $(2) --changed $(LAYER_DIFF_DIR)/$(1).layers \
+                    > $(LAYER_DIFF_DIR)/$(1).log 2>&1 || { cat $(LAYER_DIFF_DIR)/$(1).log; exit 1; }
+
+.PHONY: layer-diff-selftest
+
+# The four comparisons run side by side, on two threads each.
+layer-diff-selftest: $(LAYER_DIFF_BASE) scripts/layer_diff.py scripts/gds_fault.py
+	@rm -rf $(LAYER_DIFF_DIR)
+	@mkdir -p $(LAYER_DIFF_DIR)
+	@$(call layer_diff_fault,m1,--add $(LAYER_DIFF_M1))
+	@$(call layer_diff_fault,m8,--move $(LAYER_DIFF_M8))
+	@$(call layer_diff_fault,both,--add $(LAYER_DIFF_M1) --move $(LAYER_DIFF_M8))
+	@grep -h '^gds_fault: \(added\|moved\)' $(LAYER_DIFF_DIR)/both.log
+	@ln -s $(abspath $(LAYER_DIFF_BASE)) $(LAYER_DIFF_DIR)/same.gds
+	@echo none > $(LAYER_DIFF_DIR)/same.layers
+	@for copy in $(LAYER_DIFF_CASES); do \
+	    { $(PYTHON_EXE) scripts/layer_diff.py $(LAYER_DIFF_BASE) $(LAYER_DIFF_DIR)/$$copy.gds \
+	          --layer-map $(LAYER_MAP) $(B1_HELD_LAYERS) --threads 2 \
+	          > $(LAYER_DIFF_DIR)/$$copy.txt 2>&1; echo $$? > $(LAYER_DIFF_DIR)/$$copy.status; } & \
+	done; wait
+	@failed=0; \
+	for copy in $(LAYER_DIFF_CASES); do \
+	    report=$(LAYER_DIFF_DIR)/$$copy.txt; \
+	    status=$$(cat $(LAYER_DIFF_DIR)/$$copy.status); \
+	    layers=$$(cat $(LAYER_DIFF_DIR)/$$copy.layers); \
+	    if [ $$copy = same ]; then expected=0; verdict=PASS; else expected=1; verdict=FAIL; fi; \
+	    if [ "$$status" = $$expected ] && grep -qxF "changed layers: $$layers" $$report \
+	        && grep -qxF "held layers changed: $$layers" $$report && grep -qxF "layer_diff: $$verdict" $$report; then \
+	        echo "layer-diff-selftest: $$copy: exit $$status, $$verdict, held layers changed: $$layers"; \
+	    else \
+	        echo "layer-diff-selftest: $$copy: exit $$status, not $$expected with held layers changed: $$layers (see $$report)"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ]
