@@ -60,6 +60,7 @@ release-1.4  8489f75       release bars        77.0              not recorded   
 b1-1a        4c17225       full sign-off       74.5              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 b1-1b        37c867b       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 release-1.5  bd0c22c       release bars        76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+c0-1         43ea09a       full sign-off       77.8              not recorded     0                    7.9      0               0        11,011 (78%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -135,6 +136,12 @@ built from B0's final DEF with the change list of its commit and the flow
 in the working tree: the first with the flag's read gate on the critical
 input of count_value[1] and on chain 14, the second, release 1.5's layout,
 after the review. Their DRC column is the router's violations.
+
+Run c0-1 is C0's first layout in the compact outline (core 94.770 by
+149.040 µm), with the settings of commit 43ea09a. Its overflow is that of
+the routing stage's global route, its DRC column the router's violations,
+and its area the sign-off command's cell area with the macros over C0's
+core.
 
 2. Pictures
 -----------
