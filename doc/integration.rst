@@ -476,3 +476,30 @@ the result with B0's base layers, pins, pin order, outline and the grid
 layers frozen (signoff/frp_b1.toml), and its equivalence checks proved the
 layout's netlist equal to the resynthesis of B0's sources with B1's RTL
 patch. `make b1-gds` repeats the whole procedure.
+
+===========================================================================
+Compact Derivative C0
+===========================================================================
+
+C0 (release 1.6) has release 1.5's function, IDENT
+64'h4652_5000_0006_1600 and every target of B1, in a smaller outline
+with pins of its own. It is not a drop-in replacement for releases 1.0
+to 1.5: the die, the pin places and the LEF differ, and a top that
+placed the slice must place C0 anew. The die is 99.090 × 153.360 µm
+(15,196 µm²) and the core 94.770 × 149.040 µm. The pins keep the slice's
+edges and layers (section "Pins and Floorplan"), with the four lane
+groups 25.92 µm apart about the middle of the west edge. The exact place
+of every pin is in C0's LEF, which ``make c0-views`` writes with the other
+hand-off views into build/frp_c0/views, and ``make c0-pin-table`` lists
+every pin's layer and rectangle from the final layout. VDD and VSS are
+the block's M9 straps, as in the slice.
+
+C0 is a new base. Its spares stand in 48 islands over the core and one in
+each lane region, 700 cells with 700 tie cells, 138.9 µm² in all: 152
+SDFHx1 scan flops, 100 AO22x1, 148 NOR2x1, 100 NAND2x1, 52 INVx2, 100
+BUFx2 and 48 XOR2x2. A metal-only change is made on C0's final DEF as on
+base B0 (section "Base B0"), except that a spare flop joins a scan chain
+by its own pins: its SE moves from its tie net to a scan_en net, its SI to
+the QN net of the stage before it, and the stage after it takes its SI
+from the spare's QN. IDENT's metal part is raised by moving its bits to
+their opposite tie cells.

@@ -320,7 +320,8 @@ and the low-power revision, so software cannot tell those builds apart.
 From base B0 (release 1.4) on, bits 15:8 of IDENT name the base and bits
 7:0 the metal change made on it. Base B0 reads 64'h4652_5000_0006_1400,
 and B1 (release 1.5), its first metal change, reads
-64'h4652_5000_0006_1401.
+64'h4652_5000_0006_1401. C0 (release 1.6), a new base in a smaller
+outline, reads 64'h4652_5000_0006_1600.
 
 .. list-table::
    :header-rows: 1
@@ -337,12 +338,12 @@ and B1 (release 1.5), its first metal change, reads
      - constant
      - [63:32] 32'h4652_5000, [23:16] FILTER_COUNT, [15:8] base, [7:0] metal
        change (16'h0100 up to release 1.3, 16'h1400 in base B0, 16'h1401
-       in B1)
+       in B1, 16'h1600 in C0)
    * - 0x001
      - STATUS
      - RO
      - 0
-     - [0] aligned, [1] lost (B1 on, 0 before)
+     - [0] aligned, [1] lost (B1 and C0, 0 before B1)
    * - 0x002
      - TRACE_DROPS
      - RO

@@ -1492,7 +1492,8 @@ Bits         Field       Value
 63:32        name        32'h4652_5000
 23:16        filters     FILTER_COUNT
 15:8         base        8'h14 in base B0 (release 1.4)
-7:0          metal       8'h00 in base B0, one more with each metal change
+15:8         base        8'h16 in C0 (release 1.6), a new base
+7:0          metal       8'h00 in a base, one more with each metal change
 ============ =========== =====================================================
 
 Releases 1.0 to 1.3 predate the split and read 16'h0100 in bits 15:0.
@@ -1626,3 +1627,95 @@ on scan_en is the flop's scan multiplexer, and the flop joins core_clk
 chain 16, which goes from 861 to 862 stages. Bit 0 of
 IDENT's metal part moves its read pins from
 u_config.u_ident.gen_bit[0].u_low to .u_high.
+
+===========================================================================
+Compact Derivative C0
+===========================================================================
+
+C0 is release 1.5's function laid out anew in a smaller outline, as a new
+base with scan spare flops, and is release 1.6. The slice is placed four
+times in each chip, so the outline's area counts four times. C0 has ECO 1's
+held trigger pulses and B1's loss flag in STATUS bit 1 (section "Metal
+Change B1"), built by synthesis from the RTL, and every target of this
+specification as B1 has them, with the power goal of 48.2 mW and a die of
+at most 15,200 µm². Its outline, pins and LEF are its own, so C0 is not a
+drop-in replacement for releases 1.0 to 1.5. It is built from B1's patched
+sources with C0's own patch in a build of its own (build/frp_c0, settings
+in flow/frp_c0.mk).
+
+Outline and Pins
+================
+
+The outline is fixed in C0's settings file, as the following table gives.
+
+============================== ==========================================
+Figure                         C0
+============================== ==========================================
+Die                            99.090 × 153.360 µm, 15,196 µm²
+Core                           94.770 × 149.040 µm (1,755 sites, 552 rows)
+Height over width              1.55 (die), 1.57 (core)
+Synthesized cells and macros   63.5% of the core, 64.4% with the spares
+Floorplan check window         63% to 66%
+============================== ==========================================
+
+The core is 12.7% smaller than the slice's and keeps 149 µm of height, so
+that 6.48 µm of rows stay below the macro column and 5.28 µm above it for
+the wires that pass its ends (design review, section "Compact Derivative
+C0"). The pins are placed by interface with the slice's rules: the lanes
+on the west edge in lane order, lane 0 at the south, each lane's clock pin
+centred among its 32 data pins with rx_validN beside it, trace out and
+trigger out on the east edge, timestamp in on the north edge, and
+core_clk, the resets and the scan ports on the south edge. The pin places
+stand in C0's LEF, which the hand-off views give (build/frp_c0/views).
+
+The floorplan keeps the slice's data flow from west to east: lane regions
+at the west pins, the aligner, VC tracker and completion queue, the column
+of eight macros with its 4.32 µm hold channels, then the reader, decoder
+and filters, with the trace packer at the east pins.
+
+Identification
+==============
+
+IDENT reads 64'h4652_5000_0006_1600. Its base part (bits 15:8) is 8'h16
+and its metal part (bits 7:0) is 8'h00, each bit on its own tie pair as
+in base B0 (section "Base B0"), so that a metal change on C0 raises the
+metal part as on B0. The following table gives every version so far.
+
+========= ============== =================================================
+Release   Build          IDENT bits 15:0
+========= ============== =================================================
+1.0–1.3   slice, grade,  16'h0100
+          revision
+1.4       base B0        16'h1400
+1.5       B1             16'h1401
+1.6       C0             16'h1600
+========= ============== =================================================
+
+Spare Cells
+===========
+
+C0's spare flops are scan flops (SDFHx1), so a spare flop joins a chain by
+its own SI and SE, with no spare multiplexer or inverter. Each island
+therefore holds two AO22 and one inverter fewer than B0's, as the
+following table gives. 48 islands stand at k-means centres of the
+registers and one in each lane region, 138.9 µm² or 1.0% of the core,
+with every spare's inputs on a tie cell of its own, off the chains and the
+clock trees until a change uses it.
+
+============== ============ ===== ===== ===========================================
+Kind           Cell         Core  Lane  Use in a metal change
+============== ============ ===== ===== ===========================================
+Flop           SDFHx1 L     3     2     register with scan
+AND-OR         AO22x1 R     2     1     OR2 or AND-OR
+NOR2           NOR2x1 R     3     1     reset gate, NOR and OR with an inverter
+NAND2          NAND2x1 R    2     1     NAND, AND with an inverter
+Inverter       INVx2 R      1     1     inverter
+Buffer         BUFx2 R      2     1     buffer for a long net
+XOR2           XOR2x2 R     1     0     compare and parity
+============== ============ ===== ===== ===========================================
+
+A spare flop that joins a chain takes its SE from the scan_en net, its SI
+from the QN of the stage before it, and gives its QN to the SI of the
+stage after it, with the chain's listing and the scan shift test following
+the change. ECO 1's change made from such spares (8 flops, 8 NOR2 and 8
+AO22) takes four islands.
