@@ -94,7 +94,9 @@ CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
             error-counter-bench error-counter-bench-selftest \
             b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence \
             b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest \
-            layer-diff-selftest
+            layer-diff-selftest \
+            c0-ci-signoff c0-place c0-place-gate c0-check-floorplan c0-check-floorplan-selftest \
+            c0-early c0-equivalence
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)

@@ -183,6 +183,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="flat layout netlist of the same synthesis")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of every master in the netlist")
     parser.add_argument("--expect", type=int, required=True, help="register count of the reference build")
+    parser.add_argument("--reference", default="the reference build",
+                        help="what the expected count is, as the report names it")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -198,15 +200,19 @@ def main():
                 fail(f"register {fields[0]} is {fields[1]}, not kept")
             records.append(fields)
     if len(records) != args.expect:
-        fail(f"{len(records)} registers, where the reference build has {args.expect}")
+        fail(f"{len(records)} registers, where {args.reference} has {args.expect}")
 
     inputs, cells = read_netlist(args.netlist)
     tracer = Tracer(inputs, cells, read_directions(args.lef))
 
     # ---- Registers of the netlist against the record ----
 
+    # Spare flops of a base are left out. They hold every pin on their own
+    # tie net until a metal-only change uses them, and synthesis never saw them.
     recorded = {fields[2] for fields in records}
-    clocked = {name for name, (master, pins) in cells.items() if "CLK" in pins and not GATE.match(master)}
+    spares = {name for name, (master, pins) in cells.items() if "CLK" in pins and name.startswith("spare_")}
+    clocked = {name for name, (master, pins) in cells.items()
+               if "CLK" in pins and not GATE.match(master) and name not in spares}
     missing = sorted(recorded - clocked)
     if missing:
         fail(f"{len(missing)} recorded registers are no clocked cell of the netlist, {missing[0]} first")
@@ -261,11 +267,13 @@ def main():
              f"and {args.netlist} (SHA-256 {digest(args.netlist)})"]
     lines.append("# Registers by clock gate, and by the clock port that the clock pin traces to through buffers, "
                  "gates and the clock muxes' functional input")
-    lines.append(f"# {len(records)} registers, as many as the reference build: "
+    lines.append(f"# {len(records)} registers, as many as {args.reference}: "
                  + ", ".join(f"{kinds[kind]} {kind}" for kind in ("inferred gate", "RTL gate", "free-running")))
     lines.append(f"# {len({key[1] for key in groups if key[0] == 'inferred gate'})} inferred gates and "
                  f"{len({key[1] for key in groups if key[0] == 'RTL gate'})} RTL gates with registers behind them "
                  "(the buffer banks' gates clock the macros alone)")
+    if spares:
+        lines.append(f"# {len(spares)} spare flops (cells spare_*) not counted as registers")
     lines.append("# clock ports: " + ", ".join(f"{clock} {count}" for clock, count in sorted(ports.items())))
     for lane, counts in sorted(lanes.items()):
         lines.append(f"# {lane}: " + ", ".join(f"{count} on {clock}" for clock, count in sorted(counts.items())))
