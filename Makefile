@@ -114,22 +114,24 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision, base B0
-# and B1 are rebuilt from the committed files to GDS, then the sign-off
-# command runs on the six configurations and the project's own checks on
-# the six layouts, the hand-off views and their check among them. The
-# result fails if any of them fails. The trial metal-only change on base B0
-# runs from make b0-trial-signoff.
+# Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision, base B0,
+# B1 and C0 are rebuilt from the committed files to GDS, then the sign-off
+# command runs on the seven configurations and the project's own checks on
+# the seven layouts, the hand-off views and their check among them. The
+# result fails if any of them fails. The trial metal-only changes on base
+# B0 and on C0 run from make b0-trial-signoff and make c0-trial-signoff.
 # The own clock reports read each configuration's sign-off extraction.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 signoff:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD)
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
+	    $(C0_BUILD) $(C0T_BUILD)
 	$(MAKE) gds
 	$(MAKE) eco1-gds eco1-synth
 	$(MAKE) grade-gds
 	$(MAKE) lp-gds
 	$(MAKE) b0-gds
 	$(MAKE) b1-gds b1-synth
+	$(MAKE) c0-gds
 	status=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/frp-eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -137,6 +139,7 @@ signoff:
 	signoff run $(LP_SIGNOFF) --out $(SIGNOFF_OUT)/$(LP_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(B0_SIGNOFF) --out $(SIGNOFF_OUT)/$(B0_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(B1_SIGNOFF) --out $(SIGNOFF_OUT)/$(B1_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(C0_SIGNOFF) --out $(SIGNOFF_OUT)/$(C0_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) eco1-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/frp-eco1 || status=1; \
 	$(MAKE) grade-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(GRADE_NAME) || status=1; \
@@ -152,6 +155,11 @@ signoff:
 	$(MAKE) b1-bench-selftest || status=1; \
 	$(MAKE) b1-metal-eco-selftest || status=1; \
 	$(MAKE) layer-diff-selftest || status=1; \
+	$(MAKE) c0-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(C0_NAME) || status=1; \
+	$(MAKE) c0-pin-check || status=1; \
+	$(MAKE) c0-spare-report || status=1; \
+	$(MAKE) c0-spare-report-selftest || status=1; \
+	$(MAKE) c0-register-groups || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -159,5 +167,6 @@ signoff:
 # ------------------------------------------------------------------------------
 
 clean:
-	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) $(SIGNOFF_OUT) \
+	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
+	    $(C0_BUILD) $(C0T_BUILD) $(SIGNOFF_OUT) \
 	    build/bench build/checks build/model

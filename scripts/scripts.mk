@@ -514,7 +514,7 @@ drc-windows:
 	        *) echo "drc-windows: $$run has no drc verdict" >&2; exit 1;; esac; \
 	    echo "# $$label: drc $$1, $$2 judged markers, $$3 stock markers not judged"; \
 	done; \
-	python3 scripts/drc_windows.py $(addsuffix /drc,$(DRC_DEFAULT) $(DRC_SEEDED)) \
+	python3 scripts/drc_windows.py --def $(DRC_BUILD)/final/frp.def $(addsuffix /drc,$(DRC_DEFAULT) $(DRC_SEEDED)) \
 	    | sed -e 's|^$(DRC_DEFAULT)/drc:|default draw:|' -e 's|^.*\.drc-seed\([0-9]*\)/drc:|seed \1:|'; \
 	) > $(DRC_LIST).new || { rm -f $(DRC_LIST).new; exit 1; }; \
 	mv $(DRC_LIST).new $(DRC_LIST)
