@@ -1114,7 +1114,8 @@ Judged at placement and global route, C0 must show no overflow and
 setup at SS within about 5% of the period (44 ps) before detailed
 routing starts.
 
-The review's findings are given in the following table.
+The review's findings (A1 to A6) and one found on C0's first layout (A7)
+are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1183,3 +1184,21 @@ The review's findings are given in the following table.
      - low
      - Corrected in the plan above.
      - runs/b0-area-sources.txt, runs/b0-route-demand.txt.
+   * - A7
+     - Found on run c0-1: C0's clock trees hold 1,843 buffers against
+       B0's 961 for the same 15,033 sinks, 596 of them BUFx4 against 15.
+       Most leaves drive 5 to 12 registers in C0 and 12 to 17 in B0. The
+       tree builder notes that its leaves drive up to 40 pins where the
+       rows have room, and C0's rows are filled to a placement density of
+       0.82 against 0.66. The clock network draws 4.73 mW against 4.37,
+       and hold buffers rise from 613 to 886 (macro pins 365 to 477,
+       register to register 80 to 172), 0.44 mW against 0.30. Insertion
+       at SS is 306 ps against 326 ps.
+     - medium
+     - None in release 1.6: power on the workload is 47.96 mW against the
+       goal of 48.2 mW, and every clock target holds. No run has tested
+       the row fill as the cause. Room for the leaves (a lower placement
+       density near register clusters, or a wider outline) is the next
+       step if the power margin of 0.24 mW must grow.
+     - runs/c0-power.txt, the clock tree stage's report of run c0-1,
+       and the hold buffer report of C0 and B0.
