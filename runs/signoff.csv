@@ -118,6 +118,30 @@ frp-b1,setup_slack_ns,0.076631
 frp-b1,synth_cells,43660
 frp-b1,timed_endpoints,62626
 frp-b1,wire_length_um,377121
+frp-c0,bench_flits_per_kcycle,1000
+frp-c0,bench_link_flits_per_kcycle,1000
+frp-c0,bench_trigger_latency_contended_max_cycles,103.21
+frp-c0,bench_trigger_latency_len1_cycles,10.98
+frp-c0,bench_trigger_latency_len2_cycles,11.98
+frp-c0,bench_trigger_latency_len3_cycles,12.99
+frp-c0,bench_trigger_latency_len4_cycles,13.99
+frp-c0,bench_trigger_latency_len5_cycles,13.99
+frp-c0,bench_trigger_latency_max_cycles,13.99
+frp-c0,bench_trigger_min_high_cycles,2
+frp-c0,bench_trigger_pin_latency_max_cycles,16.12
+frp-c0,cell_area_um2,8763.43
+frp-c0,core_area_um2,14124.5
+frp-c0,die_area_um2,15196.4
+frp-c0,excepted_endpoints,1660
+frp-c0,exceptions,14
+frp-c0,hold_slack_ns,0.007865
+frp-c0,max_delays_ns,0.8889
+frp-c0,period_ns,0.8889
+frp-c0,power_mw,47.9571
+frp-c0,setup_slack_ns,0.077808
+frp-c0,synth_cells,43681
+frp-c0,timed_endpoints,62622
+frp-c0,wire_length_um,367075
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
