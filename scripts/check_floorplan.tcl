@@ -570,10 +570,10 @@ set spare_flops [dict create]
 set plain_flops 0
 foreach inst [$block getInsts] {
     set cell [[$inst getMaster] getName]
-    if {[string match SDF* $cell]} {
-        dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
-    } elseif {[regexp {^(DFF|DHL|DLL)} $cell] && [string match spare_* [$inst getName]]} {
+    if {[regexp {^(SDF|DFF|DHL|DLL)} $cell] && [string match spare_* [$inst getName]]} {
         dict set spare_flops [$inst getName] $inst
+    } elseif {[string match SDF* $cell]} {
+        dict set scan_flops [string map {\\ {}} [$inst getName]] $inst
     } elseif {[regexp {^(DFF|DHL|DLL)} $cell]} {
         incr plain_flops
     }
@@ -620,11 +620,18 @@ dict for {index chain} $chains {
     }
     set previous "port $scan_in"
     set position -1
+    set links [dict create]
+    set spare_stages {}
     foreach name $names {
         incr position
         if {[dict exists $scan_flops $name]} {
             set inst [dict get $scan_flops $name]
             set scan_data [$inst findITerm SI]
+        } elseif {[dict exists $spare_flops $name]
+                  && [string match SDF* [[[dict get $spare_flops $name] getMaster] getName]]} {
+            set inst [dict get $spare_flops $name]
+            set scan_data [$inst findITerm SI]
+            lappend spare_stages [list $position $name $inst]
         } elseif {[dict exists $spare_flops $name]
                   && [string match DFFHQN* [[[dict get $spare_flops $name] getMaster] getName]]} {
             set inst [dict get $spare_flops $name]
@@ -659,13 +666,33 @@ dict for {index chain} $chains {
         if {[lsort -unique $domain] ne $clock} {
             incr impure
         }
-        if {[scan_driver $scan_data] ne $previous} {
+        set source [scan_driver $scan_data]
+        dict set links $position $source
+        if {$source ne $previous} {
             incr broken
         }
         set previous "pin $name/QN"
     }
-    if {[port_driver $scan_out] ne $previous} {
+    set source [port_driver $scan_out]
+    dict set links [llength $names] $source
+    if {$source ne $previous} {
         incr broken
+    }
+
+    # A spare SDFH flop on the chain: SE from scan_en, SI from the stage
+    # before it in the listing, QN to the SI of the stage after it
+    foreach spare $spare_stages {
+        lassign $spare position name inst
+        set stage "chain $index stage $position $name"
+        set enable [trace_back [[$inst findITerm SE] getNet] 1]
+        result "$stage SE" $enable "port scan_en" [expr {$enable eq "port scan_en"}]
+        set before [expr {$position == 0 ? "port $scan_in" : "pin [lindex $names [expr {$position - 1}]]/QN"}]
+        set source [expr {[dict exists $links $position] ? [dict get $links $position] : "none"}]
+        result "$stage SI" $source $before [expr {$source eq $before}]
+        set after [expr {$position + 1}]
+        set source [expr {[dict exists $links $after] ? [dict get $links $after] : "none"}]
+        set load [expr {$after == [llength $names] ? "port $scan_out" : "[lindex $names $after]/SI"}]
+        result "$stage QN" "$source at $load" "pin $name/QN" [expr {$source eq "pin $name/QN"}]
     }
     if {[string match $sync_first_stage [lindex $names end]]} {
         incr sync_ends
