@@ -142,6 +142,30 @@ frp-c0,setup_slack_ns,0.077808
 frp-c0,synth_cells,43681
 frp-c0,timed_endpoints,62622
 frp-c0,wire_length_um,367075
+frp-c0-trial,bench_flits_per_kcycle,1000
+frp-c0-trial,bench_link_flits_per_kcycle,1000
+frp-c0-trial,bench_trigger_latency_contended_max_cycles,103.21
+frp-c0-trial,bench_trigger_latency_len1_cycles,10.98
+frp-c0-trial,bench_trigger_latency_len2_cycles,11.98
+frp-c0-trial,bench_trigger_latency_len3_cycles,12.99
+frp-c0-trial,bench_trigger_latency_len4_cycles,13.99
+frp-c0-trial,bench_trigger_latency_len5_cycles,13.99
+frp-c0-trial,bench_trigger_latency_max_cycles,13.99
+frp-c0-trial,bench_trigger_min_high_cycles,2
+frp-c0-trial,bench_trigger_pin_latency_max_cycles,16.12
+frp-c0-trial,cell_area_um2,8763.43
+frp-c0-trial,core_area_um2,14124.5
+frp-c0-trial,die_area_um2,15196.4
+frp-c0-trial,excepted_endpoints,1660
+frp-c0-trial,exceptions,14
+frp-c0-trial,hold_slack_ns,0.007865
+frp-c0-trial,max_delays_ns,0.8889
+frp-c0-trial,period_ns,0.8889
+frp-c0-trial,power_mw,47.9607
+frp-c0-trial,setup_slack_ns,0.078376
+frp-c0-trial,synth_cells,43742
+frp-c0-trial,timed_endpoints,62624
+frp-c0-trial,wire_length_um,367151
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21

@@ -1,0 +1,11 @@
+--- a/rtl/frp_pkg.sv
++++ b/rtl/frp_pkg.sv
+@@ -145,7 +145,7 @@
+   localparam int          FILTER_VECTOR_WORDS      = 10;
+   localparam logic [31:0] IDENT_NAME               = 32'h4652_5000;
+   localparam logic [7:0]  IDENT_BASE               = 8'h16;
+-  localparam logic [7:0]  IDENT_METAL              = 8'h00;
++  localparam logic [7:0]  IDENT_METAL              = 8'h01;
+   localparam logic [15:0] IDENT_VERSION            = {IDENT_BASE, IDENT_METAL};
+ 
+   // ==========================================================================
