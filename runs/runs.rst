@@ -61,6 +61,7 @@ b1-1a        4c17225       full sign-off       74.5              not recorded   
 b1-1b        37c867b       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 release-1.5  bd0c22c       release bars        76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
 c0-1         43ea09a       full sign-off       77.8              not recorded     0                    7.9      0               0        11,011 (78%)
+c0-trial     0d3733b       full sign-off       78.4              not recorded     0                    7.9      not recorded    0        11,011 (78%)
 release-1.6  322f534       release bars        77.8              not recorded     0                    7.9      0               0        11,011 (78%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
