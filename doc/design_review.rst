@@ -1202,3 +1202,55 @@ are given in the following table.
        step if the power margin of 0.24 mW must grow.
      - runs/c0-power.txt, the clock tree stage's report of run c0-1,
        and the hold buffer report of C0 and B0.
+
+Four findings on release 1.5 were answered with C0, as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - scripts/layer_diff.py stands in for the sign-off frozen check on M1
+       for B1, but no run showed it failing.
+     - medium
+     - make layer-diff-selftest compares B0's GDS with itself (pass) and
+       with copies holding one M1 rectangle away from every M1 shape, one
+       M8 strap moved by 0.4 µm, and both, each of which fails on exactly
+       the changed held layers. B1's build and the selftest share one list
+       of held layers. The README's open items say that the frozen check
+       leaves M1 out, why, and what stands in.
+     - make layer-diff-selftest in CI and make signoff.
+   * - R16
+     - The floorplan check accepted a spare stage whose A1 comes from a
+       tie cell, and the capture test saw a miswired multiplexer only
+       where functional and scan data differ.
+     - medium
+     - The floorplan check takes every spare_* flop as a spare, and judges
+       a spare SDFH on a chain by three items: SE traced to scan_en, SI
+       from the stage before it in the listing, QN to the stage after it.
+       On a copy of run c0-trial with the spare's SE tied, the check fails
+       on that item alone, and the shift and capture tests fail on chain 9
+       alone. SI and QN faults were not tried on a copy.
+     - make c0-trial-spare-selftest in C0's trial own checks.
+   * - R17
+     - register_groups.py ran for the low-power revision only.
+     - low
+     - It runs on C0 (runs/c0-register-groups.txt), leaves spare flops
+       out, and expects release 1.1's registers and the loss flag; its
+       selftest fails on a count one over, keeps a renamed core_clk
+       register on core_clk, and fails on a register moved under another
+       counter's gate.
+     - make c0-register-groups in make signoff.
+   * - R18
+     - CI took 18 min 41 s of the 20 asked at release 1.5.
+     - low
+     - CI keeps every test and adds C0's placement, checks, early sign-off
+       and proof and the layer comparison's selftest; the README gives its
+       steps and its time on a clean clone.
+     - The README's status.
