@@ -503,3 +503,10 @@ by its own pins: its SE moves from its tie net to a scan_en net, its SI to
 the QN net of the stage before it, and the stage after it takes its SI
 from the spare's QN. IDENT's metal part is raised by moving its bits to
 their opposite tie cells.
+
+In the trial change (run c0-trial), one spare SDFHx1 1.8 µm from the die
+centre was clocked from a free-running core_clk leaf and put into chain 9
+by its SE and SI, and IDENT's bit 0 moved. Seven nets were routed again
+with every other wire held, the masks that changed were V1 to V6 and M2
+to M7, and the sign-off command passed with C0's base layers, pins,
+outline and grid layers V7 to M9 frozen.
