@@ -7,25 +7,50 @@ message header into a 96-bit summary, matches messages against six
 programmable filters, and sends 160-bit trace records and eight trigger lines
 to the debug system. It is one flat block in ASAP7 with about 54,000 placed
 cells and eight register-file macros, and its lane receivers sit on the west
-edge. It comes in five builds of the same outline and pins: the slice at a
+edge. It comes in six builds of one outline and pins: the slice at a
 1.125 GHz core clock (releases 1.0 and 1.1), the 1.25 GHz grade (release
 1.2), the low-power revision of the 1.125 GHz slice (release 1.3), base
 B0, the revision with spare cells and a metal-programmable IDENT (release
 1.4), and B1, B0's first metal-only change, which adds a loss flag in
-STATUS (release 1.5).
+STATUS (release 1.5). C0 (release 1.6) is B1's function as a new base in a
+smaller outline with pins of its own.
 
-<img src="runs/frp_b0_routed.png" alt="Routed layout of base B0, release 1.4, spare islands and identification cells marked" width="280">
+<img src="runs/frp_c0_routed.png" alt="Routed layout of C0, release 1.6, with its macros, spare islands and identification cells marked" width="280">
 
-The picture shows the routed layout of base B0, the same layout as release
-1.4: lanes at the west pins, the column of eight macros, the filters east
-of it, with the 56 spare islands in green and IDENT's 16 tie pairs in
-yellow, east of the column. The revision's layout with its clock gates
-marked is in `runs/frp_lp_routed.png`, the grade's in
-`runs/frp_1g25_routed.png` and release 1.0's in `runs/frp_routed.png`, and
-release 1.1 adds ECO 1's 24 cells to release 1.0's
-(`runs/frp_eco1_cells.png`). B1's used spares and their nets are drawn in
-`runs/frp_b1_cells.png` (run b1-1b), over the 29.6 x 48.5 um of B0's
-layout that they span.
+The picture shows the routed layout of C0, release 1.6: lanes at the west
+pins, the column of eight macros, the filters east of it, with the 52
+spare islands in green and IDENT's 16 tie pairs in yellow, east of the
+column. Base B0's layout, in the slice's outline, is in
+`runs/frp_b0_routed.png`, the revision's with its clock gates marked in
+`runs/frp_lp_routed.png`, the grade's in `runs/frp_1g25_routed.png` and
+release 1.0's in `runs/frp_routed.png`, and release 1.1 adds ECO 1's 24
+cells to release 1.0's (`runs/frp_eco1_cells.png`). B1's used spares and
+their nets are drawn in `runs/frp_b1_cells.png` (run b1-1b), over the
+29.6 x 48.5 um of B0's layout that they span.
+
+## Release 1.6
+
+Release 1.6 is C0, a compact derivative for die cost: release 1.5's
+function, with ECO 1's held triggers and B1's loss flag built by synthesis
+from the RTL, laid out anew as a base in an outline of 99.090 x 153.360 um
+(15,196 um2), 12.7% less than the slice's 17,399 um2. The slice is placed
+four times in each chip, so the saving counts four times. C0 is not a
+drop-in replacement for releases 1.0 to 1.5: its pins keep the slice's
+edges and order but have places of their own (`flow/c0_pins.txt`), and a
+top takes its own LEF. IDENT reads 64'h4652_5000_0006_1600 (base 8'h16,
+metal 8'h00). Its spare flops are SDFHx1 scan flops, which join a chain by
+their own SI and SE, in 48 core islands and four lane islands of 700
+spares, 1% of the core. Synthesized cells, macros and spares fill 64.4% of
+the core at the floorplan, against 56.1% in the slice, and 78.5% after
+routing. The area and routing plan (design review, section "Compact
+Derivative C0") was written from base B0's layout and reviewed before the
+first layout, which then met every target (run c0-1). A trial metal-only
+change on a copy of C0 (run c0-trial, not a release) put one spare SDFHx1
+on chain 9 by its SI and SE alone, and passed the sign-off command with
+C0's base layers frozen. C0 is built in `build/frp_c0` (`make
+c0-gds`, every stage also as `make c0-STAGE`), from B1's patched sources
+and `eco/c0_rtl.patch`, with its settings in `flow/frp_c0.mk`. Releases
+1.0 to 1.5 stay buildable with the same final DEFs and GDS.
 
 ## Release 1.5
 
@@ -102,71 +127,76 @@ stay buildable with the same final DEFs (`make gds`, `make eco1-gds`).
 ## Targets and results
 
 The following table holds the specification's targets against release
-1.5, configuration frp-b1, run release-1.5 from commit bd0c22c (figures 82413c1), and
+1.6, configuration frp-c0, run release-1.6 from commit 322f534 (figures
+9b21197, own checks at b4742a3), release 1.5, configuration frp-b1, run
+release-1.5 from commit bd0c22c (figures 82413c1), and
 release 1.4, configuration frp-b0, run release-1.4 from commit 8489f75,
 with releases 1.3 (frp-lp, commit 8bf133d), 1.2 (frp-1g25, commit
 0746466), 1.1 (frp-eco1, commit c50e08f) and 1.0 (frp, commit fd8672f)
 beside it. Every figure comes from the sign-off command's report, or from
 the project's own checks where the row says so. The clock rows are taken
 on the sign-off command's extraction of each build (release 1.4's run for
-releases 1.0 to 1.4, `runs/clock-extraction.txt`). Where a limit follows
+releases 1.0 to 1.4, `runs/clock-extraction.txt`, and release 1.6's for
+C0). Where a limit follows
 the period, the grade's comes second.
 
-| Target | Limit | Release 1.5 (B1) | Release 1.4 (base B0) | Release 1.3 (low power) | Release 1.2 (1.25 GHz) | Release 1.1 | Release 1.0 |
-|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 8 of 8, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS |
-| core_clk period | 0.8889 ns (0.8 ns) | 0.8889 ns | 0.8889 ns | 0.8889 ns | 0.8 ns | 0.8889 ns | 0.8889 ns |
-| Pins, pin order, outline against release 1.1 | unchanged | 0, 0, 0 changes against B0 (frozen check, with B0's base layers and V7 to M9); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes | -- | -- |
-| Power on the workload | 48.2 mW (releases 1.3 and 1.4); reported | 47.57 mW (macros 31.14 mW, estimate); spare cells 0.002 mW | 47.57 mW (macros 31.14 mW, estimate); spares 0.45 uW | 47.88 mW (macros 31.14 mW, estimate) | 53.35 mW | 51.21 mW | 51.19 mW |
-| Power outside the macros | 15% below release 1.1's | 16.43 mW, 18.1% below 20.07 mW | 16.43 mW, 18.1% below 20.07 mW | 16.74 mW, 16.6% below 20.07 mW | 22.17 mW | 20.07 mW | -- |
-| Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 14 at most; 103.22 | 13.99; 103.21 | 13.99; 103.21 |
-| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,600 ps) | 2 (1,777.8 ps) | 1 |
-| Die area | 17,400 um2 | 17,399 um2 | 17,399 um2 | 17,399 um2 (108.486 x 160.380 um) | 17,399 um2 | 17,399 um2 | 17,399 um2 |
-| Setup slack, func, SS / TT / FF | 0 ps | +76.6 / +195.1 / +201.9 ps, TNS 0 | +77.0 / +195.1 / +201.9 ps, TNS 0 | +76.3 / +195.8 / +202.9 ps, TNS 0 | +51.6 / +152.9 / +200.7 ps | +101.3 / +196.9 / +203.4 ps | +101.8 / +196.9 / +203.4 ps |
-| Hold slack, func, SS / TT / FF | 0 ps | +28.2 / +15.8 / +8.7 ps | +28.2 / +15.8 / +8.7 ps | +27.0 / +16.2 / +8.6 ps | +26.1 / +17.0 / +9.7 ps | +22.1 / +14.9 / +9.7 ps | +22.1 / +14.9 / +9.4 ps |
-| Setup and hold slack, shift | 0 ps | setup +5577 ps at SS, hold +8.7 ps at FF | setup +5578 ps at SS, hold +8.7 ps at FF | setup +5623 ps at SS, hold +8.6 ps at FF | +5638 ps, +9.7 ps | +5599 ps, +9.7 ps | +5598 ps, +9.4 ps |
-| core_clk skew and insertion at SS, on the sign-off extraction | 80 ps, 350 ps | 30.0 ps, 326.0 ps (FF 23.6, 194.3); own clock report | 30.0 ps, 326.0 ps (FF 23.6, 194.3) | 24.0 ps, 295.7 ps (FF 20.8, 180.0), gates in the tree | 22.2 ps, 320.1 ps (FF 17.4, 192.9) | 28.8 ps, 308.0 ps (FF 20.7, 177.9) | the same |
-| rx clock insertion, spread at one lane, SS, on the sign-off extraction | 120 ps, 25 ps | 106.5 ps, 4.4 ps at most; own clock report | 106.5 ps, 4.4 ps at most | 107.7 ps, 3.9 ps at most | 106.6 ps, 3.8 ps | 107.5 ps, 4.0 ps | the same |
-| Lane data-to-clock offset at SS and FF | ±60 ps | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -26.5 to +27.9 ps, FF -17.5 to +6.9 ps; own lane offset | SS -24.5 to +27.2, FF -15.9 to +6.8 ps | SS -25.3 to +26.1, FF -16.0 to +6.1 ps | the same |
-| Port registers from the mean arrival, core_clk / rx / scan_clk | 40 (44.4), 50, 500 ps | 6.6 / 1.2 / 30.7 ps at SS | 6.6 / 1.2 / 30.6 ps at SS | 8.5 / 1.5 / 30.3 ps at SS | 9.3 / 1.6 / 27.2 ps | 6.4 / 1.5 / 24.3 ps | 6.4 / 1.5 / 24.3 ps |
-| SLVT share of cells | 28% | 1.26% (662 of 52,346 cells); own cell report | 1.26% (662 of 52,346 cells); own cell report | 1.64% (836 of 50,866 cells); own cell report | 1.90% | 1.73% | 1.73% |
-| Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core | 56.13% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 56.12% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 55.13%; 66.5% of the core after routing | 56.14%; 68.6% | 56.04%; 67.3% | the same |
-| Static IR drop per rail | 2% | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.83% (12.81 mV) | 1.75% (12.22 mV) | 1.75% |
-| Registers, and behind clock gates | 15,016 as release 1.1 | 15,017: B0's 15,016 and the flag, a spare flop; 163 spare flops left | 15,016 as release 1.3, and 164 spare flops apart; 3,271 behind 341 inferred gates | 15,016; 3,271 behind 341 inferred gates, 7,524 behind the RTL's 140, 4,221 free-running, each listed by group in runs/lp-5-register-groups.txt | 15,016; 7,524 behind 140 | the same | 15,008 |
-| Hold buffers | 0.302 | 0.302 | reported | 613, 32 on shift paths only | 678, 42 on shift paths only; own hold buffer report |
-| Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 | the same | the same | the same |
-| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 161 of 187 windows over 17 draws, all 15 windows that the change touches among them; pass | 0; 0 judged markers in 139 of 187 windows over 9 draws; pass | 0; 0 judged markers in 112 of 187 windows over 5 draws; pass | 0; 0 judged markers in 127 of 187 windows over 7 draws; pass | 0; 103 of 187 windows over 4 draws; pass | 0; 163 of 187 windows over 19 draws |
-| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100%; bit 25 caught by the error counter bench | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Placed netlist equal to the RTL | proved | proved by the sign-off equiv check against the resynthesis of B1's RTL, and the rtl check | proved with the synthesis hints (make b0-equivalence, CI) | proved with the synthesis hints (make lp-equivalence, CI) | proved | ECO netlist proved | proved |
-| Scan shift and capture, four-state reset | pass | pass through all 20 chains, the flag on chain 16 (862 stages) behind its AO22; STATUS bit 1 reads 0 after both resets; own checks | pass through all 20 chains, spares off the chains; own checks | pass through all 20 chains, gated registers among them; own checks | pass | pass | pass |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_b1/views with the spare usage table; every arc within 0.79 ps of flat timing | build/frp_b0/views with the spare island table; every arc within 0.79 ps of flat timing | build/frp_lp/views; every arc of the six Liberty views within 0.71 ps of flat timing | build/frp_1g25/views | build/frp_eco1/views | build/frp/views |
+| Target | Limit | Release 1.6 (C0) | Release 1.5 (B1) | Release 1.4 (base B0) | Release 1.3 (low power) | Release 1.2 (1.25 GHz) | Release 1.1 | Release 1.0 |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (29 checks, goals 6 of 6, record 26 of 26; nothing frozen) | SIGNOFF PASS under the release bars (30 checks, frozen 8 of 8, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars | SIGNOFF PASS |
+| core_clk period | 0.8889 ns (0.8 ns) | 0.8889 ns | 0.8889 ns | 0.8889 ns | 0.8889 ns | 0.8 ns | 0.8889 ns | 0.8889 ns |
+| Pins, pin order, outline against release 1.1 | unchanged; C0 its own | C0's own outline and pins, held to `flow/c0_pins.txt` (own pin check); a LEF of its own | 0, 0, 0 changes against B0 (frozen check, with B0's base layers and V7 to M9); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes (frozen check); LEF equal byte for byte | 0, 0, 0 changes | -- | -- |
+| Power on the workload | 48.2 mW (releases 1.3 to 1.6); reported | 47.96 mW (macros 31.14 mW, estimate); spare cells 0.000 mW | 47.57 mW (macros 31.14 mW, estimate); spare cells 0.002 mW | 47.57 mW (macros 31.14 mW, estimate); spares 0.45 uW | 47.88 mW (macros 31.14 mW, estimate) | 53.35 mW | 51.21 mW | 51.19 mW |
+| Power outside the macros | 15% below release 1.1's | 16.82 mW, 16.2% below 20.07 mW | 16.43 mW, 18.1% below 20.07 mW | 16.43 mW, 18.1% below 20.07 mW | 16.74 mW, 16.6% below 20.07 mW | 22.17 mW | 20.07 mW | -- |
+| Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 14 at most; 103.22 | 13.99; 103.21 | 13.99; 103.21 |
+| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,777.8 ps) | 2 (1,600 ps) | 2 (1,777.8 ps) | 1 |
+| Die area | 17,400 um2; C0 15,200 um2 | 15,196 um2 (99.090 x 153.360 um), 87.3% of the slice's | 17,399 um2 | 17,399 um2 | 17,399 um2 (108.486 x 160.380 um) | 17,399 um2 | 17,399 um2 | 17,399 um2 |
+| Setup slack, func, SS / TT / FF | 0 ps | +77.8 / +196.6 / +203.4 ps, TNS 0 | +76.6 / +195.1 / +201.9 ps, TNS 0 | +77.0 / +195.1 / +201.9 ps, TNS 0 | +76.3 / +195.8 / +202.9 ps, TNS 0 | +51.6 / +152.9 / +200.7 ps | +101.3 / +196.9 / +203.4 ps | +101.8 / +196.9 / +203.4 ps |
+| Hold slack, func, SS / TT / FF | 0 ps | +26.7 / +14.1 / +7.9 ps | +28.2 / +15.8 / +8.7 ps | +28.2 / +15.8 / +8.7 ps | +27.0 / +16.2 / +8.6 ps | +26.1 / +17.0 / +9.7 ps | +22.1 / +14.9 / +9.7 ps | +22.1 / +14.9 / +9.4 ps |
+| Setup and hold slack, shift | 0 ps | setup +5582 ps at SS, hold +7.9 ps at FF | setup +5577 ps at SS, hold +8.7 ps at FF | setup +5578 ps at SS, hold +8.7 ps at FF | setup +5623 ps at SS, hold +8.6 ps at FF | +5638 ps, +9.7 ps | +5599 ps, +9.7 ps | +5598 ps, +9.4 ps |
+| core_clk skew and insertion at SS, on the sign-off extraction | 80 ps, 350 ps | 33.4 ps, 306.4 ps (FF 24.8, 180.6); own clock report | 30.0 ps, 326.0 ps (FF 23.6, 194.3); own clock report | 30.0 ps, 326.0 ps (FF 23.6, 194.3) | 24.0 ps, 295.7 ps (FF 20.8, 180.0), gates in the tree | 22.2 ps, 320.1 ps (FF 17.4, 192.9) | 28.8 ps, 308.0 ps (FF 20.7, 177.9) | the same |
+| rx clock insertion, spread at one lane, SS, on the sign-off extraction | 120 ps, 25 ps | 107.2 ps, 4.0 ps at most; own clock report | 106.5 ps, 4.4 ps at most; own clock report | 106.5 ps, 4.4 ps at most | 107.7 ps, 3.9 ps at most | 106.6 ps, 3.8 ps | 107.5 ps, 4.0 ps | the same |
+| Lane data-to-clock offset at SS and FF | ±60 ps | SS -24.6 to +26.8 ps, FF -16.1 to +6.4 ps; own lane offset | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -23.4 to +29.0 ps, FF -15.4 to +8.0 ps; own lane offset | SS -26.5 to +27.9 ps, FF -17.5 to +6.9 ps; own lane offset | SS -24.5 to +27.2, FF -15.9 to +6.8 ps | SS -25.3 to +26.1, FF -16.0 to +6.1 ps | the same |
+| Port registers from the mean arrival, core_clk / rx / scan_clk | 40 (44.4), 50, 500 ps | 12.4 / 1.5 / 50.3 ps at SS | 6.6 / 1.2 / 30.7 ps at SS | 6.6 / 1.2 / 30.6 ps at SS | 8.5 / 1.5 / 30.3 ps at SS | 9.3 / 1.6 / 27.2 ps | 6.4 / 1.5 / 24.3 ps | 6.4 / 1.5 / 24.3 ps |
+| SLVT share of cells | 28% | 1.40% (743 of 53,209 cells); own cell report | 1.26% (662 of 52,346 cells); own cell report | 1.26% (662 of 52,346 cells); own cell report | 1.64% (836 of 50,866 cells); own cell report | 1.90% | 1.73% | 1.73% |
+| Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core; C0 about 64.5% | 64.44% of C0's core with the spares (63.45% netlist and macros, 0.98% spares; own window 63% to 66%); 78.5% after routing | 56.13% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 56.12% with the spares (55.13% netlist and macros, 0.99% spares); 67.7% after routing | 55.13%; 66.5% of the core after routing | 56.14%; 68.6% | 56.04%; 67.3% | the same |
+| Static IR drop per rail | 2% | 1.57% (10.96 mV) | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.69% (11.83 mV) | 1.83% (12.81 mV) | 1.75% (12.22 mV) | 1.75% |
+| Registers, and behind clock gates | 15,016 as release 1.1 | 15,017: release 1.1's and the loss flag, 152 spare flops apart; 3,239 behind 338 inferred gates (runs/c0-register-groups.txt) | 15,017: B0's 15,016 and the flag, a spare flop; 163 spare flops left | 15,016 as release 1.3, and 164 spare flops apart; 3,271 behind 341 inferred gates | 15,016; 3,271 behind 341 inferred gates, 7,524 behind the RTL's 140, 4,221 free-running, each listed by group in runs/lp-5-register-groups.txt | 15,016; 7,524 behind 140 | the same | 15,008 |
+| Hold buffers | reported | 886, 40 on shift paths only | 613, 32 on shift paths only | 613, 32 on shift paths only | 678, 42 on shift paths only | 1,286, 740 | 739, 220 | 739, 220; own hold buffer report |
+| Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 | none above M7 | the same | the same | the same |
+| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 141 of 160 windows over 25 draws, every window outside the macro column among them; pass | 0; 0 judged markers in 161 of 187 windows over 17 draws, all 15 windows that the change touches among them; pass | 0; 0 judged markers in 139 of 187 windows over 9 draws; pass | 0; 0 judged markers in 112 of 187 windows over 5 draws; pass | 0; 0 judged markers in 127 of 187 windows over 7 draws; pass | 0; 103 of 187 windows over 4 draws; pass | 0; 163 of 187 windows over 19 draws |
+| Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100%; bit 25 caught by the error counter bench | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
+| Placed netlist equal to the RTL | proved | proved (make c0-equivalence, CI), and by the sign-off equiv and rtl checks | proved by the sign-off equiv check against the resynthesis of B1's RTL, and the rtl check | proved with the synthesis hints (make b0-equivalence, CI) | proved with the synthesis hints (make lp-equivalence, CI) | proved | ECO netlist proved | proved |
+| Scan shift and capture, four-state reset | pass | pass through all 20 chains, spare flops off the chains; own checks | pass through all 20 chains, the flag on chain 16 (862 stages) behind its AO22; STATUS bit 1 reads 0 after both resets; own checks | pass through all 20 chains, spares off the chains; own checks | pass through all 20 chains, gated registers among them; own checks | pass | pass | pass |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_c0/views with the spare island table; every arc within 0.78 ps of flat timing | build/frp_b1/views with the spare usage table; every arc within 0.79 ps of flat timing | build/frp_b0/views with the spare island table; every arc within 0.79 ps of flat timing | build/frp_lp/views; every arc of the six Liberty views within 0.71 ps of flat timing | build/frp_1g25/views | build/frp_eco1/views | build/frp/views |
 
 The power outside the macros is given by unit in the following table, in
 mW, split by `scripts/power_breakdown.py` from the sign-off command's
-instance table: B1 from run release-1.5 (`runs/b1-power.txt`), base B0
-from run release-1.4 (`runs/b0-power.txt`), the revision from run lp-5
-and release 1.1 from run lp-start. The change is the revision's against
-release 1.1.
+instance table: C0 from run release-1.6 (`runs/c0-power.txt`), B1 from
+run release-1.5 (`runs/b1-power.txt`), base B0 from run release-1.4
+(`runs/b0-power.txt`), the revision from run lp-5 and release 1.1 from run
+lp-start. The change is the revision's against release 1.1. C0's clock
+network holds 1,843 tree buffers against B0's 961 for the same 15,033
+sinks, and draws 0.36 mW more (design review, finding A7).
 
-| Unit | Release 1.5 (B1) | Release 1.4 (B0) | Release 1.3 | Release 1.1 | Change, 1.3 against 1.1 |
-|---|---|---|---|---|---|
-| Lane receivers | 2.301 | 2.301 | 2.306 | 2.296 | +0.010 |
-| Align | 1.967 | 1.967 | 1.947 | 1.939 | +0.008 |
-| VC tracker | 1.766 | 1.766 | 1.819 | 2.485 | -0.666 |
-| Reader | 1.073 | 1.073 | 1.088 | 1.659 | -0.571 |
-| Decoder | 0.185 | 0.185 | 0.196 | 0.191 | +0.005 |
-| Filters | 1.396 | 1.396 | 1.386 | 1.320 | +0.066 |
-| Trace packer | 1.111 | 1.111 | 1.114 | 1.781 | -0.667 |
-| Completion queue | 0.713 | 0.713 | 0.716 | 2.262 | -1.546 |
-| Buffer banks | 0.675 | 0.675 | 0.670 | 0.648 | +0.022 |
-| Configuration and other logic | 0.572 | 0.572 | 0.563 | 0.560 | +0.003 |
-| Clock network, gates included | 4.368 | 4.367 | 4.659 | 4.681 | -0.022 |
-| Hold buffers | 0.302 | 0.302 | 0.279 | 0.249 | +0.030 |
-| Spare cells | 0.002 | 0.000 | -- | -- | -- |
-| Total outside the macros | 16.432 | 16.430 | 16.742 | 20.072 | -3.330 |
+| Unit | Release 1.6 (C0) | Release 1.5 (B1) | Release 1.4 (B0) | Release 1.3 | Release 1.1 | Change, 1.3 against 1.1 |
+|---|---|---|---|---|---|---|
+| Lane receivers | 2.307 | 2.301 | 2.301 | 2.306 | 2.296 | +0.010 |
+| Align | 1.977 | 1.967 | 1.967 | 1.947 | 1.939 | +0.008 |
+| VC tracker | 1.762 | 1.766 | 1.766 | 1.819 | 2.485 | -0.666 |
+| Reader | 1.076 | 1.073 | 1.073 | 1.088 | 1.659 | -0.571 |
+| Decoder | 0.192 | 0.185 | 0.185 | 0.196 | 0.191 | +0.005 |
+| Filters | 1.375 | 1.396 | 1.396 | 1.386 | 1.320 | +0.066 |
+| Trace packer | 1.116 | 1.111 | 1.111 | 1.114 | 1.781 | -0.667 |
+| Completion queue | 0.716 | 0.713 | 0.713 | 0.716 | 2.262 | -1.546 |
+| Buffer banks | 0.594 | 0.675 | 0.675 | 0.670 | 0.648 | +0.022 |
+| Configuration and other logic | 0.538 | 0.572 | 0.572 | 0.563 | 0.560 | +0.003 |
+| Clock network, gates included | 4.728 | 4.368 | 4.367 | 4.659 | 4.681 | -0.022 |
+| Hold buffers | 0.439 | 0.302 | 0.302 | 0.279 | 0.249 | +0.030 |
+| Spare cells | 0.000 | 0.002 | 0.000 | -- | -- | -- |
+| Total outside the macros | 16.820 | 16.432 | 16.430 | 16.742 | 20.072 | -3.330 |
 
 ## Status
 
@@ -177,26 +207,30 @@ clock trees with the scan chains reordered by clock leaf, routing, the ECO
 rounds in both modes, the GDS, the hand-off views, release 1.0, ECO 1 with
 release 1.1, the 1.25 GHz grade with release 1.2, the low-power revision
 with release 1.3, base B0 with release 1.4 and its trial metal-only
-change, and B1 with release 1.5. The project's own checks (lane offset,
-skew and insertion delay on each build's sign-off extraction, SLVT share
-and utilization, hold buffers by class, floorplan and scan structure on
-the final layout, scan shift, scan capture, the four-state reset check and
-the check of the views) run on all six layouts, each seen to fail on a bad
+change, B1 with release 1.5, and C0 with release 1.6 and its trial
+metal-only change. The project's own checks (lane offset, skew and
+insertion delay on each build's sign-off extraction, SLVT share and
+utilization, hold buffers by class, floorplan and scan structure on the
+final layout, scan shift, scan capture, the four-state reset check and the
+check of the views) run on all seven layouts, each seen to fail on a bad
 input, the revision's, the base's and B1's LEFs are compared with release
-1.1's, the base's spare report checks its ties and IDENT pairs, and B1's
-its spares used and left against the base's cells. CI runs the sign-off
-command's lock, design, bench, coverage and mutants checks for release
-1.0, its lock, design, bench and mutants checks on the patched copy and
-its lock, design and bench checks on the grade, the revision, the base and
-B1, the flow to placement of release 1.0, the grade, the revision and the
-base with their checks, early sign-off on the four placed layouts, the
-equivalence proofs of the four placed netlists and of the ECO netlist, the
-error counter bench with its selftest, B1's bench on B0's RTL (which must
-fail), the check of B1's change list against its generator on B0's
-layout, and the metal-only stage's selftest. CI took 18 min 41 s with 36
-steps on a clean clone of commit da2c976 and 17 min 2 s on one of commit
-014b2f3, while the release rebuild shared the machine, against 13 min 19 s
-with 32 steps for release 1.4 on commit 0fde881. `make signoff` took 1 h 40 min 11 s for the six builds.
+1.1's, C0's pins with its pin table, the spare reports of B0 and C0 check
+their ties and IDENT pairs, and B1's its spares used and left against the
+base's cells. CI runs the sign-off command's lock, design, bench, coverage
+and mutants checks for release 1.0, its lock, design, bench and mutants
+checks on the patched copy and its lock, design and bench checks on the
+grade, the revision, the base, B1 and C0, the flow to placement of release
+1.0, the grade, the revision, the base and C0 with their checks, early
+sign-off on the five placed layouts, the equivalence proofs of the five
+placed netlists and of the ECO netlist, the error counter bench with its
+selftest, B1's bench on B0's RTL (which must fail), the check of B1's
+change list against its generator on B0's layout, the metal-only stage's
+selftest and the GDS layer comparison's selftest. CI took 21 min 38 s
+with 44 steps on a clean clone of commit 1449716, alone on the machine,
+against 18 min 41 s with 36 steps for release 1.5 on commit da2c976.
+`make signoff` took 2 h 21 min for the seven builds on a fresh clone of
+commit 322f534, while other runs shared the machine, against 1 h 40 min
+for six builds at release 1.5.
 `signoff/pending` holds no row: nothing fails.
 
 Flat timing across a hierarchy does not apply: `frp` is one flat level.
@@ -216,7 +250,7 @@ Open, and not judged by the sign-off command:
   core_clk, or it misses about one pulse in ten (design review G1). No run
   models the matrix.
 * IDENT reads 16'h0100 in releases 1.0 to 1.3, so software cannot tell
-  them apart; base B0 reads 16'h1400 and B1 16'h1401.
+  them apart; base B0 reads 16'h1400, B1 16'h1401 and C0 16'h1600.
 * Five compare points of the sign-off rtl check (u_vc_tracker.abort_pending)
   rest on random cycles in every build: synthesis and the check build the
   count of open VCs as different adder trees, which its solver cannot
@@ -228,10 +262,34 @@ Open, and not judged by the sign-off command:
   the mutated module, where the counter's name is gone, so the bench runs
   from make in CI and the command's figure stays 29 of 30.
 * Base B0's spare flops carry no scan, so B1's flag took an AO22 and an
-  inverter to join chain 16. The next base should carry SDFHx1 spares
-  (design review R13).
-* The kit has no antenna rules, so B1's new nets are not checked for
-  antennas.
+  inverter to join chain 16. C0 carries SDFHx1 spares instead (design
+  review R13), and its trial change put one on a chain by its SI and SE
+  alone.
+* For B1, the sign-off command's frozen check leaves M1 out of the held
+  layers. B1 lands new V1 vias inside the M1 pins of cells, and that check
+  counts every such landing as a change of M1, although no M1 shape moves.
+  In its place, B1's GDS is compared layer by layer with base B0's
+  (`scripts/layer_diff.py`, run by `make b1-gds`), and the build fails if
+  M1 or any layer below it, the cells' own layers, M8 or M9 differ. `make
+  layer-diff-selftest` shows that comparison passing on B0's own GDS and
+  failing on copies with one M1 rectangle added, one M8 strap moved, or
+  both. The M2 and V1 shapes inside some cells (the scan flops, clock
+  gates and full adders among them) cannot be held that way, because a
+  metal change routes on the same layers. The same holds for C0's trial.
+* The kit has no antenna rules, so B1's and C0's trial's new nets are not
+  checked for antennas.
+* C0's clock trees hold 1,843 buffers against B0's 961 for the same
+  sinks, and 886 hold buffers against 613. The two draw 0.50 mW more than
+  B1's, the other units 0.11 mW less, so C0 draws 0.39 mW more in all
+  (design review A7) and meets the power goal by 0.24 mW. The cause named,
+  fuller rows at the tree's leaves, is untested.
+* C0's utilization window at the floorplan (63% to 66%) is the project's
+  own, set from the outline that the die area goal allows; the
+  specification's 55% to 57% holds for the slice's outline.
+* The sign-off DRC drew 141 of C0's 160 windows over 25 draws, every
+  window outside the macro column among them, with no judged marker
+  (`runs/c0-drc-windows.txt`). The 19 never drawn lie half or more over
+  the macros.
 * The sign-off DRC drew 161 of B1's 187 windows over 17 draws and 139 of
   B0's over 9, with no judged marker (`runs/b1-drc-windows.txt`,
   `runs/b0-drc-windows.txt`). Each of the 15 windows that B1's changed
@@ -286,7 +344,18 @@ b0-spare-report-selftest`, `make b0-spare-picture`, `make b1-gds` (B1, the
 metal-only change on B0's final DEF, into `build/frp_b1`; its stages as
 `make b1-STAGE`), `make b1-changes-check`, `make b1-own-checks`,
 `make b1-spare-report`, `make b1-picture`, `make b1-lef-check`,
-`make b1-bench-selftest`, `make b1-metal-eco-selftest`, `make drc-seeds`
+`make b1-bench-selftest`, `make b1-metal-eco-selftest`,
+`make layer-diff-selftest` (the GDS layer comparison on faulty copies of
+B0's GDS), `make c0-gds` (C0, into `build/frp_c0`; every flow stage also
+as `make c0-STAGE`), `make c0-own-checks`, `make c0-pin-table` and `make
+c0-pin-check` (C0's pin table and the check of a layout against it), `make
+c0-spare-report` with `make c0-spare-report-selftest`, `make
+c0-spare-picture`, `make c0-register-groups`, `make c0-handoff-notes`,
+`make c0-trial` (the trial metal-only change on a copy of C0's routed
+layout, into `build/frp_c0_trial`) with `make c0-trial-signoff`, `make
+c0-trial-own-checks` and `make c0-trial-spare-selftest`, `make
+area-sources` and `make route-demand` (a layout's area by source at every
+stage and its global route beside the macro column), `make drc-seeds`
 and `make drc-windows` (more draws of the sign-off DRC and their
 windows), `make b0-trial` (the
 trial metal-only change on a copy of B0's routed layout, into
@@ -295,12 +364,14 @@ trial metal-only change on a copy of B0's routed layout, into
 selftest, `make power-report` (power by unit and kind from a
 sign-off run), `make pin-table` (the pin table from release 1.1's layout),
 and `make signoff` (a rebuild from an empty build folder of release 1.0,
-ECO 1, the grade, the revision, base B0 and B1 to the GDS, then the
+ECO 1, the grade, the revision, base B0, B1 and C0 to the GDS, then the
 sign-off command on `signoff/frp.toml`, `signoff/frp_eco1.toml`,
-`signoff/frp_1g25.toml`, `signoff/frp_lp.toml`, `signoff/frp_b0.toml` and
-`signoff/frp_b1.toml` and the own checks on the six layouts;
+`signoff/frp_1g25.toml`, `signoff/frp_lp.toml`, `signoff/frp_b0.toml`,
+`signoff/frp_b1.toml` and `signoff/frp_c0.toml` and the own checks on the
+seven layouts;
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`). `make views` builds
-B1's hand-off views. Build results go to `build/`.
+B1's hand-off views and `make c0-views` C0's. Build results go to
+`build/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed with their versions in `tools/README.rst`, where every command
@@ -312,12 +383,14 @@ It also needs the ASAP7 platform of the installed OpenROAD flow scripts
 
 The specification (`doc/specification.rst`, with the grade in its section
 "The 1.25 GHz Grade", the revision in "The Low-Power Revision" and the base
-in "Base B0" and B1 in "Metal Change B1"), the
+in "Base B0", B1 in "Metal Change B1" and C0 in "Compact Derivative
+C0"), the
 interface (`doc/interface.rst`), the integration notes
 (`doc/integration.rst`), the design review (`doc/design_review.rst`), the
 protocol models (`doc/protocol_models.rst`), and the run records in
-`runs/`, of which `runs/release-1.0.rst` to `runs/release-1.5.rst` record
+`runs/`, of which `runs/release-1.0.rst` to `runs/release-1.6.rst` record
 the releases, `runs/eco-1.rst` the ECO, `runs/1g25-start.rst` to
 `runs/1g25-3.rst` and `runs/1g25-hold.rst` the grade's runs,
 `runs/lp-start.rst` to `runs/lp-5.rst` the revision's, `runs/b0-1.rst`
-and `runs/b0-trial.rst` the base's, and `runs/b1-1.rst` B1's.
+and `runs/b0-trial.rst` the base's, `runs/b1-1.rst` B1's, and
+`runs/c0-1.rst` and `runs/c0-trial.rst` C0's.
