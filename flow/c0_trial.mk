@@ -103,6 +103,11 @@ c0-trial-own-checks: c0-trial c0-trial-synth
 # fail on it alone on the copy. The shift test must fail on the spare's
 # chain alone, and so must the capture test, whose unload shifts through the
 # spare, which then loads its tied D on every clock.
+#
+# Two more DEF copies miswire the spare's chain links. In far_input its SI
+# comes from two stages back, and in far_output its QN drives the stage
+# after next. Each must fail the spare's own SI or QN item and the chain
+# link count, which also counts those links, and nothing else.
 define C0T_TIED_ENABLE_TCL
 source flow/config.tcl
 read_lef $$tech_lef
@@ -142,6 +147,21 @@ C0T_FAULT := $(SELFTEST_CHECK)/tied_enable
 c0t_floorplan = FRP_CHECK_DEF=$(1) FRP_CHECK_CHAINS=$(CHAIN_LISTING) FRP_CHECK_REPORT=$(2).rpt \
                 $(PNR) scripts/check_floorplan.tcl > $(2).log 2>&1
 
+# $(call c0t_link_copy,FAULT) writes FAULT.def beside the tied SE copy
+c0t_link_copy = FRP_FAULT=$(1) FRP_FAULT_SOURCE=$(FINAL_DIR)/frp.def FRP_FAULT_CHAINS=$(CHAIN_LISTING) \
+                FRP_FAULT_CHAIN=$$chain FRP_FAULT_POSITION=$$position FRP_FAULT_COPY=$(SELFTEST_CHECK)/$(1) \
+                $(PNR) scripts/spare_link_copies.tcl > $(SELFTEST_CHECK)/$(1)_write.log 2>&1
+
+# $(call c0t_stage,OFFSET) names the stage OFFSET places after the spare
+c0t_stage = awk -v chain=$$chain -v stage=$$(($$position + $(1))) '$$1 == chain && $$2 == stage { print $$3 }' \
+                $(CHAIN_LISTING)
+
+# $(call c0t_row,ITEM FIGURE LIMIT RESULT) formats one row of the report
+c0t_row = printf '%-34s %-26s %-26s %s' $(1)
+
+# $(call c0t_only_failures,REPORT,ROWS) passes when ROWS are the failed rows
+c0t_only_failures = [ "$$(grep ' FAIL$$' $(1))" = "$$(printf '%s\n' $(2))" ]
+
 c0-trial-spare-selftest: export C0T_FAULT_SCRIPT = $(C0T_TIED_ENABLE_TCL)
 c0-trial-spare-selftest: $(FINAL_DIR)/frp.gds $(SCAN_INCLUDE) $(NETLIST_CELLS)
 	@mkdir -p $(SELFTEST_CHECK)
@@ -166,6 +186,44 @@ c0-trial-spare-selftest: $(FINAL_DIR)/frp.gds $(SCAN_INCLUDE) $(NETLIST_CELLS)
 	grep -xF "$$failed" $(C0T_FAULT)_copy.rpt && tail -n 1 $(C0T_FAULT)_copy.rpt | grep -q ', 1 failed$$' \
 	    || { echo "c0-trial-spare-selftest: the floorplan check failed, but not on the SE of $$spare alone"; exit 1; }; \
 	echo "c0-trial-spare-selftest: the floorplan check failed on the tied SE alone"
+
+	@read -r chain position spare < $(C0T_FAULT).stage; \
+	$(call c0t_link_copy,far_input) || { tail -5 $(SELFTEST_CHECK)/far_input_write.log; exit 1; }; \
+	grep '^moved: ' $(SELFTEST_CHECK)/far_input_write.log || { echo "c0-trial-spare-selftest: no pin was moved"; exit 1; }; \
+	item="chain $$chain stage $$position $$spare SI"; \
+	before="pin $$($(call c0t_stage,-1))/QN"; \
+	passed=$$($(call c0t_row,"$$item" "$$before" "$$before" pass)); \
+	failed=$$($(call c0t_row,"$$item" "pin $$($(call c0t_stage,-2))/QN" "$$before" FAIL)); \
+	links=$$($(call c0t_row,"chain links broken" 1 0 FAIL)); \
+	grep -qxF "$$passed" $(C0T_FAULT)_layout.rpt \
+	    || { echo "c0-trial-spare-selftest: the layout itself does not pass '$$item'"; exit 1; }; \
+	if $(call c0t_floorplan,$(SELFTEST_CHECK)/far_input.def,$(SELFTEST_CHECK)/far_input_copy); then \
+	    echo "c0-trial-spare-selftest: the floorplan check passed $$spare with SI from two stages back"; exit 1; fi; \
+	grep -xF "$$failed" $(SELFTEST_CHECK)/far_input_copy.rpt \
+	    && $(call c0t_only_failures,$(SELFTEST_CHECK)/far_input_copy.rpt,"$$failed" "$$links") \
+	    || { echo "c0-trial-spare-selftest: the floorplan check failed, but not on the SI of $$spare and one link alone"; \
+	         grep ' FAIL$$' $(SELFTEST_CHECK)/far_input_copy.rpt; exit 1; }; \
+	echo "c0-trial-spare-selftest: the floorplan check failed on the far SI and 1 chain link alone"
+
+	@read -r chain position spare < $(C0T_FAULT).stage; \
+	$(call c0t_link_copy,far_output) || { tail -5 $(SELFTEST_CHECK)/far_output_write.log; exit 1; }; \
+	[ $$(grep -c '^moved: ' $(SELFTEST_CHECK)/far_output_write.log) -eq 2 ] \
+	    || { echo "c0-trial-spare-selftest: two pins were not moved"; exit 1; }; \
+	grep '^moved: ' $(SELFTEST_CHECK)/far_output_write.log; \
+	item="chain $$chain stage $$position $$spare QN"; \
+	next="$$($(call c0t_stage,1))/SI"; \
+	passed=$$($(call c0t_row,"$$item" "pin $$spare/QN at $$next" "pin $$spare/QN" pass)); \
+	failed=$$($(call c0t_row,"$$item" "pin $$($(call c0t_stage,-1))/QN at $$next" "pin $$spare/QN" FAIL)); \
+	links=$$($(call c0t_row,"chain links broken" 2 0 FAIL)); \
+	grep -qxF "$$passed" $(C0T_FAULT)_layout.rpt \
+	    || { echo "c0-trial-spare-selftest: the layout itself does not pass '$$item'"; exit 1; }; \
+	if $(call c0t_floorplan,$(SELFTEST_CHECK)/far_output.def,$(SELFTEST_CHECK)/far_output_copy); then \
+	    echo "c0-trial-spare-selftest: the floorplan check passed $$spare with QN to the stage after next"; exit 1; fi; \
+	grep -xF "$$failed" $(SELFTEST_CHECK)/far_output_copy.rpt \
+	    && $(call c0t_only_failures,$(SELFTEST_CHECK)/far_output_copy.rpt,"$$failed" "$$links") \
+	    || { echo "c0-trial-spare-selftest: the floorplan check failed, but not on the QN of $$spare and two links alone"; \
+	         grep ' FAIL$$' $(SELFTEST_CHECK)/far_output_copy.rpt; exit 1; }; \
+	echo "c0-trial-spare-selftest: the floorplan check failed on the far QN and 2 chain links alone"
 
 	@read -r chain position spare < $(C0T_FAULT).stage; \
 	if $(call scan_run,tied_enable_shift,$(C0T_FAULT).v,+seed=1); then \
