@@ -116,31 +116,111 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision, base B0,
-# B1 and C0 are rebuilt from the committed files to GDS, then the sign-off
-# command runs on the seven configurations and the project's own checks on
-# the seven layouts, the hand-off views and their check among them. The
-# result fails if any of them fails. The trial metal-only changes on base
-# B0 and on C0 run from make b0-trial-signoff and make c0-trial-signoff.
-# The own clock reports read each configuration's sign-off extraction.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# B1, C0 and D0 are rebuilt from the committed files to GDS, then the
+# sign-off command runs on the eight configurations and the project's own
+# checks on the eight layouts, the hand-off views and their check among
+# them. The result fails if any of them fails. The trial metal-only changes
+# on base B0 and on C0 run from make b0-trial-signoff and make
+# c0-trial-signoff. The own clock reports read each configuration's sign-off
+# extraction. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv,
+# and SIGNOFF_RECORD=NAME those of one configuration.
+SIGNOFF_LOGS      := $(SIGNOFF_OUT)/logs
+SIGNOFF_BUILDS    := $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B1_BUILD) $(C0_BUILD) $(D0_BUILD)
+SIGNOFF_SOURCES   := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(C0_JSON) $(D0_JSON)
+SIGNOFF_NAMES     := $(DESIGN) frp-eco1 $(GRADE_NAME) $(LP_NAME) $(B0_NAME) $(B1_NAME) $(C0_NAME) $(D0_NAME)
+D0_RELEASE_CHECKS ?=
+D0_SIGNOFF_CHECKS := d0-own-checks $(filter-out d0-own-checks,$(D0_RELEASE_CHECKS))
+
+.PHONY: signoff-sources signoff-builds signoff-layouts signoff-runs
+
+# ---- Layouts -----------------------------------------------------------------
+
+# Two layouts are built side by side. Each keeps the router's and
+# synthesis's eight threads, so that it repeats the serial build exactly.
+# ECO 1 starts from release 1.0's layout and B1 from base B0's.
+#
+# The patched copies are made first, one at a time. The grade and the
+# revision then run their own makes, because their design files depend on
+# release 1.1's copy, whose stamp only ECO 1's make may check while the
+# layouts run. Two makes checking it at once can rewrite it under a third.
+LAYOUT_MAKE.$(DESIGN)     := $(MAKE) --no-print-directory gds
+LAYOUT_MAKE.frp-eco1      := $(MAKE) --no-print-directory eco1-gds eco1-synth
+LAYOUT_MAKE.$(GRADE_NAME) := $(GRADE_MAKE) gds
+LAYOUT_MAKE.$(LP_NAME)    := $(LP_MAKE) gds
+LAYOUT_MAKE.$(B0_NAME)    := $(MAKE) --no-print-directory b0-gds
+LAYOUT_MAKE.$(B1_NAME)    := $(MAKE) --no-print-directory b1-gds b1-synth
+LAYOUT_MAKE.$(C0_NAME)    := $(MAKE) --no-print-directory c0-gds
+LAYOUT_MAKE.$(D0_NAME)    := $(MAKE) --no-print-directory d0-gds
+
+LAYOUT_ORDER   := $(DESIGN) $(B0_NAME) $(C0_NAME) $(D0_NAME) $(GRADE_NAME) $(LP_NAME) frp-eco1 $(B1_NAME)
+LAYOUT_TARGETS := $(addprefix signoff-layout-,$(LAYOUT_ORDER))
+
+.PHONY: $(LAYOUT_TARGETS)
+
+signoff-sources: $(SIGNOFF_SOURCES)
+
+signoff-builds: signoff-sources
+	$(MAKE) --no-print-directory -j2 -k signoff-layouts
+	sha256sum $(foreach build,$(SIGNOFF_BUILDS),$(build)/final/frp.def $(build)/final/frp.gds) \
+	    | tee $(SIGNOFF_LOGS)/hashes.txt
+
+signoff-layouts: $(LAYOUT_TARGETS)
+
+signoff-layout-frp-eco1: signoff-layout-$(DESIGN)
+signoff-layout-$(B1_NAME): signoff-layout-$(B0_NAME)
+
+$(LAYOUT_TARGETS): signoff-layout-%:
+	+@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	$(LAYOUT_MAKE.$*) > $(SIGNOFF_LOGS)/layout-$*.log 2>&1 \
+	    || { tail -n 30 $(SIGNOFF_LOGS)/layout-$*.log; echo "signoff-layout-$*: failed, see $(SIGNOFF_LOGS)/layout-$*.log"; exit 1; }; \
+	echo "signoff-layout-$*: built in $$(( $$(date +%s) - start )) s"
+
+# ---- Sign-off runs -----------------------------------------------------------
+
+# One run of this design peaks at about 17 GB and keeps eight cores busy,
+# so two runs share the machine. A run with --record rewrites
+# runs/signoff.csv whole, and two that end together could lose one's
+# figures. Every run then goes alone, unless SIGNOFF_RECORD names the one
+# configuration that records.
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_RECORD   ?=
+SIGNOFF_SIDE     := $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_PARALLEL))
+SIGNOFF_RUNS     := $(addprefix signoff-run-,$(SIGNOFF_NAMES))
+
+ifneq ($(word 2,$(SIGNOFF_RECORD))$(filter-out $(SIGNOFF_NAMES),$(SIGNOFF_RECORD)),)
+$(error SIGNOFF_RECORD names one configuration of $(SIGNOFF_NAMES))
+endif
+
+SIGNOFF_CONFIG.$(DESIGN)     := $(SIGNOFF)
+SIGNOFF_CONFIG.frp-eco1      := $(ECO1_SIGNOFF)
+SIGNOFF_CONFIG.$(GRADE_NAME) := $(GRADE_SIGNOFF)
+SIGNOFF_CONFIG.$(LP_NAME)    := $(LP_SIGNOFF)
+SIGNOFF_CONFIG.$(B0_NAME)    := $(B0_SIGNOFF)
+SIGNOFF_CONFIG.$(B1_NAME)    := $(B1_SIGNOFF)
+SIGNOFF_CONFIG.$(C0_NAME)    := $(C0_SIGNOFF)
+SIGNOFF_CONFIG.$(D0_NAME)    := $(D0_SIGNOFF)
+
+.PHONY: $(SIGNOFF_RUNS)
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run $(SIGNOFF_CONFIG.$*) --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    $(if $(filter $*,$(SIGNOFF_RECORD)),--record) > $(SIGNOFF_LOGS)/signoff-$*.log 2>&1 \
+	    || { tail -n 30 $(SIGNOFF_LOGS)/signoff-$*.log; exit 1; }
+	@tail -n 1 $(SIGNOFF_LOGS)/signoff-$*.log
+
+# ---- Release rebuild ---------------------------------------------------------
+
+# A failed layout stops the target before any sign-off run. The runs and
+# the own checks then all go on, and any failure fails the target.
 signoff:
 	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
-	    $(C0_BUILD) $(C0T_BUILD)
-	$(MAKE) gds
-	$(MAKE) eco1-gds eco1-synth
-	$(MAKE) grade-gds
-	$(MAKE) lp-gds
-	$(MAKE) b0-gds
-	$(MAKE) b1-gds b1-synth
-	$(MAKE) c0-gds
+	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory signoff-builds
 	status=0; \
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(ECO1_SIGNOFF) --out $(SIGNOFF_OUT)/frp-eco1 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(GRADE_SIGNOFF) --out $(SIGNOFF_OUT)/$(GRADE_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(LP_SIGNOFF) --out $(SIGNOFF_OUT)/$(LP_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(B0_SIGNOFF) --out $(SIGNOFF_OUT)/$(B0_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(B1_SIGNOFF) --out $(SIGNOFF_OUT)/$(B1_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(C0_SIGNOFF) --out $(SIGNOFF_OUT)/$(C0_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE) -k signoff-runs || status=1; \
 	$(MAKE) own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(DESIGN) || status=1; \
 	$(MAKE) eco1-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/frp-eco1 || status=1; \
 	$(MAKE) grade-own-checks CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(GRADE_NAME) || status=1; \
@@ -161,6 +241,7 @@ signoff:
 	$(MAKE) c0-spare-report || status=1; \
 	$(MAKE) c0-spare-report-selftest || status=1; \
 	$(MAKE) c0-register-groups || status=1; \
+	for check in $(D0_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0_NAME) || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -169,5 +250,5 @@ signoff:
 
 clean:
 	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
-	    $(C0_BUILD) $(C0T_BUILD) $(SIGNOFF_OUT) \
+	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(SIGNOFF_OUT) \
 	    build/bench build/checks build/model
