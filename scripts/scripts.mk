@@ -442,14 +442,19 @@ four-state-selftest: $(BENCH_CELLS)
 
 # Workload power of a sign-off run split by unit and by kind, with the enable
 # groups of a synthesis with clock gates. Not a pass or fail check: the
-# report fails only on a table that it cannot read whole.
+# report fails only on a table that it cannot read whole, or on a sign-off
+# figure that is missing or is not the table's total plus the configuration's
+# macro_mw for each macro.
 POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(SIGNOFF_NAME)
+POWER_CONFIG  ?= signoff/$(subst -,_,$(SIGNOFF_NAME)).toml
 POWER_GROUPS  ?= build/frp_lp/synth/registers.tsv
 POWER_NETLIST ?= $(BUILD)/final/frp.v
 POWER_REPORT  ?= $(REPORT_DIR)/power_breakdown.rpt
+POWER_TITLE   ?= $(SIGNOFF_NAME), sign-off run $(POWER_SIGNOFF)
 power_report   = python3 scripts/power_breakdown.py --netlist $(POWER_NETLIST) --groups $(POWER_GROUPS) \
                  --power $(1) --activity $(POWER_SIGNOFF)/activity/activity.tcl \
-                 --title "$(SIGNOFF_NAME), sign-off run $(POWER_SIGNOFF)" --report $(2)
+                 --signoff $(or $(3),$(POWER_SIGNOFF)/report.json) --config $(POWER_CONFIG) \
+                 --title "$(POWER_TITLE)" --report $(2)
 
 .PHONY: power-report power-report-selftest
 
@@ -457,16 +462,36 @@ power-report:
 	@mkdir -p $(dir $(POWER_REPORT))
 	$(call power_report,$(POWER_SIGNOFF)/power/instances.tsv,$(POWER_REPORT))
 
-# A power table without its last thousand instances must be refused.
+# A power table without its last thousand instances must be refused, and so
+# must a sign-off report without the power figure and one whose figure is
+# 2.5 mW over the table's total and the macros' adders.
+POWER_COPY := $(SELFTEST_CHECK)/power_report
+
 power-report-selftest:
-	@mkdir -p $(SELFTEST_CHECK)
-	head -n -1000 $(POWER_SIGNOFF)/power/instances.tsv > $(SELFTEST_CHECK)/short_power.tsv
-	@if $(call power_report,$(SELFTEST_CHECK)/short_power.tsv,$(SELFTEST_CHECK)/power_breakdown.rpt) \
-	    > $(SELFTEST_CHECK)/power_report.log 2>&1; then \
+	@mkdir -p $(POWER_COPY)
+	head -n -1000 $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_COPY)/short_power.tsv
+	@if $(call power_report,$(POWER_COPY)/short_power.tsv,$(POWER_COPY)/short_power.rpt) \
+	    > $(POWER_COPY)/short_power.log 2>&1; then \
 	    echo "power-report-selftest: a table without 1000 instances was read"; exit 1; fi
-	@grep -q "netlist cells have no power figure" $(SELFTEST_CHECK)/power_report.log \
+	@grep -q "netlist cells have no power figure" $(POWER_COPY)/short_power.log \
 	    || { echo "power-report-selftest: the report failed, but not on the missing instances"; exit 1; }
 	@echo "power-report-selftest: the short power table was refused"
+	@$(call power_report,$(POWER_SIGNOFF)/power/instances.tsv,$(POWER_COPY)/whole.rpt) > $(POWER_COPY)/whole.log 2>&1 \
+	    || { echo "power-report-selftest: the run itself fails (see $(POWER_COPY)/whole.log)"; exit 1; }
+	jq 'del(.checks.power.figures.power_mw)' $(POWER_SIGNOFF)/report.json > $(POWER_COPY)/no_figure.json
+	jq '.checks.power.figures.power_mw.value += 2.5' $(POWER_SIGNOFF)/report.json > $(POWER_COPY)/over.json
+	@if $(call power_report,$(POWER_SIGNOFF)/power/instances.tsv,$(POWER_COPY)/no_figure.rpt,$(POWER_COPY)/no_figure.json) \
+	    > $(POWER_COPY)/no_figure.log 2>&1; then \
+	    echo "power-report-selftest: a sign-off report without power_mw was taken"; exit 1; fi
+	@grep -q "gives no power_mw figure" $(POWER_COPY)/no_figure.log \
+	    || { echo "power-report-selftest: the report failed, but not on the missing figure"; exit 1; }
+	@echo "power-report-selftest: the sign-off report without power_mw was refused"
+	@if $(call power_report,$(POWER_SIGNOFF)/power/instances.tsv,$(POWER_COPY)/over.rpt,$(POWER_COPY)/over.json) \
+	    > $(POWER_COPY)/over.log 2>&1; then \
+	    echo "power-report-selftest: a sign-off figure 2.5 mW over the table and adders was taken"; exit 1; fi
+	@grep -q "but the macros' adders come to" $(POWER_COPY)/over.log \
+	    || { echo "power-report-selftest: the report failed, but not on the figure"; exit 1; }
+	@echo "power-report-selftest: the sign-off figure 2.5 mW over the table and adders was refused"
 
 # ------------------------------------------------------------------------------
 # DRC windows
@@ -482,6 +507,7 @@ DRC_JOBS    ?= 4
 DRC_DEFAULT ?= $(SIGNOFF_OUT)/$(DRC_NAME)
 DRC_SEEDED   = $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/$(DRC_NAME).drc-seed$(seed))
 DRC_LIST    ?= $(SIGNOFF_OUT)/$(DRC_NAME).drc-windows.txt
+DRC_LEF     ?= $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
 drc_verdict = jq -r --arg def $(DRC_BUILD)/final/frp.def --arg gds $(DRC_BUILD)/final/frp.gds \
               '[.checks.drc.status, .checks.drc.figures.drc_violations.value, \
@@ -514,13 +540,26 @@ drc-windows:
 	        *) echo "drc-windows: $$run has no drc verdict" >&2; exit 1;; esac; \
 	    echo "# $$label: drc $$1, $$2 judged markers, $$3 stock markers not judged"; \
 	done; \
-	python3 scripts/drc_windows.py --def $(DRC_BUILD)/final/frp.def $(addsuffix /drc,$(DRC_DEFAULT) $(DRC_SEEDED)) \
+	python3 scripts/drc_windows.py --def $(DRC_BUILD)/final/frp.def --lef $(DRC_LEF) \
+	    $(addsuffix /drc,$(DRC_DEFAULT) $(DRC_SEEDED)) \
 	    | sed -e 's|^$(DRC_DEFAULT)/drc:|default draw:|' -e 's|^.*\.drc-seed\([0-9]*\)/drc:|seed \1:|'; \
 	) > $(DRC_LIST).new || { rm -f $(DRC_LIST).new; exit 1; }; \
 	mv $(DRC_LIST).new $(DRC_LIST)
 	@cat $(DRC_LIST)
 
 # A draw whose report names another DEF must be refused.
+#
+# The default draw alone leaves windows under the macros out of reach. With
+# a copy of its first clip moved by whole windows onto the one of them with
+# the least area outside the macros, every window never drawn must be within
+# reach. With a LEF copy that gives the macro no size, that window must lie
+# wholly outside the macros.
+DRC_COPY        := $(SELFTEST_CHECK)/drc_windows
+drc_windows_run  = python3 scripts/drc_windows.py --def $(DRC_BUILD)/final/frp.def --lef $(1) $(2) \
+                   > $(DRC_COPY)/$(3).txt 2>&1 || { echo "drc-windows-selftest: $(3) failed (see $(DRC_COPY)/$(3).txt)"; exit 1; }
+move_clip        = import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+                   layout.top_cell().transform(db.DTrans(float(sys.argv[3]), float(sys.argv[4]))); layout.write(sys.argv[2])
+
 drc-windows-selftest:
 	@mkdir -p $(SELFTEST_CHECK)/drc_run
 	jq '.inputs["$(DRC_BUILD)/final/frp.def"] = "another"' $(firstword $(DRC_SEEDED))/report.json \
@@ -532,6 +571,38 @@ drc-windows-selftest:
 	@grep -q "judged another layout" $(SELFTEST_CHECK)/drc_windows.log \
 	    || { echo "drc-windows-selftest: the listing failed, but not on the layout"; exit 1; }
 	@echo "drc-windows-selftest: the draw of another layout was refused"
+
+	@rm -rf $(DRC_COPY); mkdir -p $(DRC_COPY)/moved/drc
+	@$(call drc_windows_run,$(DRC_LEF),--clips $(DRC_DEFAULT)/drc,default)
+	@target=$$(awk '$$4 == "no" && (least == "" || $$2 < least) { least = $$2; window = $$1 } END { print window }' \
+	    $(DRC_COPY)/default.txt); \
+	[ -n "$$target" ] || { echo "drc-windows-selftest: the default draw alone leaves no window out of reach"; exit 1; }; \
+	set -- $$(sed -En 's/^    (window[0-9]+\.gds) c([0-9]+)r([0-9]+)$$/\1 \2 \3/p' $(DRC_COPY)/default.txt | head -n 1) \
+	    $$(sed -En 's/^grid: .* of ([0-9.]+) by ([0-9.]+) um, .*/\1 \2/p' $(DRC_COPY)/default.txt); \
+	[ $$# -eq 5 ] || { echo "drc-windows-selftest: no clip or grid in $(DRC_COPY)/default.txt"; exit 1; }; \
+	column=$${target#c}; column=$${column%r*}; row=$${target#*r}; \
+	dx=$$(awk -v to=$$column -v from=$$2 -v size=$$4 'BEGIN { print (to - from) * size }'); \
+	dy=$$(awk -v to=$$row -v from=$$3 -v size=$$5 'BEGIN { print (to - from) * size }'); \
+	python3 -c '$(move_clip)' $(DRC_DEFAULT)/drc/$$1 $(DRC_COPY)/moved/drc/window0.gds $$dx $$dy || exit 1; \
+	jq '.checks.drc.notes |= map(sub("ran on [0-9]+ of"; "ran on 1 of"))' $(DRC_DEFAULT)/report.json \
+	    > $(DRC_COPY)/moved/report.json; \
+	echo $$target > $(DRC_COPY)/target
+	@$(call drc_windows_run,$(DRC_LEF),$(DRC_DEFAULT)/drc $(DRC_COPY)/moved/drc,moved)
+	@target=$$(cat $(DRC_COPY)/target); \
+	grep -qx "$(DRC_COPY)/moved/drc: 1 clips, 1 windows: $$target" $(DRC_COPY)/moved.txt \
+	    || { echo "drc-windows-selftest: the moved clip did not land in $$target"; exit 1; }; \
+	if grep -Eq '^c[0-9]+r[0-9]+ .* no  ' $(DRC_COPY)/moved.txt || grep -q '^not reached' $(DRC_COPY)/moved.txt \
+	    || grep -q "^$$target " $(DRC_COPY)/moved.txt; then \
+	    echo "drc-windows-selftest: a window is still out of reach with $$target drawn"; exit 1; fi; \
+	echo "drc-windows-selftest: every window never drawn was within reach once $$target was drawn"
+	@sed -E 's/^( *SIZE) [0-9.]+ BY [0-9.]+ ;/\1 0.000 BY 0.000 ;/' $(DRC_LEF) > $(DRC_COPY)/no_size.lef
+	@$(call drc_windows_run,$(DRC_COPY)/no_size.lef,$(DRC_DEFAULT)/drc,no_size)
+	@target=$$(cat $(DRC_COPY)/target); \
+	area=$$(sed -En 's/^grid: .* of ([0-9.]+) by ([0-9.]+) um, .*/\1 \2/p' $(DRC_COPY)/default.txt | awk '{ print $$1 * $$2 }'); \
+	awk -v target=$$target -v area=$$area '$$1 == target { found = 1; ok = $$3 == "100.0%" && $$2 - area < 0.01 && area - $$2 < 0.01 } \
+	    END { exit !(found && ok) }' $(DRC_COPY)/no_size.txt \
+	    || { echo "drc-windows-selftest: $$target is not wholly outside macros of no size"; exit 1; }; \
+	echo "drc-windows-selftest: $$target lies wholly outside macros of no size"
 
 # ------------------------------------------------------------------------------
 # Area by source and routing demand at the macro column
