@@ -289,6 +289,55 @@ hold-buffers-selftest:
 	echo "hold-buffers-selftest: $$buffer, cut from its load, left $$unclassified buffers without a class"
 
 # ------------------------------------------------------------------------------
+# Clock tree leaves
+# ------------------------------------------------------------------------------
+
+# Registers per leaf buffer of each clock tree, buffers per sink, and the row
+# fill round each leaf, read from the database of STAGE in BUILD. A report
+# only, which fails where the database has no tree or a clock is unknown.
+STAGE          ?= cts
+LEAF_DIR       ?= $(REPORT_DIR)
+LEAF_SELFTEST  := $(SELFTEST_CHECK)/leaf_histogram
+stage_database  = $(BUILD)/$(1)/$(or $(word 2,$(subst :, ,$(filter $(1):%,place:frp_placed cts:frp_cts \
+                      route:frp_routed eco:frp_eco final:frp))),unknown_stage).odb
+leaf_histogram  = FRP_CHECK_DB=$(1) FRP_CHECK_STAGE=$(2) FRP_REPORT_DIR=$(3) $(PNR) scripts/leaf_histogram.tcl
+
+.PHONY: leaf-histogram leaf-histogram-selftest
+
+leaf-histogram:
+	@mkdir -p $(LEAF_DIR) $(CHECK_DIR)
+	@rm -f $(LEAF_DIR)/leaf_histogram_$(STAGE).rpt
+	@[ -f $(call stage_database,$(STAGE)) ] || { echo "leaf-histogram: no database $(call stage_database,$(STAGE))"; exit 1; }
+	@$(call leaf_histogram,$(call stage_database,$(STAGE)),$(STAGE),$(LEAF_DIR)) > $(CHECK_DIR)/leaf_histogram.log 2>&1; \
+	[ -f $(LEAF_DIR)/leaf_histogram_$(STAGE).rpt ] \
+	    || echo "leaf_histogram $(STAGE): FAIL, no report (see $(CHECK_DIR)/leaf_histogram.log)" \
+	       > $(LEAF_DIR)/leaf_histogram_$(STAGE).rpt
+	@cat $(LEAF_DIR)/leaf_histogram_$(STAGE).rpt
+	@$(call last_pass,$(LEAF_DIR)/leaf_histogram_$(STAGE).rpt)
+
+# The tree database read with one clock name that the constraints lack must
+# fail on that name alone, and the placed database, which has no tree, must
+# fail for the missing tree.
+leaf-histogram-selftest:
+	@mkdir -p $(LEAF_SELFTEST)/wrong_clock $(LEAF_SELFTEST)/no_tree
+	@if FRP_LEAF_CLOCKS="core_clk core_clock" \
+	    $(call leaf_histogram,$(call stage_database,cts),cts,$(LEAF_SELFTEST)/wrong_clock) \
+	    > $(LEAF_SELFTEST)/wrong_clock.log 2>&1; then \
+	    echo "leaf-histogram-selftest: the report passed a clock named core_clock"; exit 1; fi
+	@report=$(LEAF_SELFTEST)/wrong_clock/leaf_histogram_cts.rpt; \
+	grep -qxF "# failed: no clock named core_clock in the constraints" $$report \
+	    && [ $$(grep -c '^# failed: ' $$report) -eq 1 ] && grep -q '^core_clk ' $$report \
+	    || { echo "leaf-histogram-selftest: the report failed, but not on the clock name alone"; exit 1; }
+	@echo "leaf-histogram-selftest: the clock named core_clock was refused"
+	@if $(call leaf_histogram,$(call stage_database,place),place,$(LEAF_SELFTEST)/no_tree) \
+	    > $(LEAF_SELFTEST)/no_tree.log 2>&1; then \
+	    echo "leaf-histogram-selftest: the report passed the placed database"; exit 1; fi
+	@grep -qxF "# failed: no clock tree: the place database is from before clock tree synthesis" \
+	    $(LEAF_SELFTEST)/no_tree/leaf_histogram_place.rpt \
+	    || { echo "leaf-histogram-selftest: the report failed, but not on the missing tree"; exit 1; }
+	@echo "leaf-histogram-selftest: the placed database was refused for its missing tree"
+
+# ------------------------------------------------------------------------------
 # Netlist cell models
 # ------------------------------------------------------------------------------
 
