@@ -6,6 +6,7 @@ source flow/config.tcl
 
 set def_file     [setting FRP_PICTURE_DEF $build_dir/final/frp.def]
 set picture_file [setting FRP_PICTURE_FILE runs/frp_b0_routed.png]
+set mark_gates   [setting FRP_PICTURE_GATES 0]
 
 # The GUI session stays open on a script error and exits with 0 whatever the
 # code. Faults therefore print and exit, and the old picture is removed first,
@@ -70,16 +71,56 @@ if {$marked != $ident} {
     stop "u_config.u_ident.gen_bit*.u_* marks $marked cells, not $ident"
 }
 
+# ---- Clock gates -------------------------------------------------------------
+
+# With FRP_PICTURE_GATES, inferred gates (clockgate*) in the third colour and
+# the RTL's gates (*u_cell) in the fourth. Every ICG cell must be one of them.
+# The clock wires are then hidden, because they cover the gates.
+set marked_line "$spares spare cells, $ties tie cells and $ident identification cells"
+if {$mark_gates} {
+    set inferred 0
+    set rtl 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match *u_cell [$inst getName]]} {
+            incr rtl
+        } else {
+            incr inferred
+        }
+    }
+    if {$inferred == 0 || $rtl == 0} {
+        stop "$inferred inferred and $rtl RTL clock gates in $def_file"
+    }
+    set marked [select -type Inst -name clockgate* -highlight 2]
+    if {$marked != $inferred} {
+        stop "clockgate* marks $marked cells, not $inferred"
+    }
+    set marked [select -type Inst -name *u_cell -highlight 3]
+    if {$marked != $rtl} {
+        stop "*u_cell marks $marked cells, not $rtl"
+    }
+    set marked_line "$spares spare cells, $ties tie cells, $ident identification cells,\
+        $inferred inferred and $rtl RTL clock gates"
+}
+
 # ---- Picture -----------------------------------------------------------------
 
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -width 700 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {{Instances/Physical/Fill cell} false} \
-    $picture_file
+set hidden {Nets/Power Nets/Ground Nets/Signal {Instances/Physical/Fill cell}}
+if {$mark_gates} {
+    lappend hidden Nets/Clock
+}
+set options {}
+foreach item $hidden {
+    lappend options -display_option [list $item false]
+}
+save_image -area $area -width 700 {*}$options $picture_file
 if {![file exists $picture_file]} {
     stop "no picture written to $picture_file"
 }
-puts "picture with $spares spare cells, $ties tie cells and $ident identification cells marked written to $picture_file"
+puts "picture with $marked_line marked written to $picture_file"
 exit
