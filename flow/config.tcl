@@ -79,6 +79,8 @@ set supply_pin_layer     M9
 set cts_max_skew         [setting FRP_CTS_MAX_SKEW 15]
 set cts_max_slew         [setting FRP_CTS_MAX_SLEW 60]
 set cts_cluster_size     [setting FRP_CTS_CLUSTER_SIZE 40]
+set cts_cluster_diameter [setting FRP_CTS_CLUSTER_DIAMETER ""]
+set cts_sink_slew        [setting FRP_CTS_SINK_SLEW ""]
 
 # ---- Timing repair -----------------------------------------------------------
 

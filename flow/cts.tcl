@@ -47,13 +47,23 @@ estimate_parasitics -placement
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root    BUFx16f_ASAP7_75t_L
 
+set tree_options {}
+if {$cts_cluster_diameter ne ""} {
+    lappend tree_options -sink_clustering_max_diameter $cts_cluster_diameter
+}
+if {$cts_sink_slew ne ""} {
+    lappend tree_options -max_sink_slew $cts_sink_slew
+} else {
+    lappend tree_options -max_slew $cts_max_slew
+}
+
 clock_tree_synthesis \
     -buf_list             $clock_buffers \
     -root_buf             $clock_root \
     -max_skew             $cts_max_skew \
-    -max_slew             $cts_max_slew \
     -sink_clustering_size $cts_cluster_size \
-    -no_gate_clones
+    -no_gate_clones \
+    {*}$tree_options
 
 report_cts -out_file $cts_dir/cts.rpt
 

@@ -164,6 +164,58 @@ proc stitch_scan_chains {listing_file} {
 # A chain ends on a flop that the synchronous reset clears, so that scan_out
 # is known after reset, and never on a synchronizer's first stage. The last
 # such flop is moved to the end.
+proc reset_flops {flops} {
+    global sync_first_stage reset_flop_patterns
+    set found {}
+    set index 0
+    foreach flop $flops {
+        set name [$flop getName]
+        foreach pattern $reset_flop_patterns {
+            if {[string match $pattern $name] && ![string match $sync_first_stage $name]} {
+                lappend found $index
+                break
+            }
+        }
+        incr index
+    }
+    return $found
+}
+
+# A chain cut from the leaf order can hold no reset flop at all. It then
+# takes the nearest one of the next chain of its clock, or of the one
+# before, from a chain that keeps another.
+proc reset_flops_lent {chains} {
+    set count [llength $chains]
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $chains $index] clock flops
+        if {[llength [reset_flops $flops]] > 0} {
+            continue
+        }
+        set lent 0
+        foreach {other side} [list [expr {$index + 1}] first [expr {$index - 1}] last] {
+            if {$other < 0 || $other >= $count} {
+                continue
+            }
+            lassign [lindex $chains $other] other_clock other_flops
+            set found [reset_flops $other_flops]
+            if {$other_clock ne $clock || [llength $found] < 2} {
+                continue
+            }
+            set position [lindex $found [expr {$side eq "first" ? 0 : "end"}]]
+            lappend flops [lindex $other_flops $position]
+            lset chains $other [list $other_clock [lreplace $other_flops $position $position]]
+            lset chains $index [list $clock $flops]
+            puts "scan: chain $index takes reset flop [[lindex $flops end] getName] from chain $other"
+            set lent 1
+            break
+        }
+        if {!$lent} {
+            error "chain on $clock holds no reset flop, and no neighbour can lend one"
+        }
+    }
+    return $chains
+}
+
 proc chain_end_fixed {chain} {
     global sync_first_stage reset_flop_patterns
     lassign $chain clock flops
@@ -264,7 +316,7 @@ proc restitch_scan_chains {old_listing new_listing} {
     foreach group [split_even [leaf_order [dict get $domains core_clk]] $core_chain_count] {
         lappend chains [list core_clk $group]
     }
-    set chains [lmap chain $chains {chain_end_fixed $chain}]
+    set chains [lmap chain [reset_flops_lent $chains] {chain_end_fixed $chain}]
 
     # Rewire every scan input, then the tails
     set old_nets {}
