@@ -78,6 +78,84 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha256
 	touch $@
 
 # ------------------------------------------------------------------------------
+# Equivalence of the synthesized netlist with another design's RTL
+# ------------------------------------------------------------------------------
+
+# The synthesized netlist, with its own hints, against the RTL of the design
+# that it replaces (EQ_REFERENCE_JSON), for a revision that changes only how
+# registers load. EQ_REFERENCE_SWAP names files that the reference takes from
+# this design, such as frp_pkg.sv with the identification. The selftest gives
+# one register's gate the enable of another's, and the checker must end with
+# 1, or with 2 and that gate as its suspect, since such a difference shows
+# only after a register read that the search may not reach.
+EQ_REFERENCE_JSON  ?=
+EQ_REFERENCE_SWAP  ?=
+EQ_REFERENCE_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQ_REFERENCE_JSON)"))["files"]))')
+EQ_REFERENCE_RTL    = $(foreach file,$(EQ_REFERENCE_FILES),$(if $(filter $(notdir $(file)),$(EQ_REFERENCE_SWAP)),$(filter %/$(notdir $(file)),$(RTL_FILES)),$(file)))
+RTL_EQ_DIR         := $(BUILD)/rtl_equivalence
+RTL_EQ_MOVED       ?= u_vc_tracker.drop_count[0]
+RTL_EQ_DONOR       ?= u_vc_tracker.drop_count[16]
+rtl_eq_gate         = $$(awk -F'\t' -v name='$(1)' '$$1 == name && sub(/^behind the clock gate /, "", $$6) { print $$6 }' $(SYNTH_DIR)/registers.tsv)
+
+# $(call rtl_equivalence_job,FOLDER,NETLIST) writes the reference, the
+# netlist without scan_out, the hints and the job into FOLDER/run.
+define rtl_equivalence_job
+rm -rf $(1)/run
+mkdir -p $(1)/run/in
+gatesyn ref --top frp -G FILTER_COUNT=$(FILTER_COUNT) $(addprefix --lib ,$(LIBERTY)) \
+    --remove-port scan_out --findings $(1)/run/in/ref.findings \
+    -o $(1)/run/in/ref.v $(EQ_REFERENCE_RTL) > $(1)/run/reference.log 2>&1
+perl -0pe 's{(module\s+frp\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3); $$p =~ s/,\s*scan_out\b//; "$$h$$p$$t"}se;' \
+     -e 's/^(\s*)output(\s+\[19:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
+    $(2) > $(1)/run/in/netlist.v
+! grep -Eq '^\s*output\b.*\bscan_out\b' $(1)/run/in/netlist.v
+cp -r $(SYNTH_DIR)/$(EQ_HINTS) $(1)/run/in/hints
+sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@CLOCK_GATES@|$(EQ_CLOCK_GATES)|" tools/eqcheck.yaml > $(1)/run/job.yaml
+endef
+
+.PHONY: rtl-equivalence rtl-equivalence-selftest
+
+rtl-equivalence: $(RTL_EQ_DIR)/equivalent
+
+$(RTL_EQ_DIR)/inputs.sha256: $(SYNTH_DIR)/frp.v FORCE
+	$(if $(EQ_REFERENCE_JSON),,$(error rtl-equivalence: EQ_REFERENCE_JSON names no design file))
+	$(call stamp,$@,$(SYNTH_DIR)/frp.v tools/eqcheck.yaml $(EQ_REFERENCE_JSON) $(EQ_REFERENCE_RTL),FILTER_COUNT=$(FILTER_COUNT) $(EQ_REFERENCE_SWAP) $(EQ_CLOCK_GATES) $(EQ_TOOLS) $(FLOW_HOME))
+
+$(RTL_EQ_DIR)/equivalent: $(RTL_EQ_DIR)/inputs.sha256
+	rm -f $@
+	$(call rtl_equivalence_job,$(RTL_EQ_DIR)/proof,$(SYNTH_DIR)/frp.v)
+	cd "$$(realpath $(RTL_EQ_DIR)/proof/run)" && eqcheck --config job.yaml 2>&1 | tee eqcheck.out | tail -3
+	touch $@
+
+rtl-equivalence-selftest: $(SYNTH_DIR)/frp.v
+	$(if $(EQ_REFERENCE_JSON),,$(error rtl-equivalence-selftest: EQ_REFERENCE_JSON names no design file))
+	@mkdir -p $(RTL_EQ_DIR)/selftest
+	@moved=$(call rtl_eq_gate,$(RTL_EQ_MOVED)); donor=$(call rtl_eq_gate,$(RTL_EQ_DONOR)); \
+	[ -n "$$moved" ] && [ -n "$$donor" ] && [ "$$moved" != "$$donor" ] \
+	    || { echo "rtl-equivalence-selftest: $(RTL_EQ_MOVED) and $(RTL_EQ_DONOR) are not behind two inferred gates"; exit 1; }; \
+	awk -v moved="$$moved" -v donor="$$donor" ' \
+	    NR == FNR { if ($$2 == donor) reading = 1; \
+	                if (reading && match($$0, /\.ENA\([^)]*\)/)) { enable = substr($$0, RSTART, RLENGTH); reading = 0 } next } \
+	    $$2 == moved { writing = 1 } \
+	    writing && match($$0, /\.ENA\([^)]*\)/) { old = substr($$0, RSTART, RLENGTH); sub(/\.ENA\([^)]*\)/, enable); moves++; writing = 0 } \
+	    { print } \
+	    END { exit !(moves == 1 && enable != "" && enable != old) }' \
+	    $(SYNTH_DIR)/frp.v $(SYNTH_DIR)/frp.v > $(RTL_EQ_DIR)/selftest/moved_enable.v \
+	    || { echo "rtl-equivalence-selftest: the enable of $$moved was not replaced by the other one of $$donor"; exit 1; }; \
+	echo "rtl-equivalence-selftest: $$moved ($(RTL_EQ_MOVED)) takes the enable of $$donor ($(RTL_EQ_DONOR))"
+	$(call rtl_equivalence_job,$(RTL_EQ_DIR)/selftest,$(RTL_EQ_DIR)/selftest/moved_enable.v)
+	@moved=$(call rtl_eq_gate,$(RTL_EQ_MOVED)); \
+	cd "$$(realpath $(RTL_EQ_DIR)/selftest/run)" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; }; \
+	tail -3 eqcheck.out; \
+	if [ "$$status" = 1 ]; then \
+	    echo "rtl-equivalence-selftest: the moved enable was found not equivalent (exit 1)"; \
+	elif [ "$$status" = 2 ] && grep -qF "suspect: $$moved " eqcheck.out; then \
+	    echo "rtl-equivalence-selftest: the moved enable was left unproved (exit 2), with $$moved as the suspect"; \
+	else \
+	    echo "rtl-equivalence-selftest: the check ended with $$status on the moved enable, without $$moved as the suspect"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Tools that the flow and the sign-off need
 # ------------------------------------------------------------------------------
 
