@@ -1,3 +1,52 @@
+diff -ru a/rtl/frp.sv b/rtl/frp.sv
+--- a/rtl/frp.sv
++++ b/rtl/frp.sv
+@@ -101,6 +101,7 @@
+   frp_align u_align (
+     .clock        (core_clock),
+     .link_reset_n (link_reset_n),
++    .scan_en      (scan_en),
+     .word_valid   (word_valid),
+     .word_data    (word_data),
+     .word_pop     (word_pop),
+diff -ru a/rtl/frp_align.sv b/rtl/frp_align.sv
+--- a/rtl/frp_align.sv
++++ b/rtl/frp_align.sv
+@@ -8,6 +8,7 @@
+ (
+   input  logic         clock,
+   input  logic         link_reset_n,
++  input  logic         scan_en,
+   input  logic [3:0]   word_valid,
+   input  logic [127:0] word_data,
+   output logic [3:0]   word_pop,
+@@ -45,11 +46,22 @@
+     assign head_data[32*lane +: 32] = storage[read_pointer];
+     assign head_mark[lane] = storage_mark[read_pointer];
+ 
++    // Each entry loads behind a gate of its own. Synthesis infers no gate
++    // for these words, because the lane crossing's exception ends at them.
+     // The MARK compare is made on entry to keep it off the pop path.
+-    always_ff @(posedge clock) begin
+-      if (push) begin
+-        storage[write_pointer]      <= word_data[32*lane +: 32];
+-        storage_mark[write_pointer] <= word_data[32*lane +: 32] == MARK_WORD;
++    logic [QUEUE_DEPTH-1:0] entry_clock;
++
++    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_entry
++      frp_clock_gate u_entry_gate (
++        .clock       (clock),
++        .enable      (push && write_pointer == 3'(entry)),
++        .test_enable (scan_en),
++        .gated_clock (entry_clock[entry])
++      );
++
++      always_ff @(posedge entry_clock[entry]) begin
++        storage[entry]      <= word_data[32*lane +: 32];
++        storage_mark[entry] <= word_data[32*lane +: 32] == MARK_WORD;
+       end
+     end
+ 
 diff -ru a/rtl/frp_config.sv b/rtl/frp_config.sv
 --- a/rtl/frp_config.sv
 +++ b/rtl/frp_config.sv
