@@ -252,3 +252,36 @@ d0-hold-buffers: $(D0_JSON)
 # CLOCK_SIGNOFF naming that run
 D0_RELEASE_CHECKS := d0-own-checks d0-pin-check d0-lef-check d0-spare-report d0-spare-report-selftest \
                      d0-register-groups
+
+# ---- Lane FIFO gates, a trial to the clock trees ------------------------------
+
+# D0's RTL with a gate in front of each lane FIFO word as well, built through
+# clock tree synthesis alone, to judge the rx trees against their insertion,
+# spread and lane offset limits before the gates go into a layout.
+D0L_BUILD   := build/frp_d0_lane
+D0L_JSON    := $(D0L_BUILD)/design.json
+D0L_PATCHES := $(C0_PATCHES) eco/d0_lane_trial_rtl.patch eco/d0_tb.patch
+D0L_MAKE    := $(MAKE) --no-print-directory BUILD=$(D0L_BUILD) DESIGN_JSON=$(D0L_JSON) \
+               GRADE_SETTINGS=$(D0_FILE) SIGNOFF=$(D0_SIGNOFF) SIGNOFF_NAME=$(D0_NAME)-lane \
+               LAYOUT_BUILDS=$(D0L_BUILD)
+
+$(D0L_BUILD)/source.sha256: FORCE
+	$(call stamp,$@,$(D0L_PATCHES) $(shell find $(ECO1_COPIED) -type f | sort),$(D0L_PATCHES))
+
+$(D0L_JSON): $(D0L_BUILD)/source.sha256 eco/source_json.py flow/grade_json.py $(D0_FILE)
+	$(call patched_copy,$(D0L_BUILD),$(D0L_PATCHES))
+
+.PHONY: d0-lane-trial
+
+d0-lane-trial: $(D0L_JSON)
+	$(D0L_MAKE) cts
+	@grep -E '^rx_clk[0-3] ' $(D0L_BUILD)/cts/clock_tree.rpt
+
+# ---- Equivalence with C0's RTL -------------------------------------------------
+
+# D0's synthesized netlist against C0's RTL, with D0's package in place of
+# C0's, since it alone carries the new identification
+.PHONY: d0-rtl-equivalence d0-rtl-equivalence-selftest
+
+d0-rtl-equivalence d0-rtl-equivalence-selftest: d0-%: $(D0_JSON) $(C0_JSON)
+	$(D0_MAKE) $* EQ_REFERENCE_JSON=$(C0_JSON) EQ_REFERENCE_SWAP=frp_pkg.sv
