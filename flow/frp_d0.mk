@@ -65,9 +65,12 @@ FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Slew aim of 70 ps, so that insertion stays under 350 ps with the gates
-# (run lp-4)
-FRP_CTS_MAX_SLEW := 70
+# Slew aim of 80 ps. D0's 495 clock gates deepen the core_clk tree, which
+# the builder balanced to 392 ps of insertion at SS with C0's aim of 70 ps.
+# An aim of 80 ps gives 298 ps there and 292.5 ps after the ECO, with 1,698
+# tree buffers against 1,846 (run d0-1). A bound on the sink clusters' span,
+# which shrinks C0's tree (run d0-a7), deepens D0's and is left off.
+FRP_CTS_MAX_SLEW := 80
 
 # ------------------------------------------------------------------------------
 # Scan
