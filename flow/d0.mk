@@ -251,6 +251,7 @@ d0-hold-buffers: $(D0_JSON)
 # What make signoff runs for D0 after D0's sign-off run, the own checks with
 # CLOCK_SIGNOFF naming that run
 D0_RELEASE_CHECKS := d0-own-checks d0-pin-check d0-lef-check d0-spare-report d0-spare-report-selftest \
+                     d0-rtl-equivalence d0-package-check \
                      d0-register-groups
 
 # ---- Lane FIFO gates, a trial to the clock trees ------------------------------
@@ -285,3 +286,20 @@ d0-lane-trial: $(D0L_JSON)
 
 d0-rtl-equivalence d0-rtl-equivalence-selftest: d0-%: $(D0_JSON) $(C0_JSON)
 	$(D0_MAKE) $* EQ_REFERENCE_JSON=$(C0_JSON) EQ_REFERENCE_SWAP=frp_pkg.sv
+
+# The proof takes D0's package for C0's, so the packages must differ in the
+# identification's base part alone. A copy with MARK_WORD changed must fail.
+D0_PACKAGE_COPY := $(D0_CHECKS)/selftest/frp_pkg.sv
+d0_package_diff  = diff $(C0_BUILD)/source/rtl/frp_pkg.sv $(1) | grep '^[<>]' | sed 's/  */ /g'
+D0_PACKAGE_LINES := "< localparam logic [7:0] IDENT_BASE = 8'h16;" "> localparam logic [7:0] IDENT_BASE = 8'h17;"
+
+.PHONY: d0-package-check
+
+d0-package-check: $(D0_JSON) $(C0_JSON)
+	@[ "$$($(call d0_package_diff,$(D0_BUILD)/source/rtl/frp_pkg.sv))" = "$$(printf '%s\n' $(D0_PACKAGE_LINES))" ] \
+	    || { $(call d0_package_diff,$(D0_BUILD)/source/rtl/frp_pkg.sv); echo "d0-package-check: D0's package differs from C0's in more than IDENT_BASE"; exit 1; }
+	@mkdir -p $(dir $(D0_PACKAGE_COPY))
+	sed 's/\(MARK_WORD *= *\)32.h3CC3_C33C/\132'"'"'h3CC3_C33D/' $(D0_BUILD)/source/rtl/frp_pkg.sv > $(D0_PACKAGE_COPY)
+	@if [ "$$($(call d0_package_diff,$(D0_PACKAGE_COPY)))" = "$$(printf '%s\n' $(D0_PACKAGE_LINES))" ]; then \
+	    echo "d0-package-check: a package with MARK_WORD changed passed"; exit 1; fi
+	@echo "d0-package-check: D0's package differs from C0's in IDENT_BASE alone, and a changed MARK_WORD is told apart"
