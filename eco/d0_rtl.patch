@@ -20,56 +20,33 @@ diff -ru a/rtl/frp_align.sv b/rtl/frp_align.sv
    input  logic [3:0]   word_valid,
    input  logic [127:0] word_data,
    output logic [3:0]   word_pop,
-@@ -45,12 +46,44 @@
+@@ -45,11 +46,22 @@
      assign head_data[32*lane +: 32] = storage[read_pointer];
      assign head_mark[lane] = storage_mark[read_pointer];
  
--    // The MARK compare is made on entry to keep it off the pop path.
++    // Each entry loads behind a gate of its own. Synthesis infers no gate
++    // for these words, because the lane crossing's exception ends at them.
+     // The MARK compare is made on entry to keep it off the pop path.
 -    always_ff @(posedge clock) begin
 -      if (push) begin
 -        storage[write_pointer]      <= word_data[32*lane +: 32];
 -        storage_mark[write_pointer] <= word_data[32*lane +: 32] == MARK_WORD;
-+    // Each entry loads behind gates of its own, eleven registers to a gate.
-+    // Synthesis infers no gate for these words, because the lane crossing's
-+    // exception ends at them. The MARK compare is made on entry to keep it
-+    // off the pop path.
++    logic [QUEUE_DEPTH-1:0] entry_clock;
++
 +    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_entry
-+      logic        entry_push;
-+      logic [2:0]  entry_clock;
-+      logic [10:0] storage_low;
-+      logic [10:0] storage_middle;
-+      logic [9:0]  storage_high;
-+      logic        storage_mark_bit;
++      frp_clock_gate u_entry_gate (
++        .clock       (clock),
++        .enable      (push && write_pointer == 3'(entry)),
++        .test_enable (scan_en),
++        .gated_clock (entry_clock[entry])
++      );
 +
-+      assign entry_push = push && write_pointer == 3'(entry);
-+
-+      for (genvar part = 0; part < 3; part++) begin : gen_part
-+        frp_clock_gate u_entry_gate (
-+          .clock       (clock),
-+          .enable      (entry_push),
-+          .test_enable (scan_en),
-+          .gated_clock (entry_clock[part])
-+        );
-+      end
-+
-+      always_ff @(posedge entry_clock[0]) begin
-+        storage_low <= word_data[32*lane +: 11];
-+      end
-+
-+      always_ff @(posedge entry_clock[1]) begin
-+        storage_middle <= word_data[32*lane + 11 +: 11];
-+      end
-+
-+      always_ff @(posedge entry_clock[2]) begin
-+        storage_high     <= word_data[32*lane + 22 +: 10];
-+        storage_mark_bit <= word_data[32*lane +: 32] == MARK_WORD;
++      always_ff @(posedge entry_clock[entry]) begin
++        storage[entry]      <= word_data[32*lane +: 32];
++        storage_mark[entry] <= word_data[32*lane +: 32] == MARK_WORD;
        end
-+
-+      assign storage[entry]      = {storage_high, storage_middle, storage_low};
-+      assign storage_mark[entry] = storage_mark_bit;
      end
  
-     always_ff @(posedge clock) begin
 diff -ru a/rtl/frp_pkg.sv b/rtl/frp_pkg.sv
 --- a/rtl/frp_pkg.sv
 +++ b/rtl/frp_pkg.sv
