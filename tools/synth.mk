@@ -84,12 +84,16 @@ $(EQ_DIR)/equivalent: $(EQ_DIR)/inputs.sha256
 # The synthesized netlist, with its own hints, against the RTL of the design
 # that it replaces (EQ_REFERENCE_JSON), for a revision that changes only how
 # registers load. EQ_REFERENCE_SWAP names files that the reference takes from
-# this design, such as frp_pkg.sv with the identification. The selftest gives
+# this design, such as frp_pkg.sv with the identification. EQ_RENAME names a
+# sed script that gives registers which the revision renamed their old names
+# in the netlist and the hints, since the search pairs registers by name
+# first; a name carries no function. The selftest gives
 # one register's gate the enable of another's, and the checker must end with
 # 1, or with 2 and that gate as its suspect, since such a difference shows
 # only after a register read that the search may not reach.
 EQ_REFERENCE_JSON  ?=
 EQ_REFERENCE_SWAP  ?=
+EQ_RENAME          ?=
 EQ_REFERENCE_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQ_REFERENCE_JSON)"))["files"]))')
 EQ_REFERENCE_RTL    = $(foreach file,$(EQ_REFERENCE_FILES),$(if $(filter $(notdir $(file)),$(EQ_REFERENCE_SWAP)),$(filter %/$(notdir $(file)),$(RTL_FILES)),$(file)))
 RTL_EQ_DIR         := $(BUILD)/rtl_equivalence
@@ -110,6 +114,7 @@ perl -0pe 's{(module\s+frp\s*\()(.*?)(\);)}{my ($$h, $$p, $$t) = ($$1, $$2, $$3)
     $(2) > $(1)/run/in/netlist.v
 ! grep -Eq '^\s*output\b.*\bscan_out\b' $(1)/run/in/netlist.v
 cp -r $(SYNTH_DIR)/$(EQ_HINTS) $(1)/run/in/hints
+$(if $(EQ_RENAME),sed -i -f $(EQ_RENAME) $(1)/run/in/netlist.v $(1)/run/in/hints/*.v)
 sed -e "s|@LIBERTY@|$(LIBERTY_LIST)|" -e "s|@CLOCK_GATES@|$(EQ_CLOCK_GATES)|" tools/eqcheck.yaml > $(1)/run/job.yaml
 endef
 
@@ -119,7 +124,7 @@ rtl-equivalence: $(RTL_EQ_DIR)/equivalent
 
 $(RTL_EQ_DIR)/inputs.sha256: $(SYNTH_DIR)/frp.v FORCE
 	$(if $(EQ_REFERENCE_JSON),,$(error rtl-equivalence: EQ_REFERENCE_JSON names no design file))
-	$(call stamp,$@,$(SYNTH_DIR)/frp.v tools/eqcheck.yaml $(EQ_REFERENCE_JSON) $(EQ_REFERENCE_RTL),FILTER_COUNT=$(FILTER_COUNT) $(EQ_REFERENCE_SWAP) $(EQ_CLOCK_GATES) $(EQ_TOOLS) $(FLOW_HOME))
+	$(call stamp,$@,$(SYNTH_DIR)/frp.v tools/eqcheck.yaml $(EQ_REFERENCE_JSON) $(EQ_REFERENCE_RTL) $(EQ_RENAME),FILTER_COUNT=$(FILTER_COUNT) $(EQ_REFERENCE_SWAP) $(EQ_CLOCK_GATES) $(EQ_TOOLS) $(FLOW_HOME))
 
 $(RTL_EQ_DIR)/equivalent: $(RTL_EQ_DIR)/inputs.sha256
 	rm -f $@
