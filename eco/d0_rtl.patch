@@ -20,7 +20,7 @@ diff -ru a/rtl/frp_align.sv b/rtl/frp_align.sv
    input  logic [3:0]   word_valid,
    input  logic [127:0] word_data,
    output logic [3:0]   word_pop,
-@@ -45,11 +46,22 @@
+@@ -45,12 +46,28 @@
      assign head_data[32*lane +: 32] = storage[read_pointer];
      assign head_mark[lane] = storage_mark[read_pointer];
  
@@ -31,22 +31,28 @@ diff -ru a/rtl/frp_align.sv b/rtl/frp_align.sv
 -      if (push) begin
 -        storage[write_pointer]      <= word_data[32*lane +: 32];
 -        storage_mark[write_pointer] <= word_data[32*lane +: 32] == MARK_WORD;
-+    logic [QUEUE_DEPTH-1:0] entry_clock;
-+
 +    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_entry
++      logic        entry_clock;
++      logic [31:0] storage_word;
++      logic        storage_word_mark;
++
 +      frp_clock_gate u_entry_gate (
 +        .clock       (clock),
 +        .enable      (push && write_pointer == 3'(entry)),
 +        .test_enable (scan_en),
-+        .gated_clock (entry_clock[entry])
++        .gated_clock (entry_clock)
 +      );
 +
-+      always_ff @(posedge entry_clock[entry]) begin
-+        storage[entry]      <= word_data[32*lane +: 32];
-+        storage_mark[entry] <= word_data[32*lane +: 32] == MARK_WORD;
++      always_ff @(posedge entry_clock) begin
++        storage_word      <= word_data[32*lane +: 32];
++        storage_word_mark <= word_data[32*lane +: 32] == MARK_WORD;
        end
++
++      assign storage[entry]      = storage_word;
++      assign storage_mark[entry] = storage_word_mark;
      end
  
+     always_ff @(posedge clock) begin
 diff -ru a/rtl/frp_pkg.sv b/rtl/frp_pkg.sv
 --- a/rtl/frp_pkg.sv
 +++ b/rtl/frp_pkg.sv

@@ -281,11 +281,13 @@ d0-lane-trial: $(D0L_JSON)
 # ---- Equivalence with C0's RTL -------------------------------------------------
 
 # D0's synthesized netlist against C0's RTL, with D0's package in place of
-# C0's, since it alone carries the new identification
+# C0's, since it alone carries the new identification. Each deskew queue
+# entry is a register of its own in D0 and an element of an array in C0, so
+# the proof takes C0's names for those registers (eco/d0_register_names.sed).
 .PHONY: d0-rtl-equivalence d0-rtl-equivalence-selftest
 
 d0-rtl-equivalence d0-rtl-equivalence-selftest: d0-%: $(D0_JSON) $(C0_JSON)
-	$(D0_MAKE) $* EQ_REFERENCE_JSON=$(C0_JSON) EQ_REFERENCE_SWAP=frp_pkg.sv
+	$(D0_MAKE) $* EQ_REFERENCE_JSON=$(C0_JSON) EQ_REFERENCE_SWAP=frp_pkg.sv EQ_RENAME=eco/d0_register_names.sed
 
 # The proof takes D0's package for C0's, so the packages must differ in the
 # identification's base part alone. A copy with MARK_WORD changed must fail.
