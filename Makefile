@@ -83,33 +83,93 @@ early: $(BUILD)/place/frp_placed.def
 # ------------------------------------------------------------------------------
 
 # The flow runs through global placement, and the placed netlist is then
-# proved equal to the RTL. Base B0 alone is laid out to GDS, for the check
+# proved equal to the RTL. Release 1.0 is laid out to GDS for ECO 1, whose
+# layout is proved equal to its RTL. Base B0 is laid out to GDS for the check
 # of B1's change list against its generator and for the selftest of the GDS
-# layer comparison. .ci/run calls each step in turn.
-CI_STEPS := tools-check ci-signoff synth place place-gate place-gate-selftest \
-            check-floorplan check-floorplan-selftest early equivalence \
-            eco1-ci-signoff eco1-equivalence \
-            grade-ci-signoff grade-place grade-place-gate grade-check-floorplan \
-            grade-early grade-equivalence \
-            lp-ci-signoff lp-place lp-place-gate lp-check-floorplan lp-early lp-equivalence \
-            error-counter-bench error-counter-bench-selftest \
-            b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence \
-            b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest \
-            layer-diff-selftest \
-            c0-ci-signoff c0-place c0-place-gate c0-check-floorplan c0-check-floorplan-selftest \
-            c0-early c0-equivalence
+# layer comparison. D0's synthesized netlist is also proved equal to C0's RTL.
+
+# ---- Steps by group ----------------------------------------------------------
+
+CI_GROUP.release := tools-check ci-signoff synth place place-gate place-gate-selftest \
+                    check-floorplan check-floorplan-selftest early equivalence \
+                    eco1-ci-signoff eco1-equivalence
+CI_GROUP.grade   := grade-ci-signoff grade-place grade-place-gate grade-check-floorplan \
+                    grade-early grade-equivalence
+CI_GROUP.lp      := lp-ci-signoff lp-place lp-place-gate lp-check-floorplan lp-early lp-equivalence
+CI_GROUP.counter := error-counter-bench error-counter-bench-selftest
+CI_GROUP.b0      := b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence \
+                    b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest \
+                    layer-diff-selftest
+CI_GROUP.c0      := c0-ci-signoff c0-place c0-place-gate c0-check-floorplan c0-check-floorplan-selftest \
+                    c0-early c0-equivalence
+CI_GROUP.d0      := d0-ci-signoff d0-place d0-place-gate d0-check-floorplan d0-check-floorplan-selftest \
+                    d0-early d0-equivalence d0-rtl-equivalence
+
+CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0,$(CI_GROUP.$(group)))
+
+# ---- Lanes -------------------------------------------------------------------
+
+# The groups run in two lanes, longest first, and the steps of a group in
+# order, each with its own thread counts and its output in build/ci. The
+# patched copies are made before the lanes start, one at a time. ECO 1's,
+# the grade's and the revision's steps all check release 1.1's copy stamp,
+# and D0's steps check C0's, so groups that share a stamp run one after the
+# other. Two makes checking one stamp at once can rewrite it under a third.
+CI_LANES   ?= 2
+CI_DIR     := build/ci
+CI_GROUPS  := release b0 c0 d0 grade lp counter
+CI_TARGETS := $(addprefix ci-group-,$(CI_GROUPS))
+CI_COPIES  := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(B1_UNCHANGED)/design.json \
+              $(C0_JSON) $(D0_JSON)
+
+.PHONY: $(CI_TARGETS)
+
+ci-group-grade: ci-group-release
+ci-group-lp: ci-group-grade
+ci-group-d0: ci-group-c0
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
 
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: step $$step failed"; fi; \
+# A step's make runs with -j1, so that it takes no job slot from the other
+# lane and builds its prerequisites one at a time, as in a serial run.
+$(CI_TARGETS): ci-group-%:
+	@begin=$$(date +%s); \
+	for step in $(CI_GROUP.$*); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory -j1 $$step > $(CI_DIR)/$$step.log 2>&1; \
+	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    echo "$$status $$seconds" > $(CI_DIR)/$$step.result; \
+	    [ $$status -eq 0 ] && verdict=pass || verdict=FAIL; \
+	    printf 'ci: %-4s  %-30s %5d s\n' $$verdict $$step $$seconds; \
 	done; \
+	end=$$(date +%s); \
+	printf 'ci: group %-8s %5d s, from %d s to %d s\n' $* $$(( end - begin )) \
+	    $$(( begin - $${CI_START:-$$begin} )) $$(( end - $${CI_START:-$$begin} ))
+
+# A step without a result failed to start, and counts as failed.
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@export CI_START=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $(CI_COPIES) > $(CI_DIR)/copies.log 2>&1; then copies=0; \
+	    printf 'ci: pass  %-30s %5d s\n' "patched copies" $$(( $$(date +%s) - CI_START )); \
+	else copies=1; tail -n 30 $(CI_DIR)/copies.log; \
+	    printf 'ci: FAIL  %-30s %5d s\n' "patched copies" $$(( $$(date +%s) - CI_START )); fi; \
+	$(MAKE) --no-print-directory -j$(CI_LANES) -k $(CI_TARGETS); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    result=$(CI_DIR)/$$step.result; \
+	    if [ -f $$result ] && [ "$$(cut -d' ' -f1 $$result)" = 0 ]; then passed=$$((passed + 1)); continue; fi; \
+	    failed=$$((failed + 1)); \
+	    if [ -f $$result ]; then \
+	        echo "ci: step $$step failed, the end of $(CI_DIR)/$$step.log:"; tail -n 30 $(CI_DIR)/$$step.log | sed 's/^/    /'; \
+	    else echo "ci: step $$step did not run"; fi; \
+	done; \
+	[ $$copies -eq 0 ] || echo "ci: the patched copies failed, see $(CI_DIR)/copies.log"; \
+	echo "ci: $$(( $$(date +%s) - CI_START )) s in all"; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$copies -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # Sign-off
