@@ -65,12 +65,16 @@ FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Slew aim of 80 ps. D0's 495 clock gates deepen the core_clk tree, which
-# the builder balanced to 392 ps of insertion at SS with C0's aim of 70 ps.
-# An aim of 80 ps gives 298 ps there and 292.5 ps after the ECO, with 1,698
-# tree buffers against 1,846 (run d0-1). A bound on the sink clusters' span,
-# which shrinks C0's tree (run d0-a7), deepens D0's and is left off.
+# Slew aim of 80 ps and a skew bound of 40 ps for the builder, half of the
+# limit of 80 ps. D0's clock gates deepen the core_clk tree, which the
+# builder balanced to 392 ps of insertion at SS with C0's aim of 70 ps and
+# bound of 15 ps on an earlier netlist, and to 390 ps at 80 ps on the
+# final one. With the bound at 40 ps it needs 800 tree buffers against
+# 1,623, and gives 328 ps of insertion and 41 ps of skew at the route stage
+# and 45.497 mW (run d0-1). A bound on the sink clusters' span, which
+# shrinks C0's tree, deepens D0's and is left off (run d0-a7).
 FRP_CTS_MAX_SLEW := 80
+FRP_CTS_MAX_SKEW := 40
 
 # ------------------------------------------------------------------------------
 # Scan
