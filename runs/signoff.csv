@@ -166,6 +166,30 @@ frp-c0-trial,setup_slack_ns,0.078376
 frp-c0-trial,synth_cells,43742
 frp-c0-trial,timed_endpoints,62624
 frp-c0-trial,wire_length_um,367151
+frp-d0,bench_flits_per_kcycle,1000
+frp-d0,bench_link_flits_per_kcycle,1000
+frp-d0,bench_trigger_latency_contended_max_cycles,103.21
+frp-d0,bench_trigger_latency_len1_cycles,10.98
+frp-d0,bench_trigger_latency_len2_cycles,11.98
+frp-d0,bench_trigger_latency_len3_cycles,12.99
+frp-d0,bench_trigger_latency_len4_cycles,13.99
+frp-d0,bench_trigger_latency_len5_cycles,13.99
+frp-d0,bench_trigger_latency_max_cycles,13.99
+frp-d0,bench_trigger_min_high_cycles,2
+frp-d0,bench_trigger_pin_latency_max_cycles,16.12
+frp-d0,cell_area_um2,8570.77
+frp-d0,core_area_um2,14124.5
+frp-d0,die_area_um2,15196.4
+frp-d0,excepted_endpoints,1660
+frp-d0,exceptions,14
+frp-d0,hold_slack_ns,0.005064
+frp-d0,max_delays_ns,0.8889
+frp-d0,period_ns,0.8889
+frp-d0,power_mw,45.4966
+frp-d0,setup_slack_ns,0.091038
+frp-d0,synth_cells,43208
+frp-d0,timed_endpoints,62810
+frp-d0,wire_length_um,418412
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
