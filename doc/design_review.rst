@@ -1254,3 +1254,162 @@ following table.
        and proof and the layer comparison's selftest; the README gives its
        steps and its time on a clean clone.
      - The README's status.
+
+===========================================================================
+Low-Power Revision D0
+===========================================================================
+
+D0 recovers power in C0's outline, with C0's pins and function. The power
+plan below was written from C0's sign-off power table, its register
+groups and a count of enable shares on the RTL during the workload run,
+and was reviewed with D0's synthesis, its tree-stage runs and two trial
+layouts that finished while the review went on. The plan and settings given
+here are those after the review's findings, which were fixed before run
+d0-1.
+
+Clock Trees
+===========
+
+Finding A7 of C0 was tested first (runs/d0-a7.rst). The tree builder's
+skew bound of 15 ps, which every build takes, is met in C0's fuller core
+by clusters over half of B0's span, 15.5 µm against 29.8 µm, with a buffer
+below most clock gates. C0's netlist with the bound at 40 ps, half the
+limit of 80 ps, and nothing else changed (run e3) builds B0's tree: 938
+buffers against C0's 1,843 and B0's 961, 16.8 registers per leaf against
+10.0, and 171 hold buffers at the tree stage against 332, with 309.5 ps of
+insertion at SS. D0 takes the bound of 40 ps and a slew aim of 80 ps,
+because with its clock gates the bound of 15 ps put insertion at 389.7 ps
+at SS.
+
+Power Plan
+==========
+
+C0 draws 47.957 mW on the workload, and D0's goal is 46.2 mW, so at least
+1.76 mW must be recovered. A register's clock pin costs about 1.41 µW on
+core_clk and 1.27 µW on a lane clock at 1.125 GHz and 1.0 GHz, and a gate
+about 0.75 µW with its load on the tree. Each free-running group of C0 is
+given in the following table with its enable, the enable's share of cycles
+on the workload, the saving expected and the way taken.
+
+=============================== ===== ========= ====== ====== ======================================
+Registers                       Count Enable    Share  mW     Way
+=============================== ===== ========= ====== ====== ======================================
+VC drop counts                  512   drop      0.000  0.674  inferred gates, enable made explicit
+                                      pending
+Protocol error and link abort   64    count     0.000  0.086  inferred gates, enable made explicit
+counters                              pending
+Deskew queue entries            792   push to   0.142  0.886  one RTL gate for each entry
+                                      the entry
+Lane FIFO words                 1,024 write to  0.120  1.080  none, rx insertion 162 to 186 ps
+                                      the entry               with gates (limit 120 ps)
+Timestamp stages, bits 47:4     132   change    0.063  0.161  none, finding D1
+Decoder and trace summaries     288   change    0.308  0.249  none, finding D1
+Configuration stages            252   change    0.003  0.270  none, finding D1
+                                                to
+                                                0.288
+Trace output register           160   load      0.287  0.153  none, the enable reads trace_ready
+Reader message count, VC        175   event     0.03   0.17   none, synthesis leaves them or
+state, completion indices                       to            they come in pairs
+                                                0.29
+Pointers, flit and write data   344   every     0.85   --     none, no gain
+                                      cycle     to
+                                                0.96
+Synchronizers, lane capture,    328   none      --     --     none, by design
+filter pipeline
+=============================== ===== ========= ====== ====== ======================================
+
+The groups taken give about 1.65 mW by this estimate. The inferred gates
+hold 15 registers or fewer each, the widest inferred group of release 1.3,
+and each entry gate holds 33, within the RTL gates' 64 of the filters. The enables come from registers that reset clears
+(the pending counts, the queue pointers and the synchronized lane
+pointers), so no gate holds an unknown enable after reset.
+
+Findings
+========
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Check
+   * - D1
+     - Registers that loaded only on a change of their data (timestamp,
+       summary and configuration stages) took their gate enable from a
+       compare with their own value. In the four-state check of the
+       netlist an unknown register kept its gate unknown, and the
+       register never became known: 531 errors, and no STATUS read was
+       answered. The RTL passed.
+     - high
+     - These groups load every cycle as in C0 (0.68 mW of the estimate
+       given up). A load after reset would not mend it, because a
+       register cleared in reset locks again on its first unknown data.
+     - Four-state check on D0's synthesized netlist: PASS, no unknown
+       cycle of trace_valid or trigger; the own checks on the layout.
+   * - D2
+     - The plan left out the deskew queue entries and totalled 46.52 mW,
+       over the goal.
+     - medium
+     - The plan above gives every group and its way; the layout's figure
+       stands in the run record.
+     - The sign-off power figure of run d0-1.
+   * - D3
+     - Each deskew queue entry has one ICGx1 gate for 33 registers, with
+       buffers below every gate and spans up to 47.8 µm, against release
+       1.3's widest inferred group of 15 registers.
+     - medium
+     - Tried and taken back. Three gates for each entry, eleven registers
+       to a gate (72 gates), gave a core_clk tree of 12 levels with
+       65,608 µm of wire, 4.851 mW in the clock network and 46.643 mW in
+       all, over the goal. One gate for each entry gives 45.898 mW (run
+       d0-1). The entry gates follow the RTL's own gates, such as the
+       filters' 64-register gates, and synthesis keeps its groups to 15.
+     - The sign-off power figure of run d0-1 and its trial.
+   * - D4
+     - The proof against C0's RTL takes D0's package, so any other change
+       in it would go unseen. The proof holds scan_en at 0.
+     - medium
+     - make d0-package-check fails unless the packages differ in
+       IDENT_BASE alone, and fails on a copy with MARK_WORD changed. Both
+       proofs are release checks. Shift through the gates is left to the
+       scan shift and capture tests.
+     - make d0-package-check, make d0-rtl-equivalence.
+   * - D5
+     - core_clk insertion was 391.9 ps at SS with a slew aim of 70 ps on an
+       early D0 netlist, and 389.7 ps with 80 ps on the final one.
+     - low
+     - The builder's skew bound of 40 ps with a slew aim of 80 ps, found as
+       A7's cause (run d0-a7): 327.6 ps at the route stage.
+     - Own clock report on the sign-off extraction (run d0-1).
+   * - D6
+     - The plan timed the gate enables by the synthesis estimate alone.
+     - low
+     - Read from run d0-1 on the sign-off extraction
+       (scripts/path_classes.tcl): the RTL gates' enables, the queue entry
+       gates among them, meet setup at SS by 143.3 ps and hold at FF by
+       72.3 ps, the inferred gates' by 138.8 ps and 60.4 ps.
+     - Run d0-1.
+   * - D7
+     - The lane FIFO trial stopped in the tree stage's lane step, which
+       expects a buffer below each lane's clock mux, before its report.
+     - low
+     - The tree builder's own latencies decide it (162 to 186 ps against
+       120 ps, 64 to 79 ps above D0's lanes). The trial is not repeated.
+     - The tree builder's log of make d0-lane-trial.
+   * - D8
+     - The qualified lane crossing and scan through the entry gates were
+       sound by reading but not run.
+     - low
+     - None.
+     - The sign-off crossings check and the own scan shift and capture
+       tests on run d0-1.
+   * - D9
+     - Coverage and mutant results came from an earlier patch.
+     - low
+     - Run again on D0's final RTL by the sign-off command.
+     - The sign-off coverage and mutants checks of run d0-1.

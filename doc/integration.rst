@@ -510,3 +510,25 @@ by its SE and SI, and IDENT's bit 0 moved. Seven nets were routed again
 with every other wire held, the masks that changed were V1 to V6 and M2
 to M7, and the sign-off command passed with C0's base layers, pins,
 outline and grid layers V7 to M9 frozen.
+
+===========================================================================
+Low-Power Revision D0
+===========================================================================
+
+D0 (release 1.7) replaces C0 in its place. Its die, pins, pin order and
+LEF are C0's, byte for byte, so a top that placed C0 takes D0 without a
+change to its floorplan, routing to the pins or constraints. IDENT reads
+64'h4652_5000_0006_1700, and software tells D0 from C0 by the base part
+of bits 15:8 (8'h17 against 8'h16). The function and every register
+interface are C0's.
+
+D0 draws less power on the workload (section "Low-Power Revision D0" of
+the specification) because more registers stand behind clock gates: the VC
+drop counts, the protocol error and link abort counters and the deskew
+queue entries. The clock gates' test enables follow scan_en, so the scan
+chains shift through them as in C0, with the same 20 chains and ports. The
+lane clock trees hold no gate, so the lane timing at the pins is C0's.
+
+D0 is a base as C0 is. Its spare islands, tie pairs and the rules for a
+metal-only change are C0's, with IDENT's metal part raised from 8'h00.
+The hand-off views come from ``make d0-views`` into build/frp_d0/views.

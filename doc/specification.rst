@@ -1719,3 +1719,60 @@ from the QN of the stage before it, and gives its QN to the SI of the
 stage after it, with the chain's listing and the scan shift test following
 the change. ECO 1's change made from such spares (8 flops, 8 NOR2 and 8
 AO22) takes four islands.
+
+===========================================================================
+Low-Power Revision D0
+===========================================================================
+
+D0 is C0's function, outline, pins and spare islands, laid out anew with
+less power, and is release 1.7. It drops into C0's place: its LEF equals
+C0's byte for byte, and its pins, pin order and outline are C0's. Every
+target of C0 holds, with a power goal of 46.2 mW on the workload in place
+of 48.2 mW. It is built from C0's patched sources with D0's own patch in a
+build of its own (build/frp_d0, settings in flow/frp_d0.mk).
+
+Clock Gates
+===========
+
+D0 keeps every register and its next state, and adds clock gates in front
+of registers that load on an event. The RTL patch writes the enables of the
+following counters so that synthesis infers ICGx2 gates for them, and
+each rewrite leaves the register's next state as in C0 whenever the new
+enable is low.
+
+================================= ========= ===================================
+Registers                         Registers Enable
+================================= ========= ===================================
+VC drop counts                    512       a drop pending for the VC
+Protocol error and link abort     64        a count pending
+counters
+================================= ========= ===================================
+
+Each deskew queue entry (32 data registers and the MARK flag, six entries
+in each of four lanes) is clocked through an RTL gate of its own
+(frp_clock_gate), opened by a push to that entry, as the filters' and the
+buffer banks' registers are. Synthesis infers no gate there, because the
+lane crossing's bound ends at the queue's data pins. Each entry's
+registers (storage_word and storage_word_mark in the entry's scope) stand
+apart from the array that the queue reads, so that no tool takes the six
+entries, each on its own clock, for one memory. The lane FIFO
+words stay ungated, because a gate stage in the rx trees puts their
+insertion at 162 to 186 ps against the limit of 120 ps. Registers that
+load every cycle but change only on an event, such as the timestamp and
+summary stages and the configuration stages, stay as in C0: an enable
+from a compare with the register's own value keeps an unknown register
+unknown in a four-state simulation of the netlist. Synthesis infers 408
+gates for 3,815 registers (C0: 338 for 3,239), and the RTL's gates number
+164 (C0: 140).
+
+The test enable of every gate is on scan_en, so all 20 chains shift
+through the gated registers. The identification reads
+64'h4652_5000_0006_1700, with the base part 8'h17 and the metal part
+8'h00 on the tie pairs of C0.
+
+========= ============== =================================================
+Release   Build          IDENT bits 15:0
+========= ============== =================================================
+1.6       C0             16'h1600
+1.7       D0             16'h1700
+========= ============== =================================================
