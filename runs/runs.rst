@@ -63,6 +63,9 @@ release-1.5  bd0c22c       release bars        76.6              not recorded   
 c0-1         43ea09a       full sign-off       77.8              not recorded     0                    7.9      0               0        11,011 (78%)
 c0-trial     0d3733b       full sign-off       78.4              not recorded     0                    7.9      not recorded    0        11,011 (78%)
 release-1.6  322f534       release bars        77.8              not recorded     0                    7.9      0               0        11,011 (78%)
+d0-a7        working tree  clock tree, e1 GDS  79.4 (e1)         not recorded     0                    7.5      not recorded    not run  not recorded
+d0-1         2eb1616       full sign-off       91.0              175.2            0                    8.5      0               0        10,818 (77%)
+release-1.7  7871269       release bars        91.0              175.2            0                    8.5      0               0        10,818 (77%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -138,6 +141,14 @@ built from B0's final DEF with the change list of its commit and the flow
 in the working tree: the first with the flag's read gate on the critical
 input of count_value[1] and on chain 14, the second, release 1.5's layout,
 after the review. Their DRC column is the router's violations.
+
+Run d0-a7 tests the cause of C0's doubled clock trees on C0's own netlist,
+run by run at the tree stage, with runs e1 and e3 taken to the GDS and e1
+to the power check. Run d0-1 is D0's layout in C0's outline and pins,
+after the trial layouts that its record gives. Release-1.7 is the release
+run on that layout at commit 7871269, and ``make signoff`` on a fresh clone
+of the same commit rebuilt the same DEF and GDS. D0's hold column is the functional hold at FF; its shift hold
+is 5.1 ps at SS.
 
 Run c0-1 is C0's first layout in the compact outline (core 94.770 by
 149.040 µm), with the settings of commit 43ea09a. Its overflow is that of
