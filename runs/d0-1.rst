@@ -100,4 +100,6 @@ free-running (design review, D1 and D7). The core_clk tree's insertion
 moved between 298 and 392 ps at SS with small changes of the netlist at
 the skew bound of 15 ps; at 40 ps it stands at 325.3 ps, 24.7 ps below the
 limit. The dynamic drop where many gate enables rise together is not
-judged. DRC windows: see the README.
+judged. The sign-off DRC drew 143 of the 160 windows over 15 draws with no
+judged marker (runs/d0-drc-windows.txt); the 17 never drawn lie 71% to 89%
+over the macro column.

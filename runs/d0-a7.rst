@@ -32,13 +32,14 @@ Change against C0       --       --       B0's     hold     cluster  skew     D0
                                                    1.08 µm  ≤ 35 µm  40 ps    (d0-1)
 Core utilization        65.8%    75.4%    65.8%    75.6%    75.4%    75.4%    --
 Tree buffers, all       961      1,843    1,000    1,783    1,184    938      843
+Tree buffers per sink    0.064    0.123    0.067    0.119    0.079    0.062    0.056
 BUFx4                   15       596      15       426      239      302      85
 Buffers below gates     694      1,463    679      1,514    913      680      680
 Registers without       2,371    816      --       --       2,581    2,410    3,062
 a buffer below a gate
 Registers per leaf      16.9     10.0     16.9     10.8     12.9     16.8     17.3
 Mean leaf span (µm)     29.8     15.5     --       --       24.1     26.5     45.0
-Hold buffers            613      886      --       --       496      566      HOLDD0HB
+Hold buffers            613      886      --       --       496      566      659
 ======================= ======== ======== ======== ======== ======== ======== ========
 
 The leaves of each build by the registers they drive are given in the
@@ -80,7 +81,23 @@ buffers to 1,184 but adds 34 ps of insertion. The builder's log line
 LPN-0154 reads the same in every run, so the link between the bound and
 the core's fill is read from these runs alone.
 
-Run e1 was routed. Against C0 it draws 47.642 mW against 47.957 mW, holds
+The hold buffers by class are given in the following table, from the
+hold buffer report of each final layout.
+
+======================= ====== ====== ====== ====== ======
+Class                   B0     C0     e1     e3     D0
+======================= ====== ====== ====== ====== ======
+Shift only              32     40     44     49     30
+Macro pins              365    477    216    199    273
+Lane crossings          --     62     26     37     51
+Reset synchronizers     --     7      6      8      4
+Ports                   --     128    101    116    142
+Register to register    80     172    103    157    159
+All                     613    886    496    566    659
+======================= ====== ====== ====== ====== ======
+
+B0's figures are those of the design review's finding A7, which gives
+no other class. Run e1 was routed. Against C0 it draws 47.642 mW against 47.957 mW, holds
 496 hold buffers against 886 (44 shift only, 216 at macro pins, 103
 register to register, against 40, 477 and 172), and meets setup at SS by
 79.4 ps and hold at FF by 7.5 ps on the flow's extraction.
