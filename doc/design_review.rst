@@ -1413,3 +1413,52 @@ The findings are given in the following table.
      - low
      - Run again on D0's final RTL by the sign-off command.
      - The sign-off coverage and mutants checks of run d0-1.
+
+Four findings on release 1.6 were answered with D0, as given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Check
+   * - R19
+     - runs/c0-power.txt headed its table with 27.957 mW, while the
+       sign-off figure of the same run is 47.957 mW.
+     - medium
+     - scripts/power_breakdown.py reads the sign-off figure and the
+       configuration's macro adders, and its header gives the table's
+       total, the figure and the difference with its cause. It fails when
+       the figure is missing or when the two disagree by more than the
+       adders explain. C0's and B0's breakdowns were written again.
+     - make power-report-selftest: a report without the figure and one
+       with the figure 2.5 mW high are refused.
+   * - R20
+     - The selftest of the chained spare check faulted only the spare's
+       SE.
+     - medium
+     - Two more copies of the trial's DEF: the spare's SI from two stages
+       back, and its QN driving the stage after next. Each fails its own
+       SI or QN item and the chain link count, and nothing else.
+     - make c0-trial-spare-selftest.
+   * - R21
+     - make signoff took 2 h 21 min for seven builds, one after another.
+     - low
+     - The layouts build two at a time and the sign-off runs go two at a
+       time, each at its fixed thread counts, with D0 as the eighth build.
+       On a fresh clone the layouts took 21 min and the sign-off runs 76 min
+       on a loaded machine, with every hash equal to the serial run's.
+     - The release record of release 1.7.
+   * - R22
+     - 19 of C0's DRC windows, half or more over the macros, were never
+       drawn.
+     - low
+     - scripts/drc_windows.py gives each never-drawn window's area outside
+       the macros and whether a draw reaches it: five were missed by
+       chance, and 14 hold 2.8% to 12.6% outside the macros, where no
+       draw went. D0's windows are given the same way.
+     - runs/c0-drc-windows.txt and runs/d0-drc-windows.txt.
