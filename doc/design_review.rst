@@ -1451,7 +1451,8 @@ following table.
      - The layouts build two at a time and the sign-off runs go two at a
        time, each at its fixed thread counts, with D0 as the eighth build.
        On a fresh clone the layouts took 21 min and the sign-off runs 76 min
-       on a loaded machine, with every hash equal to the serial run's.
+       on a loaded machine, 2 h 14 min in all with the own checks, and
+       every hash equal to the serial run's.
      - The release record of release 1.7.
    * - R22
      - 19 of C0's DRC windows, half or more over the macros, were never

@@ -7,7 +7,7 @@ Release 1.7: D0 under the release bars
 Release 1.7 is D0's layout of run d0-1, built by commit 2eb1616, whose
 figures commit 7871269 records. A fresh clone of 7871269 beside the
 working tree, with build/ linked to an empty folder, ran ``make signoff``
-(started at 05:47 UTC): the eight builds from an empty build folder, two layouts at a
+(2 h 14 min 8 s, exit 0, while CI and DRC draws shared the machine): the eight builds from an empty build folder, two layouts at a
 time (release 1.0 from synthesis to the GDS, ECO 1 on its routed database,
 the grade, the revision, base B0, C0 and D0 from synthesis to their GDS,
 and B1 from B0's final DEF by the metal-only stage), then the full
@@ -39,12 +39,12 @@ The sign-off runs of ``make signoff`` ended as follows.
     SIGNOFF PASS frp-c0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS frp-d0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The own checks then ran one build after another. Those of release 1.0,
-ECO 1, the grade, the revision, B0 and B1 passed, with their LEF checks,
-spare reports and selftests; the rest were still running when this record
-was written. D0's own checks and release checks passed in the working tree
-on the same DEF and GDS (own-checks: 18 passed, 0 failed; pin, LEF,
-spare report, register groups, proof against C0's RTL and package check).
+The own checks then ran one build after another and all passed:
+own-checks 18 of 18 on seven builds and 22 of 22 on B1, the LEF checks,
+spare reports and selftests, B1's bench and metal-only selftests, the
+layer comparison's selftest, C0's and D0's pin checks, register groups
+with their selftests, D0's LEF check against C0's, its proof against C0's
+RTL (EQUIVALENT, exit 0) and its package check.
 
 The release run on frp-d0 ended as follows, in 25 min 40 s on a loaded
 machine.
@@ -87,6 +87,7 @@ done at 06:08 (21 min; each one alone took 86 s for ECO 1 to 408 s for D0
 while two ran side by side). The eight sign-off runs, two at a time, were
 done at 07:24 (76 min), while CI on a clean clone and eight DRC draws
 shared the machine at a load of 20 to 30 on 15 cores. The own checks,
-which stay one build after another, began at 07:24. Release 1.6's serial
+which stay one build after another, ran from 07:24 to 08:01, so the whole
+rebuild took 2 h 14 min. Release 1.6's serial
 run took 2 h 21 min for seven builds. Free memory fell to 4 GB of 47 GB
 while a third sign-off run and the DRC draws ran beside the two.

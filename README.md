@@ -286,7 +286,7 @@ layouts in 21 min, two at a time, with every final DEF and GDS equal to
 those recorded for releases 1.0 to 1.6 and to run d0-1's, and the eight
 sign-off runs, two at a time, passed in the next 76 min, while CI and DRC
 draws shared the machine; the own checks followed, one build after
-another (runs/release-1.7.rst). Release 1.6's serial run took 2 h 21 min
+another, and all passed, in 2 h 14 min in all (runs/release-1.7.rst). Release 1.6's serial run took 2 h 21 min
 for seven builds.
 `signoff/pending` holds no row: nothing fails.
 
