@@ -26,7 +26,7 @@ CI_CHECKS    ?= lock,design,bench,coverage,mutants
 # names its settings file, which is exported to synthesis and to every
 # layout stage.
 RELEASE_BUILD  := build/frp
-LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp build/frp_b0 build/frp_c0 build/frp_d0
+LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp build/frp_b0 build/frp_c0 build/frp_d0 build/frp_d0_1g25
 GRADE_SETTINGS ?=
 
 ifneq ($(GRADE_SETTINGS),)
@@ -70,6 +70,7 @@ include tools/synth.mk
 -include flow/c0.mk
 -include flow/c0_trial.mk
 -include flow/d0.mk
+-include flow/d0_1g25.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
