@@ -159,6 +159,49 @@ clock-report-selftest:
 	echo "clock-report-selftest: a sign-off run of another DEF was refused, one of the same DEF read"
 
 # ------------------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------------------
+
+# Slack by class and the make-up of each class's worst setup path, read as
+# the clock report reads its database: the latest stage with the flow's own
+# extraction, or the final database with a sign-off run's (CLOCK_SIGNOFF).
+# A report, not a pass or fail check. It fails where the session stops or
+# leaves no report.
+PATH_CLASS_CORNER ?= $(or $(FRP_CHECK_CORNER),ss)
+PATH_CLASS_REPORT  = $(REPORT_DIR)/path_classes_func_$(PATH_CLASS_CORNER).rpt
+PATH_CLASS_LOG     = $(CHECK_DIR)/path_classes_func_$(PATH_CLASS_CORNER).log
+PATH_CLASS_COPY   := $(SELFTEST_CHECK)/path_classes
+path_classes       = FRP_CHECK_MODE=func FRP_CHECK_CORNER=$(PATH_CLASS_CORNER) FRP_REPORT_DIR=$(1) \
+                     $(clock_extraction) $(PNR) $(2)
+
+.PHONY: path-classes path-classes-selftest
+
+path-classes:
+	@mkdir -p $(REPORT_DIR) $(CHECK_DIR)
+	@rm -f $(PATH_CLASS_REPORT) $(PATH_CLASS_REPORT).partial
+	@$(call path_classes,$(REPORT_DIR),scripts/path_classes.tcl) > $(PATH_CLASS_LOG) 2>&1 \
+	    || { tail -n 3 $(PATH_CLASS_LOG); echo "path-classes: failed (see $(PATH_CLASS_LOG))"; exit 1; }
+	@[ -f $(PATH_CLASS_REPORT) ] \
+	    || { echo "path-classes: no report at $(PATH_CLASS_REPORT) (see $(PATH_CLASS_LOG))"; exit 1; }
+	@cat $(PATH_CLASS_REPORT)
+
+# A copy of the script whose path reports carry a slew column must stop on
+# the first line that it cannot read, and leave no report.
+path-classes-selftest:
+	@mkdir -p $(PATH_CLASS_COPY)
+	@rm -f $(PATH_CLASS_COPY)/path_classes_func_*
+	sed 's/-format full_clock_expanded/& -fields slew/' scripts/path_classes.tcl > $(PATH_CLASS_COPY)/slew_column.tcl
+	@! cmp -s scripts/path_classes.tcl $(PATH_CLASS_COPY)/slew_column.tcl \
+	    || { echo "path-classes-selftest: no slew column was added"; exit 1; }
+	@if $(call path_classes,$(PATH_CLASS_COPY),$(PATH_CLASS_COPY)/slew_column.tcl) \
+	    > $(PATH_CLASS_COPY)/slew_column.log 2>&1; then \
+	    echo "path-classes-selftest: a path report with a slew column was read"; exit 1; fi
+	@grep -q "unread line in the report of" $(PATH_CLASS_COPY)/slew_column.log \
+	    && [ ! -f $(PATH_CLASS_COPY)/path_classes_func_$(PATH_CLASS_CORNER).rpt ] \
+	    || { echo "path-classes-selftest: the run failed, but not on an unread line"; exit 1; }
+	@echo "path-classes-selftest: the path report with a slew column was refused"
+
+# ------------------------------------------------------------------------------
 # Cells and utilization
 # ------------------------------------------------------------------------------
 
