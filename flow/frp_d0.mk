@@ -69,9 +69,12 @@ FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
 # limit of 80 ps. D0's clock gates deepen the core_clk tree, which the
 # builder balanced to 392 ps of insertion at SS with C0's aim of 70 ps and
 # bound of 15 ps on an earlier netlist, and to 390 ps at 80 ps on the
-# final one. With the bound at 40 ps it needs 800 tree buffers against
-# 1,623, and gives 328 ps of insertion and 41 ps of skew at the route stage
-# and 45.497 mW (run d0-1). A bound on the sink clusters' span, which
+# final one. With the bound at 40 ps the builder's report at the tree stage
+# gives 843 tree buffers, 800 of them on core_clk, and the final layout
+# keeps all 843 against C0's 1,843. The layout at 15 ps was not kept, and
+# its 1,623 tree buffers were noted without their stage or clocks. The
+# bound of 40 ps gives 328 ps of insertion and 41 ps of skew at the route
+# stage and 45.497 mW (run d0-1). A bound on the sink clusters' span, which
 # shrinks C0's tree, deepens D0's and is left off (run d0-a7).
 FRP_CTS_MAX_SLEW := 80
 FRP_CTS_MAX_SKEW := 40

@@ -74,13 +74,17 @@ Lane offset, FF                        -16.1 to +6.4 ps     -16.1 to +6.9 ps
 Static IR drop                         1.57%                1.56%
 SLVT share                             1.40%                1.85%
 Utilization, floorplan / routed        64.44% / 78.5%       64.24% / 77.2%
-Tree buffers                           1,843                843
+Tree buffers, final layout (core_clk)  1,843 (1,783)        843 (800)
 Hold buffers (shift only, macro pins,  886 (40, 477, 172)   659 (30, 273, 159)
 register to register)
 Inferred gates, registers              338, 3,239           408, 3,815
 RTL gates                              140                  164
 Router violations                      0                    0
 =====================================  ===================  ===================
+
+The tree buffers are those of the five clock trees in the final layout,
+with core_clk's in brackets. The tree builder's report at the tree stage
+gives the same totals, and routing repair adds or removes none.
 
 The gate enables meet setup at SS by 138.8 ps (inferred) and 143.3 ps
 (RTL, the queue entry gates among them) and hold at FF by 60.4 and

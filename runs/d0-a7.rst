@@ -4,8 +4,9 @@ Run d0-a7: what sets the leaf size of C0's clock trees
 1. Question
 -----------
 
-C0's clock trees hold 1,843 buffers (596 BUFx4) against base B0's 961 (15
-BUFx4) for the same 15,033 sinks, and C0 needs 886 hold buffers against
+C0's five clock trees hold 1,843 buffers (596 BUFx4) against base B0's 961
+(15 BUFx4) for the same 15,033 sinks, by the tree builder's report and in
+the final layouts alike, and C0 needs 886 hold buffers against
 B0's 613 (finding A7 of the design review, section "Compact Derivative
 C0"). The two builds have the same tree settings: a slew aim of 70 ps,
 clusters of at most 40 sinks and no bound on a cluster's span. The tree
@@ -24,6 +25,13 @@ hold repair, and the hold buffers are those of the final layout by the
 hold buffer report where the run was routed. Runs a7, a7b, e1 and e3 lay
 out C0's own synthesized netlist, and each changes one thing against C0.
 
+The tree buffers count all five clock trees, of which core_clk's holds
+1,783 in C0 and 800 in D0. The tree builder's report gives the same
+totals, except in run a7, whose tree stage removed two middle buffers of
+lane 3 after the report of 1,000 and left 998 in its database. Routing
+repair added or removed no tree buffer in the routed layouts (B0, C0, e1,
+e3 and D0), so their final layouts hold the counts of the table.
+
 ======================= ======== ======== ======== ======== ======== ======== ========
 Figure, core_clk        B0       C0       a7       a7b      e1       e3       D0
 ======================= ======== ======== ======== ======== ======== ======== ========
@@ -31,7 +39,7 @@ Change against C0       --       --       B0's     hold     cluster  skew     D0
                                           core     channels span     bound    netlist
                                                    1.08 µm  ≤ 35 µm  40 ps    (d0-1)
 Core utilization        65.8%    75.4%    65.8%    75.6%    75.4%    75.4%    --
-Tree buffers, all       961      1,843    1,000    1,783    1,184    938      843
+Tree buffers, 5 clocks  961      1,843    1,000    1,783    1,184    938      843
 Tree buffers per sink    0.064    0.123    0.067    0.119    0.079    0.062    0.056
 BUFx4                   15       596      15       426      239      302      85
 Buffers below gates     694      1,463    679      1,514    913      680      680
@@ -110,10 +118,11 @@ has 564 clock gates with registers behind them (408 inferred and 156 of
 the RTL) against C0's 470, over 12,131 of its 15,017 registers against
 10,763. On D0's final netlist the bound of 15 ps gave 1,623 tree buffers
 and 389.7 ps of insertion at SS, over the limit of 350 ps, with an aim of
-80 ps, and 340.5 ps with an aim of 90 ps. The bound of 40 ps gives 800
-tree buffers at the tree stage and 327.6 ps of insertion at the route
-stage (run d0-1). The span bound deepened an earlier D0 netlist to
-391.9 ps and is left off.
+80 ps, and 340.5 ps with an aim of 90 ps. The bound of 40 ps gives 843
+tree buffers, 800 of them on core_clk, by the builder's report at the tree
+stage, keeps the same 843 in the final layout, and gives 327.6 ps of
+insertion at the route stage (run d0-1). The span bound deepened an
+earlier D0 netlist to 391.9 ps and is left off.
 
 5. Not checked
 --------------
@@ -123,3 +132,5 @@ routed. The span bound was tried at 35 µm and the skew bound at 40 ps
 alone.
 Neither the builder's rule for a cluster's span nor its link to
 utilization is documented, so it may change with the router's version.
+The layout of D0's final netlist at the bound of 15 ps was not kept, and
+its 1,623 tree buffers were noted without their stage or clocks.
