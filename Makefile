@@ -87,7 +87,8 @@ early: $(BUILD)/place/frp_placed.def
 # proved equal to the RTL. Release 1.0 is laid out to GDS for ECO 1, whose
 # layout is proved equal to its RTL. Base B0 is laid out to GDS for the check
 # of B1's change list against its generator and for the selftest of the GDS
-# layer comparison. D0's synthesized netlist is also proved equal to C0's RTL.
+# layer comparison. D0's synthesized netlist is also proved equal to C0's RTL,
+# and that of D0's 1.25 GHz grade to D0's.
 
 # ---- Steps by group ----------------------------------------------------------
 
@@ -105,8 +106,11 @@ CI_GROUP.c0      := c0-ci-signoff c0-place c0-place-gate c0-check-floorplan c0-c
                     c0-early c0-equivalence
 CI_GROUP.d0      := d0-ci-signoff d0-place d0-place-gate d0-check-floorplan d0-check-floorplan-selftest \
                     d0-early d0-equivalence d0-rtl-equivalence
+CI_GROUP.d0g     := d0-1g25-ci-signoff d0-1g25-place d0-1g25-place-gate d0-1g25-check-floorplan \
+                    d0-1g25-check-floorplan-selftest d0-1g25-early d0-1g25-equivalence \
+                    d0-1g25-rtl-equivalence
 
-CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0,$(CI_GROUP.$(group)))
+CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0 d0g,$(CI_GROUP.$(group)))
 
 # ---- Lanes -------------------------------------------------------------------
 
@@ -114,20 +118,22 @@ CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0,$(CI_GROUP.$(group
 # order, each with its own thread counts and its output in build/ci. The
 # patched copies are made before the lanes start, one at a time. ECO 1's,
 # the grade's and the revision's steps all check release 1.1's copy stamp,
-# and D0's steps check C0's, so groups that share a stamp run one after the
-# other. Two makes checking one stamp at once can rewrite it under a third.
+# D0's steps check C0's and those of D0's grade check D0's, so groups that
+# share a stamp run one after the other. Two makes checking one stamp at
+# once can rewrite it under a third.
 CI_LANES   ?= 2
 CI_DIR     := build/ci
-CI_GROUPS  := release b0 c0 d0 grade lp counter
+CI_GROUPS  := release b0 c0 d0 d0g grade lp counter
 CI_TARGETS := $(addprefix ci-group-,$(CI_GROUPS))
 CI_COPIES  := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(B1_UNCHANGED)/design.json \
-              $(C0_JSON) $(D0_JSON)
+              $(C0_JSON) $(D0_JSON) $(D0G_JSON)
 
 .PHONY: $(CI_TARGETS)
 
 ci-group-grade: ci-group-release
 ci-group-lp: ci-group-grade
 ci-group-d0: ci-group-c0
+ci-group-d0g: ci-group-d0
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -177,20 +183,24 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision, base B0,
-# B1, C0 and D0 are rebuilt from the committed files to GDS, then the
-# sign-off command runs on the eight configurations and the project's own
-# checks on the eight layouts, the hand-off views and their check among
-# them. The result fails if any of them fails. The trial metal-only changes
-# on base B0 and on C0 run from make b0-trial-signoff and make
-# c0-trial-signoff. The own clock reports read each configuration's sign-off
-# extraction. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv,
-# and SIGNOFF_RECORD=NAME those of one configuration.
-SIGNOFF_LOGS      := $(SIGNOFF_OUT)/logs
-SIGNOFF_BUILDS    := $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B1_BUILD) $(C0_BUILD) $(D0_BUILD)
-SIGNOFF_SOURCES   := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(C0_JSON) $(D0_JSON)
-SIGNOFF_NAMES     := $(DESIGN) frp-eco1 $(GRADE_NAME) $(LP_NAME) $(B0_NAME) $(B1_NAME) $(C0_NAME) $(D0_NAME)
-D0_RELEASE_CHECKS ?=
-D0_SIGNOFF_CHECKS := d0-own-checks $(filter-out d0-own-checks,$(D0_RELEASE_CHECKS))
+# B1, C0, D0 and D0's 1.25 GHz grade are rebuilt from the committed files to
+# GDS, then the sign-off command runs on the nine configurations and the
+# project's own checks on the nine layouts, the hand-off views and their
+# check among them. The result fails if any of them fails. The trial
+# metal-only changes on base B0 and on C0 run from make b0-trial-signoff and
+# make c0-trial-signoff. The own clock reports read each configuration's
+# sign-off extraction. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv, and SIGNOFF_RECORD=NAME those of one configuration.
+SIGNOFF_LOGS       := $(SIGNOFF_OUT)/logs
+SIGNOFF_BUILDS     := $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B1_BUILD) $(C0_BUILD) $(D0_BUILD) \
+                      $(D0G_BUILD)
+SIGNOFF_SOURCES    := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(C0_JSON) $(D0_JSON) $(D0G_JSON)
+SIGNOFF_NAMES      := $(DESIGN) frp-eco1 $(GRADE_NAME) $(LP_NAME) $(B0_NAME) $(B1_NAME) $(C0_NAME) $(D0_NAME) \
+                      $(D0G_NAME)
+D0_RELEASE_CHECKS  ?=
+D0_SIGNOFF_CHECKS  := d0-own-checks $(filter-out d0-own-checks,$(D0_RELEASE_CHECKS))
+D0G_RELEASE_CHECKS ?=
+D0G_SIGNOFF_CHECKS := d0-1g25-own-checks $(filter-out d0-1g25-own-checks,$(D0G_RELEASE_CHECKS))
 
 .PHONY: signoff-sources signoff-builds signoff-layouts signoff-runs
 
@@ -212,8 +222,10 @@ LAYOUT_MAKE.$(B0_NAME)    := $(MAKE) --no-print-directory b0-gds
 LAYOUT_MAKE.$(B1_NAME)    := $(MAKE) --no-print-directory b1-gds b1-synth
 LAYOUT_MAKE.$(C0_NAME)    := $(MAKE) --no-print-directory c0-gds
 LAYOUT_MAKE.$(D0_NAME)    := $(MAKE) --no-print-directory d0-gds
+LAYOUT_MAKE.$(D0G_NAME)   := $(MAKE) --no-print-directory d0-1g25-gds
 
-LAYOUT_ORDER   := $(DESIGN) $(B0_NAME) $(C0_NAME) $(D0_NAME) $(GRADE_NAME) $(LP_NAME) frp-eco1 $(B1_NAME)
+LAYOUT_ORDER   := $(DESIGN) $(B0_NAME) $(C0_NAME) $(D0_NAME) $(D0G_NAME) $(GRADE_NAME) $(LP_NAME) frp-eco1 \
+                  $(B1_NAME)
 LAYOUT_TARGETS := $(addprefix signoff-layout-,$(LAYOUT_ORDER))
 
 .PHONY: $(LAYOUT_TARGETS)
@@ -260,6 +272,7 @@ SIGNOFF_CONFIG.$(B0_NAME)    := $(B0_SIGNOFF)
 SIGNOFF_CONFIG.$(B1_NAME)    := $(B1_SIGNOFF)
 SIGNOFF_CONFIG.$(C0_NAME)    := $(C0_SIGNOFF)
 SIGNOFF_CONFIG.$(D0_NAME)    := $(D0_SIGNOFF)
+SIGNOFF_CONFIG.$(D0G_NAME)   := $(D0G_SIGNOFF)
 
 .PHONY: $(SIGNOFF_RUNS)
 
@@ -278,7 +291,7 @@ $(SIGNOFF_RUNS): signoff-run-%:
 # the own checks then all go on, and any failure fails the target.
 signoff:
 	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
-	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(SIGNOFF_LOGS)
+	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(D0G_BUILD) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory signoff-builds
 	status=0; \
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE) -k signoff-runs || status=1; \
@@ -303,6 +316,7 @@ signoff:
 	$(MAKE) c0-spare-report-selftest || status=1; \
 	$(MAKE) c0-register-groups || status=1; \
 	for check in $(D0_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0_NAME) || status=1; done; \
+	for check in $(D0G_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0G_NAME) || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -311,5 +325,5 @@ signoff:
 
 clean:
 	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
-	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(SIGNOFF_OUT) \
+	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(D0G_BUILD) $(SIGNOFF_OUT) \
 	    build/bench build/checks build/model
