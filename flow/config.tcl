@@ -28,7 +28,9 @@ set macro_master    fakeregfile_128x64
 set macro_lef       $platform_dir/lef/$macro_master.lef
 set macro_lib       $platform_dir/lib/NLDM/$macro_master.lib
 set vt_list         {L R SL}
-set corner_list     {ss SS ff FF}
+# A hold round of the ECO names its one corner, as the sign-off command
+# times each corner in a session of its own.
+set corner_list     [setting FRP_CORNER_LIST {ss SS ff FF}]
 set cell_libraries  {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 
 # ---- Floorplan ---------------------------------------------------------------

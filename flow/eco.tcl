@@ -4,6 +4,7 @@
 
 source flow/config.tcl
 set mode           [setting FRP_ECO_MODE func]
+set round          [setting FRP_ECO_ROUND $mode]
 set sdc_file       [setting FRP_ECO_SDC $sdc_file]
 set input_database [setting FRP_ECO_SOURCE $build_dir/route/frp_routed.odb]
 set ::clock_tree_built 1
@@ -21,6 +22,15 @@ foreach corner [dict keys $corner_list] {
     read_spef -corner $corner $spef_file
 }
 
+# A hold round reads the SDC again on the extracted wires, as the sign-off
+# command does, because the port budgets are set against the register
+# nearest the mean clock arrival, and on unloaded wires another register
+# is chosen.
+if {$round ne $mode} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
+
 set fillers        [concat {*}[lmap vt $vt_list {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 set physical_cells [concat $tap_master $fillers]
 
@@ -35,7 +45,7 @@ set hold_margin $eco_hold_margin
 proc failing_ends {} {
     global hold_margin
     set ends {}
-    foreach corner {ss ff} {
+    foreach corner [dict keys $::corner_list] {
         foreach {delay limit} [list max 0 min $hold_margin] {
             foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1000000 \
                               -endpoint_path_count 1 -slack_max $limit] {
@@ -54,7 +64,7 @@ proc record_ends {record title ends} {
     }
 }
 
-report_timing_summary $eco_dir/timing_before_$mode.rpt
+report_timing_summary $eco_dir/timing_before_$round.rpt
 
 # ---- Power recovery ----------------------------------------------------------
 
@@ -82,7 +92,7 @@ if {$mode eq "func" && $power_recovery > 0} {
 
 set failing [failing_ends]
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set record [open $eco_dir/eco_$mode.rpt w]
+set record [open $eco_dir/eco_$round.rpt w]
 puts $record "mode $mode, constraints $sdc_file, extracted parasitics $spef_file"
 puts $record "slew and capacitance violations before the ECO: $limit_violations"
 if {$power_recovery > 0 && $mode eq "func"} {
@@ -91,9 +101,9 @@ if {$power_recovery > 0 && $mode eq "func"} {
 record_ends $record "ends under 0 ps of setup or $hold_margin ps of hold slack before the ECO" $failing
 
 if {[llength $failing] == 0 && $limit_violations == 0 && $recovered_cells == 0} {
-    puts $record "no setup, hold, slew or capacitance violation at SS or FF: the database is kept unchanged"
+    puts $record "no setup, hold, slew or capacitance violation at [join [dict values $::corner_list] { or }]: the database is kept unchanged"
     close $record
-    report_timing_summary $eco_dir/timing_summary_$mode.rpt
+    report_timing_summary $eco_dir/timing_summary_$round.rpt
     write_db  $eco_dir/frp_eco.odb
     write_def $eco_dir/frp_eco.def
     write_verilog -remove_cells $physical_cells $eco_dir/frp_eco.v
@@ -161,13 +171,13 @@ dict for {name net} $changed_nets {
 }
 puts $record "cells added, resized or moved: $changed_cells, nets routed again: [dict size $changed_nets]"
 
-global_route -end_incremental -congestion_report_file $eco_dir/congestion_$mode.rpt
+global_route -end_incremental -congestion_report_file $eco_dir/congestion_$round.rpt
 detailed_route \
     -bottom_routing_layer $min_signal_layer \
     -top_routing_layer    $max_signal_layer \
-    -output_drc           $eco_dir/route_drc_$mode.rpt \
+    -output_drc           $eco_dir/route_drc_$round.rpt \
     -verbose 1
-check_antennas -report_file $eco_dir/antenna_$mode.rpt
+check_antennas -report_file $eco_dir/antenna_$round.rpt
 
 filler_placement $fillers
 global_connect
@@ -188,8 +198,8 @@ foreach corner [dict keys $corner_list] {
     read_spef -corner $corner $eco_dir/frp_eco.spef
 }
 
-report_timing_summary $eco_dir/timing_summary_$mode.rpt
-if {$mode eq "func"} {
+report_timing_summary $eco_dir/timing_summary_$round.rpt
+if {$round eq "func"} {
     report_clock_trees $eco_dir/clock_tree.rpt
 }
 set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

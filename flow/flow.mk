@@ -144,14 +144,22 @@ $(ROUTE_DIR)/frp_routed.odb: $(ROUTE_DIR)/inputs.sha256
 	@cat $(ROUTE_DIR)/timing_summary.rpt
 
 # The functional round reads the routed database; the shift round reads
-# what the first one wrote.
+# what the first one wrote. A build may add hold rounds at one corner each
+# (FRP_ECO_HOLD_CORNERS), both modes, on what the shift round wrote.
 $(ECO_DIR)/frp_eco.odb: $(ECO_DIR)/inputs.sha256
 	$(PNR) flow/eco.tcl > $(ECO_DIR)/eco_func.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
 	FRP_ECO_MODE=shift FRP_ECO_SDC=$(SHIFT_SDC) FRP_ECO_SOURCE=$@ FRP_ECO_SPEF=$(ECO_DIR)/frp_eco.spef \
 	    $(PNR) flow/eco.tcl > $(ECO_DIR)/eco_shift.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/eco_shift.log; exit 1; }
-	@grep -h "^mode\|violations\|slack before\|slack after\|unchanged" $(ECO_DIR)/eco_func.rpt $(ECO_DIR)/eco_shift.rpt
+	@for corner in $(FRP_ECO_HOLD_CORNERS); do for mode in func shift; do \
+	    FRP_ECO_MODE=$$mode FRP_ECO_ROUND=$${mode}_$$corner FRP_CORNER_LIST="$$corner $$(echo $$corner | tr a-z A-Z)" \
+	    FRP_ECO_SDC=$$([ $$mode = func ] && echo $(FLOW_SDC) || echo $(SHIFT_SDC)) FRP_ECO_SOURCE=$@ FRP_ECO_SPEF=$(ECO_DIR)/frp_eco.spef \
+	        $(PNR) flow/eco.tcl > $(ECO_DIR)/eco_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/eco_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h "^mode\|violations\|slack before\|slack after\|unchanged" $(ECO_DIR)/eco_func.rpt $(ECO_DIR)/eco_shift.rpt \
+	    $(foreach corner,$(FRP_ECO_HOLD_CORNERS),$(ECO_DIR)/eco_func_$(corner).rpt $(ECO_DIR)/eco_shift_$(corner).rpt)
 
 $(FINAL_DIR)/frp.gds: $(FINAL_DIR)/inputs.sha256
 	$(PNR) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \

@@ -65,16 +65,26 @@ FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Slew aim of 80 ps and a skew bound of 40 ps for the builder, half of the
-# limit of 80 ps. D0's clock gates deepen the core_clk tree, which the
-# builder balanced to 392 ps of insertion at SS with C0's aim of 70 ps and
-# bound of 15 ps on an earlier netlist, and to 390 ps at 80 ps on the
-# final one. With the bound at 40 ps it needs 800 tree buffers against
-# 1,623, and gives 328 ps of insertion and 41 ps of skew at the route stage
-# and 45.497 mW (run d0-1). A bound on the sink clusters' span, which
-# shrinks C0's tree, deepens D0's and is left off (run d0-a7).
+# D0's slew aim of 80 ps and skew bound of 40 ps, half of the limit of
+# 80 ps (run d0-1). On the grade's netlist the builder's report at the tree
+# stage gives 1,034 tree buffers, 991 of them on core_clk, and 290.8 ps of
+# insertion at SS (run d0g-start).
 FRP_CTS_MAX_SLEW := 80
 FRP_CTS_MAX_SKEW := 40
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold ends within 5 ps count as failing, and a hold round at FF follows
+# in each mode in a session of that corner alone, with the SDC read on the
+# extracted wires. The two-corner rounds read the SDC before the
+# extraction, so that the shift mode's tester budget took another
+# reference register, and rx_rst_n into lane 0's reset synchronizer read
+# +5 ps or more there, +2.1 ps in a one-corner session and +1.6 ps at
+# sign-off (runs d0g-1 to d0g-3).
+FRP_ECO_HOLD_MARGIN  := 5
+FRP_ECO_HOLD_CORNERS := ff
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -46,7 +46,7 @@ proc report_timing_summary {file} {
     }
     set summary [open $file w]
     puts $summary [format "%-6s %-6s %-10s %10s %12s %8s" corner check group wns_ps tns_ps failing]
-    foreach corner {ss ff} {
+    foreach corner [dict keys $::corner_list] {
         foreach {check delay} {setup max hold min} {
             foreach {name selection} $groups {
                 set worst [find_timing_paths {*}$selection -scenes $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
@@ -78,7 +78,7 @@ proc report_clock_trees {file} {
     set means [dict create]
     foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         set pins [register_clock_pins $clock]
-        foreach corner {ss ff} {
+        foreach corner [dict keys $::corner_list] {
             set late 0.0
             set values {}
             foreach pin $pins {
@@ -104,7 +104,7 @@ proc report_clock_trees {file} {
             }
         }
     }
-    foreach corner {ss ff} {
+    foreach corner [dict keys $::corner_list] {
         set offsets {}
         foreach pin $macro_pins {
             lassign [clock_edge_arrival $pin core_clk $corner] early late
@@ -122,7 +122,7 @@ proc report_clock_trees {file} {
         trace_out   [clock_pins_of [get_fanin -to [get_ports {trace_valid trace_data*}] -startpoints_only]] \
         trigger     [clock_pins_of [get_fanin -to [get_ports trigger*] -startpoints_only]]]
     foreach {name pins} $port_groups {
-        foreach corner {ss ff} {
+        foreach corner [dict keys $::corner_list] {
             set offsets {}
             foreach pin $pins {
                 lassign [clock_edge_arrival $pin core_clk $corner] early late
@@ -140,7 +140,7 @@ proc report_clock_trees {file} {
     for {set lane 0} {$lane < 4} {incr lane} {
         set clock rx_clk$lane
         set data_pins [get_fanout -from [get_ports [list rx_valid$lane rx_data${lane}*]] -endpoints_only]
-        foreach corner {ss ff} {
+        foreach corner [dict keys $::corner_list] {
             set late_max 0.0
             set arrivals {}
             set offsets {}
