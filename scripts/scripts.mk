@@ -1011,3 +1011,43 @@ layer-diff-selftest: $(LAYER_DIFF_BASE) scripts/layer_diff.py scripts/gds_fault.
 	    fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# core_clk insertion by layout
+# ------------------------------------------------------------------------------
+
+# The layouts and their recorded settings are listed in the generator. Each
+# routed one gets the own clock report twice, on the flow's extraction and on
+# its sign-off run's. A layout whose build was overwritten, or whose tree stage
+# was kept outside build/, is named in INSERTION_SOURCES as LAYOUT=PATH (a make
+# log or a folder), d0g-start/tree=SNAPSHOT say.
+INSERTION_TABLE   ?= runs/d0-insertion.txt
+INSERTION_DIR     ?= $(CHECK_DIR)/insertion
+INSERTION_SOURCES ?=
+INSERTION_COPY    := $(SELFTEST_CHECK)/insertion
+insertion_table    = python3 scripts/insertion_table.py --work $(1) --make "$(MAKE)" $(2)
+
+.PHONY: insertion-table insertion-table-selftest
+
+insertion-table:
+	@mkdir -p $(INSERTION_DIR)
+	@$(call insertion_table,$(INSERTION_DIR),$(addprefix --source ,$(INSERTION_SOURCES))) \
+	    > $(INSERTION_TABLE).new || { rm -f $(INSERTION_TABLE).new; exit 1; }
+	@mv $(INSERTION_TABLE).new $(INSERTION_TABLE)
+	@cat $(INSERTION_TABLE)
+
+# Each case must be refused before any report runs: D0's final layout read
+# from trial 6's build, whose tree settings differ from the record, against
+# frp-d0.p0, which read an earlier build/frp_d0, and from trial 4's build,
+# which holds another netlist.
+insertion_case = $(call insertion_table,$(INSERTION_COPY),$(2)) > $(INSERTION_COPY)/$(1).log 2>&1 \
+                     && { echo "insertion-table-selftest: $(1) was tabled"; exit 1; }; \
+                 grep -q $(3) $(INSERTION_COPY)/$(1).log \
+                     || { echo "insertion-table-selftest: $(1) failed, but not as expected"; exit 1; }; \
+                 echo "insertion-table-selftest: $(1): $$(tail -n 1 $(INSERTION_COPY)/$(1).log)"
+
+insertion-table-selftest:
+	@mkdir -p $(INSERTION_COPY)
+	@$(call insertion_case,settings,--source d0-1/final=build/frp_y1,"the record gives 40.0")
+	@$(call insertion_case,signoff,--signoff d0-1/final=frp-d0.p0,"frp-d0.p0 read another build/frp_d0/final/frp.def")
+	@$(call insertion_case,netlist,--source d0-1/final=build/frp_t2,"layouts of netlist D0 were synthesized from")

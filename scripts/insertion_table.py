@@ -1,0 +1,580 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# insertion_table.py  core_clk insertion of the D0 layouts by stage
+# ------------------------------------------------------------------------------
+
+import argparse
+import collections
+import hashlib
+import json
+import os
+import re
+import subprocess
+import sys
+
+LIMIT = 350.0
+SKEW_DEFAULT = 15.0
+SLEW_DEFAULT = 60.0
+PERIOD_DEFAULT = 888.9
+HOLD_DEFAULT = 2.0
+
+
+def fail(message):
+    sys.exit(f"insertion_table: FAIL, {message}")
+
+
+class Layout:
+    def __init__(self, run, name, build, netlist, period, bound, aim, other, signoff):
+        self.run, self.name, self.key = run, name, f"{run}/{name}"
+        self.build, self.netlist, self.settings = build, netlist, SETTINGS[netlist]
+        self.period, self.bound, self.aim = period, bound, aim
+        self.other, self.signoff = other, signoff
+
+
+# Netlists, and the settings file of their family, which the clock reports take
+NETLISTS = [
+    ("C0", "C0's synthesized netlist (release 1.6)"),
+    ("D0-early", "D0 with the counters, timestamp, summary and configuration stages gated, 24 entry gates"),
+    ("D0-72", "D0 with the counters gated and 72 entry gates of 11 registers"),
+    ("D0-array", "D0 with the counters gated and 24 entry gates in the queue's array"),
+    ("D0", "D0's final netlist (release 1.7)"),
+    ("D0-lane", "D0 with the lane FIFO words gated"),
+    ("D0G", "the 1.25 GHz grade of D0, synthesized at 800 ps"),
+]
+SETTINGS = {name: "flow/frp_d0.mk" for name, _ in NETLISTS}
+SETTINGS.update({"C0": "flow/frp_c0.mk", "D0G": "flow/frp_d0_1g25.mk"})
+
+# Layouts in the order of their run records, with the netlist and settings
+# that the records give. A build of None was overwritten by a later build or
+# kept outside build/, and is read only where --source names it.
+LAYOUTS = [Layout(*row) for row in [
+    # run          layout         build          netlist     period  bound  aim   other             sign-off run
+    ("c0-1",        "release-1.6", "frp_c0",      "C0",       888.9,  15,    70,   "",               "frp-c0"),
+    ("d0-a7",       "a7",          "frp_a7",      "C0",       888.9,  15,    70,   "B0_core",        ""),
+    ("d0-a7",       "a7b",         "frp_a7b",     "C0",       888.9,  15,    70,   "channels_1.08",  ""),
+    ("d0-a7",       "e1",          "frp_e1",      "C0",       888.9,  15,    70,   "span_35",        "frp-c0.e1"),
+    ("d0-a7",       "e2",          "frp_e2",      "C0",       888.9,  15,    None, "sink_slew_87.5", ""),
+    ("d0-a7",       "e3",          "frp_e3",      "C0",       888.9,  40,    70,   "",               ""),
+    ("d0-a7",       "d0-span",     None,          "D0-early", 888.9,  15,    70,   "span_35",        ""),
+    ("d0-1",        "trial-1",     "frp_x2",      "D0-early", 888.9,  15,    80,   "",               "frp-d0.x2"),
+    ("d0-1",        "trial-2",     "frp_x1",      "D0-early", 888.9,  15,    80,   "span_35",        "frp-d0.x1"),
+    ("d0-1",        "trial-3",     None,          "D0-72",    888.9,  15,    80,   "",               ""),
+    ("d0-1",        "trial-4",     "frp_t2",      "D0-array", 888.9,  15,    80,   "",               "frp-d0.t2"),
+    ("d0-1",        "trial-5",     None,          "D0",       888.9,  15,    80,   "",               ""),
+    ("d0-1",        "trial-6",     "frp_y1",      "D0",       888.9,  15,    90,   "",               "frp-d0.y1"),
+    ("d0-1",        "trial-7",     "frp_y2",      "D0",       888.9,  40,    80,   "",               "frp-d0.y2"),
+    ("d0-1",        "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",               "frp-d0"),
+    ("d0-1",        "lane-trial",  "frp_d0_lane", "D0-lane",  888.9,  40,    80,   "",               ""),
+    ("release-1.7", "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",               "frp-d0.release"),
+    ("d0g-start",   "tree",        None,          "D0G",      800,    40,    80,   "",               ""),
+    ("d0g-1",       "final",       "frp_d0_1g25", "D0G",      800,    40,    80,   "",               "frp-d0-1g25.d0g-1"),
+    ("d0g-2",       "final",       "frp_d0g2",    "D0G",      800,    40,    80,   "eco_hold_5",     "frp-d0-1g25.d0g-2"),
+]]
+
+
+def digest(path, length=12):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()[:length]
+
+
+def number(text):
+    return float(text) if text not in (None, "") else None
+
+
+# ---- Settings ----------------------------------------------------------------
+
+def read_settings(text):
+    values = {}
+    for line in text.splitlines():
+        match = re.match(r"^(FRP_\w+)\s*:?=\s*(.*?)\s*$", line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+# A settings file changed since the build is looked up by its SHA-256 among
+# the committed versions of the same path.
+def settings_from_history(sha, path):
+    revisions = subprocess.run(["git", "rev-list", "--all", "--", path], capture_output=True, text=True)
+    for revision in revisions.stdout.split():
+        shown = subprocess.run(["git", "show", f"{revision}:{path}"], capture_output=True)
+        if shown.returncode == 0 and hashlib.sha256(shown.stdout).hexdigest() == sha:
+            return shown.stdout.decode()
+    return None
+
+
+# Each stage stamps the settings file that it read with its SHA-256. That
+# file, on disk or committed, is read back, or None where neither is found.
+def stamped_settings(folder, stage):
+    stamp = os.path.join(folder, stage, "inputs.sha256")
+    if not os.path.isfile(stamp):
+        return "record", None
+    recorded = None
+    with open(stamp) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) == 2 and parts[1].endswith(".mk") and not parts[1].startswith("tools/"):
+                recorded = parts
+    if recorded is None:
+        return "record", None
+    if os.path.isfile(recorded[1]) and digest(recorded[1], 64) == recorded[0]:
+        with open(recorded[1]) as handle:
+            return "file", read_settings(handle.read())
+    text = settings_from_history(*recorded)
+    return ("git", read_settings(text)) if text is not None else ("record", None)
+
+
+# The settings that a stage read must be the record's.
+def check_settings(layout, folder):
+    span = re.search(r"span_([\d.]+)", layout.other)
+    sink = re.search(r"sink_slew_([\d.]+)", layout.other)
+    hold = re.search(r"eco_hold_([\d.]+)", layout.other)
+    checks = {
+        "cts": {
+            "period": (float(layout.period), "FRP_CORE_PERIOD", PERIOD_DEFAULT),
+            "bound": (float(layout.bound), "FRP_CTS_MAX_SKEW", SKEW_DEFAULT),
+            "aim": (None if layout.aim is None else float(layout.aim), "FRP_CTS_MAX_SLEW", SLEW_DEFAULT),
+            "span": (float(span.group(1)) if span else None, "FRP_CTS_CLUSTER_DIAMETER", None),
+            "sink slew": (float(sink.group(1)) if sink else None, "FRP_CTS_SINK_SLEW", None),
+        },
+    }
+    if hold:
+        checks["eco"] = {"hold margin": (float(hold.group(1)), "FRP_ECO_HOLD_MARGIN", HOLD_DEFAULT)}
+
+    sources = set()
+    for stage, expected in checks.items():
+        source, values = stamped_settings(folder, stage)
+        sources.add(source)
+        if values is None:
+            continue
+        for name, (value, variable, default) in expected.items():
+            found = number(values.get(variable))
+            found = default if found is None else found
+            if name == "aim" and values.get("FRP_CTS_SINK_SLEW"):
+                found = None
+            if found != value:
+                fail(f"{layout.key}: the {stage} stage of {folder} read {name} {found}, "
+                     f"the record gives {value}")
+    for source in ("record", "git", "file"):
+        if source in sources:
+            return source
+
+
+# ---- Tree stage --------------------------------------------------------------
+
+def tree_rows(lines):
+    rows = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) == 7 and fields[0] == "core_clk" and fields[1] in ("ss", "ff"):
+            rows.setdefault(fields[1], float(fields[3]))
+    return rows
+
+
+def tree_from_folder(layout, folder):
+    report = os.path.join(folder, "cts", "clock_tree.rpt")
+    placed = os.path.join(folder, "place", "frp_placed.odb")
+    if not os.path.isfile(report):
+        return {"note": "tree stage stopped before its report"}
+    if os.path.isfile(placed) and os.path.getmtime(report) < os.path.getmtime(placed):
+        fail(f"{layout.key}: {report} is older than the placed database")
+    with open(report) as handle:
+        rows = tree_rows(handle)
+    if set(rows) != {"ss", "ff"}:
+        fail(f"{layout.key}: no core_clk rows at SS and FF in {report}")
+    return {"ss": rows["ss"], "ff": rows["ff"]}
+
+
+# The build's make log holds the tree stage's report as the stage printed it.
+def tree_from_log(layout, log):
+    with open(log) as handle:
+        lines = handle.read().splitlines()
+    starts = [index for index, line in enumerate(lines) if "flow/cts.tcl" in line]
+    if len(starts) != 1:
+        fail(f"{layout.key}: {log} holds {len(starts)} tree stages, not one")
+    rows = tree_rows(lines[starts[0]:starts[0] + 40])
+    if set(rows) != {"ss", "ff"}:
+        fail(f"{layout.key}: no core_clk rows of the tree stage in {log}")
+    return {"ss": rows["ss"], "ff": rows["ff"]}
+
+
+def tree_buffers(folder):
+    report = os.path.join(folder, "cts", "cts.rpt")
+    if not os.path.isfile(report):
+        return None
+    with open(report) as handle:
+        match = re.search(r"Total number of Buffers Inserted: (\d+)", handle.read())
+    return int(match.group(1)) if match else None
+
+
+# Clock cells between the core clock mux and each core_clk register, read from
+# the tree stage's DEF: buffers, inverters and clock gates.
+def tree_levels(definition):
+    masters = {}
+    loads = collections.defaultdict(list)
+    output_net = {}
+    section = None
+    pending = ""
+    with open(definition) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if text.startswith("NETS "):
+                section = "nets"
+                continue
+            if text.startswith("END "):
+                section = None
+                continue
+            if section == "components":
+                match = re.match(r"- (\S+) (\S+)", text)
+                if match:
+                    masters[match.group(1)] = match.group(2)
+            elif section == "nets":
+                pending += " " + text
+                if text.endswith(";"):
+                    match = re.match(r"\s*- (\S+)(.*)", pending)
+                    pending = ""
+                    if not match:
+                        continue
+                    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2)):
+                        loads[match.group(1)].append((instance, pin))
+                        if pin in ("Y", "GCLK"):
+                            output_net[instance] = match.group(1)
+
+    roots = [net for net, pins in loads.items() if ("PIN", "core_clk") in pins]
+    if len(roots) != 1:
+        fail(f"no core_clk net in {definition}")
+    depths = collections.Counter()
+    buffers = set()
+    stack = [(roots[0], 0)]
+    seen = set()
+    while stack:
+        net, depth = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in loads[net]:
+            master = masters.get(instance, "")
+            if re.match(r"(BUF|INV|CKINV)", master) and pin == "A":
+                buffers.add(instance)
+                stack.append((output_net.get(instance), depth + 1))
+            elif master.startswith("ICG") and pin == "CLK":
+                stack.append((output_net.get(instance), depth + 1))
+            elif master.startswith("AO22") and instance.endswith("u_select_gate"):
+                stack.append((output_net.get(instance), depth))
+            elif pin == "CLK" and instance != "PIN":
+                depths[depth] += 1
+    if not depths:
+        fail(f"no core_clk register found in {definition}")
+    return depths, len(buffers)
+
+
+# ---- Clock reports -----------------------------------------------------------
+
+def clock_report(arguments, tag, build, settings, environment, extra):
+    folder = os.path.join(arguments.work, tag)
+    command = arguments.make.split() + ["--no-print-directory", "clock-report", f"BUILD={build}",
+                                        f"GRADE_SETTINGS={settings}", f"REPORT_DIR={folder}",
+                                        f"CHECK_DIR={folder}/checks"] + extra
+    env = {name: value for name, value in os.environ.items() if not name.startswith("FRP_")}
+    env.update(environment)
+    with open(os.path.join(arguments.work, f"{tag}.log"), "w") as log:
+        subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=env)
+
+    figures = {}
+    for corner in ("ss", "ff"):
+        report = os.path.join(folder, f"clock_report_func_{corner}.rpt")
+        if not os.path.isfile(report):
+            fail(f"no clock report at {report} (see {arguments.work}/{tag}.log)")
+        with open(report) as handle:
+            text = handle.read()
+        row = re.search(rf"^func\s+{corner}\s+core_clk\s+\d+\s+\S+\s+\S+\s+(\S+)\s", text, re.M)
+        database = re.search(r"^# database\s+\S+ \((\w+)\)", text, re.M)
+        extraction = re.search(r"^# extraction (.*)$", text, re.M)
+        if not row or not database or not extraction:
+            fail(f"no core_clk insertion in {report} (see {folder}/checks)")
+        figures[corner] = float(row.group(1))
+        figures["stage"] = database.group(1)
+        figures[f"extraction_{corner}"] = extraction.group(1)
+        unannotated = re.search(r"(\d+) drivers unannotated", extraction.group(1))
+        figures[f"unannotated_{corner}"] = int(unannotated.group(1)) if unannotated else None
+    return figures
+
+
+# The DEF's entry in the run's record, under whatever path the run named it
+def recorded_hash(run, definition):
+    record = os.path.join(run, "report.json")
+    if not os.path.isfile(record):
+        fail(f"the sign-off run {run} has no report.json (not finished?)")
+    with open(record) as handle:
+        inputs = json.load(handle).get("inputs", {})
+    for name, sha in inputs.items():
+        if os.path.abspath(name) == os.path.abspath(definition):
+            return name, sha
+    return None, None
+
+
+def signoff_plan(arguments, layout, build):
+    run = os.path.join(arguments.signoff_dir, layout.signoff)
+    definition = f"{build}/final/frp.def"
+    if not os.path.isfile(definition):
+        fail(f"{layout.key}: no final DEF at {definition}")
+    name, recorded = recorded_hash(run, definition)
+    if recorded is None:
+        fail(f"{layout.key}: the sign-off run {run} records no SHA-256 of {definition}")
+    if recorded != digest(definition, 64):
+        fail(f"{layout.key}: the sign-off run {run} read another {definition} "
+             f"({recorded[:12]}, not {digest(definition)})")
+
+    # The clock report holds the run to the DEF under the run's own path.
+    build = name[:-len("/final/frp.def")]
+    parasitics = os.path.join(run, "parasitics")
+    if os.path.isfile(f"{parasitics}/SS.spef") and os.path.isfile(f"{parasitics}/FF.spef"):
+        return {"run": run, "build": build, "kind": "full", "environment": {},
+                "extra": [f"CLOCK_SIGNOFF={run}"], "expected": f"the sign-off command's, run {run} "}
+    if os.path.isfile(f"{parasitics}/TT.spef"):
+        # A power-only run writes its one extraction as TT.spef alone. It is
+        # read at SS and FF, the DEF's hash having been held to the run above.
+        return {"run": run, "build": build, "kind": "power", "extra": [],
+                "environment": {"FRP_CHECK_DB": f"{build}/final/frp.odb", "FRP_CHECK_STAGE": "final",
+                                "FRP_CHECK_SPEF": f"{parasitics}/TT.spef"},
+                "expected": f"named by FRP_CHECK_SPEF ({parasitics}/TT.spef)"}
+    fail(f"{layout.key}: the sign-off run {run} holds no extraction")
+
+
+def signoff_figures(arguments, layout, plan, cache):
+    key = ("signoff", plan["run"])
+    if key not in cache:
+        tag = f"signoff_{os.path.basename(plan['run'])}"
+        cache[key] = clock_report(arguments, tag, plan["build"], layout.settings, plan["environment"], plan["extra"])
+    figures = cache[key]
+    for corner in ("ss", "ff"):
+        if not figures[f"extraction_{corner}"].startswith(plan["expected"]):
+            fail(f"{layout.key}: the {corner} report read {figures[f'extraction_{corner}']}")
+    return dict(figures, kind=plan["kind"])
+
+
+def flow_figures(arguments, layout, build, cache):
+    if not os.path.isfile(f"{build}/route/frp_routed.odb"):
+        return None
+    key = ("flow", build)
+    if key not in cache:
+        tag = f"flow_{os.path.basename(build)}"
+        cache[key] = clock_report(arguments, tag, build, layout.settings, {}, [])
+    figures = cache[key]
+    for corner in ("ss", "ff"):
+        if not figures[f"extraction_{corner}"].startswith("the flow's own"):
+            fail(f"{layout.key}: the flow report at {corner} read {figures[f'extraction_{corner}']}")
+    return figures
+
+
+# ---- Table -------------------------------------------------------------------
+
+def value(figure, form="{:.1f}"):
+    return "-" if figure is None else form.format(figure)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True, help="folder for the clock reports")
+    parser.add_argument("--make", default="make")
+    parser.add_argument("--build-dir", default="build")
+    parser.add_argument("--signoff-dir", default="build/signoff")
+    parser.add_argument("--source", action="append", default=[], metavar="LAYOUT=PATH",
+                        help="a build folder or make log for a layout, as run/layout=PATH")
+    parser.add_argument("--signoff", action="append", default=[], metavar="LAYOUT=RUN",
+                        help="another sign-off run for a layout")
+    arguments = parser.parse_args()
+
+    keys = {layout.key: layout for layout in LAYOUTS}
+    sources = {}
+    for item in arguments.source:
+        key, _, path = item.partition("=")
+        if key not in keys or not os.path.exists(path):
+            fail(f"--source {item}: no such layout or path")
+        sources[key] = path
+    for item in arguments.signoff:
+        key, _, run = item.partition("=")
+        if key not in keys:
+            fail(f"--signoff {item}: no such layout")
+        keys[key].signoff = run
+    os.makedirs(arguments.work, exist_ok=True)
+
+    # Folders, settings and netlists are all checked before any report runs.
+    plans = []
+    synthesis = collections.defaultdict(set)
+    for layout in LAYOUTS:
+        plan = {"layout": layout, "folder": None, "log": None, "source": "-"}
+        path = sources.get(layout.key)
+        if path and os.path.isfile(path):
+            plan.update(log=path, source="make log")
+        elif path:
+            plan.update(folder=path, source="snapshot" if layout.build is None else "folder")
+        elif layout.build:
+            folder = os.path.join(arguments.build_dir, layout.build)
+            if not os.path.isdir(folder):
+                fail(f"{layout.key}: no build folder {folder}")
+            plan.update(folder=folder, source="build")
+        plan["signoff_plan"] = None
+        if plan["source"] == "build" and layout.signoff:
+            plan["signoff_plan"] = signoff_plan(arguments, layout, plan["folder"])
+        if plan["folder"]:
+            netlist = os.path.join(plan["folder"], "synth", "frp.v")
+            plan["synthesis"] = digest(netlist) if os.path.isfile(netlist) else None
+            if plan["synthesis"]:
+                synthesis[layout.netlist].add(plan["synthesis"])
+                if len(synthesis[layout.netlist]) > 1:
+                    fail(f"{layout.key}: the layouts of netlist {layout.netlist} were synthesized from "
+                         + ", ".join(sorted(synthesis[layout.netlist])))
+            plan["settings"] = check_settings(layout, plan["folder"])
+        else:
+            plan["settings"] = "record"
+            plan["synthesis"] = None
+        plans.append(plan)
+
+    cache = {}
+    for plan in plans:
+        layout = plan["layout"]
+        folder = plan["folder"]
+        plan["tree"] = {}
+        plan["buffers"] = plan["core_buffers"] = plan["levels"] = None
+        plan["tree_def"] = plan["final_def"] = None
+        plan["flow"] = plan["signoff"] = None
+        if plan["log"]:
+            plan["tree"] = tree_from_log(layout, plan["log"])
+            continue
+        if not folder:
+            continue
+        plan["tree"] = tree_from_folder(layout, folder)
+        plan["buffers"] = tree_buffers(folder)
+        definition = os.path.join(folder, "cts", "frp_cts.def")
+        if "ss" in plan["tree"] and os.path.isfile(definition):
+            plan["tree_def"] = digest(definition)
+            plan["levels"], plan["core_buffers"] = tree_levels(definition)
+        final = os.path.join(folder, "final", "frp.def")
+        if os.path.isfile(final):
+            plan["final_def"] = digest(final)
+        if plan["source"] == "build":
+            plan["flow"] = flow_figures(arguments, layout, folder, cache)
+            if plan["signoff_plan"]:
+                plan["signoff"] = signoff_figures(arguments, layout, plan["signoff_plan"], cache)
+
+    write_table(plans)
+
+
+TABLE_1 = """\
+# Table 1 gives the build and settings of each layout. bound is the tree builder's skew bound and
+# aim its slew aim, with other settings in other (span_N: sink clusters of at most N um,
+# sink_slew_N: a slew aim of N ps at the sinks in place of aim, channels_N: hold channels of N um,
+# B0_core: B0's outline, eco_hold_N: a hold margin of N ps in the ECO stage). The settings listed
+# are the run records'. settings tells whether they were also read back, and found equal, from the
+# settings file that the stage stamped with its SHA-256: file (unchanged on disk), git (that
+# version among the committed ones) or record (found in neither). source is the build folder, a
+# snapshot of the tree stage kept outside build/, or the make log of a build that a later build
+# overwrote. buffers are the tree stage's buffers of all five clocks and core_buffers those of
+# core_clk. levels counts the buffers, inverters and clock gates between the core clock mux and
+# each core_clk register: fewest to most, and the share of registers at the most. synthesis,
+# tree_def and final_def are the first 12 digits of the SHA-256 of synth/frp.v, cts/frp_cts.def
+# and final/frp.def."""
+
+TABLE_2 = """\
+# Table 2 gives core_clk insertion, the latest late rising-edge arrival at a register clock pin
+# from the clock port. tree is the tree stage's report (cts/clock_tree.rpt) on wires estimated from
+# placement. flow is the own clock report (make clock-report) on the latest stage, named in
+# flow_stage, with the flow's own extraction. signoff is the own clock report on the extraction of
+# the sign-off run named, whose report.json holds the SHA-256 of the same final DEF: SS.spef and
+# FF.spef of a full run through CLOCK_SIGNOFF, or TT.spef of a power-only run at both corners. The
+# sign-off command extracts once and writes that one extraction for every corner, so TT.spef is the
+# extraction that SS.spef would be. margin is 350 ps less the SS figure named in basis."""
+
+
+def write_table(plans):
+    out = sys.stdout
+    print("# Generated by scripts/insertion_table.py (make insertion-table)", file=out)
+    print("# core_clk insertion of every D0 layout, the grade's and C0's release layout, from the tree", file=out)
+    print("# stage to sign-off. Figures in ps. The limit is 350 ps at SS.", file=out)
+    print("#", file=out)
+    print("# Netlists:", file=out)
+    for name, text in NETLISTS:
+        print(f"#   {name:<9} {text}", file=out)
+    print("#", file=out)
+    print(TABLE_1, file=out)
+    print("#", file=out)
+    header = ("run", "layout", "build", "source", "netlist", "synthesis", "period", "bound", "aim", "other",
+              "settings", "buffers", "core_buffers", "levels", "tree_def", "final_def")
+    rows = [header]
+    for plan in plans:
+        layout = plan["layout"]
+        levels = plan["levels"]
+        if levels:
+            deepest = max(levels)
+            share = 100.0 * levels[deepest] / sum(levels.values())
+            level_text = f"{min(levels)}-{deepest}({share:.1f}%)"
+        else:
+            level_text = "-"
+        rows.append((layout.run, layout.name, layout.build or "-", plan["source"], layout.netlist,
+                     plan["synthesis"] or "-", f"{layout.period:g}", f"{layout.bound:g}",
+                     value(layout.aim, "{:g}"), layout.other or "-", plan["settings"],
+                     value(plan["buffers"], "{:d}"), value(plan["core_buffers"], "{:d}"), level_text,
+                     plan["tree_def"] or "-", plan["final_def"] or "-"))
+    print_rows(rows, out)
+
+    print("#", file=out)
+    print(TABLE_2, file=out)
+    print("#", file=out)
+    header = ("run", "layout", "tree_ss", "tree_ff", "flow_stage", "flow_ss", "flow_ff", "signoff_run",
+              "kind", "signoff_ss", "signoff_ff", "margin", "basis")
+    rows = [header]
+    notes = []
+    unannotated = set()
+    for plan in plans:
+        layout = plan["layout"]
+        tree, flow, signoff = plan["tree"], plan["flow"], plan["signoff"]
+        basis, figure = "-", None
+        for name, figures in (("signoff", signoff), ("flow", flow), ("tree", tree)):
+            if figures and figures.get("ss") is not None:
+                basis, figure = name, figures["ss"]
+                break
+        for figures in (flow, signoff):
+            for corner in ("ss", "ff"):
+                if figures and figures.get(f"unannotated_{corner}") is not None:
+                    unannotated.add(figures[f"unannotated_{corner}"])
+        if plan["log"]:
+            notes.append(f"{layout.key}: tree stage from the make log, the build having been overwritten")
+        elif plan["folder"] is None:
+            notes.append(f"{layout.key}: no build folder, make log or snapshot given")
+        elif "note" in tree:
+            notes.append(f"{layout.key}: {tree['note']}")
+        elif flow is None:
+            notes.append(f"{layout.key}: not routed")
+        rows.append((layout.run, layout.name, value(tree.get("ss")), value(tree.get("ff")),
+                     flow["stage"] if flow else "-", value(flow and flow["ss"]), value(flow and flow["ff"]),
+                     layout.signoff or "-", signoff["kind"] if signoff else "-",
+                     value(signoff and signoff["ss"]), value(signoff and signoff["ff"]),
+                     value(None if figure is None else LIMIT - figure), basis))
+    print_rows(rows, out)
+    print("#", file=out)
+    for note in notes:
+        print(f"# {note}", file=out)
+    if unannotated:
+        print(f"# Every flow and sign-off report left {min(unannotated)} to {max(unannotated)} drivers "
+              "unannotated.", file=out)
+
+
+def print_rows(rows, out):
+    widths = [max(len(str(row[column])) for row in rows) for column in range(len(rows[0]))]
+    for row in rows:
+        cells = []
+        for column, cell in enumerate(row):
+            numeric = re.match(r"^-?[\d.]+$", str(cell)) is not None
+            cells.append(str(cell).rjust(widths[column]) if numeric else str(cell).ljust(widths[column]))
+        print("  ".join(cells).rstrip(), file=out)
+
+
+if __name__ == "__main__":
+    main()
