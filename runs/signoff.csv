@@ -190,6 +190,30 @@ frp-d0,setup_slack_ns,0.091038
 frp-d0,synth_cells,43208
 frp-d0,timed_endpoints,62810
 frp-d0,wire_length_um,418412
+frp-d0-1g25,bench_flits_per_kcycle,1000
+frp-d0-1g25,bench_link_flits_per_kcycle,1000
+frp-d0-1g25,bench_trigger_latency_contended_max_cycles,103.22
+frp-d0-1g25,bench_trigger_latency_len1_cycles,11
+frp-d0-1g25,bench_trigger_latency_len2_cycles,12
+frp-d0-1g25,bench_trigger_latency_len3_cycles,13
+frp-d0-1g25,bench_trigger_latency_len4_cycles,14
+frp-d0-1g25,bench_trigger_latency_len5_cycles,14
+frp-d0-1g25,bench_trigger_latency_max_cycles,14
+frp-d0-1g25,bench_trigger_min_high_cycles,2
+frp-d0-1g25,bench_trigger_pin_latency_max_cycles,16.25
+frp-d0-1g25,cell_area_um2,8635.4
+frp-d0-1g25,core_area_um2,14124.5
+frp-d0-1g25,die_area_um2,15196.4
+frp-d0-1g25,excepted_endpoints,1660
+frp-d0-1g25,exceptions,14
+frp-d0-1g25,hold_slack_ns,0.010057
+frp-d0-1g25,max_delays_ns,0.8
+frp-d0-1g25,period_ns,0.8
+frp-d0-1g25,power_mw,46.6841
+frp-d0-1g25,setup_slack_ns,0.041197
+frp-d0-1g25,synth_cells,43163
+frp-d0-1g25,timed_endpoints,62810
+frp-d0-1g25,wire_length_um,383066
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
