@@ -1463,3 +1463,136 @@ following table.
        chance, and 14 hold 2.8% to 12.6% outside the macros, where no
        draw went. D0's windows are given the same way.
      - runs/c0-drc-windows.txt and runs/d0-drc-windows.txt.
+
+===========================================================================
+1.25 GHz Grade of D0
+===========================================================================
+
+The grade takes D0's RTL, outline, pins and settings to a core_clk period
+of 0.8 ns. Its plan was to start from D0's settings, read every path class
+at the tree stage, and change placement, sizing or the tree only where a
+class fell short, with an RTL change only where none of those could close
+a path. The starting point met every class (runs/d0g-start.rst), so the
+grade keeps D0's RTL, apart from IDENT's base part, and D0's settings,
+apart from the period and the ECO's hold rounds.
+
+Timing at 0.8 ns
+================
+
+The port budgets stay in ps, so the interface paths lose the whole
+88.9 ps. Synthesis met its own estimate at 800 ps with 1 ps to spare, and
+the tree stage held +25.7 ps at SS. The worst class at every stage is
+trace_ready into the output queue: its budget counts from a register
+whose clock arrives 37.6 to 40.3 ps after the capture register's, and
+five of its eight cells are the port buffer and delay cells, with 2.6%
+of the path in wire. The final layout meets setup at SS by 41.2 ps there.
+The reader's message select (14 cells) and the VC tracker's pointer
+update (14 to 17 cells) are limited by logic depth and keep 90 ps and
+more. No class has more than a quarter of its delay in wire.
+
+The grade's core_clk tree is one level shallower than D0's with the same
+settings (4 to 6 cells between the clock mux and a register, against 6 to
+7) and has more, smaller leaves (434 BUFx4 against 85). Its insertion is
+295.2 ps at SS on the sign-off extraction, 54.8 ps below the limit, with a
+skew of 51.8 ps (runs/d0-insertion.txt). One level is worth about 30 ps
+here.
+
+Findings
+========
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Check
+   * - E1
+     - The first layout held +1.6 ps of hold slack at FF in the shift
+       mode, from rx_rst_n into lane 0's reset synchronizer, and an ECO
+       margin of 5 ps left it there. The ECO reads the SDC before the
+       extraction, so the tester budget's reference register is chosen on
+       unloaded wires, and the end read +5 ps or more in the ECO.
+     - medium
+     - For the grade, a hold round at FF in each mode follows the usual
+       ECO rounds, in a one-corner session that reads the SDC again on the
+       extracted wires (FRP_ECO_HOLD_CORNERS), with a margin of 5 ps.
+       Every other build leaves the setting empty. The worst hold slack is
+       +10.1 ps at FF in both modes (runs d0g-2 and d0g-3).
+     - The sign-off slack check of the grade's release run.
+   * - E2
+     - The grade needs 1,187 hold buffers against D0's 659 on nearly the
+       same netlist.
+     - low
+     - The shorter register tree puts the macros' clock 3.6 ps after the
+       registers that drive them, where in D0 it was 6.9 ps before, and
+       the BUFx4 leaves add local skew, so the macro pins take 579 buffers
+       against 273 and register to register paths 285 against 159. The
+       data paths are the same cells. The buffers draw 0.503 mW, 4.5 mW of
+       the power limit is left, and they are kept (run d0g-1). An earlier
+       macro clock was not tried.
+     - make d0-1g25-hold-buffers; the power breakdown (runs/d0g-power.txt).
+   * - E3
+     - The other builds' ECOs read the SDC before the extraction as well,
+       and their thinnest shift hold ends may share E1's cause.
+     - low
+     - None. Their layouts are released and every one passes the sign-off
+       slack check.
+     - The sign-off slack checks of each release run.
+   * - E4
+     - The grade draws 46.68 mW against D0's 45.50 mW, while the core
+       clock is 11% faster. The macros' figure rests on their typical-only
+       view and rises by 0.3%.
+     - low
+     - The power outside the macros rises by 8.0% (15.51 against
+       14.36 mW), of which the clock network 0.53 mW and the hold buffers
+       0.24 mW. The lane receivers keep their 1.0 GHz clocks. Macro power
+       remains an estimate.
+     - The sign-off power check and runs/d0g-power.txt.
+
+Three findings on release 1.7 were answered with the grade, as given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Check
+   * - R23
+     - The README had grown to 39 KB with ten-column tables, and its
+       reader had to pass seven older releases to find the newest.
+     - medium
+     - The README leads with the current builds (the grade, D0 and release
+       1.1 as the slice's reference) in three-column tables with each
+       figure's run, and the older releases and their full tables moved
+       whole to the frp Release History.
+     - Reading of the README against the release history.
+   * - R24
+     - D0's settings gave 800 tree buffers against 1,623, the README and
+       run d0-1 843 against 1,843.
+     - low
+     - 843 counts all five clocks and 800 core_clk alone, at the tree stage
+       and in the final layout alike. The 1,623 of D0's layout at a bound
+       of 15 ps has no surviving log, and the documents say so. Each count
+       now names its stage and clocks.
+     - make leaf-histogram STAGE=final on D0's and C0's final layouts.
+   * - R25
+     - D0's insertion moved between 298 and 392 ps with small netlist
+       changes, and release 1.7's 325.3 ps came from one layout.
+     - medium
+     - runs/d0-insertion.txt gives every D0 layout's and the grade's
+       insertion at the tree stage, on the flow's extraction and on the
+       sign-off extraction: the tree stage came within 4.4 ps of sign-off
+       on every layout with both. The grade holds 295.2 ps, 54.8 ps below
+       the limit, through its shallower tree. A netlist that builds D0's
+       depth again would leave about 25 ps, an estimate from the step
+       between the two trees.
+     - make insertion-table and its selftest.

@@ -532,3 +532,85 @@ lane clock trees hold no gate, so the lane timing at the pins is C0's.
 D0 is a base as C0 is. Its spare islands, tie pairs and the rules for a
 metal-only change are C0's, with IDENT's metal part raised from 8'h00.
 The hand-off views come from ``make d0-views`` into build/frp_d0/views.
+
+===========================================================================
+1.25 GHz Grade of D0
+===========================================================================
+
+The 1.25 GHz grade of D0 (release 1.8) is D0 laid out anew for a core_clk
+of 0.8 ns, and replaces D0 or C0 in its place. Its die, pins, pin order
+and LEF are D0's, byte for byte, so a top that placed D0 or C0 takes the
+grade without a change to its floorplan or its routing to the pins. The
+function, the registers and their interface are D0's, except for the
+value of IDENT. The targets at the shorter period are given in the frp
+Block Specification, section "1.25 GHz Grade of D0".
+
+What the top changes is given in the following table.
+
+================================== ================== ==================
+Item                               D0                 Grade
+================================== ================== ==================
+core_clk period                    0.8889 ns          0.8 ns
+Lane crossing and reset bounds     888.9 ps           800 ps
+Scan port budgets, chains 4 to 19  355 ps             320 ps
+Cross-trigger matrix clock period  1,777.8 ps or less 1,600 ps or less
+IDENT bits 15:0                    16'h1700           16'h1800
+================================== ================== ==================
+
+The top's constraints take core_clk at 0.8 ns. Inside the block the lane
+crossings and the reset pins are bounded to one period, 800 ps, as the SDC
+files of the views give. In the functional mode the scan ports of core
+chains 4 to 19 are timed with 40% of the period on each side in whole ps,
+and those of lane chains 0 to 3 keep 400 ps against their lane clocks. A held trigger pulse lasts two core cycles,
+1,600 ps, so the matrix must take its half-rate clock from the grade's
+core_clk, for the reason given for release 1.2 (section "The 1.25 GHz
+Grade").
+
+The following stay as in D0:
+
+* the outline, pins, pin order and LEF, with VDD and VSS on the M9 straps,
+* the port delays in ps (trigger out 480 ps, trace out 445 ps,
+  trace_ready 400 ps and timestamp 355 ps), which the trace fabric keeps,
+* the lane interface, with its 1.0 ns clocks and the window of 250 ps on
+  each side of the lane clock edge,
+* the resets and the power-on sequence, in which core_clk must run while
+  the resets are held, so that the clock gates latch their enables,
+* the 20 scan chains, scan_clk at 10 ns and the tester's 4 ns in shift,
+* the spare islands and IDENT's tie pairs in number and contents, with
+  IDENT's metal part raised from 8'h00 by a metal-only change as on C0.
+
+The grade is placed anew, so its spare islands and tie pairs stand at
+places of its own. Its hand-off notes (views/spare_islands.rpt, from
+``make d0-1g25-handoff-notes``) give them, and a metal change on the grade
+must take its spares from that table, not from D0's.
+
+The grade's clock trees reach the registers as given in the following
+table, in ps from the clock pin on extracted parasitics. The chip tree
+balances to these figures, which the grade's Liberty views carry as the
+clock pins' insertion delays, in place of D0's.
+
+=================== ================================ ================================ ================================
+Clock               SS mean (max)                    FF mean (max)                    Skew SS / FF
+=================== ================================ ================================ ================================
+core_clk            272.7 (295.2)                    157.0 (176.6)                    51.8 / 34.0
+rx_clk0 to rx_clk3  103.3 to 105.4 (106.6)           61.0 to 62.5 (64.0)              3.7 / 3.9
+scan_clk (shift)    348.0 (374.6)                    189.6 (211.3)                    74.9 / 48.5
+=================== ================================ ================================ ================================
+
+At 0.8 ns the grade drew 46.68 mW on the workload
+(31.18 mW of it the macros' estimate) against the limit of
+51.2 mW, and its static drop was 11.0 mV
+(1.57%) of the block's 2% share, fed at the M9 pins as
+ideal supplies.
+
+``make d0-1g25-views`` writes the hand-off views into
+build/frp_d0_1g25/views, with the files of section "Hand-off Views". The
+Liberty views are written per mode (func and shift) and corner (SS, TT and
+FF) from constraints with core_clk at 0.8 ns and the lane crossings
+bounded to 0.8 ns, and D0's at 0.8889 ns, so a top must take the set whose
+clock it runs. ``make d0-1g25-check-views`` checks them against the routed
+block, and ``make d0-1g25-lef-check`` requires the grade's LEF to equal
+D0's byte for byte.
+
+IDENT reads 64'h4652_5000_0006_1800, and software tells the grade from D0
+by the base part of bits 15:8 (8'h18 against 8'h17).

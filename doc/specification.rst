@@ -1776,3 +1776,94 @@ Release   Build          IDENT bits 15:0
 1.6       C0             16'h1600
 1.7       D0             16'h1700
 ========= ============== =================================================
+
+===========================================================================
+1.25 GHz Grade of D0
+===========================================================================
+
+The 1.25 GHz grade of D0 is D0's function, outline, pins and spare islands
+laid out anew at a core_clk period of 0.8 ns, and is release 1.8. The lane
+clocks keep their period of 1.0 ns and scan_clk its 10 ns. The grade takes
+D0's place, and with it C0's: its LEF equals D0's byte for byte, and its
+pins, pin order and outline are D0's. It is built from D0's patched
+sources with the grade's own patches in a build of its own
+(build/frp_d0_1g25, settings in flow/frp_d0_1g25.mk).
+
+Targets
+=======
+
+Every target of D0 holds at the shorter period, with the changes given in
+the following table. The power goal is what release 1.1 draws on the
+workload at 1.125 GHz (51.21 mW), so the grade fits the power that the chip
+plans for each slice.
+
+=================================== ================== ==================
+Target                              D0                 Grade
+=================================== ================== ==================
+core_clk period                     0.8889 ns          0.8 ns
+Lane crossing and reset pin bound   888.9 ps           800 ps
+Scan port budget, core chains       355 ps             320 ps
+Trigger bound                       16 cycles, 14.2 ns 16 cycles, 12.8 ns
+Power on the workload               46.2 mW at most    51.2 mW at most
+=================================== ================== ==================
+
+Each lane crossing and each asynchronous reset pin is bounded to one core
+period. A FIFO word stays stable for more than two core periods (1.6 ns)
+before the deskew queue loads it, so the bound still leaves a period of
+margin. In the functional mode the scan ports of core chains 4 to 19 keep
+40% of the period on each side, in whole ps, and those of lane chains 0
+to 3 keep their 400 ps against the lane clocks.
+
+Port Budgets
+============
+
+The port delays are fixed in ps and do not follow the period, so every
+interface path inside the block loses the whole 88.9 ps. The budget inside
+the block is the period less the outside delay and the 25 ps of setup
+uncertainty, as given in the following table.
+
+======================== ======== =========== =========== ================================
+Port                     Outside  Inside, D0  Inside      Path inside the block
+======================== ======== =========== =========== ================================
+trace_valid, trace_data  445 ps   419 ps      330 ps      output register to pin
+trigger                  480 ps   384 ps      295 ps      trigger register to pin
+timestamp                355 ps   509 ps      420 ps      pin to port register
+trace_ready              400 ps   464 ps      375 ps      pin to output stage load and pop
+======================== ======== =========== =========== ================================
+
+Cycle Behaviour
+===============
+
+The grade's RTL is D0's with IDENT_BASE raised from 8'h17 to 8'h18 in the
+package, and nothing else. Synthesis at 0.8 ns keeps D0's 15,017 registers
+and infers the same 408 clock gates in front of 3,815 of them. The
+synthesized netlist is proved equivalent to D0's RTL with the grade's
+package in place of D0's, and the two packages are checked to differ in
+IDENT_BASE alone, so the grade behaves as D0 in every cycle.
+
+Every latency of section "Latency and Throughput" counts in core cycles
+and holds unchanged. The trigger is seen at the pin 10 to 13 cycles after
+t0, which is 8.0 to 10.4 ns at the grade, and a held trigger pulse lasts at
+least two core cycles, 1,600 ps. A link at 1.0 GHz offers at most 800
+flits per 1,000 core cycles, so the capacity of one flit per core cycle is
+shown with the lanes clocked at the core period, as for D0.
+
+Identification and Spare Cells
+==============================
+
+IDENT reads 64'h4652_5000_0006_1800. The base part is 8'h18 and the metal
+part 8'h00, each bit on a tie pair of its own as in C0 and D0, so a metal
+change on the grade raises the metal part. The following table gives the
+grade beside D0.
+
+========= ===================== ========================= ====== ======
+Release   Build                 IDENT                     Base   Metal
+========= ===================== ========================= ====== ======
+1.7       D0                    64'h4652_5000_0006_1700   8'h17  8'h00
+1.8       1.25 GHz grade of D0  64'h4652_5000_0006_1800   8'h18  8'h00
+========= ===================== ========================= ====== ======
+
+The spare islands are D0's in number and contents, 48 at k-means centres
+of the registers and one in each lane region (section "Compact Derivative
+C0"). Because the grade is placed anew, the islands and the tie pairs stand
+where the grade's own placement puts them, not at D0's places.
