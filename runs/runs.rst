@@ -66,6 +66,10 @@ release-1.6  322f534       release bars        77.8              not recorded   
 d0-a7        working tree  clock tree, e1 GDS  79.4 (e1)         not recorded     0                    7.5      not recorded    not run  not recorded
 d0-1         2eb1616       full sign-off       91.0              175.2            0                    8.5      0               0        10,818 (77%)
 release-1.7  7871269       release bars        91.0              175.2            0                    8.5      0               0        10,818 (77%)
+d0g-start    a30e469       clock tree          25.7              175.6            0                    6.6      not run         not run  not recorded
+d0g-1        a30e469       full sign-off       41.3              174.2            0                    1.6      0               0        10,881 (77%)
+d0g-2        working tree  full sign-off       41.2              174.2            0                    1.6      0               0        10,882 (77%)
+d0g-3        063a433       full sign-off       41.2              174.2            0                    10.1     0               0        10,883 (77%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -149,6 +153,16 @@ after the trial layouts that its record gives. Release-1.7 is the release
 run on that layout at commit 7871269, and ``make signoff`` on a fresh clone
 of the same commit rebuilt the same DEF and GDS. D0's hold column is the functional hold at FF; its shift hold
 is 5.1 ps at SS.
+
+Run d0g-start is the grade's first synthesis at 0.8 ns with D0's settings,
+read at the tree stage with wires estimated from placement, so its hold
+column is the tree stage's FF hold on those wires. Run d0g-1 took it to
+GDS unchanged. Runs d0g-2 and d0g-3 redid the ECO and finish stages of
+d0g-1's routed database in scratch builds, d0g-3 with the settings that
+commit 063a433 gives the grade, and ``make d0-1g25-gds`` on that commit
+rebuilt d0g-3's final DEF and GDS (SHA-256 152b55af and 3740040b). The
+grade's hold column is the worst hold of both modes, at FF. Its rx column
+is the flow's figure after the ECO.
 
 Run c0-1 is C0's first layout in the compact outline (core 94.770 by
 149.040 µm), with the settings of commit 43ea09a. Its overflow is that of
