@@ -48,28 +48,35 @@ SETTINGS.update({"C0": "flow/frp_c0.mk", "D0G": "flow/frp_d0_1g25.mk"})
 # that the records give. A build of None was overwritten by a later build or
 # kept outside build/, and is read only where --source names it.
 LAYOUTS = [Layout(*row) for row in [
-    # run          layout         build          netlist     period  bound  aim   other             sign-off run
-    ("c0-1",        "release-1.6", "frp_c0",      "C0",       888.9,  15,    70,   "",               "frp-c0"),
-    ("d0-a7",       "a7",          "frp_a7",      "C0",       888.9,  15,    70,   "B0_core",        ""),
-    ("d0-a7",       "a7b",         "frp_a7b",     "C0",       888.9,  15,    70,   "channels_1.08",  ""),
-    ("d0-a7",       "e1",          "frp_e1",      "C0",       888.9,  15,    70,   "span_35",        "frp-c0.e1"),
-    ("d0-a7",       "e2",          "frp_e2",      "C0",       888.9,  15,    None, "sink_slew_87.5", ""),
-    ("d0-a7",       "e3",          "frp_e3",      "C0",       888.9,  40,    70,   "",               ""),
-    ("d0-a7",       "d0-span",     None,          "D0-early", 888.9,  15,    70,   "span_35",        ""),
-    ("d0-1",        "trial-1",     "frp_x2",      "D0-early", 888.9,  15,    80,   "",               "frp-d0.x2"),
-    ("d0-1",        "trial-2",     "frp_x1",      "D0-early", 888.9,  15,    80,   "span_35",        "frp-d0.x1"),
-    ("d0-1",        "trial-3",     None,          "D0-72",    888.9,  15,    80,   "",               ""),
-    ("d0-1",        "trial-4",     "frp_t2",      "D0-array", 888.9,  15,    80,   "",               "frp-d0.t2"),
-    ("d0-1",        "trial-5",     None,          "D0",       888.9,  15,    80,   "",               ""),
-    ("d0-1",        "trial-6",     "frp_y1",      "D0",       888.9,  15,    90,   "",               "frp-d0.y1"),
-    ("d0-1",        "trial-7",     "frp_y2",      "D0",       888.9,  40,    80,   "",               "frp-d0.y2"),
-    ("d0-1",        "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",               "frp-d0"),
-    ("d0-1",        "lane-trial",  "frp_d0_lane", "D0-lane",  888.9,  40,    80,   "",               ""),
-    ("release-1.7", "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",               "frp-d0.release"),
-    ("d0g-start",   "tree",        None,          "D0G",      800,    40,    80,   "",               ""),
-    ("d0g-1",       "final",       "frp_d0_1g25", "D0G",      800,    40,    80,   "",               "frp-d0-1g25.d0g-1"),
-    ("d0g-2",       "final",       "frp_d0g2",    "D0G",      800,    40,    80,   "eco_hold_5",     "frp-d0-1g25.d0g-2"),
+    # run            layout         build          netlist    period  bound  aim    other                       sign-off run
+    ("c0-1",        "release-1.6", "frp_c0",      "C0",       888.9,  15,    70,   "",                         "frp-c0"),
+    ("d0-a7",       "a7",          "frp_a7",      "C0",       888.9,  15,    70,   "B0_core",                  ""),
+    ("d0-a7",       "a7b",         "frp_a7b",     "C0",       888.9,  15,    70,   "channels_1.08",            ""),
+    ("d0-a7",       "e1",          "frp_e1",      "C0",       888.9,  15,    70,   "span_35",                  "frp-c0.e1"),
+    ("d0-a7",       "e2",          "frp_e2",      "C0",       888.9,  15,    None, "sink_slew_87.5",           ""),
+    ("d0-a7",       "e3",          "frp_e3",      "C0",       888.9,  40,    70,   "",                         ""),
+    ("d0-a7",       "d0-span",     None,          "D0-early", 888.9,  15,    70,   "span_35",                  ""),
+    ("d0-1",        "trial-1",     "frp_x2",      "D0-early", 888.9,  15,    80,   "",                         "frp-d0.x2"),
+    ("d0-1",        "trial-2",     "frp_x1",      "D0-early", 888.9,  15,    80,   "span_35",                  "frp-d0.x1"),
+    ("d0-1",        "trial-3",     None,          "D0-72",    888.9,  15,    80,   "",                         ""),
+    ("d0-1",        "trial-4",     "frp_t2",      "D0-array", 888.9,  15,    80,   "",                         "frp-d0.t2"),
+    ("d0-1",        "trial-5",     None,          "D0",       888.9,  15,    80,   "",                         ""),
+    ("d0-1",        "trial-6",     "frp_y1",      "D0",       888.9,  15,    90,   "",                         "frp-d0.y1"),
+    ("d0-1",        "trial-7",     "frp_y2",      "D0",       888.9,  40,    80,   "",                         "frp-d0.y2"),
+    ("d0-1",        "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",                         "frp-d0"),
+    ("d0-1",        "lane-trial",  "frp_d0_lane", "D0-lane",  888.9,  40,    80,   "",                         ""),
+    ("release-1.7", "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",                         "frp-d0.release"),
+    ("d0g-start",   "tree",        None,          "D0G",      800,    40,    80,   "",                         ""),
+    ("d0g-1",       "final",       "frp_d0_1g25", "D0G",      800,    40,    80,   "",                         "frp-d0-1g25.d0g-1"),
+    ("d0g-2",       "final",       "frp_d0g2",    "D0G",      800,    40,    80,   "eco_hold_5",               "frp-d0-1g25.d0g-2"),
+    ("d0g-3",       "final",       "frp_d0g3",    "D0G",      800,    40,    80,   "eco_hold_5,hold_round_ff", "frp-d0-1g25.d0g-3"),
+    ("release-1.8", "final",       "frp_d0_1g25", "D0G",      800,    40,    80,   "eco_hold_5,hold_round_ff", "frp-d0-1g25"),
 ]]
+
+# Layouts whose build folder now holds a later layout. Their stages were kept
+# outside build/ and must be named in --source. The build named above is the
+# one that their sign-off run read.
+MOVED = {"d0g-1/final"}
 
 
 def digest(path, length=12):
@@ -127,11 +134,14 @@ def stamped_settings(folder, stage):
     return ("git", read_settings(text)) if text is not None else ("record", None)
 
 
-# The settings that a stage read must be the record's.
+# The settings that a stage read must be the record's. The ECO stage is held
+# to its hold settings wherever it ran, with the flow's defaults where the
+# record names none.
 def check_settings(layout, folder):
     span = re.search(r"span_([\d.]+)", layout.other)
     sink = re.search(r"sink_slew_([\d.]+)", layout.other)
     hold = re.search(r"eco_hold_([\d.]+)", layout.other)
+    rounds = re.findall(r"hold_round_(\w+?)(?:,|$)", layout.other)
     checks = {
         "cts": {
             "period": (float(layout.period), "FRP_CORE_PERIOD", PERIOD_DEFAULT),
@@ -141,8 +151,12 @@ def check_settings(layout, folder):
             "sink slew": (float(sink.group(1)) if sink else None, "FRP_CTS_SINK_SLEW", None),
         },
     }
-    if hold:
-        checks["eco"] = {"hold margin": (float(hold.group(1)), "FRP_ECO_HOLD_MARGIN", HOLD_DEFAULT)}
+    if hold or rounds or os.path.isfile(os.path.join(folder, "eco", "inputs.sha256")):
+        margin = float(hold.group(1)) if hold else HOLD_DEFAULT
+        checks["eco"] = {
+            "hold rounds": (" ".join(sorted(rounds)) or None, "FRP_ECO_HOLD_CORNERS", None),
+            "hold margin": (margin, "FRP_ECO_HOLD_MARGIN", HOLD_DEFAULT),
+        }
 
     sources = set()
     for stage, expected in checks.items():
@@ -151,8 +165,11 @@ def check_settings(layout, folder):
         if values is None:
             continue
         for name, (value, variable, default) in expected.items():
-            found = number(values.get(variable))
-            found = default if found is None else found
+            if name == "hold rounds":
+                found = " ".join(sorted(values.get(variable, "").split())) or default
+            else:
+                found = number(values.get(variable))
+                found = default if found is None else found
             if name == "aim" and values.get("FRP_CTS_SINK_SLEW"):
                 found = None
             if found != value:
@@ -276,11 +293,11 @@ def tree_levels(definition):
 
 # ---- Clock reports -----------------------------------------------------------
 
-def clock_report(arguments, tag, build, settings, environment, extra):
+def clock_report(arguments, tag, build, settings, environment):
     folder = os.path.join(arguments.work, tag)
     command = arguments.make.split() + ["--no-print-directory", "clock-report", f"BUILD={build}",
                                         f"GRADE_SETTINGS={settings}", f"REPORT_DIR={folder}",
-                                        f"CHECK_DIR={folder}/checks"] + extra
+                                        f"CHECK_DIR={folder}/checks"]
     env = {name: value for name, value in os.environ.items() if not name.startswith("FRP_")}
     env.update(environment)
     with open(os.path.join(arguments.work, f"{tag}.log"), "w") as log:
@@ -319,30 +336,33 @@ def recorded_hash(run, definition):
     return None, None
 
 
-def signoff_plan(arguments, layout, build):
+def signoff_plan(arguments, layout, folder):
     run = os.path.join(arguments.signoff_dir, layout.signoff)
-    definition = f"{build}/final/frp.def"
+    definition = f"{folder}/final/frp.def"
     if not os.path.isfile(definition):
         fail(f"{layout.key}: no final DEF at {definition}")
-    name, recorded = recorded_hash(run, definition)
+    read_as = f"{arguments.build_dir}/{layout.build}/final/frp.def" if layout.build else definition
+    name, recorded = recorded_hash(run, read_as)
     if recorded is None:
-        fail(f"{layout.key}: the sign-off run {run} records no SHA-256 of {definition}")
+        fail(f"{layout.key}: the sign-off run {run} records no SHA-256 of {read_as}")
     if recorded != digest(definition, 64):
-        fail(f"{layout.key}: the sign-off run {run} read another {definition} "
-             f"({recorded[:12]}, not {digest(definition)})")
+        fail(f"{layout.key}: the sign-off run {run} read another {read_as} "
+             f"({recorded[:12]}, not {digest(definition)} of {definition})")
 
-    # The clock report holds the run to the DEF under the run's own path.
+    # The clock report holds the run to the DEF under the run's own path, so
+    # BUILD is that path and the database is named beside the DEF read here.
     build = name[:-len("/final/frp.def")]
+    database = {"FRP_CHECK_DB": f"{folder}/final/frp.odb", "FRP_CHECK_STAGE": "final"}
     parasitics = os.path.join(run, "parasitics")
     if os.path.isfile(f"{parasitics}/SS.spef") and os.path.isfile(f"{parasitics}/FF.spef"):
-        return {"run": run, "build": build, "kind": "full", "environment": {},
-                "extra": [f"CLOCK_SIGNOFF={run}"], "expected": f"the sign-off command's, run {run} "}
+        return {"run": run, "build": build, "kind": "full",
+                "environment": dict(database, FRP_CHECK_SIGNOFF=run),
+                "expected": f"the sign-off command's, run {run} "}
     if os.path.isfile(f"{parasitics}/TT.spef"):
         # A power-only run writes its one extraction as TT.spef alone. It is
         # read at SS and FF, the DEF's hash having been held to the run above.
-        return {"run": run, "build": build, "kind": "power", "extra": [],
-                "environment": {"FRP_CHECK_DB": f"{build}/final/frp.odb", "FRP_CHECK_STAGE": "final",
-                                "FRP_CHECK_SPEF": f"{parasitics}/TT.spef"},
+        return {"run": run, "build": build, "kind": "power",
+                "environment": dict(database, FRP_CHECK_SPEF=f"{parasitics}/TT.spef"),
                 "expected": f"named by FRP_CHECK_SPEF ({parasitics}/TT.spef)"}
     fail(f"{layout.key}: the sign-off run {run} holds no extraction")
 
@@ -351,7 +371,7 @@ def signoff_figures(arguments, layout, plan, cache):
     key = ("signoff", plan["run"])
     if key not in cache:
         tag = f"signoff_{os.path.basename(plan['run'])}"
-        cache[key] = clock_report(arguments, tag, plan["build"], layout.settings, plan["environment"], plan["extra"])
+        cache[key] = clock_report(arguments, tag, plan["build"], layout.settings, plan["environment"])
     figures = cache[key]
     for corner in ("ss", "ff"):
         if not figures[f"extraction_{corner}"].startswith(plan["expected"]):
@@ -359,16 +379,27 @@ def signoff_figures(arguments, layout, plan, cache):
     return dict(figures, kind=plan["kind"])
 
 
-def flow_figures(arguments, layout, build, cache):
-    if not os.path.isfile(f"{build}/route/frp_routed.odb"):
+# A build folder's latest stage is found by the clock report. A snapshot may
+# lack the stages before the tree, so its ECO stage and SPEF are named.
+def flow_figures(arguments, layout, folder, snapshot, cache):
+    if not os.path.isfile(f"{folder}/route/frp_routed.odb"):
         return None
-    key = ("flow", build)
+    environment, expected = {}, "the flow's own"
+    if snapshot:
+        database, spef = f"{folder}/eco/frp_eco.odb", f"{folder}/eco/frp_eco.spef"
+        if not os.path.isfile(database) or not os.path.isfile(spef):
+            fail(f"{layout.key}: the snapshot {folder} holds a routed database but no ECO stage")
+        if os.path.getmtime(database) < os.path.getmtime(f"{folder}/route/frp_routed.odb"):
+            fail(f"{layout.key}: {database} is older than the routed database")
+        environment = {"FRP_CHECK_DB": database, "FRP_CHECK_STAGE": "eco", "FRP_CHECK_SPEF": spef}
+        expected = f"named by FRP_CHECK_SPEF ({spef})"
+    key = ("flow", folder)
     if key not in cache:
-        tag = f"flow_{os.path.basename(build)}"
-        cache[key] = clock_report(arguments, tag, build, layout.settings, {}, [])
+        tag = f"flow_{os.path.basename(os.path.normpath(folder))}"
+        cache[key] = clock_report(arguments, tag, folder, layout.settings, environment)
     figures = cache[key]
     for corner in ("ss", "ff"):
-        if not figures[f"extraction_{corner}"].startswith("the flow's own"):
+        if not figures[f"extraction_{corner}"].startswith(expected):
             fail(f"{layout.key}: the flow report at {corner} read {figures[f'extraction_{corner}']}")
     return figures
 
@@ -411,18 +442,19 @@ def main():
     for layout in LAYOUTS:
         plan = {"layout": layout, "folder": None, "log": None, "source": "-"}
         path = sources.get(layout.key)
+        snapshot = layout.build is None or layout.key in MOVED
         if path and os.path.isfile(path):
             plan.update(log=path, source="make log")
         elif path:
-            plan.update(folder=path, source="snapshot" if layout.build is None else "folder")
+            plan.update(folder=path, source="snapshot" if snapshot else "folder")
+        elif layout.key in MOVED:
+            fail(f"{layout.key}: {arguments.build_dir}/{layout.build} holds a later layout, "
+                 "so --source must name the folder where this one was kept")
         elif layout.build:
             folder = os.path.join(arguments.build_dir, layout.build)
             if not os.path.isdir(folder):
                 fail(f"{layout.key}: no build folder {folder}")
             plan.update(folder=folder, source="build")
-        plan["signoff_plan"] = None
-        if plan["source"] == "build" and layout.signoff:
-            plan["signoff_plan"] = signoff_plan(arguments, layout, plan["folder"])
         if plan["folder"]:
             netlist = os.path.join(plan["folder"], "synth", "frp.v")
             plan["synthesis"] = digest(netlist) if os.path.isfile(netlist) else None
@@ -435,6 +467,9 @@ def main():
         else:
             plan["settings"] = "record"
             plan["synthesis"] = None
+        plan["signoff_plan"] = None
+        if plan["folder"] and layout.signoff:
+            plan["signoff_plan"] = signoff_plan(arguments, layout, plan["folder"])
         plans.append(plan)
 
     cache = {}
@@ -459,10 +494,9 @@ def main():
         final = os.path.join(folder, "final", "frp.def")
         if os.path.isfile(final):
             plan["final_def"] = digest(final)
-        if plan["source"] == "build":
-            plan["flow"] = flow_figures(arguments, layout, folder, cache)
-            if plan["signoff_plan"]:
-                plan["signoff"] = signoff_figures(arguments, layout, plan["signoff_plan"], cache)
+        plan["flow"] = flow_figures(arguments, layout, folder, plan["source"] == "snapshot", cache)
+        if plan["signoff_plan"]:
+            plan["signoff"] = signoff_figures(arguments, layout, plan["signoff_plan"], cache)
 
     write_table(plans)
 
@@ -471,26 +505,30 @@ TABLE_1 = """\
 # Table 1 gives the build and settings of each layout. bound is the tree builder's skew bound and
 # aim its slew aim, with other settings in other (span_N: sink clusters of at most N um,
 # sink_slew_N: a slew aim of N ps at the sinks in place of aim, channels_N: hold channels of N um,
-# B0_core: B0's outline, eco_hold_N: a hold margin of N ps in the ECO stage). The settings listed
-# are the run records'. settings tells whether they were also read back, and found equal, from the
-# settings file that the stage stamped with its SHA-256: file (unchanged on disk), git (that
-# version among the committed ones) or record (found in neither). source is the build folder, a
-# snapshot of the tree stage kept outside build/, or the make log of a build that a later build
-# overwrote. buffers are the tree stage's buffers of all five clocks and core_buffers those of
-# core_clk. levels counts the buffers, inverters and clock gates between the core clock mux and
-# each core_clk register: fewest to most, and the share of registers at the most. synthesis,
-# tree_def and final_def are the first 12 digits of the SHA-256 of synth/frp.v, cts/frp_cts.def
-# and final/frp.def."""
+# B0_core: B0's outline, eco_hold_N: a hold margin of N ps in the ECO stage, hold_round_C: a hold
+# round at corner C alone after the ECO stage's two-corner rounds). The settings listed are the run
+# records'. settings tells whether they were also read back, and found equal, from the settings
+# file that the tree and ECO stages stamped with its SHA-256: file (unchanged on disk), git (that
+# version among the committed ones) or record (found in neither). The ECO stage is held to a margin
+# of 2 ps and no single-corner round where other names neither. source is the build folder, a
+# snapshot of stages kept outside build/, or the make log of a build that a later build overwrote.
+# A snapshot's build is the folder that its sign-off run read, which now holds a later layout.
+# buffers are the tree stage's buffers of all five clocks and core_buffers those of core_clk.
+# levels counts the buffers, inverters and clock gates between the core clock mux and each
+# core_clk register: fewest to most, and the share of registers at the most. synthesis, tree_def
+# and final_def are the first 12 digits of the SHA-256 of synth/frp.v, cts/frp_cts.def and
+# final/frp.def."""
 
 TABLE_2 = """\
 # Table 2 gives core_clk insertion, the latest late rising-edge arrival at a register clock pin
 # from the clock port. tree is the tree stage's report (cts/clock_tree.rpt) on wires estimated from
 # placement. flow is the own clock report (make clock-report) on the latest stage, named in
-# flow_stage, with the flow's own extraction. signoff is the own clock report on the extraction of
-# the sign-off run named, whose report.json holds the SHA-256 of the same final DEF: SS.spef and
-# FF.spef of a full run through CLOCK_SIGNOFF, or TT.spef of a power-only run at both corners. The
-# sign-off command extracts once and writes that one extraction for every corner, so TT.spef is the
-# extraction that SS.spef would be. margin is 350 ps less the SS figure named in basis."""
+# flow_stage, with the flow's own extraction. A snapshot may lack the stages before the tree, so
+# its ECO stage and that stage's SPEF are named to the report. signoff is the own clock report on
+# the extraction of the sign-off run named, whose report.json holds the SHA-256 of the same final
+# DEF: SS.spef and FF.spef of a full run, or TT.spef of a power-only run at both corners. The
+# sign-off command extracts once and writes that one extraction for every corner, so TT.spef is
+# the extraction that SS.spef would be. margin is 350 ps less the SS figure named in basis."""
 
 
 def write_table(plans):

@@ -1018,9 +1018,11 @@ layer-diff-selftest: $(LAYER_DIFF_BASE) scripts/layer_diff.py scripts/gds_fault.
 
 # The layouts and their recorded settings are listed in the generator. Each
 # routed one gets the own clock report twice, on the flow's extraction and on
-# its sign-off run's. A layout whose build was overwritten, or whose tree stage
-# was kept outside build/, is named in INSERTION_SOURCES as LAYOUT=PATH (a make
-# log or a folder), d0g-start/tree=SNAPSHOT say.
+# its sign-off run's. A layout whose build was overwritten, or whose stages
+# were kept outside build/, is named in INSERTION_SOURCES as LAYOUT=PATH (a
+# make log or a folder), d0g-start/tree=SNAPSHOT say. The table is refused
+# while d0g-1/final is not named, because build/frp_d0_1g25 now holds
+# release 1.8.
 INSERTION_TABLE   ?= runs/d0-insertion.txt
 INSERTION_DIR     ?= $(CHECK_DIR)/insertion
 INSERTION_SOURCES ?=
@@ -1039,7 +1041,9 @@ insertion-table:
 # Each case must be refused before any report runs: D0's final layout read
 # from trial 6's build, whose tree settings differ from the record, against
 # frp-d0.p0, which read an earlier build/frp_d0, and from trial 4's build,
-# which holds another netlist.
+# which holds another netlist. Run d0g-1's layout is refused when it is not
+# named, and when read from d0g-3's build, whose ECO stage added a hold
+# round at FF.
 insertion_case = $(call insertion_table,$(INSERTION_COPY),$(2)) > $(INSERTION_COPY)/$(1).log 2>&1 \
                      && { echo "insertion-table-selftest: $(1) was tabled"; exit 1; }; \
                  grep -q $(3) $(INSERTION_COPY)/$(1).log \
@@ -1051,3 +1055,5 @@ insertion-table-selftest:
 	@$(call insertion_case,settings,--source d0-1/final=build/frp_y1,"the record gives 40.0")
 	@$(call insertion_case,signoff,--signoff d0-1/final=frp-d0.p0,"frp-d0.p0 read another build/frp_d0/final/frp.def")
 	@$(call insertion_case,netlist,--source d0-1/final=build/frp_t2,"layouts of netlist D0 were synthesized from")
+	@$(call insertion_case,moved,,"holds a later layout")
+	@$(call insertion_case,rounds,--source d0g-1/final=build/frp_d0g3,"the eco stage of build/frp_d0g3 read hold rounds ff")
