@@ -178,11 +178,14 @@ The project's own checks (lane offset, skew and insertion delay on each
 build's sign-off extraction, SLVT share and utilization, hold buffers by
 class, floorplan and scan structure on the final layout, scan shift, scan
 capture, the four-state reset check and the check of the views) run on all
-eight released layouts, and each check was seen to fail on a bad input. The
-revision's, the base's and B1's LEFs are compared with release 1.1's and
-D0's with C0's, C0's and D0's pins with C0's pin table, the spare reports of
-B0, C0 and D0 check their ties and IDENT pairs, and B1's its spares used and
-left against the base's cells.
+nine released layouts, and each check was seen to fail on a bad input. The
+revision's, the base's and B1's LEFs are compared with release 1.1's, D0's
+with C0's and the grade's with D0's, the pins of C0, D0 and the grade with
+C0's pin table, the spare reports of B0, C0, D0 and the grade check their
+ties and IDENT pairs, and B1's its spares used and left against the base's
+cells. `make path-classes` gives each path class's worst setup path with
+its logic depth, wire share and clock arrivals, and `make insertion-table`
+the core_clk insertion of every D0 layout and the grade's by stage.
 
 CI runs the sign-off command's lock, design, bench, coverage and mutants
 checks for release 1.0, its lock, design, bench and mutants checks on the
@@ -268,7 +271,27 @@ releases 1.2 to 1.6 alone are listed in the frp Release History):
   registers (`eco/d0_register_names.sed`), which D0 keeps apart from the
   queue's array; without the renaming the search ends without an answer.
   `make d0-package-check` holds the swapped package to IDENT_BASE alone.
-* D0's shift hold slack is +5.1 ps at SS, the smallest of the builds.
+* D0's shift hold slack is +5.1 ps at SS. The ECOs of every build but the
+  grade read the constraints before the extraction, so the shift mode's
+  tester budget takes another reference register there than at sign-off,
+  and such thin ends may go unrepaired (design review E3). The grade adds a
+  hold round at FF that reads them after it. The released layouts are
+  left as they are.
+* The grade needs 1,187 hold buffers against D0's 659 on nearly the same
+  netlist, 0.503 mW of its power: its shorter register tree puts the
+  macros' clock 3.6 ps after the registers that drive them (design review
+  E2). An earlier macro clock was not tried.
+* The grade's core_clk insertion is 295.2 ps at SS, 54.8 ps below the
+  limit, because the tree builder made a tree one level shallower than
+  D0's with the same settings. A netlist that built D0's depth again would
+  leave about 25 ps, an estimate (`runs/d0-insertion.txt`).
+* The grade's power, 46.68 mW against D0's 45.50 mW at an 11% faster
+  clock, rests on the macros' typical-only view, whose figure rises by
+  0.3% (design review E4).
+* `runs/d0-insertion.txt` reads layouts and sign-off runs of earlier runs
+  that are kept outside build/ or no longer exist, so `make
+  insertion-table` rebuilds it only on the machine that ran them. The
+  path class report's selftest faults its text reading alone.
 * C0's utilization window at the floorplan (63% to 66%) is the project's
   own, set from the outline that the die area goal allows; the
   specification's 55% to 57% holds for the slice's outline.
@@ -311,7 +334,10 @@ D0's), `make d0-1g25-spare-report` with `make
 d0-1g25-spare-report-selftest`, `make d0-1g25-register-groups`, `make
 d0-1g25-hold-buffers`, `make d0-1g25-rtl-equivalence` (the grade's netlist
 against D0's RTL) with `make d0-1g25-package-check`, `make
-d0-1g25-picture` and `make d0-1g25-handoff-notes`.
+d0-1g25-picture` and `make d0-1g25-handoff-notes`. `make path-classes` (with
+BUILD, GRADE_SETTINGS and CLOCK_SIGNOFF of a build) and `make
+insertion-table` give the path class report and the insertion table, each
+with a selftest.
 
 Other targets: `make synth`, `make place`, `make bench` (the testbench in
 the simulator), `make model` (the protocol models, outside CI), `make gds`
