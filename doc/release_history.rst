@@ -14,12 +14,13 @@
 The frp block is one debug slice of a server processor's coherent mesh, a
 flat ASAP7 block with a column of eight register-file macros and four
 source-synchronous lane receivers on its west edge. It has been released
-in eight builds. Releases 1.0 to 1.5 share the slice's outline of 108.486 x
-160.380 um and its pins, and releases 1.6 and 1.7 share C0's smaller
+in nine builds. Releases 1.0 to 1.5 share the slice's outline of 108.486 x
+160.380 um and its pins, and releases 1.6 to 1.8 share C0's smaller
 outline of 99.090 x 153.360 um with pins of their own. Every release stays
 buildable from the committed files with the final DEF and GDS that its
-record gives, and the release rebuild of run release-1.7 reproduced all
-eight.
+record gives, and the release rebuild of run release-1.8 reproduced all
+nine. Release 1.8, the 1.25 GHz grade of D0, is described in the README
+and its run records, and its figures stand there beside D0's.
 
 ===========================================================================
 Releases
@@ -40,6 +41,7 @@ Release Build          Configuration Commit  core_clk  IDENT    Make target
 1.5     B1             frp-b1        bd0c22c 0.8889 ns 16'h1401 make b1-gds
 1.6     C0             frp-c0        322f534 0.8889 ns 16'h1600 make c0-gds
 1.7     D0             frp-d0        7871269 0.8889 ns 16'h1700 make d0-gds
+1.8     D0 at 1.25 GHz frp-d0-1g25   4b4d09f 0.8 ns    16'h1800 make d0-1g25-gds
 ======= ============== ============= ======= ========= ======== ==============
 
 Release 1.7's layout was built by commit 2eb1616, and commit 7871269

@@ -70,6 +70,7 @@ d0g-start    a30e469       clock tree          25.7              175.6          
 d0g-1        a30e469       full sign-off       41.3              174.2            0                    1.6      0               0        10,881 (77%)
 d0g-2        working tree  full sign-off       41.2              174.2            0                    1.6      0               0        10,882 (77%)
 d0g-3        063a433       full sign-off       41.2              174.2            0                    10.1     0               0        10,883 (77%)
+release-1.8  4b4d09f       release bars        41.2              174.2            0                    10.1     0               0        10,883 (77%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -162,7 +163,9 @@ d0g-1's routed database in scratch builds, d0g-3 with the settings that
 commit 063a433 gives the grade, and ``make d0-1g25-gds`` on that commit
 rebuilt d0g-3's final DEF and GDS (SHA-256 152b55af and 3740040b). The
 grade's hold column is the worst hold of both modes, at FF. Its rx column
-is the flow's figure after the ECO.
+is the flow's figure after the ECO. Release-1.8 is the release run on
+that layout at commit e86f09f, and ``make signoff`` on a fresh clone of
+commit 4b4d09f rebuilt the same DEF and GDS.
 
 Run c0-1 is C0's first layout in the compact outline (core 94.770 by
 149.040 µm), with the settings of commit 43ea09a. Its overflow is that of

@@ -80,7 +80,7 @@ comes second.
 
 | Target | Limit | 1.25 GHz grade of D0 (release 1.8) | D0 (release 1.7) | Release 1.1 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks and record (run d0g-3 with --record) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26; run release-1.8) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars |
 | core_clk period | 0.8889 ns (0.8 ns) | 0.8 ns | 0.8889 ns | 0.8889 ns |
 | Pins, pin order, outline | D0 C0's; the grade D0's | D0's: 0, 0, 0 changes against D0's final DEF (frozen check); LEF equal to D0's byte for byte; pins equal to `flow/c0_pins.txt` | C0's: 0, 0, 0 changes against C0's final DEF (frozen check); LEF equal to C0's byte for byte; pins equal to `flow/c0_pins.txt` | -- |
 | Power on the workload | 46.2 mW (D0), 51.2 mW (the grade) | 46.68 mW (macros 31.18 mW, estimate); spare cells 0.000 mW; limit 51.2 mW | 45.50 mW (macros 31.14 mW, estimate); spare cells 0.000 mW; goal 46.2 mW | 51.21 mW |
@@ -104,7 +104,7 @@ comes second.
 | Hold buffers | reported | 1,187, 93 on shift paths only (run d0g-1 gives the causes) | 659, 30 on shift paths only | 739, 220 on shift paths only |
 | Clock tree buffers in the final layout, core_clk's in brackets | reported | 1,034 (991) | 843 (800) | 924 (866) |
 | Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 |
-| Router violations, DRC, LVS | 0 | @@GRADE:drc@@ | 0; 0 judged markers in 143 of 160 windows over 15 draws, every window less than half over the macros among them; pass | 0; 103 of 187 windows over 4 draws; pass |
+| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 142 of 160 windows over 29 draws, every window less than half over the macros among them (`runs/d0g-drc-windows.txt`); pass | 0; 0 judged markers in 143 of 160 windows over 15 draws, every window less than half over the macros among them; pass | 0; 103 of 187 windows over 4 draws; pass |
 | Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
 | Placed netlist equal to the RTL | proved | proved (make d0-1g25-equivalence, CI), and the grade's netlist to D0's RTL (make d0-1g25-rtl-equivalence, CI) | proved (make d0-equivalence, CI), and D0's netlist to C0's RTL (make d0-rtl-equivalence, CI) | ECO netlist proved |
@@ -172,7 +172,8 @@ floorplan on the frozen outline, power grid, scan insertion and placement,
 clock trees with the scan chains reordered by clock leaf, routing, the ECO
 rounds in both modes, the GDS, the hand-off views, and releases 1.0 to 1.7
 with the trial metal-only changes on base B0 and on C0. The grade of D0 is
-@@GRADE:status@@.
+signed off as release 1.8: SIGNOFF PASS under the release bars, with every
+other configuration passing and its own checks passing (run release-1.8).
 
 The project's own checks (lane offset, skew and insertion delay on each
 build's sign-off extraction, SLVT share and utilization, hold buffers by
@@ -197,18 +198,16 @@ placed netlists, of the ECO netlist and of D0's netlist against C0's RTL,
 the error counter bench with its selftest, B1's bench on B0's RTL (which
 must fail), the check of B1's change list against its generator on B0's
 layout, the metal-only stage's selftest and the GDS layer comparison's
-selftest. For release 1.7 CI ran these 52 steps in seven groups over two
-lanes (`build/ci` keeps each step's log). It passed all 52 steps in 32 min
-55 s on a clean clone of commit 52c760d while the release rebuild and eight
-DRC draws shared the machine (load 20 to 30 on 15 cores; the lanes took
-1,966 s and 1,802 s), and in 17 min 59 s on a clean clone of commit bc23880
-with D0's files of that time at a load of 5 to 18. CI took 21 min 38 s with
-44 steps, one after another, for release 1.6, alone on the machine. No run
-of the final CI alone on the machine was made. D0's grade adds an eighth
-group of eight steps: its lock, design and bench checks, its flow to
-placement with its checks, early sign-off, and the proofs of its placed
-netlist and of its netlist against D0's RTL. CI with that group took
-@@GRADE:ci_time@@.
+selftest, and D0's grade adds an eighth group of eight steps: its lock,
+design and bench checks, its flow to placement with its checks, early
+sign-off, and the proofs of its placed netlist and of its netlist against
+D0's RTL. For release 1.8 CI ran these 60 steps in eight groups over two
+lanes (`build/ci` keeps each step's log) and passed all 60 in 23 min 10 s
+on a clean clone of commit 2405e26, while the release rebuild's sign-off
+runs and two DRC draws shared the machine (load 30 to 37 on 15 cores).
+For release 1.7 the 52 steps took 32 min 55 s at a load of 20 to 30 and
+17 min 59 s at a load of 5 to 18. No run of the final CI alone on the
+machine was made.
 
 `make signoff` on a fresh clone of commit 7871269 rebuilt the eight
 released layouts in 21 min, two at a time, with every final DEF and GDS
@@ -301,6 +300,12 @@ releases 1.2 to 1.6 alone are listed in the frp Release History):
   two disagree. `runs/b1-power.txt` and `runs/lp-start-power.txt` keep
   their old headers, because the runs they came from are no longer on
   disk.
+* The sign-off DRC drew 142 of the grade's 160 windows over 29 draws with
+  no judged marker (`runs/d0g-drc-windows.txt`), every window less than
+  half over the macros among them. The 18 never drawn lie 71% to 89% over
+  the macro column, and draws took windows with as little as 10.6% outside
+  the macros, so they were missed by chance; their parts outside the
+  macros (10.0 to 27.2 um2 each) are not checked by the deck.
 * The sign-off DRC drew 143 of D0's 160 windows over 15 draws with no
   judged marker (`runs/d0-drc-windows.txt`), every window less than half
   over the macros among them. The 17 never drawn lie 71% to 89% over the
