@@ -209,14 +209,16 @@ For release 1.7 the 52 steps took 32 min 55 s at a load of 20 to 30 and
 17 min 59 s at a load of 5 to 18. No run of the final CI alone on the
 machine was made.
 
-`make signoff` on a fresh clone of commit 7871269 rebuilt the eight
-released layouts in 21 min, two at a time, with every final DEF and GDS
-equal to those recorded for releases 1.0 to 1.6 and to run d0-1's. The
-eight sign-off runs, two at a time, passed in the next 76 min while CI and
-DRC draws shared the machine, and the own checks followed, one build after
-another, and all passed, in 2 h 14 min in all (run release-1.7). Release
-1.6's serial run took 2 h 21 min for seven builds. `signoff/pending` holds
-no row, since nothing fails.
+`make signoff` on a fresh clone of commit 4b4d09f rebuilt the nine
+released layouts in 13 min, two at a time, with every final DEF and GDS
+equal to those recorded for releases 1.0 to 1.7 and to run d0g-3's. Eight
+of the nine sign-off runs, two at a time, passed in the next 81 min while
+the grade's release run, DRC draws and CI shared the machine, and the
+kernel killed B1's run for memory, so the target ended with exit 2 and
+B1's clock report, which reads that run, failed with it. Every other own
+check passed (2 h 10 min in all). B1's sign-off run and own checks were
+then run again in the clone by their own make targets: SIGNOFF PASS frp-b1 and own-checks 22
+of 22 (run release-1.8). `signoff/pending` holds no row, since nothing fails.
 
 Flat timing across a hierarchy does not apply, because `frp` is one flat
 level.
@@ -270,6 +272,11 @@ releases 1.2 to 1.6 alone are listed in the frp Release History):
   registers (`eco/d0_register_names.sed`), which D0 keeps apart from the
   queue's array; without the renaming the search ends without an answer.
   `make d0-package-check` holds the swapped package to IDENT_BASE alone.
+* `make signoff` with nine builds has not yet ended with exit 0 in a
+  single run: in run release-1.8 a third sign-off run, DRC draws and timing
+  sessions beside the rebuild's two sign-off runs took the machine's
+  47 GB, and the kernel killed B1's run, which passed when run again. The
+  rebuild needs the machine to itself, or SIGNOFF_PARALLEL=1.
 * D0's shift hold slack is +5.1 ps at SS. The ECOs of every build but the
   grade read the constraints before the extraction, so the shift mode's
   tester budget takes another reference register there than at sign-off,
