@@ -26,7 +26,8 @@ CI_CHECKS    ?= lock,design,bench,coverage,mutants
 # names its settings file, which is exported to synthesis and to every
 # layout stage.
 RELEASE_BUILD  := build/frp
-LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp build/frp_b0 build/frp_c0 build/frp_d0 build/frp_d0_1g25
+LAYOUT_BUILDS  := $(RELEASE_BUILD) build/frp_1g25 build/frp_lp build/frp_b0 build/frp_c0 build/frp_d0 build/frp_d0_1g25 \
+                  build/frp_d0_1g4
 GRADE_SETTINGS ?=
 
 ifneq ($(GRADE_SETTINGS),)
@@ -71,6 +72,7 @@ include tools/synth.mk
 -include flow/c0_trial.mk
 -include flow/d0.mk
 -include flow/d0_1g25.mk
+-include flow/d0_1g4.mk
 
 # ------------------------------------------------------------------------------
 # Early sign-off
@@ -109,8 +111,11 @@ CI_GROUP.d0      := d0-ci-signoff d0-place d0-place-gate d0-check-floorplan d0-c
 CI_GROUP.d0g     := d0-1g25-ci-signoff d0-1g25-place d0-1g25-place-gate d0-1g25-check-floorplan \
                     d0-1g25-check-floorplan-selftest d0-1g25-early d0-1g25-equivalence \
                     d0-1g25-rtl-equivalence
+CI_GROUP.d0h     := d0-1g4-ci-signoff d0-1g4-place d0-1g4-place-gate d0-1g4-check-floorplan \
+                    d0-1g4-check-floorplan-selftest d0-1g4-early d0-1g4-equivalence \
+                    d0-1g4-rtl-equivalence
 
-CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0 d0g,$(CI_GROUP.$(group)))
+CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0 d0g d0h,$(CI_GROUP.$(group)))
 
 # ---- Lanes -------------------------------------------------------------------
 
@@ -118,15 +123,15 @@ CI_STEPS := $(foreach group,release grade lp counter b0 c0 d0 d0g,$(CI_GROUP.$(g
 # order, each with its own thread counts and its output in build/ci. The
 # patched copies are made before the lanes start, one at a time. ECO 1's,
 # the grade's and the revision's steps all check release 1.1's copy stamp,
-# D0's steps check C0's and those of D0's grade check D0's, so groups that
+# D0's steps check C0's and those of D0's grades check D0's, so groups that
 # share a stamp run one after the other. Two makes checking one stamp at
 # once can rewrite it under a third.
 CI_LANES   ?= 2
 CI_DIR     := build/ci
-CI_GROUPS  := release b0 c0 d0 d0g grade lp counter
+CI_GROUPS  := release b0 c0 d0 d0g d0h grade lp counter
 CI_TARGETS := $(addprefix ci-group-,$(CI_GROUPS))
 CI_COPIES  := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(B1_UNCHANGED)/design.json \
-              $(C0_JSON) $(D0_JSON) $(D0G_JSON)
+              $(C0_JSON) $(D0_JSON) $(D0G_JSON) $(D0H_JSON)
 
 .PHONY: $(CI_TARGETS)
 
@@ -134,6 +139,7 @@ ci-group-grade: ci-group-release
 ci-group-lp: ci-group-grade
 ci-group-d0: ci-group-c0
 ci-group-d0g: ci-group-d0
+ci-group-d0h: ci-group-d0g
 
 ci-signoff:
 	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/$(DESIGN).ci -j $(SIGNOFF_JOBS)
@@ -193,14 +199,17 @@ ci:
 # runs/signoff.csv, and SIGNOFF_RECORD=NAME those of one configuration.
 SIGNOFF_LOGS       := $(SIGNOFF_OUT)/logs
 SIGNOFF_BUILDS     := $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B1_BUILD) $(C0_BUILD) $(D0_BUILD) \
-                      $(D0G_BUILD)
-SIGNOFF_SOURCES    := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(C0_JSON) $(D0_JSON) $(D0G_JSON)
+                      $(D0G_BUILD) $(D0H_BUILD)
+SIGNOFF_SOURCES    := $(ECO1_JSON) $(GRADE_JSON) $(LP_JSON) $(B0_JSON) $(B1_JSON) $(C0_JSON) $(D0_JSON) $(D0G_JSON) \
+                      $(D0H_JSON)
 SIGNOFF_NAMES      := $(DESIGN) frp-eco1 $(GRADE_NAME) $(LP_NAME) $(B0_NAME) $(B1_NAME) $(C0_NAME) $(D0_NAME) \
-                      $(D0G_NAME)
+                      $(D0G_NAME) $(D0H_NAME)
 D0_RELEASE_CHECKS  ?=
 D0_SIGNOFF_CHECKS  := d0-own-checks $(filter-out d0-own-checks,$(D0_RELEASE_CHECKS))
 D0G_RELEASE_CHECKS ?=
 D0G_SIGNOFF_CHECKS := d0-1g25-own-checks $(filter-out d0-1g25-own-checks,$(D0G_RELEASE_CHECKS))
+D0H_RELEASE_CHECKS ?=
+D0H_SIGNOFF_CHECKS := d0-1g4-own-checks $(filter-out d0-1g4-own-checks,$(D0H_RELEASE_CHECKS))
 
 .PHONY: signoff-sources signoff-builds signoff-layouts signoff-runs
 
@@ -223,8 +232,9 @@ LAYOUT_MAKE.$(B1_NAME)    := $(MAKE) --no-print-directory b1-gds b1-synth
 LAYOUT_MAKE.$(C0_NAME)    := $(MAKE) --no-print-directory c0-gds
 LAYOUT_MAKE.$(D0_NAME)    := $(MAKE) --no-print-directory d0-gds
 LAYOUT_MAKE.$(D0G_NAME)   := $(MAKE) --no-print-directory d0-1g25-gds
+LAYOUT_MAKE.$(D0H_NAME)   := $(MAKE) --no-print-directory d0-1g4-gds
 
-LAYOUT_ORDER   := $(DESIGN) $(B0_NAME) $(C0_NAME) $(D0_NAME) $(D0G_NAME) $(GRADE_NAME) $(LP_NAME) frp-eco1 \
+LAYOUT_ORDER   := $(DESIGN) $(B0_NAME) $(C0_NAME) $(D0_NAME) $(D0G_NAME) $(D0H_NAME) $(GRADE_NAME) $(LP_NAME) frp-eco1 \
                   $(B1_NAME)
 LAYOUT_TARGETS := $(addprefix signoff-layout-,$(LAYOUT_ORDER))
 
@@ -273,6 +283,7 @@ SIGNOFF_CONFIG.$(B1_NAME)    := $(B1_SIGNOFF)
 SIGNOFF_CONFIG.$(C0_NAME)    := $(C0_SIGNOFF)
 SIGNOFF_CONFIG.$(D0_NAME)    := $(D0_SIGNOFF)
 SIGNOFF_CONFIG.$(D0G_NAME)   := $(D0G_SIGNOFF)
+SIGNOFF_CONFIG.$(D0H_NAME)   := $(D0H_SIGNOFF)
 
 .PHONY: $(SIGNOFF_RUNS)
 
@@ -291,7 +302,7 @@ $(SIGNOFF_RUNS): signoff-run-%:
 # the own checks then all go on, and any failure fails the target.
 signoff:
 	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
-	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(D0G_BUILD) $(SIGNOFF_LOGS)
+	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(D0G_BUILD) $(D0H_BUILD) $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory signoff-builds
 	status=0; \
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE) -k signoff-runs || status=1; \
@@ -317,6 +328,7 @@ signoff:
 	$(MAKE) c0-register-groups || status=1; \
 	for check in $(D0_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0_NAME) || status=1; done; \
 	for check in $(D0G_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0G_NAME) || status=1; done; \
+	for check in $(D0H_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0H_NAME) || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -325,5 +337,5 @@ signoff:
 
 clean:
 	rm -rf $(BUILD) $(ECO1_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(B0_BUILD) $(B0T_BUILD) $(B1_BUILD) \
-	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(D0G_BUILD) $(SIGNOFF_OUT) \
+	    $(C0_BUILD) $(C0T_BUILD) $(D0_BUILD) $(D0G_BUILD) $(D0H_BUILD) $(SIGNOFF_OUT) \
 	    build/bench build/checks build/model
