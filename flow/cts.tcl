@@ -126,6 +126,69 @@ foreach leaf $idle_leaves {
 }
 puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $idle_leaves] leaf buffers removed"
 
+# ---- Bank clock gates straight to the macros ---------------------------------
+
+# Below each bank's write and read gate the tree builder puts one buffer
+# that drives the bank's two macro clock pins, so that the macros' clock
+# arrives a buffer after the gate. With FRP_MACRO_CLOCK_GATE naming a clock
+# gate cell, each macro clock pin so driven moves to the gate's output, the
+# idle buffers are removed and the gate takes that cell, so that the macros
+# are clocked one buffer earlier and ahead of the registers that drive
+# their inputs, whose hold then needs fewer buffers. Empty, the tree stays
+# as built.
+proc input_loads_of {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+set macro_gate_cell [setting FRP_MACRO_CLOCK_GATE ""]
+if {$macro_gate_cell ne ""} {
+    if {[[ord::get_db] findMaster $macro_gate_cell] eq "NULL"} {
+        error "FRP_MACRO_CLOCK_GATE names $macro_gate_cell, which is no cell of the libraries"
+    }
+    set bypassed {}
+    set bank_gates {}
+    foreach macro [get_cells -hierarchical -filter "ref_name==$macro_master"] {
+        foreach pin [get_pins -of_objects $macro -filter "direction==input && is_clock"] {
+            set iterm  [sta::sta_to_db_pin $pin]
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set buffer   [$driver getInst]
+            set gate_net [[$buffer findITerm A] getNet]
+            set gate_out [$gate_net getFirstOutput]
+            if {$gate_out eq "NULL" || ![string match ICG* [[[$gate_out getInst] getMaster] getName]]} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $gate_net
+            lappend bypassed $buffer
+            lappend bank_gates [$gate_out getInst]
+        }
+    }
+    set idle_buffers {}
+    foreach buffer [lsort -unique $bypassed] {
+        if {[llength [input_loads_of [[$buffer findITerm Y] getNet]]] == 0} {
+            lappend idle_buffers $buffer
+        }
+    }
+    foreach buffer $idle_buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    set bank_gates [lsort -unique $bank_gates]
+    foreach gate $bank_gates {
+        if {[[$gate getMaster] getName] ne $macro_gate_cell} {
+            replace_cell [get_cells [$gate getName]] $macro_gate_cell
+        }
+    }
+    if {[llength $bypassed] == 0} {
+        error "FRP_MACRO_CLOCK_GATE is set, but no macro clock pin hangs on a buffer below a clock gate"
+    }
+    puts "macro clocks: [llength $bypassed] pins moved to [llength $bank_gates] bank gates ($macro_gate_cell),\
+ [llength $idle_buffers] buffers removed"
+}
+
 # ---- Lane trees of two levels ------------------------------------------------
 
 # The rx insertion budget of 120 ps holds the clock mux, one root buffer and
