@@ -1511,7 +1511,7 @@ The findings are given in the following table.
      - Severity
      - Resolution
      - Check
-   * - E1
+   * - F1
      - The first layout held +1.6 ps of hold slack at FF in the shift
        mode, from rx_rst_n into lane 0's reset synchronizer, and an ECO
        margin of 5 ps left it there. The ECO reads the SDC before the
@@ -1524,7 +1524,7 @@ The findings are given in the following table.
        Every other build leaves the setting empty. The worst hold slack is
        +10.1 ps at FF in both modes (runs d0g-2 and d0g-3).
      - The sign-off slack check of the grade's release run.
-   * - E2
+   * - F2
      - The grade needs 1,187 hold buffers against D0's 659 on nearly the
        same netlist.
      - low
@@ -1536,14 +1536,14 @@ The findings are given in the following table.
        the power limit is left, and they are kept (run d0g-1). An earlier
        macro clock was not tried.
      - make d0-1g25-hold-buffers; the power breakdown (runs/d0g-power.txt).
-   * - E3
+   * - F3
      - The other builds' ECOs read the SDC before the extraction as well,
-       and their thinnest shift hold ends may share E1's cause.
+       and their thinnest shift hold ends may share F1's cause.
      - low
      - None. Their layouts are released and every one passes the sign-off
        slack check.
      - The sign-off slack checks of each release run.
-   * - E4
+   * - F4
      - The grade draws 46.68 mW against D0's 45.50 mW, while the core
        clock is 11% faster. The macros' figure rests on their typical-only
        view and rises by 0.3%.

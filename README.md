@@ -280,20 +280,20 @@ releases 1.2 to 1.6 alone are listed in the frp Release History):
 * D0's shift hold slack is +5.1 ps at SS. The ECOs of every build but the
   grade read the constraints before the extraction, so the shift mode's
   tester budget takes another reference register there than at sign-off,
-  and such thin ends may go unrepaired (design review E3). The grade adds a
+  and such thin ends may go unrepaired (design review F3). The grade adds a
   hold round at FF that reads them after it. The released layouts are
   left as they are.
 * The grade needs 1,187 hold buffers against D0's 659 on nearly the same
   netlist, 0.503 mW of its power: its shorter register tree puts the
   macros' clock 3.6 ps after the registers that drive them (design review
-  E2). An earlier macro clock was not tried.
+  F2). An earlier macro clock was not tried.
 * The grade's core_clk insertion is 295.2 ps at SS, 54.8 ps below the
   limit, because the tree builder made a tree one level shallower than
   D0's with the same settings. A netlist that built D0's depth again would
   leave about 25 ps, an estimate (`runs/d0-insertion.txt`).
 * The grade's power, 46.68 mW against D0's 45.50 mW at an 11% faster
   clock, rests on the macros' typical-only view, whose figure rises by
-  0.3% (design review E4).
+  0.3% (design review F4).
 * `runs/d0-insertion.txt` reads layouts and sign-off runs of earlier runs
   that are kept outside build/ or no longer exist, so `make
   insertion-table` rebuilds it only on the machine that ran them. The
