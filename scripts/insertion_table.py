@@ -24,11 +24,11 @@ def fail(message):
 
 
 class Layout:
-    def __init__(self, run, name, build, netlist, period, bound, aim, other, signoff):
+    def __init__(self, run, name, build, netlist, period, bound, aim, other, signoff, after):
         self.run, self.name, self.key = run, name, f"{run}/{name}"
         self.build, self.netlist, self.settings = build, netlist, SETTINGS[netlist]
         self.period, self.bound, self.aim = period, bound, aim
-        self.other, self.signoff = other, signoff
+        self.other, self.signoff, self.after = other, signoff, after
 
 
 # Netlists, and the settings file of their family, which the clock reports take
@@ -40,43 +40,21 @@ NETLISTS = [
     ("D0", "D0's final netlist (release 1.7)"),
     ("D0-lane", "D0 with the lane FIFO words gated"),
     ("D0G", "the 1.25 GHz grade of D0, synthesized at 800 ps"),
+    ("D0H", "the 1.4 GHz grade of D0, synthesized at 714 ps"),
 ]
 SETTINGS = {name: "flow/frp_d0.mk" for name, _ in NETLISTS}
-SETTINGS.update({"C0": "flow/frp_c0.mk", "D0G": "flow/frp_d0_1g25.mk"})
+SETTINGS.update({"C0": "flow/frp_c0.mk", "D0G": "flow/frp_d0_1g25.mk", "D0H": "flow/frp_d0_1g4.mk"})
 
-# Layouts in the order of their run records, with the netlist and settings
-# that the records give. A build of None was overwritten by a later build or
-# kept outside build/, and is read only where --source names it.
+# Release layouts, which make signoff rebuilds with their sign-off runs, and
+# so are measured from build/ every time. Each follows the kept rows of the
+# run named last. Every other layout is a row of the kept file.
 LAYOUTS = [Layout(*row) for row in [
-    # run            layout         build          netlist    period  bound  aim    other                       sign-off run
-    ("c0-1",        "release-1.6", "frp_c0",      "C0",       888.9,  15,    70,   "",                         "frp-c0"),
-    ("d0-a7",       "a7",          "frp_a7",      "C0",       888.9,  15,    70,   "B0_core",                  ""),
-    ("d0-a7",       "a7b",         "frp_a7b",     "C0",       888.9,  15,    70,   "channels_1.08",            ""),
-    ("d0-a7",       "e1",          "frp_e1",      "C0",       888.9,  15,    70,   "span_35",                  "frp-c0.e1"),
-    ("d0-a7",       "e2",          "frp_e2",      "C0",       888.9,  15,    None, "sink_slew_87.5",           ""),
-    ("d0-a7",       "e3",          "frp_e3",      "C0",       888.9,  40,    70,   "",                         ""),
-    ("d0-a7",       "d0-span",     None,          "D0-early", 888.9,  15,    70,   "span_35",                  ""),
-    ("d0-1",        "trial-1",     "frp_x2",      "D0-early", 888.9,  15,    80,   "",                         "frp-d0.x2"),
-    ("d0-1",        "trial-2",     "frp_x1",      "D0-early", 888.9,  15,    80,   "span_35",                  "frp-d0.x1"),
-    ("d0-1",        "trial-3",     None,          "D0-72",    888.9,  15,    80,   "",                         ""),
-    ("d0-1",        "trial-4",     "frp_t2",      "D0-array", 888.9,  15,    80,   "",                         "frp-d0.t2"),
-    ("d0-1",        "trial-5",     None,          "D0",       888.9,  15,    80,   "",                         ""),
-    ("d0-1",        "trial-6",     "frp_y1",      "D0",       888.9,  15,    90,   "",                         "frp-d0.y1"),
-    ("d0-1",        "trial-7",     "frp_y2",      "D0",       888.9,  40,    80,   "",                         "frp-d0.y2"),
-    ("d0-1",        "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",                         "frp-d0"),
-    ("d0-1",        "lane-trial",  "frp_d0_lane", "D0-lane",  888.9,  40,    80,   "",                         ""),
-    ("release-1.7", "final",       "frp_d0",      "D0",       888.9,  40,    80,   "",                         "frp-d0.release"),
-    ("d0g-start",   "tree",        None,          "D0G",      800,    40,    80,   "",                         ""),
-    ("d0g-1",       "final",       "frp_d0_1g25", "D0G",      800,    40,    80,   "",                         "frp-d0-1g25.d0g-1"),
-    ("d0g-2",       "final",       "frp_d0g2",    "D0G",      800,    40,    80,   "eco_hold_5",               "frp-d0-1g25.d0g-2"),
-    ("d0g-3",       "final",       "frp_d0g3",    "D0G",      800,    40,    80,   "eco_hold_5,hold_round_ff", "frp-d0-1g25.d0g-3"),
-    ("release-1.8", "final",       "frp_d0_1g25", "D0G",      800,    40,    80,   "eco_hold_5,hold_round_ff", "frp-d0-1g25"),
+    # run            layout         build          netlist  period  bound  aim  other                       sign-off run   after
+    ("c0-1",        "release-1.6", "frp_c0",      "C0",     888.9,  15,    70,  "",                         "frp-c0",      ""),
+    ("release-1.7", "final",       "frp_d0",      "D0",     888.9,  40,    80,  "",                         "frp-d0",      "d0-1"),
+    ("release-1.8", "final",       "frp_d0_1g25", "D0G",    800,    40,    80,  "eco_hold_5,hold_round_ff", "frp-d0-1g25", "d0g-3"),
+    ("release-1.9", "final",       "frp_d0_1g4",  "D0H",    714,    40,    80,  "eco_hold_5,hold_round_ff", "frp-d0-1g4",  "d0h-start"),
 ]]
-
-# Layouts whose build folder now holds a later layout. Their stages were kept
-# outside build/ and must be named in --source. The build named above is the
-# one that their sign-off run read.
-MOVED = {"d0g-1/final"}
 
 
 def digest(path, length=12):
@@ -195,26 +173,13 @@ def tree_from_folder(layout, folder):
     report = os.path.join(folder, "cts", "clock_tree.rpt")
     placed = os.path.join(folder, "place", "frp_placed.odb")
     if not os.path.isfile(report):
-        return {"note": "tree stage stopped before its report"}
+        fail(f"{layout.key}: no tree stage report at {report}")
     if os.path.isfile(placed) and os.path.getmtime(report) < os.path.getmtime(placed):
         fail(f"{layout.key}: {report} is older than the placed database")
     with open(report) as handle:
         rows = tree_rows(handle)
     if set(rows) != {"ss", "ff"}:
         fail(f"{layout.key}: no core_clk rows at SS and FF in {report}")
-    return {"ss": rows["ss"], "ff": rows["ff"]}
-
-
-# The build's make log holds the tree stage's report as the stage printed it.
-def tree_from_log(layout, log):
-    with open(log) as handle:
-        lines = handle.read().splitlines()
-    starts = [index for index, line in enumerate(lines) if "flow/cts.tcl" in line]
-    if len(starts) != 1:
-        fail(f"{layout.key}: {log} holds {len(starts)} tree stages, not one")
-    rows = tree_rows(lines[starts[0]:starts[0] + 40])
-    if set(rows) != {"ss", "ff"}:
-        fail(f"{layout.key}: no core_clk rows of the tree stage in {log}")
     return {"ss": rows["ss"], "ff": rows["ff"]}
 
 
@@ -338,10 +303,13 @@ def recorded_hash(run, definition):
 
 def signoff_plan(arguments, layout, folder):
     run = os.path.join(arguments.signoff_dir, layout.signoff)
+    if not os.path.isdir(run):
+        fail(f"{layout.key}: no sign-off run {run} (make signoff writes it; "
+             f"INSERTION_WITHOUT={layout.key} leaves the row out)")
     definition = f"{folder}/final/frp.def"
     if not os.path.isfile(definition):
         fail(f"{layout.key}: no final DEF at {definition}")
-    read_as = f"{arguments.build_dir}/{layout.build}/final/frp.def" if layout.build else definition
+    read_as = f"{arguments.build_dir}/{layout.build}/final/frp.def"
     name, recorded = recorded_hash(run, read_as)
     if recorded is None:
         fail(f"{layout.key}: the sign-off run {run} records no SHA-256 of {read_as}")
@@ -379,29 +347,98 @@ def signoff_figures(arguments, layout, plan, cache):
     return dict(figures, kind=plan["kind"])
 
 
-# A build folder's latest stage is found by the clock report. A snapshot may
-# lack the stages before the tree, so its ECO stage and SPEF are named.
-def flow_figures(arguments, layout, folder, snapshot, cache):
+def flow_figures(arguments, layout, folder, cache):
     if not os.path.isfile(f"{folder}/route/frp_routed.odb"):
-        return None
-    environment, expected = {}, "the flow's own"
-    if snapshot:
-        database, spef = f"{folder}/eco/frp_eco.odb", f"{folder}/eco/frp_eco.spef"
-        if not os.path.isfile(database) or not os.path.isfile(spef):
-            fail(f"{layout.key}: the snapshot {folder} holds a routed database but no ECO stage")
-        if os.path.getmtime(database) < os.path.getmtime(f"{folder}/route/frp_routed.odb"):
-            fail(f"{layout.key}: {database} is older than the routed database")
-        environment = {"FRP_CHECK_DB": database, "FRP_CHECK_STAGE": "eco", "FRP_CHECK_SPEF": spef}
-        expected = f"named by FRP_CHECK_SPEF ({spef})"
+        fail(f"{layout.key}: no routed database in {folder}")
     key = ("flow", folder)
     if key not in cache:
         tag = f"flow_{os.path.basename(os.path.normpath(folder))}"
-        cache[key] = clock_report(arguments, tag, folder, layout.settings, environment)
+        cache[key] = clock_report(arguments, tag, folder, layout.settings, {})
     figures = cache[key]
     for corner in ("ss", "ff"):
-        if not figures[f"extraction_{corner}"].startswith(expected):
+        if not figures[f"extraction_{corner}"].startswith("the flow's own"):
             fail(f"{layout.key}: the flow report at {corner} read {figures[f'extraction_{corner}']}")
     return figures
+
+
+# ---- Kept rows ---------------------------------------------------------------
+
+# Figures of layouts that are no longer in build/, in the columns below and
+# tab-separated, "-" where there is none
+KEPT_COLUMNS = {
+    "run": r"[\w.-]+",
+    "layout": r"[\w.-]+",
+    "build": r"[\w.-]+|-",
+    "source": r"build|folder|snapshot|make log",
+    "netlist": "|".join(re.escape(name) for name, _ in NETLISTS),
+    "synthesis": r"[0-9a-f]{12}|-",
+    "period": r"\d+(\.\d+)?",
+    "bound": r"\d+(\.\d+)?",
+    "aim": r"\d+(\.\d+)?|-",
+    "other": r"[\w.,]+|-",
+    "settings": r"file|git|record",
+    "buffers": r"\d+|-",
+    "core_buffers": r"\d+|-",
+    "levels": r"\d+-\d+\(\d+\.\d%\)|-",
+    "tree_def": r"[0-9a-f]{12}|-",
+    "final_def": r"[0-9a-f]{12}|-",
+    "tree_ss": r"\d+\.\d|-",
+    "tree_ff": r"\d+\.\d|-",
+    "flow_stage": r"\w+|-",
+    "flow_ss": r"\d+\.\d|-",
+    "flow_ff": r"\d+\.\d|-",
+    "signoff_run": r"[\w.-]+|-",
+    "kind": r"full|power|-",
+    "signoff_ss": r"\d+\.\d|-",
+    "signoff_ff": r"\d+\.\d|-",
+    "unannotated": r"\d+-\d+|-",
+    "note": r"[^\t]+",
+}
+FIGURES = ("period", "bound", "aim", "tree_ss", "tree_ff", "flow_ss", "flow_ff", "signoff_ss", "signoff_ff")
+COUNTS = ("buffers", "core_buffers")
+
+
+def read_kept(path):
+    if not os.path.isfile(path):
+        fail(f"no kept rows at {path}")
+    rows = []
+    header = None
+    with open(path) as handle:
+        for index, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            if text.startswith("#") or not text.strip():
+                continue
+            fields = text.split("\t")
+            where = f"{path} line {index}"
+            if header is None:
+                if fields != list(KEPT_COLUMNS):
+                    fail(f"{where}: the columns are not " + " ".join(KEPT_COLUMNS))
+                header = fields
+                continue
+            if len(fields) != len(header):
+                fail(f"{where}: {len(fields)} fields where {len(header)} are named")
+            row = {"line": where, "origin": "kept"}
+            for column, field in zip(header, fields):
+                if not re.fullmatch(KEPT_COLUMNS[column], field):
+                    fail(f"{where}: {column} '{field}' is not understood")
+                row[column] = None if field == "-" else field
+            for column in FIGURES:
+                row[column] = number(row[column])
+            for column in COUNTS:
+                row[column] = None if row[column] is None else int(row[column])
+            if row["unannotated"]:
+                row["unannotated"] = tuple(int(part) for part in row["unannotated"].split("-"))
+            if (row["flow_ss"] is None) != (row["flow_stage"] is None):
+                fail(f"{where}: flow figures need their stage, and a stage its figures")
+            if (row["signoff_ss"] is None) != (row["kind"] is None) or (row["kind"] and not row["signoff_run"]):
+                fail(f"{where}: sign-off figures need their run and kind")
+            row["key"] = f"{row['run']}/{row['layout']}"
+            if any(other["key"] == row["key"] for other in rows):
+                fail(f"{where}: {row['key']} is kept twice")
+            rows.append(row)
+    if header is None or not rows:
+        fail(f"{path} holds no kept rows")
+    return rows
 
 
 # ---- Table -------------------------------------------------------------------
@@ -410,95 +447,132 @@ def value(figure, form="{:.1f}"):
     return "-" if figure is None else form.format(figure)
 
 
+def level_text(levels):
+    if not levels:
+        return None
+    deepest = max(levels)
+    share = 100.0 * levels[deepest] / sum(levels.values())
+    return f"{min(levels)}-{deepest}({share:.1f}%)"
+
+
+def measured_row(plan):
+    layout = plan["layout"]
+    tree, flow, signoff = plan["tree"], plan["flow"], plan["signoff"]
+    counts = [figures[f"unannotated_{corner}"] for figures in (flow, signoff) for corner in ("ss", "ff")
+              if figures[f"unannotated_{corner}"] is not None]
+    return {
+        "key": layout.key, "run": layout.run, "layout": layout.name, "origin": "build",
+        "build": layout.build, "source": plan["source"], "netlist": layout.netlist,
+        "synthesis": plan["synthesis"], "period": float(layout.period), "bound": float(layout.bound),
+        "aim": None if layout.aim is None else float(layout.aim), "other": layout.other or None,
+        "settings": plan["settings"], "buffers": plan["buffers"], "core_buffers": plan["core_buffers"],
+        "levels": level_text(plan["levels"]), "tree_def": plan["tree_def"], "final_def": plan["final_def"],
+        "tree_ss": tree["ss"], "tree_ff": tree["ff"],
+        "flow_stage": flow["stage"], "flow_ss": flow["ss"], "flow_ff": flow["ff"],
+        "signoff_run": layout.signoff, "kind": signoff["kind"],
+        "signoff_ss": signoff["ss"], "signoff_ff": signoff["ff"],
+        "unannotated": (min(counts), max(counts)) if counts else None, "note": None,
+    }
+
+
+# Kept rows in the file's order, each release row after the last kept row
+# of the run that it follows
+def merged_rows(kept, measured, left_out):
+    following = collections.defaultdict(list)
+    for layout in LAYOUTS:
+        following[layout.after].append(layout.key)
+    rows = [measured[key] for key in following.pop("", []) if key not in left_out]
+    for index, row in enumerate(kept):
+        rows.append(row)
+        if index + 1 == len(kept) or kept[index + 1]["run"] != row["run"]:
+            rows += [measured[key] for key in following.pop(row["run"], []) if key not in left_out]
+    for run, keys in following.items():
+        fail(f"{', '.join(keys)} follows run {run}, which has no kept row")
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="folder for the clock reports")
+    parser.add_argument("--kept", required=True, help="the kept rows of layouts no longer in build/")
     parser.add_argument("--make", default="make")
     parser.add_argument("--build-dir", default="build")
     parser.add_argument("--signoff-dir", default="build/signoff")
-    parser.add_argument("--source", action="append", default=[], metavar="LAYOUT=PATH",
-                        help="a build folder or make log for a layout, as run/layout=PATH")
+    parser.add_argument("--source", action="append", default=[], metavar="LAYOUT=FOLDER",
+                        help="another build folder for a release layout")
     parser.add_argument("--signoff", action="append", default=[], metavar="LAYOUT=RUN",
-                        help="another sign-off run for a layout")
+                        help="another sign-off run for a release layout")
+    parser.add_argument("--without", action="append", default=[], metavar="LAYOUT",
+                        help="a release layout to leave out, named in the table")
     arguments = parser.parse_args()
 
+    kept = read_kept(arguments.kept)
     keys = {layout.key: layout for layout in LAYOUTS}
+    for row in kept:
+        if row["key"] in keys:
+            fail(f"{row['line']}: {row['key']} is a release layout, measured from build/")
+    left_out = []
+    for key in arguments.without:
+        if key not in keys:
+            fail(f"--without {key}: no such release layout")
+        left_out.append(key)
     sources = {}
     for item in arguments.source:
         key, _, path = item.partition("=")
-        if key not in keys or not os.path.exists(path):
-            fail(f"--source {item}: no such layout or path")
+        if key not in keys or not os.path.isdir(path):
+            fail(f"--source {item}: no such release layout or folder")
         sources[key] = path
     for item in arguments.signoff:
         key, _, run = item.partition("=")
         if key not in keys:
-            fail(f"--signoff {item}: no such layout")
+            fail(f"--signoff {item}: no such release layout")
         keys[key].signoff = run
     os.makedirs(arguments.work, exist_ok=True)
 
     # Folders, settings and netlists are all checked before any report runs.
-    plans = []
+    # A release netlist must hash as the kept rows of the same name do.
     synthesis = collections.defaultdict(set)
+    for row in kept:
+        if row["synthesis"]:
+            synthesis[row["netlist"]].add(row["synthesis"])
+    plans = []
     for layout in LAYOUTS:
-        plan = {"layout": layout, "folder": None, "log": None, "source": "-"}
-        path = sources.get(layout.key)
-        snapshot = layout.build is None or layout.key in MOVED
-        if path and os.path.isfile(path):
-            plan.update(log=path, source="make log")
-        elif path:
-            plan.update(folder=path, source="snapshot" if snapshot else "folder")
-        elif layout.key in MOVED:
-            fail(f"{layout.key}: {arguments.build_dir}/{layout.build} holds a later layout, "
-                 "so --source must name the folder where this one was kept")
-        elif layout.build:
-            folder = os.path.join(arguments.build_dir, layout.build)
-            if not os.path.isdir(folder):
-                fail(f"{layout.key}: no build folder {folder}")
-            plan.update(folder=folder, source="build")
-        if plan["folder"]:
-            netlist = os.path.join(plan["folder"], "synth", "frp.v")
-            plan["synthesis"] = digest(netlist) if os.path.isfile(netlist) else None
-            if plan["synthesis"]:
-                synthesis[layout.netlist].add(plan["synthesis"])
-                if len(synthesis[layout.netlist]) > 1:
-                    fail(f"{layout.key}: the layouts of netlist {layout.netlist} were synthesized from "
-                         + ", ".join(sorted(synthesis[layout.netlist])))
-            plan["settings"] = check_settings(layout, plan["folder"])
-        else:
-            plan["settings"] = "record"
-            plan["synthesis"] = None
-        plan["signoff_plan"] = None
-        if plan["folder"] and layout.signoff:
-            plan["signoff_plan"] = signoff_plan(arguments, layout, plan["folder"])
+        if layout.key in left_out:
+            continue
+        folder = sources.get(layout.key, os.path.join(arguments.build_dir, layout.build))
+        if not os.path.isdir(folder):
+            fail(f"{layout.key}: no build folder {folder} (make signoff builds it; "
+                 f"INSERTION_WITHOUT={layout.key} leaves the row out)")
+        plan = {"layout": layout, "folder": folder, "source": "folder" if layout.key in sources else "build"}
+        netlist = os.path.join(folder, "synth", "frp.v")
+        plan["synthesis"] = digest(netlist) if os.path.isfile(netlist) else None
+        if plan["synthesis"]:
+            synthesis[layout.netlist].add(plan["synthesis"])
+        if len(synthesis[layout.netlist]) > 1:
+            fail(f"{layout.key}: the layouts of netlist {layout.netlist} were synthesized from "
+                 + ", ".join(sorted(synthesis[layout.netlist])))
+        plan["settings"] = check_settings(layout, folder)
+        plan["signoff_plan"] = signoff_plan(arguments, layout, folder)
         plans.append(plan)
 
     cache = {}
+    measured = {}
     for plan in plans:
         layout = plan["layout"]
         folder = plan["folder"]
-        plan["tree"] = {}
-        plan["buffers"] = plan["core_buffers"] = plan["levels"] = None
-        plan["tree_def"] = plan["final_def"] = None
-        plan["flow"] = plan["signoff"] = None
-        if plan["log"]:
-            plan["tree"] = tree_from_log(layout, plan["log"])
-            continue
-        if not folder:
-            continue
         plan["tree"] = tree_from_folder(layout, folder)
         plan["buffers"] = tree_buffers(folder)
+        plan["levels"] = plan["core_buffers"] = plan["tree_def"] = None
         definition = os.path.join(folder, "cts", "frp_cts.def")
-        if "ss" in plan["tree"] and os.path.isfile(definition):
+        if os.path.isfile(definition):
             plan["tree_def"] = digest(definition)
             plan["levels"], plan["core_buffers"] = tree_levels(definition)
-        final = os.path.join(folder, "final", "frp.def")
-        if os.path.isfile(final):
-            plan["final_def"] = digest(final)
-        plan["flow"] = flow_figures(arguments, layout, folder, plan["source"] == "snapshot", cache)
-        if plan["signoff_plan"]:
-            plan["signoff"] = signoff_figures(arguments, layout, plan["signoff_plan"], cache)
+        plan["final_def"] = digest(os.path.join(folder, "final", "frp.def"))
+        plan["flow"] = flow_figures(arguments, layout, folder, cache)
+        plan["signoff"] = signoff_figures(arguments, layout, plan["signoff_plan"], cache)
+        measured[layout.key] = measured_row(plan)
 
-    write_table(plans)
+    write_table(merged_rows(kept, measured, left_out), arguments.kept, left_out)
 
 
 TABLE_1 = """\
@@ -524,18 +598,25 @@ TABLE_2 = """\
 # from the clock port. tree is the tree stage's report (cts/clock_tree.rpt) on wires estimated from
 # placement. flow is the own clock report (make clock-report) on the latest stage, named in
 # flow_stage, with the flow's own extraction. A snapshot may lack the stages before the tree, so
-# its ECO stage and that stage's SPEF are named to the report. signoff is the own clock report on
+# its ECO stage and that stage's SPEF were named to the report. signoff is the own clock report on
 # the extraction of the sign-off run named, whose report.json holds the SHA-256 of the same final
 # DEF: SS.spef and FF.spef of a full run, or TT.spef of a power-only run at both corners. The
 # sign-off command extracts once and writes that one extraction for every corner, so TT.spef is
 # the extraction that SS.spef would be. margin is 350 ps less the SS figure named in basis."""
 
 
-def write_table(plans):
+def write_table(rows, kept, left_out):
     out = sys.stdout
     print("# Generated by scripts/insertion_table.py (make insertion-table)", file=out)
-    print("# core_clk insertion of every D0 layout, the grade's and C0's release layout, from the tree", file=out)
-    print("# stage to sign-off. Figures in ps. The limit is 350 ps at SS.", file=out)
+    print("# core_clk insertion of every D0 layout, the two grades' and C0's release layout, from the", file=out)
+    print("# tree stage to sign-off. Figures in ps. The limit is 350 ps at SS.", file=out)
+    print("#", file=out)
+    print("# origin tells where a row was read. Rows of origin build are the release layouts, which make", file=out)
+    print("# signoff rebuilds, measured from build/ and their sign-off runs by this generator. Rows of", file=out)
+    print(f"# origin kept are read from {kept}, which holds the figures of layouts no longer", file=out)
+    print("# in build/ as this generator measured them while they were.", file=out)
+    if left_out:
+        print(f"# Left out on request (--without), so the table is incomplete: {', '.join(left_out)}", file=out)
     print("#", file=out)
     print("# Netlists:", file=out)
     for name, text in NETLISTS:
@@ -543,62 +624,41 @@ def write_table(plans):
     print("#", file=out)
     print(TABLE_1, file=out)
     print("#", file=out)
-    header = ("run", "layout", "build", "source", "netlist", "synthesis", "period", "bound", "aim", "other",
-              "settings", "buffers", "core_buffers", "levels", "tree_def", "final_def")
-    rows = [header]
-    for plan in plans:
-        layout = plan["layout"]
-        levels = plan["levels"]
-        if levels:
-            deepest = max(levels)
-            share = 100.0 * levels[deepest] / sum(levels.values())
-            level_text = f"{min(levels)}-{deepest}({share:.1f}%)"
-        else:
-            level_text = "-"
-        rows.append((layout.run, layout.name, layout.build or "-", plan["source"], layout.netlist,
-                     plan["synthesis"] or "-", f"{layout.period:g}", f"{layout.bound:g}",
-                     value(layout.aim, "{:g}"), layout.other or "-", plan["settings"],
-                     value(plan["buffers"], "{:d}"), value(plan["core_buffers"], "{:d}"), level_text,
-                     plan["tree_def"] or "-", plan["final_def"] or "-"))
-    print_rows(rows, out)
+    header = ("run", "layout", "origin", "build", "source", "netlist", "synthesis", "period", "bound", "aim",
+              "other", "settings", "buffers", "core_buffers", "levels", "tree_def", "final_def")
+    table = [header]
+    for row in rows:
+        table.append((row["run"], row["layout"], row["origin"], row["build"] or "-", row["source"],
+                      row["netlist"], row["synthesis"] or "-", f"{row['period']:g}", f"{row['bound']:g}",
+                      value(row["aim"], "{:g}"), row["other"] or "-", row["settings"],
+                      value(row["buffers"], "{:d}"), value(row["core_buffers"], "{:d}"), row["levels"] or "-",
+                      row["tree_def"] or "-", row["final_def"] or "-"))
+    print_rows(table, out)
 
     print("#", file=out)
     print(TABLE_2, file=out)
     print("#", file=out)
-    header = ("run", "layout", "tree_ss", "tree_ff", "flow_stage", "flow_ss", "flow_ff", "signoff_run",
-              "kind", "signoff_ss", "signoff_ff", "margin", "basis")
-    rows = [header]
-    notes = []
+    header = ("run", "layout", "origin", "tree_ss", "tree_ff", "flow_stage", "flow_ss", "flow_ff",
+              "signoff_run", "kind", "signoff_ss", "signoff_ff", "margin", "basis")
+    table = [header]
     unannotated = set()
-    for plan in plans:
-        layout = plan["layout"]
-        tree, flow, signoff = plan["tree"], plan["flow"], plan["signoff"]
+    for row in rows:
         basis, figure = "-", None
-        for name, figures in (("signoff", signoff), ("flow", flow), ("tree", tree)):
-            if figures and figures.get("ss") is not None:
-                basis, figure = name, figures["ss"]
+        for name in ("signoff", "flow", "tree"):
+            if row[f"{name}_ss"] is not None:
+                basis, figure = name, row[f"{name}_ss"]
                 break
-        for figures in (flow, signoff):
-            for corner in ("ss", "ff"):
-                if figures and figures.get(f"unannotated_{corner}") is not None:
-                    unannotated.add(figures[f"unannotated_{corner}"])
-        if plan["log"]:
-            notes.append(f"{layout.key}: tree stage from the make log, the build having been overwritten")
-        elif plan["folder"] is None:
-            notes.append(f"{layout.key}: no build folder, make log or snapshot given")
-        elif "note" in tree:
-            notes.append(f"{layout.key}: {tree['note']}")
-        elif flow is None:
-            notes.append(f"{layout.key}: not routed")
-        rows.append((layout.run, layout.name, value(tree.get("ss")), value(tree.get("ff")),
-                     flow["stage"] if flow else "-", value(flow and flow["ss"]), value(flow and flow["ff"]),
-                     layout.signoff or "-", signoff["kind"] if signoff else "-",
-                     value(signoff and signoff["ss"]), value(signoff and signoff["ff"]),
-                     value(None if figure is None else LIMIT - figure), basis))
-    print_rows(rows, out)
+        if row["unannotated"]:
+            unannotated.update(row["unannotated"])
+        table.append((row["run"], row["layout"], row["origin"], value(row["tree_ss"]), value(row["tree_ff"]),
+                      row["flow_stage"] or "-", value(row["flow_ss"]), value(row["flow_ff"]),
+                      row["signoff_run"] or "-", row["kind"] or "-", value(row["signoff_ss"]),
+                      value(row["signoff_ff"]), value(None if figure is None else LIMIT - figure), basis))
+    print_rows(table, out)
     print("#", file=out)
-    for note in notes:
-        print(f"# {note}", file=out)
+    for row in rows:
+        if row["note"]:
+            print(f"# {row['key']}: {row['note']}", file=out)
     if unannotated:
         print(f"# Every flow and sign-off report left {min(unannotated)} to {max(unannotated)} drivers "
               "unannotated.", file=out)

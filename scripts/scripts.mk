@@ -1016,44 +1016,72 @@ layer-diff-selftest: $(LAYER_DIFF_BASE) scripts/layer_diff.py scripts/gds_fault.
 # core_clk insertion by layout
 # ------------------------------------------------------------------------------
 
-# The layouts and their recorded settings are listed in the generator. Each
-# routed one gets the own clock report twice, on the flow's extraction and on
-# its sign-off run's. A layout whose build was overwritten, or whose stages
-# were kept outside build/, is named in INSERTION_SOURCES as LAYOUT=PATH (a
-# make log or a folder), d0g-start/tree=SNAPSHOT say. The table is refused
-# while d0g-1/final is not named, because build/frp_d0_1g25 now holds
-# release 1.8.
+# The release layouts and their recorded settings are listed in the
+# generator, and each gets the own clock report twice, on the flow's
+# extraction and on its sign-off run's. Every other layout is a row of
+# INSERTION_KEPT, measured while its build was on disk. A release layout
+# whose build or sign-off run is missing stops the table, unless
+# INSERTION_WITHOUT names it (release-1.9/final, say). The table then says
+# which rows it lacks.
 INSERTION_TABLE   ?= runs/d0-insertion.txt
+INSERTION_KEPT    ?= runs/d0-insertion-kept.tsv
 INSERTION_DIR     ?= $(CHECK_DIR)/insertion
-INSERTION_SOURCES ?=
+INSERTION_WITHOUT ?=
 INSERTION_COPY    := $(SELFTEST_CHECK)/insertion
-insertion_table    = python3 scripts/insertion_table.py --work $(1) --make "$(MAKE)" $(2)
+insertion_table    = python3 scripts/insertion_table.py --work $(1) --kept $(2) --make "$(MAKE)" $(3)
 
 .PHONY: insertion-table insertion-table-selftest
 
 insertion-table:
 	@mkdir -p $(INSERTION_DIR)
-	@$(call insertion_table,$(INSERTION_DIR),$(addprefix --source ,$(INSERTION_SOURCES))) \
+	@$(call insertion_table,$(INSERTION_DIR),$(INSERTION_KEPT),$(addprefix --without ,$(INSERTION_WITHOUT))) \
 	    > $(INSERTION_TABLE).new || { rm -f $(INSERTION_TABLE).new; exit 1; }
 	@mv $(INSERTION_TABLE).new $(INSERTION_TABLE)
 	@cat $(INSERTION_TABLE)
 
-# Each case must be refused before any report runs: D0's final layout read
-# from trial 6's build, whose tree settings differ from the record, against
-# frp-d0.p0, which read an earlier build/frp_d0, and from trial 4's build,
-# which holds another netlist. Run d0g-1's layout is refused when it is not
-# named, and when read from d0g-3's build, whose ECO stage added a hold
-# round at FF.
-insertion_case = $(call insertion_table,$(INSERTION_COPY),$(2)) > $(INSERTION_COPY)/$(1).log 2>&1 \
+# Each case must be refused before any report runs. The kept rows are read
+# without a column, with a figure that does not parse, with a row one field
+# short, and from no file. D0's release layout is read from a stand-in
+# folder whose tree stage read a skew bound of 15 ps, against a stand-in
+# run whose record holds another hash of its DEF, and from the 1.25 GHz
+# grade's build, whose netlist differs from D0's kept rows. The grade's is
+# read from a stand-in whose ECO stage had no hold round at FF, and
+# against a sign-off run that does not exist. The stand-ins link the
+# release builds' netlists and copy their stamps and records.
+insertion_case = $(call insertion_table,$(INSERTION_COPY),$(2),$(3)) > $(INSERTION_COPY)/$(1).log 2>&1 \
                      && { echo "insertion-table-selftest: $(1) was tabled"; exit 1; }; \
-                 grep -q $(3) $(INSERTION_COPY)/$(1).log \
+                 grep -qF $(4) $(INSERTION_COPY)/$(1).log \
                      || { echo "insertion-table-selftest: $(1) failed, but not as expected"; exit 1; }; \
                  echo "insertion-table-selftest: $(1): $$(tail -n 1 $(INSERTION_COPY)/$(1).log)"
 
+insertion_stamp = mkdir -p $(INSERTION_COPY)/$(1)/$(2); \
+                  sed $(4) $(3) > $(INSERTION_COPY)/$(1)/$(2)/settings.mk; \
+                  ! cmp -s $(3) $(INSERTION_COPY)/$(1)/$(2)/settings.mk \
+                      || { echo "insertion-table-selftest: $(1): $(3) was not changed"; exit 1; }; \
+                  sha256sum $(abspath $(INSERTION_COPY))/$(1)/$(2)/settings.mk > $(INSERTION_COPY)/$(1)/$(2)/inputs.sha256
+
 insertion-table-selftest:
-	@mkdir -p $(INSERTION_COPY)
-	@$(call insertion_case,settings,--source d0-1/final=build/frp_y1,"the record gives 40.0")
-	@$(call insertion_case,signoff,--signoff d0-1/final=frp-d0.p0,"frp-d0.p0 read another build/frp_d0/final/frp.def")
-	@$(call insertion_case,netlist,--source d0-1/final=build/frp_t2,"layouts of netlist D0 were synthesized from")
-	@$(call insertion_case,moved,,"holds a later layout")
-	@$(call insertion_case,rounds,--source d0g-1/final=build/frp_d0g3,"the eco stage of build/frp_d0g3 read hold rounds ff")
+	@rm -rf $(INSERTION_COPY) && mkdir -p $(INSERTION_COPY)/bound $(INSERTION_COPY)/rounds/cts $(INSERTION_COPY)/run
+	@grep -v '^#' $(INSERTION_KEPT) | cut -f 1-25,27 > $(INSERTION_COPY)/column.tsv
+	@sed '0,/^d0g-start\t/{/^d0g-start\t/s/^\(.*\t\)290\.8\t/\1290.8ps\t/}' $(INSERTION_KEPT) > $(INSERTION_COPY)/figure.tsv
+	@sed '0,/^d0-1\t/{/^d0-1\t/s/\t[^\t]*$$//}' $(INSERTION_KEPT) > $(INSERTION_COPY)/short.tsv
+	@! cmp -s $(INSERTION_KEPT) $(INSERTION_COPY)/figure.tsv && ! cmp -s $(INSERTION_KEPT) $(INSERTION_COPY)/short.tsv \
+	    || { echo "insertion-table-selftest: a kept copy was not changed"; exit 1; }
+	@ln -s $(abspath $(D0_BUILD))/synth $(INSERTION_COPY)/bound/synth
+	@$(call insertion_stamp,bound,cts,flow/frp_d0.mk,'s/^FRP_CTS_MAX_SKEW .*/FRP_CTS_MAX_SKEW := 15/')
+	@ln -s $(abspath $(D0G_BUILD))/synth $(INSERTION_COPY)/rounds/synth
+	@cp $(D0G_BUILD)/cts/inputs.sha256 $(INSERTION_COPY)/rounds/cts/
+	@$(call insertion_stamp,rounds,eco,flow/frp_d0_1g25.mk,'/^FRP_ECO_HOLD_CORNERS/d')
+	@sha=$$(sha256sum $(D0_BUILD)/final/frp.def | cut -c 1-64); \
+	sed "s/$$sha/$$(echo $$sha | tr 0-9a-f 1-9a-f0)/" $(SIGNOFF_OUT)/$(D0_NAME)/report.json > $(INSERTION_COPY)/run/report.json; \
+	! cmp -s $(SIGNOFF_OUT)/$(D0_NAME)/report.json $(INSERTION_COPY)/run/report.json \
+	    || { echo "insertion-table-selftest: $(SIGNOFF_OUT)/$(D0_NAME)/report.json holds no hash of the DEF"; exit 1; }
+	@$(call insertion_case,column,$(INSERTION_COPY)/column.tsv,,"the columns are not")
+	@$(call insertion_case,figure,$(INSERTION_COPY)/figure.tsv,,"tree_ss '290.8ps' is not understood")
+	@$(call insertion_case,short,$(INSERTION_COPY)/short.tsv,,"26 fields where 27 are named")
+	@$(call insertion_case,no-file,$(INSERTION_COPY)/none.tsv,,"no kept rows at")
+	@$(call insertion_case,bound,$(INSERTION_KEPT),--source release-1.7/final=$(INSERTION_COPY)/bound,"read bound 15.0")
+	@$(call insertion_case,signoff,$(INSERTION_KEPT),--signoff release-1.7/final=$(abspath $(INSERTION_COPY))/run,"run read another $(D0_BUILD)/final/frp.def")
+	@$(call insertion_case,netlist,$(INSERTION_KEPT),--source release-1.7/final=$(D0G_BUILD),"layouts of netlist D0 were synthesized from")
+	@$(call insertion_case,rounds,$(INSERTION_KEPT),--source release-1.8/final=$(INSERTION_COPY)/rounds,"read hold rounds None")
+	@$(call insertion_case,no-run,$(INSERTION_KEPT),--signoff release-1.8/final=$(D0G_NAME).none,"no sign-off run")
