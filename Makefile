@@ -260,18 +260,70 @@ $(LAYOUT_TARGETS): signoff-layout-%:
 
 # ---- Sign-off runs -----------------------------------------------------------
 
-# One run of this design peaks at about 17 GB and keeps eight cores busy,
-# so two runs share the machine. A run with --record rewrites
-# runs/signoff.csv whole, and two that end together could lose one's
-# figures. Every run then goes alone, unless SIGNOFF_RECORD names the one
-# configuration that records.
-SIGNOFF_PARALLEL ?= 2
+# Runs go side by side as far as the memory holds them. SIGNOFF_PARALLEL is
+# the largest n for which n times the largest peak of runs/signoff-memory.txt
+# among SIGNOFF_NAMES, plus SIGNOFF_RESERVE for the system and the own
+# checks' sessions, fits within MemTotal. It is at least 1 and at most 4,
+# because each run keeps eight of the 15 cores busy and more would only
+# queue. Other work beside the rebuild is not counted, so the machine must
+# be left to it. A configuration without a row stops make before any build.
+#
+# A run with --record rewrites runs/signoff.csv whole, and two that end
+# together could lose one's figures. Every run then goes alone, unless
+# SIGNOFF_RECORD names the one configuration that records.
+SIGNOFF_MEMORY   := runs/signoff-memory.txt
+SIGNOFF_RESERVE  := 4
+SIGNOFF_MOST     := 4
 SIGNOFF_RECORD   ?=
-SIGNOFF_SIDE     := $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_PARALLEL))
 SIGNOFF_RUNS     := $(addprefix signoff-run-,$(SIGNOFF_NAMES))
+
+# Prints "ok N PEAK NAME MEMTOTAL", in GB of 2^30 bytes, or why the table
+# can't be used
+signoff_fit = $(shell awk -v names='$(SIGNOFF_NAMES)' -v reserve=$(SIGNOFF_RESERVE) -v most=$(SIGNOFF_MOST) ' \
+    FILENAME == "/proc/meminfo" { if ($$1 == "MemTotal:") total = $$2 / 1048576; next } \
+    /^\#/ || NF == 0 { next } \
+    NF < 3 || $$2 !~ /^[0-9]+(\.[0-9]+)?$$/ { unread = unread " " FNR; next } \
+    { peak[$$1] = $$2; rows[$$1]++ } \
+    END { \
+        if (unread != "") { print "lines not of NAME PEAK_GB RUN:" unread; exit } \
+        count = split(names, list, " "); \
+        for (i = 1; i <= count; i++) { \
+            name = list[i]; \
+            if (!(name in rows)) missing = missing " " name; \
+            else if (rows[name] > 1) twice = twice " " name; \
+            else if (peak[name] + 0 > largest + 0) { largest = peak[name]; worst = name } \
+        } \
+        if (missing != "") { print "no row for" missing; exit } \
+        if (twice != "") { print "more than one row for" twice; exit } \
+        if (largest + 0 <= 0) { print "no peak above 0 GB"; exit } \
+        if (total + 0 <= 0) { print "no MemTotal in /proc/meminfo"; exit } \
+        side = int((total - reserve) / largest); \
+        if (side < 1) side = 1; \
+        if (side > most) side = most; \
+        printf "ok %d %s %s %.1f\n", side, largest, worst, total \
+    }' $(SIGNOFF_MEMORY) /proc/meminfo 2>&1)
+
+# Read once, and only where a target asks for it
+SIGNOFF_FIT      = $(eval SIGNOFF_FIT := $$(signoff_fit))$(SIGNOFF_FIT)
+SIGNOFF_PARALLEL = $(if $(filter ok,$(word 1,$(SIGNOFF_FIT))),$(word 2,$(SIGNOFF_FIT)),$(error $(SIGNOFF_MEMORY): $(SIGNOFF_FIT)))
+SIGNOFF_SIDE     = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_PARALLEL))
 
 ifneq ($(word 2,$(SIGNOFF_RECORD))$(filter-out $(SIGNOFF_NAMES),$(SIGNOFF_RECORD)),)
 $(error SIGNOFF_RECORD names one configuration of $(SIGNOFF_NAMES))
+endif
+
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+SIGNOFF_CHECKED := $(SIGNOFF_PARALLEL)
+endif
+
+ifneq ($(filter signoff-runs,$(MAKECMDGOALS)),)
+ifeq ($(origin SIGNOFF_PARALLEL),command line)
+$(info signoff-runs: $(SIGNOFF_SIDE) at a time, SIGNOFF_PARALLEL=$(SIGNOFF_PARALLEL) given on the command line)
+else
+$(info signoff-runs: $(SIGNOFF_SIDE) at a time$(if $(filter --record,$(SIGNOFF_FLAGS)), because of --record,); \
+    $(SIGNOFF_PARALLEL) runs of $(word 3,$(SIGNOFF_FIT)) GB ($(word 4,$(SIGNOFF_FIT))) and $(SIGNOFF_RESERVE) GB \
+    reserved fit in $(word 5,$(SIGNOFF_FIT)) GB)
+endif
 endif
 
 SIGNOFF_CONFIG.$(DESIGN)     := $(SIGNOFF)
@@ -289,12 +341,15 @@ SIGNOFF_CONFIG.$(D0H_NAME)   := $(D0H_SIGNOFF)
 
 signoff-runs: $(SIGNOFF_RUNS)
 
+# Each run's peak memory goes to memory-NAME.txt beside its log.
 $(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(SIGNOFF_CONFIG.$*) --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	python3 scripts/peak_memory.py --out $(SIGNOFF_LOGS)/memory-$*.txt -- \
+	    signoff run $(SIGNOFF_CONFIG.$*) --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    $(if $(filter $*,$(SIGNOFF_RECORD)),--record) > $(SIGNOFF_LOGS)/signoff-$*.log 2>&1 \
-	    || { tail -n 30 $(SIGNOFF_LOGS)/signoff-$*.log; exit 1; }
+	    || { tail -n 30 $(SIGNOFF_LOGS)/signoff-$*.log; echo "signoff-run-$*: $$(tail -n 1 $(SIGNOFF_LOGS)/memory-$*.txt)"; exit 1; }
 	@tail -n 1 $(SIGNOFF_LOGS)/signoff-$*.log
+	@tail -n 1 $(SIGNOFF_LOGS)/memory-$*.txt | sed 's/^/signoff-run-$*: /'
 
 # ---- Release rebuild ---------------------------------------------------------
 

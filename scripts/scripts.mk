@@ -1085,3 +1085,55 @@ insertion-table-selftest:
 	@$(call insertion_case,netlist,$(INSERTION_KEPT),--source release-1.7/final=$(D0G_BUILD),"layouts of netlist D0 were synthesized from")
 	@$(call insertion_case,rounds,$(INSERTION_KEPT),--source release-1.8/final=$(INSERTION_COPY)/rounds,"read hold rounds None")
 	@$(call insertion_case,no-run,$(INSERTION_KEPT),--signoff release-1.8/final=$(D0G_NAME).none,"no sign-off run")
+
+# ------------------------------------------------------------------------------
+# Peak memory of a run
+# ------------------------------------------------------------------------------
+
+# The selftest holds 600 MB in two children of one shell, which exits 3. The
+# wrapper must give a peak between 550 MB and 1 GB and pass the status on. A
+# copy that sums only the top process must fail the same test, and a copy
+# that reads an empty folder in place of /proc must fail its passing command.
+# The sign-off runs' make must stop on a peak table without B1's row.
+PEAK_MEMORY_DIR  := $(SELFTEST_CHECK)/peak_memory
+PEAK_MEMORY_HOLD := python3 -c "import time; block = bytes([1]) * (300 << 20); time.sleep(5)"
+PEAK_MEMORY_LOW  := 550
+PEAK_MEMORY_HIGH := 1024
+
+peak_memory_tree = python3 $(1) --out $(PEAK_MEMORY_DIR)/$(2).txt -- \
+                       bash -c '$(PEAK_MEMORY_HOLD) & $(PEAK_MEMORY_HOLD) & wait; exit 3' \
+                       > $(PEAK_MEMORY_DIR)/$(2).log 2>&1; status=$$?; \
+                   peak=$$(awk '$$1 == "peak_gb" { printf "%.0f", $$2 * 1024 }' $(PEAK_MEMORY_DIR)/$(2).txt); \
+                   echo "peak-memory-selftest: $(2): peak $${peak:-unread} MB, exit $$status"; \
+                   [ $$status -eq 3 ] && [ -n "$$peak" ] && [ $$peak -ge $(PEAK_MEMORY_LOW) ] \
+                       && [ $$peak -lt $(PEAK_MEMORY_HIGH) ]
+
+.PHONY: peak-memory-selftest
+
+peak-memory-selftest: scripts/peak_memory.py
+	@rm -rf $(PEAK_MEMORY_DIR)
+	@mkdir -p $(PEAK_MEMORY_DIR)/proc
+	@sed 's/^\( *\)stack.extend(children.get(pid, ()))$$/\1pass/' $< > $(PEAK_MEMORY_DIR)/top_only.py
+	@sed 's|^PROC = "/proc"$$|PROC = "$(PEAK_MEMORY_DIR)/proc"|' $< > $(PEAK_MEMORY_DIR)/unread.py
+	@for copy in top_only unread; do \
+	    cmp -s $< $(PEAK_MEMORY_DIR)/$$copy.py && { echo "peak-memory-selftest: the $$copy copy was not changed"; exit 1; }; \
+	done; true
+	@$(call peak_memory_tree,$<,tree) \
+	    || { echo "peak-memory-selftest: the tree was not measured within $(PEAK_MEMORY_LOW) to $(PEAK_MEMORY_HIGH) MB with exit 3"; exit 1; }
+	@if $(call peak_memory_tree,$(PEAK_MEMORY_DIR)/top_only.py,top_only); then \
+	    echo "peak-memory-selftest: a copy that sums only the top process passed"; exit 1; fi
+	@python3 $(PEAK_MEMORY_DIR)/unread.py --out $(PEAK_MEMORY_DIR)/unread.txt -- sleep 2 \
+	    > $(PEAK_MEMORY_DIR)/unread.log 2>&1 && { echo "peak-memory-selftest: a run with nothing read passed"; exit 1; }; \
+	grep -q '^no resident memory was read in [0-9]* samples, exit 0$$' $(PEAK_MEMORY_DIR)/unread.txt \
+	    || { echo "peak-memory-selftest: the unread run failed, but not for want of a reading"; exit 1; }; \
+	echo "peak-memory-selftest: unread: $$(tail -n 1 $(PEAK_MEMORY_DIR)/unread.log)"
+	@grep -v '^$(B1_NAME) ' $(SIGNOFF_MEMORY) > $(PEAK_MEMORY_DIR)/table.txt
+	@if $(MAKE) --no-print-directory -n signoff-runs SIGNOFF_MEMORY=$(PEAK_MEMORY_DIR)/table.txt \
+	    > $(PEAK_MEMORY_DIR)/table.log 2>&1; then echo "peak-memory-selftest: a table without $(B1_NAME) was taken"; exit 1; fi
+	@grep -q 'no row for $(B1_NAME)\.  Stop\.$$' $(PEAK_MEMORY_DIR)/table.log \
+	    || { echo "peak-memory-selftest: make stopped, but not on the missing row"; cat $(PEAK_MEMORY_DIR)/table.log; exit 1; }
+	@echo "peak-memory-selftest: table: $$(tail -n 1 $(PEAK_MEMORY_DIR)/table.log)"
+	@$(MAKE) --no-print-directory -n signoff-runs > $(PEAK_MEMORY_DIR)/runs.log 2>&1 \
+	    || { echo "peak-memory-selftest: the committed table was refused"; cat $(PEAK_MEMORY_DIR)/runs.log; exit 1; }
+	@echo "peak-memory-selftest: committed table: $$(head -n 1 $(PEAK_MEMORY_DIR)/runs.log)"
+	@echo "peak-memory-selftest: PASS, the tree was measured and the faulty copies failed"
