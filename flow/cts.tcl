@@ -126,67 +126,78 @@ foreach leaf $idle_leaves {
 }
 puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $idle_leaves] leaf buffers removed"
 
-# ---- Bank clock gates straight to the macros ---------------------------------
+# ---- Bank clock gates one level up -------------------------------------------
 
-# Below each bank's write and read gate the tree builder puts one buffer
-# that drives the bank's two macro clock pins, so that the macros' clock
-# arrives a buffer after the gate. With FRP_MACRO_CLOCK_GATE naming a clock
-# gate cell, each macro clock pin so driven moves to the gate's output, the
-# idle buffers are removed and the gate takes that cell, so that the macros
-# are clocked one buffer earlier and ahead of the registers that drive
-# their inputs, whose hold then needs fewer buffers. Empty, the tree stays
-# as built.
-proc input_loads_of {net} {
-    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-set macro_gate_cell [setting FRP_MACRO_CLOCK_GATE ""]
-if {$macro_gate_cell ne ""} {
-    if {[[ord::get_db] findMaster $macro_gate_cell] eq "NULL"} {
-        error "FRP_MACRO_CLOCK_GATE names $macro_gate_cell, which is no cell of the libraries"
+# Each bank's write and read gate hangs on a buffer of the register tree
+# and drives the bank's two macro clock pins through one more buffer. The
+# macros ask for 50 ps of hold at every input, so every picosecond that
+# their clock leads the registers driving them saves hold buffers. With
+# FRP_MACRO_CLOCK_EARLY naming a buffer cell, the bank gates leave their
+# tree buffers and take one buffer of that cell of their own, placed
+# among them and driven from the net one level up. Hung on that net
+# directly, the gates' column wire slowed the buffers beside them by up
+# to 30 ps and doubled the register tree's spread (run d0h-3), and driving
+# the macros from the gates alone made them 40 ps later (run d0h-2).
+lassign [setting FRP_MACRO_CLOCK_EARLY ""] early_buffer early_levels
+if {$early_buffer ne ""} {
+    if {![string is integer -strict $early_levels] || $early_levels < 1} {
+        error "FRP_MACRO_CLOCK_EARLY takes a buffer cell and a number of tree levels, not '[setting FRP_MACRO_CLOCK_EARLY ""]'"
     }
-    set bypassed {}
     set bank_gates {}
     foreach macro [get_cells -hierarchical -filter "ref_name==$macro_master"] {
         foreach pin [get_pins -of_objects $macro -filter "direction==input && is_clock"] {
-            set iterm  [sta::sta_to_db_pin $pin]
-            set driver [[$iterm getNet] getFirstOutput]
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
                 continue
             }
-            set buffer   [$driver getInst]
-            set gate_net [[$buffer findITerm A] getNet]
-            set gate_out [$gate_net getFirstOutput]
-            if {$gate_out eq "NULL" || ![string match ICG* [[[$gate_out getInst] getMaster] getName]]} {
-                continue
+            set gate_out [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            if {$gate_out ne "NULL" && [string match ICG* [[[$gate_out getInst] getMaster] getName]]} {
+                lappend bank_gates [$gate_out getInst]
             }
-            $iterm disconnect
-            $iterm connect $gate_net
-            lappend bypassed $buffer
-            lappend bank_gates [$gate_out getInst]
         }
     }
-    set idle_buffers {}
-    foreach buffer [lsort -unique $bypassed] {
-        if {[llength [input_loads_of [[$buffer findITerm Y] getNet]]] == 0} {
-            lappend idle_buffers $buffer
+
+    # Gates by the net above their tree buffer
+    set by_upper [dict create]
+    foreach gate [lsort -unique $bank_gates] {
+        set leaf_out [[[$gate findITerm CLK] getNet] getFirstOutput]
+        if {$leaf_out eq "NULL" || ![string match BUF* [[[$leaf_out getInst] getMaster] getName]]} {
+            continue
         }
-    }
-    foreach buffer $idle_buffers {
-        set net [[$buffer findITerm Y] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-    }
-    set bank_gates [lsort -unique $bank_gates]
-    foreach gate $bank_gates {
-        if {[[$gate getMaster] getName] ne $macro_gate_cell} {
-            replace_cell [get_cells [$gate getName]] $macro_gate_cell
+        set upper_net [[[$leaf_out getInst] findITerm A] getNet]
+        for {set level 1} {$level < $early_levels} {incr level} {
+            set upper_out [$upper_net getFirstOutput]
+            if {$upper_out eq "NULL" || ![string match BUF* [[[$upper_out getInst] getMaster] getName]]} {
+                break
+            }
+            set upper_net [[[$upper_out getInst] findITerm A] getNet]
         }
+        dict lappend by_upper $upper_net $gate
     }
-    if {[llength $bypassed] == 0} {
-        error "FRP_MACRO_CLOCK_GATE is set, but no macro clock pin hangs on a buffer below a clock gate"
+    if {[dict size $by_upper] == 0} {
+        error "FRP_MACRO_CLOCK_EARLY is set, but no bank clock gate hangs on a tree buffer"
     }
-    puts "macro clocks: [llength $bypassed] pins moved to [llength $bank_gates] bank gates ($macro_gate_cell),\
- [llength $idle_buffers] buffers removed"
+
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    dict for {upper_net gates} $by_upper {
+        set x 0.0
+        set y 0.0
+        set clock_pins {}
+        foreach gate $gates {
+            lassign [$gate getLocation] gate_x gate_y
+            set x [expr {$x + $gate_x / double($dbu) / [llength $gates]}]
+            set y [expr {$y + $gate_y / double($dbu) / [llength $gates]}]
+            set clock_pin [$gate findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $upper_net
+            lappend clock_pins [get_pins [$gate getName]/CLK]
+        }
+        insert_buffer -buffer_cell $early_buffer -load_pins $clock_pins -location [list $x $y] \
+            -buffer_name bank_clock_early -net_name bank_clock_early
+        incr count
+    }
+    puts "macro clocks: [llength [lsort -unique $bank_gates]] bank gates on $count buffers ($early_buffer), $early_levels tree levels up"
 }
 
 # ---- Lane trees of two levels ------------------------------------------------

@@ -25,8 +25,11 @@ foreach corner [dict keys $corner_list] {
 # A hold round reads the SDC again on the extracted wires, as the sign-off
 # command does, because the port budgets are set against the register
 # nearest the mean clock arrival, and on unloaded wires another register
-# is chosen.
-if {$round ne $mode} {
+# is chosen. FRP_ECO_SDC_ON_EXTRACTION does the same in every round. Read
+# before the extraction, the shift mode's tester budget put two hold
+# buffers on trace_ready's paths that sign-off did not need, and those
+# missed setup by 24 ps at 714 ps (run d0h-1).
+if {$round ne $mode || [setting FRP_ECO_SDC_ON_EXTRACTION ""] ne ""} {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
 }
@@ -133,6 +136,22 @@ if {$mode eq "shift"} {
     set lane_pins [get_fanout -from [get_ports {rx_valid* rx_data*}]]
     set lane_pins [lmap pin $lane_pins {expr {[string match */* [get_full_name $pin]] ? $pin : [continue]}}]
     set_dont_touch [get_nets -of_objects $lane_pins]
+}
+
+# Inputs named by FRP_ECO_SHIFT_KEEP_INPUTS keep their fanout cells and nets
+# as they are in shift. Their paths meet setup in the functional mode by little, and
+# the shift round's hold repair, which goes on to about 10 ps past its
+# margin, padded them with a slower port buffer and two hold buffers that
+# cost 45 ps of functional setup while their shift hold held 11 ps
+# unpadded (runs d0h-1 and d0h-6).
+set kept_inputs [setting FRP_ECO_SHIFT_KEEP_INPUTS ""]
+if {$mode eq "shift" && $kept_inputs ne ""} {
+    set kept_pins [get_fanout -from [get_ports $kept_inputs]]
+    set kept_pins [lmap pin $kept_pins {expr {[string match */* [get_full_name $pin]] ? $pin : [continue]}}]
+    set_dont_touch [get_nets -of_objects [concat [get_ports $kept_inputs] $kept_pins]]
+    set_dont_touch [get_cells -of_objects $kept_pins]
+    puts $record "nets kept from the hold repair in shift, in the fanout of $kept_inputs:\
+        [llength [get_nets -of_objects [concat [get_ports $kept_inputs] $kept_pins]]]"
 }
 
 if {$limit_violations > 0} {
