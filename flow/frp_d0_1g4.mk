@@ -4,8 +4,9 @@
 # ==============================================================================
 
 # The grade is D0's function, outline, pins and spare islands at a core_clk
-# period of 0.8 ns. Each setting here replaces release 1.0's value for this
-# build alone; those that equal D0's carry the run that measured them there.
+# period of 0.714 ns. Each setting here replaces release 1.0's value for this
+# build alone. Those that equal the 1.25 GHz grade's carry the run that
+# measured them there, and the four that differ carry this grade's runs.
 # The build exports them to synthesis and every layout stage, and every
 # stage is redone when this file changes.
 
@@ -13,7 +14,9 @@
 # Constraints and synthesis
 # ------------------------------------------------------------------------------
 
-# core_clk period in ps, the grade's (1.4 GHz)
+# core_clk period in ps, the grade's (1.4 GHz), at which synthesis met its
+# estimate of the layout by 3 ps and the tree stage met every path class
+# with 22 ps (run d0h-start)
 FRP_CORE_PERIOD := 714
 
 # Clock gates for enable groups of two registers or more, on ICGx2 cells
@@ -72,6 +75,13 @@ FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
 FRP_CTS_MAX_SLEW := 80
 FRP_CTS_MAX_SKEW := 40
 
+# The bank clock gates hang on a BUFx16f of their own two tree levels up, so
+# that the macros are clocked 48 to 65 ps ahead of the register mean at SS
+# at the tree stage, against 7 to 21 ps under the builder's tree. Their
+# hold buffers fell from 277 to 23, and all hold buffers from 664 to 446
+# (runs d0h-1 and d0h-5). One level up gained 3 ps (run d0h-4).
+FRP_MACRO_CLOCK_EARLY := BUFx16f_ASAP7_75t_L 2
+
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
@@ -85,6 +95,15 @@ FRP_CTS_MAX_SKEW := 40
 # sign-off (runs d0g-1 to d0g-3).
 FRP_ECO_HOLD_MARGIN  := 5
 FRP_ECO_HOLD_CORNERS := ff
+
+# Every round reads the SDC on the extracted wires, as sign-off does, so
+# that the port budgets count from sign-off's reference registers (run
+# d0h-6). trace_ready's fanout is kept out of the shift round's hold
+# repair, which padded it with a slower port buffer and two hold buffers
+# and left it 24 ps short of setup at SS, while its shift hold held 11 ps
+# at FF without them (runs d0h-1, d0h-6 and d0h-7).
+FRP_ECO_SDC_ON_EXTRACTION := 1
+FRP_ECO_SHIFT_KEEP_INPUTS := trace_ready
 
 # ------------------------------------------------------------------------------
 # Scan
