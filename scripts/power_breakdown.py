@@ -296,7 +296,7 @@ def main():
 
     by_unit = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     by_kind = collections.defaultdict(lambda: [0, 0.0])
-    leakage = collections.defaultdict(lambda: [0, 0.0])
+    leakage = collections.defaultdict(lambda: [0, 0.0, 0.0])
     grouped = {register for members in groups.values() for register in members}
 
     for name, (master, internal, switching, leak, cell_total) in power.items():
@@ -344,6 +344,7 @@ def main():
         by_kind[kind][1] += cell_total * 1e3
         leakage[vt_of(master)][0] += 1
         leakage[vt_of(master)][1] += leak * 1e3
+        leakage[vt_of(master)][2] += cell_total * 1e3
 
     # Enable groups: width, share of cycles with the gate open, and the power
     # of their registers in this layout
@@ -384,10 +385,16 @@ def main():
         count, cell_total = by_kind[kind]
         lines.append(f"{kind:<46}{count:>8}{cell_total:>9.3f}{cell_total / total:>8.1%}")
     lines.append("")
-    lines.append("## Leakage by Vt, mW")
+    lines.append("## Power and leakage by Vt, mW; shares of the cells and of the power outside the macros")
+    lines.append(f"{'Vt':<22}{'cells':>8}{'share':>8}{'total':>9}{'share':>8}{'leakage':>9}")
+    cell_count = sum(entry[0] for vt, entry in leakage.items() if vt != "macro")
+    cell_power = sum(entry[2] for vt, entry in leakage.items() if vt != "macro")
     for vt in sorted(leakage):
-        count, leak = leakage[vt]
-        lines.append(f"{vt:<46}{count:>8}{leak:>9.3f}")
+        count, leak, vt_total = leakage[vt]
+        if vt == "macro":
+            lines.append(f"{vt:<22}{count:>8}{'-':>8}{vt_total:>9.3f}{'-':>8}{leak:>9.3f}")
+        else:
+            lines.append(f"{vt:<22}{count:>8}{count / cell_count:>8.2%}{vt_total:>9.3f}{vt_total / cell_power:>8.2%}{leak:>9.3f}")
     lines.append("")
     lines.append("## Enable groups by width: registers, gates, mean enable share, register and gate power in mW,")
     lines.append("## and the same registers' power in the layout without inferred gates")
