@@ -100,7 +100,7 @@ CI_GROUP.release := tools-check ci-signoff synth place place-gate place-gate-sel
 CI_GROUP.grade   := grade-ci-signoff grade-place grade-place-gate grade-check-floorplan \
                     grade-early grade-equivalence
 CI_GROUP.lp      := lp-ci-signoff lp-place lp-place-gate lp-check-floorplan lp-early lp-equivalence
-CI_GROUP.counter := error-counter-bench error-counter-bench-selftest
+CI_GROUP.counter := error-counter-bench error-counter-bench-selftest peak-memory-selftest
 CI_GROUP.b0      := b0-ci-signoff b0-place b0-place-gate b0-check-floorplan b0-early b0-equivalence \
                     b1-ci-signoff b1-bench-selftest b1-changes-check b1-metal-eco-selftest \
                     layer-diff-selftest
@@ -189,12 +189,14 @@ ci:
 # ------------------------------------------------------------------------------
 
 # Release 1.0, ECO 1, the 1.25 GHz grade, the low-power revision, base B0,
-# B1, C0, D0 and D0's 1.25 GHz grade are rebuilt from the committed files to
-# GDS, then the sign-off command runs on the nine configurations and the
-# project's own checks on the nine layouts, the hand-off views and their
-# check among them. The result fails if any of them fails. The trial
-# metal-only changes on base B0 and on C0 run from make b0-trial-signoff and
-# make c0-trial-signoff. The own clock reports read each configuration's
+# B1, C0, D0 and D0's 1.25 GHz and 1.4 GHz grades are rebuilt from the
+# committed files to GDS, then the sign-off command runs on the ten
+# configurations, the 1.4 GHz grade's under the release bars, and the
+# project's own checks on the ten layouts, the hand-off views and their
+# check among them, and the insertion table is made again from the rebuilt
+# layouts. The result fails if any of them fails. The trial metal-only
+# changes on base B0 and on C0 run from make b0-trial-signoff and make
+# c0-trial-signoff. The own clock reports read each configuration's
 # sign-off extraction. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv, and SIGNOFF_RECORD=NAME those of one configuration.
 SIGNOFF_LOGS       := $(SIGNOFF_OUT)/logs
@@ -277,6 +279,9 @@ SIGNOFF_MOST     := 4
 SIGNOFF_RECORD   ?=
 SIGNOFF_RUNS     := $(addprefix signoff-run-,$(SIGNOFF_NAMES))
 
+# Configurations whose run in make signoff is held to the release bars
+SIGNOFF_RELEASE  ?= $(D0H_NAME)
+
 # Prints "ok N PEAK NAME MEMTOTAL", in GB of 2^30 bytes, or why the table
 # can't be used
 signoff_fit = $(shell awk -v names='$(SIGNOFF_NAMES)' -v reserve=$(SIGNOFF_RESERVE) -v most=$(SIGNOFF_MOST) ' \
@@ -346,7 +351,8 @@ $(SIGNOFF_RUNS): signoff-run-%:
 	@mkdir -p $(SIGNOFF_LOGS)
 	python3 scripts/peak_memory.py --out $(SIGNOFF_LOGS)/memory-$*.txt -- \
 	    signoff run $(SIGNOFF_CONFIG.$*) --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    $(if $(filter $*,$(SIGNOFF_RECORD)),--record) > $(SIGNOFF_LOGS)/signoff-$*.log 2>&1 \
+	    $(if $(filter $*,$(SIGNOFF_RECORD)),--record) $(if $(filter $*,$(SIGNOFF_RELEASE)),--release) \
+	    > $(SIGNOFF_LOGS)/signoff-$*.log 2>&1 \
 	    || { tail -n 30 $(SIGNOFF_LOGS)/signoff-$*.log; echo "signoff-run-$*: $$(tail -n 1 $(SIGNOFF_LOGS)/memory-$*.txt)"; exit 1; }
 	@tail -n 1 $(SIGNOFF_LOGS)/signoff-$*.log
 	@tail -n 1 $(SIGNOFF_LOGS)/memory-$*.txt | sed 's/^/signoff-run-$*: /'
@@ -384,6 +390,7 @@ signoff:
 	for check in $(D0_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0_NAME) || status=1; done; \
 	for check in $(D0G_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0G_NAME) || status=1; done; \
 	for check in $(D0H_SIGNOFF_CHECKS); do $(MAKE) $$check CLOCK_SIGNOFF=$(SIGNOFF_OUT)/$(D0H_NAME) || status=1; done; \
+	$(MAKE) insertion-table || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
