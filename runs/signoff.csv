@@ -214,6 +214,30 @@ frp-d0-1g25,setup_slack_ns,0.041197
 frp-d0-1g25,synth_cells,43163
 frp-d0-1g25,timed_endpoints,62810
 frp-d0-1g25,wire_length_um,383066
+frp-d0-1g4,bench_flits_per_kcycle,1000
+frp-d0-1g4,bench_link_flits_per_kcycle,1000
+frp-d0-1g4,bench_trigger_latency_contended_max_cycles,103.24
+frp-d0-1g4,bench_trigger_latency_len1_cycles,10.98
+frp-d0-1g4,bench_trigger_latency_len2_cycles,11.88
+frp-d0-1g4,bench_trigger_latency_len3_cycles,12.91
+frp-d0-1g4,bench_trigger_latency_len4_cycles,13.57
+frp-d0-1g4,bench_trigger_latency_len5_cycles,13.93
+frp-d0-1g4,bench_trigger_latency_max_cycles,13.93
+frp-d0-1g4,bench_trigger_min_high_cycles,2
+frp-d0-1g4,bench_trigger_pin_latency_max_cycles,16.33
+frp-d0-1g4,cell_area_um2,8596.54
+frp-d0-1g4,core_area_um2,14124.5
+frp-d0-1g4,die_area_um2,15196.4
+frp-d0-1g4,excepted_endpoints,1660
+frp-d0-1g4,exceptions,14
+frp-d0-1g4,hold_slack_ns,0.010258
+frp-d0-1g4,max_delays_ns,0.714
+frp-d0-1g4,period_ns,0.714
+frp-d0-1g4,power_mw,47.4779
+frp-d0-1g4,setup_slack_ns,0.018782
+frp-d0-1g4,synth_cells,43149
+frp-d0-1g4,timed_endpoints,62810
+frp-d0-1g4,wire_length_um,412165
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
