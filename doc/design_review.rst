@@ -1596,3 +1596,133 @@ the following table.
        depth again would leave about 25 ps, an estimate from the step
        between the two trees.
      - make insertion-table and its selftest.
+
+1.4 GHz Grade of D0
+===========================================================================
+
+The grade takes D0's RTL, outline and pins to a core_clk period of
+0.714 ns, with the 1.25 GHz grade's settings as its starting point. Its
+starting point met every path class at the tree stage (runs/d0h-start.rst),
+so the grade keeps D0's RTL apart from IDENT's base part, and no RTL change
+was made. Its settings differ from the 1.25 GHz grade's in the period, the
+macros' clock and two ECO settings (flow/frp_d0_1g4.mk).
+
+Timing at 0.714 ns
+==================
+
+The port budgets stay in ps, so the interface paths lose 86 ps against the
+1.25 GHz grade. The tree stage's repair, mostly by Vt swaps, held every
+class at 22 ps or more at SS. The worst class at every stage is trace_ready
+into the output queue, whose 400 ps budget counts from a register clocked
+30 to 46 ps after the capture registers. It meets setup at SS by 18.8 ps
+at sign-off. The reader's message select (17 cells) and the VC tracker's
+pointer update (14 cells) keep 77 ps and more at the tree stage.
+
+Findings
+========
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Check
+   * - H1
+     - The first layout missed setup at SS by 23.9 ps on trace_ready's
+       paths at sign-off, while the flow's ECO had found none. The shift
+       round's hold repair, which goes on to about 10 ps past its margin,
+       had swapped the port buffer for a slower one and added hold
+       buffers on those paths, and the rounds after it time FF alone.
+     - high
+     - For the grade, trace_ready's fanout is kept out of the shift
+       round's hold repair (FRP_ECO_SHIFT_KEEP_INPUTS), and every ECO
+       round reads the SDC on the extracted wires
+       (FRP_ECO_SDC_ON_EXTRACTION). Setup at SS is +18.8 ps and shift
+       hold passes at sign-off (runs d0h-1, d0h-6 and d0h-7).
+     - The sign-off slack check of the grade's release run.
+   * - H2
+     - The 1.25 GHz grade's macros trailed the registers that drive them
+       and needed 579 hold buffers at their pins (finding F2).
+     - medium
+     - The bank clock gates hang on a BUFx16f of their own two tree
+       levels up (FRP_MACRO_CLOCK_EARLY), so the macros lead the register
+       mean by 48 to 65 ps at SS at the tree stage. The macro pins need
+       23 hold buffers and the layout 436 in all, against 277 and 664 with
+       the builder's tree. Driving the macros from the gates, or hanging
+       the gates on the net above, made the macros later or widened the
+       register tree (runs d0h-2 to d0h-5).
+     - make d0-1g4-hold-buffers and the sign-off clock check.
+   * - H3
+     - Every other build's ECO leaves functional setup untimed after its
+       shift round, in which the tester's budget is read before the
+       extraction (finding F3).
+     - low
+     - None. Their layouts are released and pass the sign-off slack
+       check, and the new settings stay empty for them, so their final
+       DEF and GDS are unchanged.
+     - The sign-off slack checks of each release run.
+   * - H4
+     - The flow's clock tree report counts the macros' read clocks among
+       the core_clk sinks, so the grade's tree-stage spread of 79.6 ps is
+       the macros' lead, not register skew.
+     - low
+     - The registers alone spread over 11.4 ps at that stage. The own
+       clock report on the sign-off extraction leaves the macros out and
+       gives their lead apart.
+     - make d0-1g4-own-checks (clock report).
+   * - H5
+     - The grade draws 47.48 mW against the 1.25 GHz grade's 46.68 mW.
+       The macros' figure rests on their typical-only view.
+     - low
+     - The power outside the macros rises from 15.51 to 16.26 mW, the
+       clock network from 4.33 to 4.75 mW, and the hold buffers fall from
+       0.50 to 0.05 mW. SLVT cells stay at 2.50% of the cells and 2.70% of
+       the power outside the macros, against a cap of 28%.
+     - The sign-off power check and runs/d0h-power.txt.
+
+Three findings on release 1.8 were answered with the grade, as given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Check
+   * - R26
+     - Design review IDs E1 to E4 were used by ECO 1's section and by the
+       1.25 GHz grade's, so the README's references to E2, E3 and E4
+       pointed to two rows each.
+     - low
+     - The 1.25 GHz grade's rows are F1 to F4, and every reference to
+       them was changed. This section uses H1 to H5.
+     - Search of the repository for the IDs.
+   * - R27
+     - Release 1.8's rebuild did not give SIGNOFF PASS at every build in
+       one make signoff run, because a sign-off run was killed for
+       memory while other work ran beside it.
+     - high
+     - Each sign-off run's peak memory is measured over its process
+       tree (scripts/peak_memory.py) and kept in runs/signoff-memory.txt,
+       and make signoff sets the number of runs side by side from the
+       largest peak and the machine's memory. Release 1.9's rebuild ran
+       alone on the machine.
+     - make signoff's exit status, its memory-NAME.txt files, and make
+       peak-memory-selftest.
+   * - R28
+     - runs/d0-insertion.txt could only be made again on the machine that
+       held the layouts of its runs.
+     - medium
+     - The release layouts that make signoff rebuilds are read from
+       build/, and the rows of runs no longer on disk are a committed
+       input (runs/d0-insertion-kept.tsv) that the generator checks and
+       names. make signoff makes the table again at its end.
+     - make insertion-table and its selftest on a fresh clone.

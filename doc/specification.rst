@@ -1493,6 +1493,9 @@ Bits         Field       Value
 23:16        filters     FILTER_COUNT
 15:8         base        8'h14 in base B0 (release 1.4)
 15:8         base        8'h16 in C0 (release 1.6), a new base
+15:8         base        8'h17 in D0 (release 1.7), a new base
+15:8         base        8'h18 in D0's 1.25 GHz grade (release 1.8)
+15:8         base        8'h19 in D0's 1.4 GHz grade (release 1.9)
 7:0          metal       8'h00 in a base, one more with each metal change
 ============ =========== =====================================================
 
@@ -1679,7 +1682,8 @@ Identification
 IDENT reads 64'h4652_5000_0006_1600. Its base part (bits 15:8) is 8'h16
 and its metal part (bits 7:0) is 8'h00, each bit on its own tie pair as
 in base B0 (section "Base B0"), so that a metal change on C0 raises the
-metal part as on B0. The following table gives every version so far.
+metal part as on B0. The following table gives every version up to C0.
+Later ones are given with D0 and its grades.
 
 ========= ============== =================================================
 Release   Build          IDENT bits 15:0
@@ -1867,3 +1871,88 @@ The spare islands are D0's in number and contents, 48 at k-means centres
 of the registers and one in each lane region (section "Compact Derivative
 C0"). Because the grade is placed anew, the islands and the tie pairs stand
 where the grade's own placement puts them, not at D0's places.
+
+===========================================================================
+1.4 GHz Grade of D0
+===========================================================================
+
+The 1.4 GHz grade of D0 is D0's function, outline, pins and spare islands
+laid out anew at a core_clk period of 0.714 ns, and is release 1.9. The
+lane clocks keep their period of 1.0 ns and scan_clk its 10 ns. The grade
+takes the place of D0, C0 or the 1.25 GHz grade: its LEF equals D0's byte
+for byte, and its pins, pin order and outline are D0's. It is built from
+D0's patched sources with the grade's own patches in a build of its own
+(build/frp_d0_1g4, settings in flow/frp_d0_1g4.mk).
+
+Targets
+=======
+
+Every target of D0 holds at the shorter period, with the changes given in
+the following table. The power limit is the 1.25 GHz grade's, what
+release 1.1 draws on the workload at 1.125 GHz.
+
+=================================== ================== ================== ==================
+Target                              D0                 1.25 GHz grade     1.4 GHz grade
+=================================== ================== ================== ==================
+core_clk period                     0.8889 ns          0.8 ns             0.714 ns
+Lane crossing and reset pin bound   888.9 ps           800 ps             714 ps
+Scan port budget, core chains       355 ps             320 ps             285 ps
+Trigger bound                       16 cycles, 14.2 ns 16 cycles, 12.8 ns 16 cycles, 11.4 ns
+Power on the workload               46.2 mW at most    51.2 mW at most    51.2 mW at most
+=================================== ================== ================== ==================
+
+A FIFO word stays stable for more than two core periods (1.43 ns) before
+the deskew queue loads it, so the crossing bound of one period still
+leaves a period of margin.
+
+Port Budgets
+============
+
+The port delays stay fixed in ps, so every interface path inside the block
+loses 175 ps against D0. The budget inside the block is the period less
+the outside delay and the 25 ps of setup uncertainty, as given in the
+following table.
+
+======================== ======== =========== =========== ================================
+Port                     Outside  Inside, D0  Inside      Path inside the block
+======================== ======== =========== =========== ================================
+trace_valid, trace_data  445 ps   419 ps      244 ps      output register to pin
+trigger                  480 ps   384 ps      209 ps      trigger register to pin
+timestamp                355 ps   509 ps      334 ps      pin to port register
+trace_ready              400 ps   464 ps      289 ps      pin to output stage load and pop
+======================== ======== =========== =========== ================================
+
+Cycle Behaviour
+===============
+
+The grade's RTL is D0's with IDENT_BASE raised from 8'h17 to 8'h19 in the
+package, and nothing else. Synthesis at 0.714 ns keeps D0's 15,017
+registers and infers the same 408 clock gates in front of 3,815 of them.
+The synthesized netlist is proved equivalent to D0's RTL with the grade's
+package in place of D0's, and the two packages are checked to differ in
+IDENT_BASE alone, so the grade behaves as D0 in every cycle.
+
+Every latency of section "Latency and Throughput" counts in core cycles
+and holds unchanged. The trigger is seen at the pin 10 to 13 cycles after
+t0, which is 7.1 to 9.3 ns at the grade, and a held trigger pulse lasts at
+least two core cycles, 1,428 ps.
+
+Identification and Spare Cells
+==============================
+
+IDENT reads 64'h4652_5000_0006_1900. The base part is 8'h19 and the metal
+part 8'h00, each bit on a tie pair of its own, so a metal change on the
+grade raises the metal part. The following table gives the grade beside
+D0 and the 1.25 GHz grade.
+
+========= ===================== ========================= ====== ======
+Release   Build                 IDENT                     Base   Metal
+========= ===================== ========================= ====== ======
+1.7       D0                    64'h4652_5000_0006_1700   8'h17  8'h00
+1.8       1.25 GHz grade of D0  64'h4652_5000_0006_1800   8'h18  8'h00
+1.9       1.4 GHz grade of D0   64'h4652_5000_0006_1900   8'h19  8'h00
+========= ===================== ========================= ====== ======
+
+The spare islands are D0's in number and contents. Because the grade is
+placed anew, the islands and the tie pairs stand where its own placement
+puts them.
