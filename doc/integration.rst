@@ -614,3 +614,88 @@ D0's byte for byte.
 
 IDENT reads 64'h4652_5000_0006_1800, and software tells the grade from D0
 by the base part of bits 15:8 (8'h18 against 8'h17).
+
+===========================================================================
+1.4 GHz Grade of D0
+===========================================================================
+
+The 1.4 GHz grade of D0 (release 1.9) is D0 laid out anew for a core_clk
+of 0.714 ns, and replaces D0, C0 or the 1.25 GHz grade in its place. Its
+die, pins, pin order and LEF are D0's, byte for byte, so a top that placed
+any of them takes the grade without a change to its floorplan or its
+routing to the pins. The function, the registers and their interface are
+D0's, except for the value of IDENT. The targets at the shorter period are
+given in the frp Block Specification, section "1.4 GHz Grade of D0".
+
+The integrator changes the clock alone. What follows from it is given in
+the following table.
+
+================================== ================== ================== ==================
+Item                               D0                 1.25 GHz grade     1.4 GHz grade
+================================== ================== ================== ==================
+core_clk period                    0.8889 ns          0.8 ns             0.714 ns
+Lane crossing and reset bounds     888.9 ps           800 ps             714 ps
+Scan port budgets, chains 4 to 19  355 ps             320 ps             285 ps
+Held trigger pulse, two cycles     1,777.8 ps         1,600 ps           1,428 ps
+Cross-trigger matrix clock period  1,777.8 ps or less 1,600 ps or less   1,428 ps or less
+IDENT bits 15:0                    16'h1700           16'h1800           16'h1900
+================================== ================== ================== ==================
+
+The top's constraints take core_clk at 0.714 ns. Inside the block the lane
+crossings and the reset pins are bounded to one period, 714 ps, as the SDC
+files of the views give. In the functional mode the scan ports of core
+chains 4 to 19 are timed with 40% of the period on each side in whole ps,
+and those of lane chains 0 to 3 keep 400 ps against their lane clocks. A
+held trigger pulse lasts two core cycles, 1,428 ps, so the cross-trigger
+matrix must sample it with a clock of 1,428 ps or less, taken from the
+grade's core_clk as for release 1.2 (design review G1).
+
+The following stay as in D0:
+
+* the outline, pins, pin order and LEF, with VDD and VSS on the M9 straps,
+* the port delays in ps (trigger out 480 ps, trace out 445 ps,
+  trace_ready 400 ps and timestamp 355 ps), which the trace fabric keeps,
+* the lane interface, with its 1.0 ns clocks and the window of 250 ps on
+  each side of the lane clock edge,
+* the resets and the power-on sequence, in which core_clk must run while
+  the resets are held, so that the clock gates latch their enables,
+* the 20 scan chains, scan_clk at 10 ns and the tester's 4 ns in shift,
+* the spare islands and IDENT's tie pairs in number and contents.
+
+The grade is placed anew, so its spare islands and tie pairs stand at
+places of its own. Its hand-off notes (views/spare_islands.rpt, from
+``make d0-1g4-handoff-notes``) give them, and a metal change on the grade
+must take its spares from that table.
+
+The grade's clock trees reach the registers as given in the following
+table, in ps from the clock pin on the sign-off extraction. The chip tree
+balances to these figures, which the grade's Liberty views carry as the
+clock pins' insertion delays. The eight macros are clocked 61 to 71 ps
+ahead of the register mean at SS (33 to 42 ps at FF), which the block's
+own timing holds and the top need not.
+
+=================== ================================ ================================ ================================
+Clock               SS mean (max)                    FF mean (max)                    Skew SS / FF
+=================== ================================ ================================ ================================
+core_clk            292.8 (312.9)                    173.8 (186.8)                    46.7 / 28.5
+rx_clk0 to rx_clk3  102.5 to 105.9 (107.2)           59.5 to 62.8 (64.2)              4.0 / 3.9
+scan_clk (shift)    368.2 (391.3)                    205.6 (220.6)                    61.1 / 42.2
+=================== ================================ ================================ ================================
+
+At 0.714 ns the grade drew 47.48 mW on the workload (31.22 mW of it the
+macros' estimate) against the limit of 51.2 mW, and its static drop was
+11.0 mV (1.57%) of the block's 2% share, fed at the M9 pins as ideal
+supplies.
+
+``make d0-1g4-views`` writes the hand-off views into build/frp_d0_1g4/views,
+with the files of section "Hand-off Views". The Liberty views are written
+per mode (func and shift) and corner (SS, TT and FF), one corner a
+session, from constraints with core_clk at 0.714 ns and the lane crossings
+bounded to 0.714 ns, so a top must take the set whose clock it runs.
+``make d0-1g4-check-views`` checks them against the routed block, and
+``make d0-1g4-lef-check`` requires the grade's LEF to equal D0's byte for
+byte.
+
+IDENT reads 64'h4652_5000_0006_1900, and software tells the grade from D0
+and the 1.25 GHz grade by the base part of bits 15:8 (8'h19 against 8'h17
+and 8'h18).
