@@ -71,6 +71,14 @@ d0g-1        a30e469       full sign-off       41.3              174.2          
 d0g-2        working tree  full sign-off       41.2              174.2            0                    1.6      0               0        10,882 (77%)
 d0g-3        063a433       full sign-off       41.2              174.2            0                    10.1     0               0        10,883 (77%)
 release-1.8  4b4d09f       release bars        41.2              174.2            0                    10.1     0               0        10,883 (77%)
+d0h-start    4ff9120       clock tree          22.0              174.2            0                    6.3      not run         not run  not recorded
+d0h-1        4ff9120       full sign-off       -23.9             not recorded     -147.9               9.9      not recorded    0        10,872 (77%)
+d0h-2        97b1fee       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
+d0h-3        working tree  GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
+d0h-4        working tree  clock tree          not recorded      not recorded     not recorded         --       not run         not run  not recorded
+d0h-5        7bcbdd7       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
+d0h-6        7bcbdd7       GDS, flow only      -29.1             173.7            -841.4               --       0               0        not recorded
+d0h-7        7bcbdd7       full sign-off       18.8              not recorded     0                    10.3     0               0        10,844 (77%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -166,6 +174,18 @@ grade's hold column is the worst hold of both modes, at FF. Its rx column
 is the flow's figure after the ECO. Release-1.8 is the release run on
 that layout at commit e86f09f, and ``make signoff`` on a fresh clone of
 commit 4b4d09f rebuilt the same DEF and GDS.
+
+Run d0h-start is the 1.4 GHz grade's first synthesis at 0.714 ns with the
+1.25 GHz grade's settings, read at the tree stage in a one-corner session
+with wires estimated from placement; its hold column is the tree stage's
+FF hold. Run d0h-1 took it to GDS and missed setup on trace_ready at
+sign-off. Runs d0h-2 to d0h-5 moved the macros' clock in scratch builds
+from d0h-start's placement, and runs d0h-6 and d0h-7 redid routing, the
+ECO and the finish stage on d0h-5's tree. The rows marked flow only were
+judged by their hold buffers and clock arrivals (runs/d0h-2.rst), and
+d0h-6's figures are those of the path classes in a one-corner session on
+the flow's extraction. ``make d0-1g4-gds`` at commit 8b05421 rebuilt
+d0h-7's final DEF and GDS (SHA-256 ff4a4bf8 and ae01fde5).
 
 Run c0-1 is C0's first layout in the compact outline (core 94.770 by
 149.040 µm), with the settings of commit 43ea09a. Its overflow is that of
