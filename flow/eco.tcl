@@ -159,6 +159,10 @@ if {$limit_violations > 0} {
 }
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "shift" && $kept_inputs ne ""} {
+    unset_dont_touch [get_nets -of_objects [concat [get_ports $kept_inputs] $kept_pins]]
+    unset_dont_touch [get_cells -of_objects $kept_pins]
+}
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 }
