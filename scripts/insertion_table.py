@@ -45,6 +45,9 @@ NETLISTS = [
 SETTINGS = {name: "flow/frp_d0.mk" for name, _ in NETLISTS}
 SETTINGS.update({"C0": "flow/frp_c0.mk", "D0G": "flow/frp_d0_1g25.mk", "D0H": "flow/frp_d0_1g4.mk"})
 
+# Release 1.9's settings, run d0h-7's
+D0H_FINAL = "macro_early_2,eco_hold_5,hold_round_ff,sdc_on_extraction,keep_trace_ready"
+
 # Release layouts, which make signoff rebuilds with their sign-off runs, and
 # so are measured from build/ every time. Each follows the kept rows of the
 # run named last. Every other layout is a row of the kept file.
@@ -53,7 +56,7 @@ LAYOUTS = [Layout(*row) for row in [
     ("c0-1",        "release-1.6", "frp_c0",      "C0",     888.9,  15,    70,  "",                         "frp-c0",      ""),
     ("release-1.7", "final",       "frp_d0",      "D0",     888.9,  40,    80,  "",                         "frp-d0",      "d0-1"),
     ("release-1.8", "final",       "frp_d0_1g25", "D0G",    800,    40,    80,  "eco_hold_5,hold_round_ff", "frp-d0-1g25", "d0g-3"),
-    ("release-1.9", "final",       "frp_d0_1g4",  "D0H",    714,    40,    80,  "eco_hold_5,hold_round_ff", "frp-d0-1g4",  "d0h-start"),
+    ("release-1.9", "final",       "frp_d0_1g4",  "D0H",    714,    40,    80,  D0H_FINAL,                  "frp-d0-1g4",  "d0h-7"),
 ]]
 
 
@@ -112,6 +115,27 @@ def stamped_settings(folder, stage):
     return ("git", read_settings(text)) if text is not None else ("record", None)
 
 
+# The macro clock arrangement that a tree stage's settings give, named as in
+# other. A buffer named without a level count was hung one level up, which
+# is how the tree stage of run d0h-4 read it. A bare level count is the
+# scratch form of run d0h-3, which hung the gates on the upper net itself.
+def macro_clock(values):
+    early = values.get("FRP_MACRO_CLOCK_EARLY", "").split()
+    if values.get("FRP_MACRO_CLOCK_GATE"):
+        return "gate_direct"
+    if early and early[0].startswith("BUF"):
+        return f"macro_early_{early[1] if len(early) > 1 else 1}"
+    return "gate_up" if early else None
+
+
+def sdc_on_extraction(values):
+    return "1" if values.get("FRP_ECO_SDC_ON_EXTRACTION", "") not in ("", "0") else None
+
+
+def kept_inputs(values):
+    return " ".join(sorted(values.get("FRP_ECO_SHIFT_KEEP_INPUTS", "").split())) or None
+
+
 # The settings that a stage read must be the record's. The ECO stage is held
 # to its hold settings wherever it ran, with the flow's defaults where the
 # record names none.
@@ -119,7 +143,10 @@ def check_settings(layout, folder):
     span = re.search(r"span_([\d.]+)", layout.other)
     sink = re.search(r"sink_slew_([\d.]+)", layout.other)
     hold = re.search(r"eco_hold_([\d.]+)", layout.other)
+    macro = re.search(r"(macro_early_\d+|gate_direct|gate_up)(?:,|$)", layout.other)
     rounds = re.findall(r"hold_round_(\w+?)(?:,|$)", layout.other)
+    keeps = re.findall(r"keep_(\w+?)(?:,|$)", layout.other)
+    extraction = re.search(r"(?:^|,)sdc_on_extraction(?:,|$)", layout.other)
     checks = {
         "cts": {
             "period": (float(layout.period), "FRP_CORE_PERIOD", PERIOD_DEFAULT),
@@ -127,13 +154,16 @@ def check_settings(layout, folder):
             "aim": (None if layout.aim is None else float(layout.aim), "FRP_CTS_MAX_SLEW", SLEW_DEFAULT),
             "span": (float(span.group(1)) if span else None, "FRP_CTS_CLUSTER_DIAMETER", None),
             "sink slew": (float(sink.group(1)) if sink else None, "FRP_CTS_SINK_SLEW", None),
+            "macro clock": (macro.group(1) if macro else None, macro_clock, None),
         },
     }
-    if hold or rounds or os.path.isfile(os.path.join(folder, "eco", "inputs.sha256")):
+    if hold or rounds or keeps or extraction or os.path.isfile(os.path.join(folder, "eco", "inputs.sha256")):
         margin = float(hold.group(1)) if hold else HOLD_DEFAULT
         checks["eco"] = {
             "hold rounds": (" ".join(sorted(rounds)) or None, "FRP_ECO_HOLD_CORNERS", None),
             "hold margin": (margin, "FRP_ECO_HOLD_MARGIN", HOLD_DEFAULT),
+            "SDC on extraction": ("1" if extraction else None, sdc_on_extraction, None),
+            "shift kept inputs": (" ".join(sorted(keeps)) or None, kept_inputs, None),
         }
 
     sources = set()
@@ -143,7 +173,9 @@ def check_settings(layout, folder):
         if values is None:
             continue
         for name, (value, variable, default) in expected.items():
-            if name == "hold rounds":
+            if callable(variable):
+                found = variable(values)
+            elif name == "hold rounds":
                 found = " ".join(sorted(values.get(variable, "").split())) or default
             else:
                 found = number(values.get(variable))
@@ -441,6 +473,102 @@ def read_kept(path):
     return rows
 
 
+# ---- Kept rows measured -------------------------------------------------------
+
+# Layouts to measure into kept rows while their builds are on disk, one a
+# line and tab-separated. folder is "-" for build/<build>. stages names what
+# is measured: tree, flow and signoff, comma-separated.
+MEASURE_COLUMNS = ("run", "layout", "build", "folder", "source", "netlist", "period", "bound", "aim",
+                   "other", "signoff_run", "stages", "note")
+
+
+def read_measure(path):
+    if not os.path.isfile(path):
+        fail(f"no layouts to measure at {path}")
+    layouts = []
+    with open(path) as handle:
+        for index, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            if text.startswith("#") or not text.strip():
+                continue
+            fields = text.split("\t")
+            where = f"{path} line {index}"
+            if len(fields) != len(MEASURE_COLUMNS):
+                fail(f"{where}: {len(fields)} fields where {len(MEASURE_COLUMNS)} are named")
+            row = dict(zip(MEASURE_COLUMNS, fields))
+            stages = set(row["stages"].split(","))
+            if not stages or stages - {"tree", "flow", "signoff"}:
+                fail(f"{where}: stages '{row['stages']}' is not understood")
+            if row["netlist"] not in SETTINGS:
+                fail(f"{where}: no netlist {row['netlist']}")
+            if "signoff" in stages and row["signoff_run"] == "-":
+                fail(f"{where}: a sign-off figure needs its run")
+            layout = Layout(row["run"], row["layout"], row["build"], row["netlist"], row["period"], row["bound"],
+                            None if row["aim"] == "-" else row["aim"],
+                            "" if row["other"] == "-" else row["other"],
+                            "" if row["signoff_run"] == "-" else row["signoff_run"], "")
+            layouts.append((layout, row, stages))
+    if not layouts:
+        fail(f"{path} names no layout")
+    return layouts
+
+
+def measure_layouts(arguments, kept):
+    synthesis = collections.defaultdict(set)
+    for row in kept:
+        if row["synthesis"]:
+            synthesis[row["netlist"]].add(row["synthesis"])
+    plans = []
+    for layout, row, stages in read_measure(arguments.measure):
+        folder = os.path.join(arguments.build_dir, layout.build) if row["folder"] == "-" else row["folder"]
+        if not os.path.isdir(folder):
+            fail(f"{layout.key}: no folder {folder}")
+        plan = {"layout": layout, "row": row, "stages": stages, "folder": folder}
+        netlist = os.path.join(folder, "synth", "frp.v")
+        plan["synthesis"] = digest(netlist) if os.path.isfile(netlist) else None
+        if plan["synthesis"]:
+            synthesis[layout.netlist].add(plan["synthesis"])
+        if len(synthesis[layout.netlist]) > 1:
+            fail(f"{layout.key}: the layouts of netlist {layout.netlist} were synthesized from "
+                 + ", ".join(sorted(synthesis[layout.netlist])))
+        plan["settings"] = check_settings(layout, folder)
+        if "signoff" in stages:
+            plan["signoff_plan"] = signoff_plan(arguments, layout, folder)
+        plans.append(plan)
+
+    cache = {}
+    for plan in plans:
+        layout, folder, stages = plan["layout"], plan["folder"], plan["stages"]
+        tree = tree_from_folder(layout, folder) if "tree" in stages else {"ss": None, "ff": None}
+        definition = os.path.join(folder, "cts", "frp_cts.def")
+        levels = core_buffers = tree_def = None
+        if "tree" in stages and os.path.isfile(definition):
+            tree_def = digest(definition)
+            levels, core_buffers = tree_levels(definition)
+        flow = flow_figures(arguments, layout, folder, cache) if "flow" in stages else None
+        signoff = signoff_figures(arguments, layout, plan["signoff_plan"], cache) if "signoff" in stages else None
+        final = os.path.join(folder, "final", "frp.def")
+        counts = [figures[f"unannotated_{corner}"] for figures in (flow, signoff) if figures
+                  for corner in ("ss", "ff") if figures[f"unannotated_{corner}"] is not None]
+        row = plan["row"]
+        fields = {
+            "run": layout.run, "layout": layout.name, "build": layout.build, "source": row["source"],
+            "netlist": layout.netlist, "synthesis": plan["synthesis"] or "-", "period": f"{float(layout.period):g}",
+            "bound": f"{float(layout.bound):g}", "aim": row["aim"], "other": row["other"],
+            "settings": plan["settings"], "buffers": value(tree_buffers(folder) if "tree" in stages else None, "{:d}"),
+            "core_buffers": value(core_buffers, "{:d}"), "levels": level_text(levels) or "-",
+            "tree_def": tree_def or "-",
+            "final_def": digest(final) if flow and os.path.isfile(final) else "-",
+            "tree_ss": value(tree["ss"]), "tree_ff": value(tree["ff"]),
+            "flow_stage": flow["stage"] if flow else "-",
+            "flow_ss": value(flow and flow["ss"]), "flow_ff": value(flow and flow["ff"]),
+            "signoff_run": row["signoff_run"], "kind": signoff["kind"] if signoff else "-",
+            "signoff_ss": value(signoff and signoff["ss"]), "signoff_ff": value(signoff and signoff["ff"]),
+            "unannotated": f"{min(counts)}-{max(counts)}" if counts else "-", "note": row["note"],
+        }
+        print("\t".join(fields[column] for column in KEPT_COLUMNS))
+
+
 # ---- Table -------------------------------------------------------------------
 
 def value(figure, form="{:.1f}"):
@@ -504,9 +632,14 @@ def main():
                         help="another sign-off run for a release layout")
     parser.add_argument("--without", action="append", default=[], metavar="LAYOUT",
                         help="a release layout to leave out, named in the table")
+    parser.add_argument("--measure", metavar="FILE", help="layouts to measure, printed as kept rows")
     arguments = parser.parse_args()
 
     kept = read_kept(arguments.kept)
+    if arguments.measure:
+        os.makedirs(arguments.work, exist_ok=True)
+        measure_layouts(arguments, kept)
+        return
     keys = {layout.key: layout for layout in LAYOUTS}
     for row in kept:
         if row["key"] in keys:
@@ -580,17 +713,22 @@ TABLE_1 = """\
 # aim its slew aim, with other settings in other (span_N: sink clusters of at most N um,
 # sink_slew_N: a slew aim of N ps at the sinks in place of aim, channels_N: hold channels of N um,
 # B0_core: B0's outline, eco_hold_N: a hold margin of N ps in the ECO stage, hold_round_C: a hold
-# round at corner C alone after the ECO stage's two-corner rounds). The settings listed are the run
-# records'. settings tells whether they were also read back, and found equal, from the settings
-# file that the tree and ECO stages stamped with its SHA-256: file (unchanged on disk), git (that
-# version among the committed ones) or record (found in neither). The ECO stage is held to a margin
-# of 2 ps and no single-corner round where other names neither. source is the build folder, a
-# snapshot of stages kept outside build/, or the make log of a build that a later build overwrote.
-# A snapshot's build is the folder that its sign-off run read, which now holds a later layout.
-# buffers are the tree stage's buffers of all five clocks and core_buffers those of core_clk.
-# levels counts the buffers, inverters and clock gates between the core clock mux and each
-# core_clk register: fewest to most, and the share of registers at the most. synthesis, tree_def
-# and final_def are the first 12 digits of the SHA-256 of synth/frp.v, cts/frp_cts.def and
+# round at corner C alone after the ECO stage's two-corner rounds, sdc_on_extraction: the SDC read
+# on the extracted wires in every ECO round, keep_P: input P's fanout kept out of the shift round's
+# hold repair). The macro clock pins are driven from the bank clock gates through a buffer below
+# each gate unless other says otherwise: macro_early_N with the gates on a buffer of their own N
+# tree levels up, gate_up with the gates hung on the net one level up, gate_direct with the macros
+# driven from the gates alone. The settings listed are the run records'. settings tells whether they
+# were also read back, and found equal, from the settings file that the tree and ECO stages stamped
+# with its SHA-256: file (unchanged on disk), git (that version among the committed ones) or record
+# (found in neither). The ECO stage is held to a margin of 2 ps and none of the other ECO settings,
+# and the tree stage to a buffer below each bank gate, where other names none. source is the build
+# folder, a snapshot of stages kept outside build/, or the make log of a build that a later build
+# overwrote. A snapshot's build is the folder that its sign-off run read, which now holds a later
+# layout. buffers are the tree stage's buffers of all five clocks and core_buffers those of
+# core_clk. levels counts the buffers, inverters and clock gates between the core clock mux and each
+# core_clk register: fewest to most, and the share of registers at the most. synthesis, tree_def and
+# final_def are the first 12 digits of the SHA-256 of synth/frp.v, cts/frp_cts.def and
 # final/frp.def."""
 
 TABLE_2 = """\

@@ -1046,8 +1046,11 @@ insertion-table:
 # run whose record holds another hash of its DEF, and from the 1.25 GHz
 # grade's build, whose netlist differs from D0's kept rows. The grade's is
 # read from a stand-in whose ECO stage had no hold round at FF, and
-# against a sign-off run that does not exist. The stand-ins link the
-# release builds' netlists and copy their stamps and records.
+# against a sign-off run that does not exist. The 1.4 GHz grade's is read
+# from a stand-in whose tree stage hung the bank gates one level up, not
+# two, and its build is measured as a kept row whose record gives gates
+# hung on the upper net. The stand-ins link the release builds' netlists
+# and copy their stamps and records.
 insertion_case = $(call insertion_table,$(INSERTION_COPY),$(2),$(3)) > $(INSERTION_COPY)/$(1).log 2>&1 \
                      && { echo "insertion-table-selftest: $(1) was tabled"; exit 1; }; \
                  grep -qF $(4) $(INSERTION_COPY)/$(1).log \
@@ -1061,7 +1064,8 @@ insertion_stamp = mkdir -p $(INSERTION_COPY)/$(1)/$(2); \
                   sha256sum $(abspath $(INSERTION_COPY))/$(1)/$(2)/settings.mk > $(INSERTION_COPY)/$(1)/$(2)/inputs.sha256
 
 insertion-table-selftest:
-	@rm -rf $(INSERTION_COPY) && mkdir -p $(INSERTION_COPY)/bound $(INSERTION_COPY)/rounds/cts $(INSERTION_COPY)/run
+	@rm -rf $(INSERTION_COPY) && mkdir -p $(INSERTION_COPY)/bound $(INSERTION_COPY)/rounds/cts $(INSERTION_COPY)/run \
+	    $(INSERTION_COPY)/early
 	@grep -v '^#' $(INSERTION_KEPT) | cut -f 1-25,27 > $(INSERTION_COPY)/column.tsv
 	@sed '0,/^d0g-start\t/{/^d0g-start\t/s/^\(.*\t\)290\.8\t/\1290.8ps\t/}' $(INSERTION_KEPT) > $(INSERTION_COPY)/figure.tsv
 	@sed '0,/^d0-1\t/{/^d0-1\t/s/\t[^\t]*$$//}' $(INSERTION_KEPT) > $(INSERTION_COPY)/short.tsv
@@ -1072,6 +1076,8 @@ insertion-table-selftest:
 	@ln -s $(abspath $(D0G_BUILD))/synth $(INSERTION_COPY)/rounds/synth
 	@cp $(D0G_BUILD)/cts/inputs.sha256 $(INSERTION_COPY)/rounds/cts/
 	@$(call insertion_stamp,rounds,eco,flow/frp_d0_1g25.mk,'/^FRP_ECO_HOLD_CORNERS/d')
+	@ln -s $(abspath $(D0H_BUILD))/synth $(INSERTION_COPY)/early/synth
+	@$(call insertion_stamp,early,cts,flow/frp_d0_1g4.mk,'s/^FRP_MACRO_CLOCK_EARLY .*/FRP_MACRO_CLOCK_EARLY := BUFx16f_ASAP7_75t_L 1/')
 	@sha=$$(sha256sum $(D0_BUILD)/final/frp.def | cut -c 1-64); \
 	sed "s/$$sha/$$(echo $$sha | tr 0-9a-f 1-9a-f0)/" $(SIGNOFF_OUT)/$(D0_NAME)/report.json > $(INSERTION_COPY)/run/report.json; \
 	! cmp -s $(SIGNOFF_OUT)/$(D0_NAME)/report.json $(INSERTION_COPY)/run/report.json \
@@ -1085,6 +1091,9 @@ insertion-table-selftest:
 	@$(call insertion_case,netlist,$(INSERTION_KEPT),--source release-1.7/final=$(D0G_BUILD),"layouts of netlist D0 were synthesized from")
 	@$(call insertion_case,rounds,$(INSERTION_KEPT),--source release-1.8/final=$(INSERTION_COPY)/rounds,"read hold rounds None")
 	@$(call insertion_case,no-run,$(INSERTION_KEPT),--signoff release-1.8/final=$(D0G_NAME).none,"no sign-off run")
+	@$(call insertion_case,early,$(INSERTION_KEPT),--source release-1.9/final=$(INSERTION_COPY)/early,"read macro clock macro_early_1")
+	@printf 'd0h-x\tfinal\t$(notdir $(D0H_BUILD))\t-\tbuild\tD0H\t714\t40\t80\tgate_up\t-\ttree\t-\n' > $(INSERTION_COPY)/measure.tsv
+	@$(call insertion_case,measure,$(INSERTION_KEPT),--measure $(INSERTION_COPY)/measure.tsv,"read macro clock macro_early_2")
 
 # ------------------------------------------------------------------------------
 # Peak memory of a run
