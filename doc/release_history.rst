@@ -14,13 +14,14 @@
 The frp block is one debug slice of a server processor's coherent mesh, a
 flat ASAP7 block with a column of eight register-file macros and four
 source-synchronous lane receivers on its west edge. It has been released
-in nine builds. Releases 1.0 to 1.5 share the slice's outline of 108.486 x
-160.380 um and its pins, and releases 1.6 to 1.8 share C0's smaller
+in ten builds. Releases 1.0 to 1.5 share the slice's outline of 108.486 x
+160.380 um and its pins, and releases 1.6 to 1.9 share C0's smaller
 outline of 99.090 x 153.360 um with pins of their own. Every release stays
 buildable from the committed files with the final DEF and GDS that its
-record gives, and the release rebuild of run release-1.8 reproduced all
-nine. Release 1.8, the 1.25 GHz grade of D0, is described in the README
-and its run records, and its figures stand there beside D0's.
+record gives, and the release rebuild of run release-1.9 reproduced all
+ten. Releases 1.8 and 1.9, the 1.25 GHz and 1.4 GHz grades of D0, are
+described in the README and their run records, and their figures stand
+there beside D0's.
 
 ===========================================================================
 Releases
@@ -42,6 +43,7 @@ Release Build          Configuration Commit  core_clk  IDENT    Make target
 1.6     C0             frp-c0        322f534 0.8889 ns 16'h1600 make c0-gds
 1.7     D0             frp-d0        7871269 0.8889 ns 16'h1700 make d0-gds
 1.8     D0 at 1.25 GHz frp-d0-1g25   4b4d09f 0.8 ns    16'h1800 make d0-1g25-gds
+1.9     D0 at 1.4 GHz  frp-d0-1g4    2525b6f 0.714 ns  16'h1900 make d0-1g4-gds
 ======= ============== ============= ======= ========= ======== ==============
 
 Release 1.7's layout was built by commit 2eb1616, and commit 7871269
@@ -829,6 +831,8 @@ Release       Picture                          Shows
 1.6           ``runs/frp_c0_routed.png``       the routed layout with its spares and tie pairs
 1.7           ``runs/frp_d0_routed.png``       the routed layout with its spares, tie pairs and
                                                clock gates
+1.8           ``runs/frp_d0_1g25_routed.png``  the same for the 1.25 GHz grade of D0
+1.9           ``runs/frp_d0_1g4_routed.png``   the same for the 1.4 GHz grade of D0
 ============= ================================ ====================================================
 
 ===========================================================================
@@ -904,4 +908,6 @@ Release   Runs
 1.5       b1-1, release-1.5
 1.6       c0-1, c0-trial, release-1.6
 1.7       d0-a7, d0-1, release-1.7
+1.8       d0g-start, d0g-1 to d0g-3, release-1.8
+1.9       d0h-start, d0h-1 to d0h-7, release-1.9
 ========= ===============================================================
