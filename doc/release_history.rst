@@ -43,11 +43,12 @@ Release Build          Configuration Commit  core_clk  IDENT    Make target
 1.6     C0             frp-c0        322f534 0.8889 ns 16'h1600 make c0-gds
 1.7     D0             frp-d0        7871269 0.8889 ns 16'h1700 make d0-gds
 1.8     D0 at 1.25 GHz frp-d0-1g25   4b4d09f 0.8 ns    16'h1800 make d0-1g25-gds
-1.9     D0 at 1.4 GHz  frp-d0-1g4    2525b6f 0.714 ns  16'h1900 make d0-1g4-gds
+1.9     D0 at 1.4 GHz  frp-d0-1g4    9bea447 0.714 ns  16'h1900 make d0-1g4-gds
 ======= ============== ============= ======= ========= ======== ==============
 
 Release 1.7's layout was built by commit 2eb1616, and commit 7871269
-records its figures.
+records its figures. Release 1.9's layout is that of run d0h-7, whose
+settings commit 8b05421 holds, and commit b0262d4 records its figures.
 
 ===========================================================================
 Release 1.0

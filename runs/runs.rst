@@ -79,6 +79,7 @@ d0h-4        working tree  clock tree          not recorded      not recorded   
 d0h-5        7bcbdd7       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
 d0h-6        7bcbdd7       GDS, flow only      -29.1             173.7            -841.4               --       0               0        not recorded
 d0h-7        7bcbdd7       full sign-off       18.8              not recorded     0                    10.3     0               0        10,844 (77%)
+release-1.9  9bea447       release bars        18.8              173.4            0                    10.3     0               0        10,844 (77%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
