@@ -8,21 +8,44 @@ programmable filters, and sends 160-bit trace records and eight trigger lines
 to the debug system. It is one flat block in ASAP7 with about 51,000 placed
 cells and a column of eight register-file macros, and its lane receivers sit
 on the west edge. Three builds are current. D0 (release 1.7) is the compact
-low-power slice, and its 1.25 GHz grade, which becomes release 1.8, takes
-D0's place at a faster core clock. Release 1.1 is the 1.125 GHz slice in the
-original outline, from which the power goals of both are counted. The
-earlier releases and their figures are given in the frp Release History.
+low-power slice, and its 1.25 GHz and 1.4 GHz grades (releases 1.8 and 1.9)
+take D0's place at faster core clocks. Their power limit of 51.2 mW is what
+release 1.1, the 1.125 GHz slice in the original outline, draws on the
+workload. The earlier releases and their figures, release 1.1's among them,
+are given in the frp Release History.
 
-<img src="runs/frp_d0_1g25_routed.png" alt="Routed layout of the 1.25 GHz grade of D0, release 1.8, with its macros, spare islands, identification cells and clock gates marked" width="280">
+<img src="runs/frp_d0_1g4_routed.png" alt="Routed layout of the 1.4 GHz grade of D0, release 1.9, with its macros, spare islands, identification cells and clock gates marked" width="280">
 
-The picture shows the routed layout of the 1.25 GHz grade of D0, release
-1.8 (run d0g-3): lanes at the west pins, the column of eight macros, the
+The picture shows the routed layout of the 1.4 GHz grade of D0, release
+1.9 (run d0h-7): lanes at the west pins, the column of eight macros, the
 filters east of it, with the 52 spare islands in green, IDENT's 16 tie
 pairs in yellow, the 408 clock gates that synthesis inferred in pale cyan
-and the RTL's 164 gates in pink (`make d0-1g25-picture`). `make
-d0-picture` draws D0's layout (`runs/frp_d0_routed.png`) in the same way.
+and the RTL's 164 gates in pink (`make d0-1g4-picture`). `make
+d0-1g25-picture` and `make d0-picture` draw the other two in the same way.
 
 ## Current builds
+
+The 1.4 GHz grade of D0 (release 1.9) is D0's function, outline, pins and
+spare islands, laid out anew for a core_clk period of 0.714 ns with the
+lane clocks at 1.0 GHz as before. It drops into the place of D0, C0 or the
+1.25 GHz grade, and the integrator changes the clock alone (frp Integration
+Notes, section "1.4 GHz Grade of D0"). Its sign-off configuration freezes
+D0's pins, pin order and outline against D0's final DEF and holds the grade
+to D0's targets at 0.714 ns with at most 51.2 mW on the workload. IDENT
+reads 64'h4652_5000_0006_1900 (base 8'h19, metal 8'h00). The grade is built
+in `build/frp_d0_1g4` (`make d0-1g4-gds`, every stage also as `make
+d0-1g4-STAGE`) from D0's patched sources with `eco/d0h_rtl.patch` and
+`eco/d0h_tb.patch`. Every path class met 0.714 ns at the tree stage with
+the 1.25 GHz grade's settings (run d0h-start), so the RTL is D0's. Its
+settings in `flow/frp_d0_1g4.mk` differ from the 1.25 GHz grade's in four
+places, each with the run that measured it. The bank clock gates hang on a
+buffer of their own two tree levels up, so that the macros are clocked
+ahead of the registers that drive them, which took the hold buffers from
+664 to 436 (runs d0h-2 to d0h-5). Every ECO round reads the constraints on
+the extracted wires, and trace_ready's fanout is kept out of the shift
+round's hold repair, whose padding had made the first layout miss setup at
+SS by 23.9 ps (runs d0h-1, d0h-6 and d0h-7). The grade draws 47.48 mW and
+meets setup at SS by 18.8 ps, on trace_ready's port budget.
 
 The 1.25 GHz grade of D0 (release 1.8) is D0's function, outline, pins and
 spare islands, laid out anew for a core_clk period of 0.8 ns with the lane
@@ -56,113 +79,110 @@ clock gate of its own. D0 is built in `build/frp_d0` (`make d0-gds`, every
 stage also as `make d0-STAGE`) from C0's patched sources and
 `eco/d0_rtl.patch`, with its settings in `flow/frp_d0.mk`.
 
-Release 1.1 is release 1.0, the slice at a core_clk period of 0.8889 ns in
-an outline of 108.486 x 160.380 um, with ECO 1, which holds each trigger
-pulse for at least two core cycles. It draws 51.21 mW on the workload,
-20.07 mW of it outside the macros, and D0's goal and the grade's limit are
-set from these figures. It is built by `make gds` and `make eco1-gds` into
-`build/frp` and `build/frp_eco1`. Every release from 1.0 to 1.7 stays
-buildable with its recorded final DEF and GDS.
+Every release from 1.0 to 1.8 stays buildable with its recorded final DEF
+and GDS, and `make signoff` rebuilds and signs off all ten builds.
 
 ## Targets and results
 
-The following table holds the specification's targets against the grade
-(configuration frp-d0-1g25, run d0g-3, whose layout and figures release
-1.8 takes), D0 (release 1.7,
-configuration frp-d0, run d0-1 and run release-1.7, layout of commit
-2eb1616, figures 7871269) and release 1.1 (configuration frp-eco1, run
-release-1.1, commit c50e08f). Every figure comes from the sign-off command's
-report, or from the project's own checks where the row says so. The clock
-rows are taken on the sign-off command's extraction of each build (run
-d0g-3's for the grade, run d0-1's for D0, and release 1.4's run for release 1.1,
-`runs/clock-extraction.txt`). Where a limit follows the period, the grade's
-comes second.
+The following table holds the specification's targets against the 1.4 GHz
+grade (configuration frp-d0-1g4, run d0h-7, whose layout release 1.9 takes,
+figures of the record run at commit 8b05421 and of run release-1.9), the
+1.25 GHz grade (configuration frp-d0-1g25, run d0g-3, release 1.8) and D0
+(release 1.7, configuration frp-d0, run d0-1 and run release-1.7, layout of
+commit 2eb1616, figures 7871269). Every figure comes from the sign-off
+command's report, or from the project's own checks where the row says so.
+The clock rows are taken on the sign-off command's extraction of each
+build. Where a limit follows the period, the grades' come in brackets.
 
-| Target | Limit | 1.25 GHz grade of D0 (release 1.8) | D0 (release 1.7) | Release 1.1 |
+| Target | Limit | 1.4 GHz grade of D0 (release 1.9) | 1.25 GHz grade of D0 (release 1.8) | D0 (release 1.7) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26; run release-1.8) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) | SIGNOFF PASS under the release bars |
-| core_clk period | 0.8889 ns (0.8 ns) | 0.8 ns | 0.8889 ns | 0.8889 ns |
-| Pins, pin order, outline | D0 C0's; the grade D0's | D0's: 0, 0, 0 changes against D0's final DEF (frozen check); LEF equal to D0's byte for byte; pins equal to `flow/c0_pins.txt` | C0's: 0, 0, 0 changes against C0's final DEF (frozen check); LEF equal to C0's byte for byte; pins equal to `flow/c0_pins.txt` | -- |
-| Power on the workload | 46.2 mW (D0), 51.2 mW (the grade) | 46.68 mW (macros 31.18 mW, estimate); spare cells 0.000 mW; limit 51.2 mW | 45.50 mW (macros 31.14 mW, estimate); spare cells 0.000 mW; goal 46.2 mW | 51.21 mW |
-| Power outside the macros | D0 25% below release 1.1's; reported | 15.51 mW, 22.7% below 20.07 mW | 14.36 mW, 28.5% below 20.07 mW | 20.07 mW |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26; run release-1.9) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26; run release-1.8) | SIGNOFF PASS under the release bars (30 checks, frozen 3 of 3, goals 6 of 6, record 26 of 26) |
+| core_clk period | 0.8889 ns (0.8 ns, 0.714 ns) | 0.714 ns | 0.8 ns | 0.8889 ns |
+| Pins, pin order, outline | D0 C0's; the grades D0's | D0's: 0, 0, 0 changes against D0's final DEF (frozen check); LEF equal to D0's byte for byte; pins equal to `flow/c0_pins.txt` | D0's: 0, 0, 0 changes against D0's final DEF (frozen check); LEF equal to D0's byte for byte; pins equal to `flow/c0_pins.txt` | C0's: 0, 0, 0 changes against C0's final DEF (frozen check); LEF equal to C0's byte for byte; pins equal to `flow/c0_pins.txt` |
+| Power on the workload | 46.2 mW (D0), 51.2 mW (the grades) | 47.48 mW (macros 31.22 mW, estimate); spare cells 0.000 mW; limit 51.2 mW | 46.68 mW (macros 31.18 mW, estimate); spare cells 0.000 mW; limit 51.2 mW | 45.50 mW (macros 31.14 mW, estimate); spare cells 0.000 mW; goal 46.2 mW |
+| Power outside the macros | D0 25% below release 1.1's; reported | 16.26 mW, 19.0% below 20.07 mW | 15.51 mW, 22.7% below 20.07 mW | 14.36 mW, 28.5% below 20.07 mW |
 | Throughput, lanes at the core period | 1000 flits per 1000 core cycles | 1000 | 1000 | 1000 |
 | No loss at the full link rate | 1000 flits per 1000 link cycles | 1000 | 1000 | 1000 |
-| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 14; 103.22 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog | 13.99; 103.21 |
-| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,600 ps) | 2 (1,777.8 ps) | 2 (1,777.8 ps) |
-| Die area | 17,400 um2; D0 and the grade 15,200 um2 | 15,196 um2, D0's outline | 15,196 um2, C0's outline | 17,399 um2 |
-| Setup slack, func, SS / TT / FF | 0 ps | +41.2 / +143.4 / +198.0 ps, TNS 0 | +91.0 / +195.6 / +202.5 ps, TNS 0 | +101.3 / +196.9 / +203.4 ps |
-| Hold slack, func, SS / TT / FF | 0 ps | +29.2 / +17.9 / +10.1 ps | +18.7 / +16.6 / +8.5 ps | +22.1 / +14.9 / +9.7 ps |
-| Setup and hold slack, shift | 0 ps | setup +5631 ps at SS, hold +10.1 ps at FF | setup +5619 ps at SS, hold +5.1 ps at SS | +5599 ps, +9.7 ps |
-| core_clk skew and insertion at SS, on the sign-off extraction | 80 ps, 350 ps | 51.8 ps, 295.2 ps (FF 34.0, 176.6); own clock report | 40.5 ps, 325.3 ps (FF 26.2, 193.6); own clock report | 28.8 ps, 308.0 ps (FF 20.7, 177.9) |
-| rx clock insertion, spread at one lane, SS, on the sign-off extraction | 120 ps, 25 ps | 106.6 ps, 3.7 ps at most; own clock report | 105.4 ps, 3.9 ps at most; own clock report | 107.5 ps, 4.0 ps |
-| Lane data-to-clock offset at SS and FF | ±60 ps | SS -25.2 to +28.2 ps, FF -16.7 to +5.8 ps; own lane offset | SS -23.4 to +27.9 ps, FF -16.1 to +6.9 ps; own lane offset | SS -25.3 to +26.1, FF -16.0 to +6.1 ps |
-| Port registers from the mean arrival, core_clk / rx / scan_clk | 44.4 (40), 50, 500 ps | 15.3 / 1.7 / 41.1 ps at SS | 16.6 / 1.3 / 26.1 ps at SS | 6.4 / 1.5 / 24.3 ps |
-| SLVT share of cells | 28% | 2.15% (1,120 of 52,039 cells); own cell report | 1.85% (943 of 50,876 cells); own cell report | 1.73% |
-| Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core; D0 and the grade about 64.5% | 64.24% of D0's core with the spares (63.26% netlist and macros, 0.98% spares); 77.6% after routing | 64.24% of C0's core with the spares (63.26% netlist and macros, 0.98% spares; own window 63% to 66%); 77.2% after routing | 56.04%; 67.3% |
-| Static IR drop per rail | 2% | 1.57% (11.0 mV) | 1.56% (10.93 mV) | 1.75% (12.22 mV) |
-| Registers, and behind clock gates | 15,016 as release 1.1 | 15,017 as D0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-1g25-register-groups.txt`) | 15,017 as C0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-register-groups.txt`) | 15,016; 7,524 behind the RTL's 140 gates |
-| Hold buffers | reported | 1,187, 93 on shift paths only (run d0g-1 gives the causes) | 659, 30 on shift paths only | 739, 220 on shift paths only |
-| Clock tree buffers in the final layout, core_clk's in brackets | reported | 1,034 (991) | 843 (800) | 924 (866) |
+| Trigger after the last flit leaves the lane FIFOs | 16 core cycles | 13.93; 103.24 behind a full reader backlog | 14; 103.22 behind a full reader backlog | 13.99; 103.21 behind a full reader backlog |
+| Shortest trigger pulse at the pins | 2 core cycles | 2 (1,428 ps) | 2 (1,600 ps) | 2 (1,777.8 ps) |
+| Die area | 17,400 um2; D0 and the grades 15,200 um2 | 15,196 um2, D0's outline | 15,196 um2, D0's outline | 15,196 um2, C0's outline |
+| Setup slack, func, SS / TT / FF | 0 ps | +18.8 / +96.2 / +135.7 ps, TNS 0 | +41.2 / +143.4 / +198.0 ps, TNS 0 | +91.0 / +195.6 / +202.5 ps, TNS 0 |
+| Hold slack, func, SS / TT / FF | 0 ps | +29.7 / +17.0 / +10.3 ps | +29.2 / +17.9 / +10.1 ps | +18.7 / +16.6 / +8.5 ps |
+| Setup and hold slack, shift | 0 ps | setup +5648 ps at SS, hold +10.3 ps at FF | setup +5631 ps at SS, hold +10.1 ps at FF | setup +5619 ps at SS, hold +5.1 ps at SS |
+| core_clk skew and insertion at SS, on the sign-off extraction | 80 ps, 350 ps | 46.7 ps, 312.9 ps (FF 28.5, 186.8); own clock report | 51.8 ps, 295.2 ps (FF 34.0, 176.6); own clock report | 40.5 ps, 325.3 ps (FF 26.2, 193.6); own clock report |
+| rx clock insertion, spread at one lane, SS, on the sign-off extraction | 120 ps, 25 ps | 107.2 ps, 4.0 ps at most; own clock report | 106.6 ps, 3.7 ps at most; own clock report | 105.4 ps, 3.9 ps at most; own clock report |
+| Lane data-to-clock offset at SS and FF | ±60 ps | SS -23.6 to +30.0 ps, FF -16.9 to +8.8 ps; own lane offset | SS -25.2 to +28.2 ps, FF -16.7 to +5.8 ps; own lane offset | SS -23.4 to +27.9 ps, FF -16.1 to +6.9 ps; own lane offset |
+| Port registers from the mean arrival, core_clk / rx / scan_clk | 44.4 (40, 35.7), 50, 500 ps | 15.0 / 1.0 / 30.2 ps at SS | 15.3 / 1.7 / 41.1 ps at SS | 16.6 / 1.3 / 26.1 ps at SS |
+| SLVT share of cells | 28% | 2.50% (1,280 of 51,287 cells; 2.70% of the power outside the macros); own cell report | 2.15% (1,120 of 52,039 cells); own cell report | 1.85% (943 of 50,876 cells); own cell report |
+| Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core; D0 and the grades about 64.5% | 64.30% of D0's core with the spares (63.32% netlist and macros, 0.98% spares); 77.3% after routing | 64.24% of D0's core with the spares (63.26% netlist and macros, 0.98% spares); 77.6% after routing | 64.24% of C0's core with the spares (63.26% netlist and macros, 0.98% spares; own window 63% to 66%); 77.2% after routing |
+| Static IR drop per rail | 2% | 1.57% (11.0 mV) | 1.57% (11.0 mV) | 1.56% (10.93 mV) |
+| Registers, and behind clock gates | 15,016 as release 1.1 | 15,017 as D0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-1g4-register-groups.txt`) | 15,017 as D0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-1g25-register-groups.txt`) | 15,017 as C0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-register-groups.txt`) |
+| Hold buffers | reported | 436, 71 on shift paths only, 23 at the macro pins (runs d0h-2 and d0h-6) | 1,187, 93 on shift paths only (run d0g-1 gives the causes) | 659, 30 on shift paths only |
+| Clock tree buffers in the final layout, core_clk's in brackets | reported | 1,038 (988) | 1,034 (991) | 843 (800) |
 | Signal layers | M1 to M7 | none above M7 | none above M7 | none above M7 |
-| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 142 of 160 windows over 29 draws, every window less than half over the macros among them (`runs/d0g-drc-windows.txt`); pass | 0; 0 judged markers in 143 of 160 windows over 15 draws, every window less than half over the macros among them; pass | 0; 103 of 187 windows over 4 draws; pass |
+| Router violations, DRC, LVS | 0 | 0; 0 judged markers in 139 of 160 windows over 23 draws, every window less than half over the macros among them (`runs/d0h-drc-windows.txt`); pass | 0; 0 judged markers in 142 of 160 windows over 29 draws, every window less than half over the macros among them (`runs/d0g-drc-windows.txt`); pass | 0; 0 judged markers in 143 of 160 windows over 15 draws, every window less than half over the macros among them; pass |
 | Coverage of lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | 85%, 70% | 96.7%, 100% | 96.7%, 100% | 96.7%, 100% |
-| Placed netlist equal to the RTL | proved | proved (make d0-1g25-equivalence, CI), and the grade's netlist to D0's RTL (make d0-1g25-rtl-equivalence, CI) | proved (make d0-equivalence, CI), and D0's netlist to C0's RTL (make d0-rtl-equivalence, CI) | ECO netlist proved |
-| Scan shift and capture, four-state reset | pass | pass through all 20 chains; own checks | pass through all 20 chains, gated queue entries among them; own checks | pass |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_d0_1g25/views with the spare island table; every arc of the six Liberty views within 0.72 ps of flat timing; LEF equal to D0's | build/frp_d0/views with the spare island table; every arc of the six Liberty views within 0.74 ps of flat timing; LEF equal to C0's | build/frp_eco1/views |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 100% (D0's RTL and bench, run on D0) | 96.7%, 100% | 96.7%, 100% |
+| Placed netlist equal to the RTL | proved | proved (make d0-1g4-equivalence, CI), and the grade's netlist to D0's RTL (make d0-1g4-rtl-equivalence, CI) | proved (make d0-1g25-equivalence, CI), and the grade's netlist to D0's RTL (make d0-1g25-rtl-equivalence, CI) | proved (make d0-equivalence, CI), and D0's netlist to C0's RTL (make d0-rtl-equivalence, CI) |
+| Scan shift and capture, four-state reset | pass | pass through all 20 chains; own checks | pass through all 20 chains; own checks | pass through all 20 chains, gated queue entries among them; own checks |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, offset report | build/frp_d0_1g4/views with the spare island table; every arc of the six Liberty views within 0.77 ps of flat timing; LEF equal to D0's | build/frp_d0_1g25/views with the spare island table; every arc of the six Liberty views within 0.72 ps of flat timing; LEF equal to D0's | build/frp_d0/views with the spare island table; every arc of the six Liberty views within 0.74 ps of flat timing; LEF equal to C0's |
 
 The tree buffers are those of the five clock trees in the final layout,
-counted by `make leaf-histogram STAGE=final` (release 1.1's on the layout of
-run release-1.7's rebuild, whose final DEF equals release 1.1's). The tree
-builder's own report at the tree stage gives the same 843 for D0. For
-release 1.1 it gives 936, and the tree stage then removes 12 idle leaf
-buffers at the macros. Routing and its repair add or remove no tree buffer.
+counted by `make leaf-histogram STAGE=final`. The 1.4 GHz grade's count
+holds the bank gates' own buffer. Routing and its repair add or remove no
+tree buffer.
 
 ## Power
 
 The power outside the macros is given by unit in the following table, in
 mW, split by `scripts/power_breakdown.py` from the sign-off command's
-instance table: the grade from run d0g-3 (`runs/d0g-power.txt`), D0 from run d0-1
-(`runs/d0-power.txt`) and release 1.1 from run lp-start
-(`runs/lp-start-power.txt`). Each table holds the Liberty power of the
-cells, and the sign-off figure adds 2.5 mW for each macro.
+instance table: the 1.4 GHz grade from its record run of run d0h-7's layout
+(`runs/d0h-power.txt`), the 1.25 GHz grade from run d0g-3
+(`runs/d0g-power.txt`) and D0 from run d0-1 (`runs/d0-power.txt`). Each
+table holds the Liberty power of the cells, and the sign-off figure adds
+2.5 mW for each macro. Release 1.1 draws 20.07 mW here (frp Release
+History).
 
-| Unit | Grade | D0 (release 1.7) | Release 1.1 |
+| Unit | 1.4 GHz grade | 1.25 GHz grade | D0 (release 1.7) |
 |---|---|---|---|
-| Lane receivers | 2.330 | 2.299 | 2.296 |
-| Align | 1.245 | 1.160 | 1.939 |
-| VC tracker | 1.115 | 1.000 | 2.485 |
-| Reader | 1.089 | 1.128 | 1.659 |
-| Decoder | 0.201 | 0.183 | 0.191 |
-| Filters | 1.435 | 1.391 | 1.320 |
-| Trace packer | 1.207 | 1.109 | 1.781 |
-| Completion queue | 0.797 | 0.723 | 2.262 |
-| Buffer banks | 0.632 | 0.731 | 0.648 |
-| Configuration and other logic | 0.623 | 0.566 | 0.560 |
-| Clock network, gates included | 4.333 | 3.806 | 4.681 |
-| Hold buffers | 0.503 | 0.264 | 0.249 |
-| Spare cells | 0.000 | 0.000 | -- |
-| Total outside the macros | 15.510 | 14.360 | 20.072 |
+| Lane receivers | 2.343 | 2.330 | 2.299 |
+| Align | 1.254 | 1.245 | 1.160 |
+| VC tracker | 1.263 | 1.115 | 1.000 |
+| Reader | 1.121 | 1.089 | 1.128 |
+| Decoder | 0.216 | 0.201 | 0.183 |
+| Filters | 1.457 | 1.435 | 1.391 |
+| Trace packer | 1.352 | 1.207 | 1.109 |
+| Completion queue | 0.890 | 0.797 | 0.723 |
+| Buffer banks | 0.887 | 0.632 | 0.731 |
+| Configuration and other logic | 0.673 | 0.623 | 0.566 |
+| Clock network, gates included | 4.752 | 4.333 | 3.806 |
+| Hold buffers | 0.052 | 0.503 | 0.264 |
+| Spare cells | 0.000 | 0.000 | 0.000 |
+| Total outside the macros | 16.260 | 15.510 | 14.360 |
 
 The following table gives the same power by kind of cell, in mW, from the
-same runs. Release 1.1 has no inferred gates, so its enable registers are
-counted apart.
+same runs.
 
-| Kind | Grade | D0 (release 1.7) | Release 1.1 |
+| Kind | 1.4 GHz grade | 1.25 GHz grade | D0 (release 1.7) |
 |---|---|---|---|
-| Clock tree buffers, final layout | 3.889 (1,034 cells) | 3.359 (843 cells) | 4.590 (924 cells) |
-| Clock muxes and buffers ahead of them | 0.022 | 0.018 | 0.018 |
-| Clock gates, RTL | 0.106 (164) | 0.103 (164) | 0.073 (140) |
-| Clock gates, inferred | 0.315 (408) | 0.325 (408) | -- |
-| Free-running registers, core_clk | 3.095 (1,658) | 2.857 (1,658) | 4.939 (3,097) |
-| Enable registers without a gate | -- | -- | 4.460 (3,167) |
-| Free-running registers, lane clocks | 1.756 (1,228) | 1.751 (1,228) | 1.752 (1,228) |
-| Registers behind RTL gates | 1.185 (8,316) | 1.174 (8,316) | 0.747 (7,524) |
-| Registers behind inferred gates | 1.363 (3,815) | 1.319 (3,815) | -- |
-| Combinational logic and data buffers | 3.274 | 3.188 | 3.243 |
-| Hold buffers | 0.503 (1,187) | 0.264 (659) | 0.249 (739) |
-| Spare cells | 0.000 | 0.000 | -- |
-| Total | 15.508 | 14.358 | 20.071 |
+| Clock tree buffers, final layout | 4.272 (1,038 cells) | 3.889 (1,034 cells) | 3.359 (843 cells) |
+| Clock muxes and buffers ahead of them | 0.019 | 0.022 | 0.018 |
+| Clock gates, RTL | 0.121 (164) | 0.106 (164) | 0.103 (164) |
+| Clock gates, inferred | 0.339 (408) | 0.315 (408) | 0.325 (408) |
+| Free-running registers, core_clk | 3.418 (1,658) | 3.095 (1,658) | 2.857 (1,658) |
+| Free-running registers, lane clocks | 1.758 (1,228) | 1.756 (1,228) | 1.751 (1,228) |
+| Registers behind RTL gates | 1.193 (8,316) | 1.185 (8,316) | 1.174 (8,316) |
+| Registers behind inferred gates | 1.442 (3,815) | 1.363 (3,815) | 1.319 (3,815) |
+| Combinational logic and data buffers | 3.644 | 3.274 | 3.188 |
+| Hold buffers | 0.052 (436) | 0.503 (1,187) | 0.264 (659) |
+| Spare cells | 0.000 | 0.000 | 0.000 |
+| Total | 16.258 | 15.508 | 14.358 |
+
+SLVT cells are 2.50% of the 1.4 GHz grade's cells and draw 2.70% of its
+power outside the macros, against 2.15% and 2.40% in the 1.25 GHz grade and
+1.85% and 0.95% in D0. The buffer banks rise from 0.632 to 0.887 mW against
+the 1.25 GHz grade, all of it in switching (0.596 to 0.849 mW), which was
+not traced further.
 
 ## Status
 
@@ -170,23 +190,26 @@ Closed: the specification, the protocol models, the RTL at full size, the
 testbench with its twelve runs, the constraints of both modes, synthesis,
 floorplan on the frozen outline, power grid, scan insertion and placement,
 clock trees with the scan chains reordered by clock leaf, routing, the ECO
-rounds in both modes, the GDS, the hand-off views, and releases 1.0 to 1.7
-with the trial metal-only changes on base B0 and on C0. The grade of D0 is
-signed off as release 1.8: SIGNOFF PASS under the release bars, with every
-other configuration passing and its own checks passing (run release-1.8).
+rounds in both modes, the GDS, the hand-off views, and releases 1.0 to 1.8
+with the trial metal-only changes on base B0 and on C0. The 1.4 GHz grade
+of D0 is signed off as release 1.9: SIGNOFF PASS under the release bars in
+the `make signoff` run that rebuilt all ten builds, with every other
+configuration passing and every own check passing in the same run
+(run release-1.9).
 
 The project's own checks (lane offset, skew and insertion delay on each
 build's sign-off extraction, SLVT share and utilization, hold buffers by
 class, floorplan and scan structure on the final layout, scan shift, scan
 capture, the four-state reset check and the check of the views) run on all
-nine released layouts, and each check was seen to fail on a bad input. The
+ten released layouts, and each check was seen to fail on a bad input. The
 revision's, the base's and B1's LEFs are compared with release 1.1's, D0's
-with C0's and the grade's with D0's, the pins of C0, D0 and the grade with
-C0's pin table, the spare reports of B0, C0, D0 and the grade check their
-ties and IDENT pairs, and B1's its spares used and left against the base's
-cells. `make path-classes` gives each path class's worst setup path with
-its logic depth, wire share and clock arrivals, and `make insertion-table`
-the core_clk insertion of every D0 layout and the grade's by stage.
+with C0's and both grades' with D0's, the pins of C0, D0 and the grades
+with C0's pin table, the spare reports of B0, C0, D0 and the grades check
+their ties and IDENT pairs, and B1's its spares used and left against the
+base's cells. `make path-classes` gives each path class's worst setup path
+with its logic depth, wire share and clock arrivals, and `make
+insertion-table` the core_clk insertion of every D0 layout and the grades'
+by stage.
 
 CI runs the sign-off command's lock, design, bench, coverage and mutants
 checks for release 1.0, its lock, design, bench and mutants checks on the
@@ -195,30 +218,31 @@ the revision, the base, B1, C0 and D0, the flow to placement of release 1.0,
 release 1.2's grade, the revision, the base, C0 and D0 with their checks,
 early sign-off on the six placed layouts, the equivalence proofs of the six
 placed netlists, of the ECO netlist and of D0's netlist against C0's RTL,
-the error counter bench with its selftest, B1's bench on B0's RTL (which
-must fail), the check of B1's change list against its generator on B0's
-layout, the metal-only stage's selftest and the GDS layer comparison's
-selftest, and D0's grade adds an eighth group of eight steps: its lock,
-design and bench checks, its flow to placement with its checks, early
-sign-off, and the proofs of its placed netlist and of its netlist against
-D0's RTL. For release 1.8 CI ran these 60 steps in eight groups over two
-lanes (`build/ci` keeps each step's log) and passed all 60 in 23 min 10 s
-on a clean clone of commit 2405e26, while the release rebuild's sign-off
-runs and two DRC draws shared the machine (load 30 to 37 on 15 cores).
-For release 1.7 the 52 steps took 32 min 55 s at a load of 20 to 30 and
-17 min 59 s at a load of 5 to 18. No run of the final CI alone on the
-machine was made.
+the error counter bench with its selftest, the peak memory measurement's
+selftest, B1's bench on B0's RTL (which must fail), the check of B1's
+change list against its generator on B0's layout, the metal-only stage's
+selftest and the GDS layer comparison's selftest. Each of D0's two grades
+adds a group of eight steps: its lock, design and bench checks, its flow
+to placement with its checks, early sign-off, and the proofs of its placed
+netlist and of its netlist against D0's RTL. For release 1.9 CI ran
+these 69 steps in nine groups over two lanes (`build/ci` keeps each step's
+log) and passed all 69 in 48 min 14 s on a clean clone of commit 90d7f0f
+(`.ci/run`, exit 0), beside the own checks of the release rebuild, which
+ran one build at a time after its sign-off runs had ended (load 6 to 13 on
+15 cores). For release 1.8 the 60 steps took 23 min 10 s, on the
+machine of that time, at a load of 30 to 37. No run of the final CI alone on the machine
+was made.
 
-`make signoff` on a fresh clone of commit 4b4d09f rebuilt the nine
-released layouts in 13 min, two at a time, with every final DEF and GDS
-equal to those recorded for releases 1.0 to 1.7 and to run d0g-3's. Eight
-of the nine sign-off runs, two at a time, passed in the next 81 min while
-the grade's release run, DRC draws and CI shared the machine, and the
-kernel killed B1's run for memory, so the target ended with exit 2 and
-B1's clock report, which reads that run, failed with it. Every other own
-check passed (2 h 10 min in all). B1's sign-off run and own checks were
-then run again in the clone by their own make targets: SIGNOFF PASS frp-b1 and own-checks 22
-of 22 (run release-1.8). `signoff/pending` holds no row, since nothing fails.
+`make signoff` on a fresh clone of commit 9bea447, alone on the machine,
+rebuilt the ten released layouts in 18 min, two at a time, with every
+final DEF and GDS equal to those recorded for releases 1.0 to 1.8 and to
+run d0h-7's. The ten sign-off runs, two at a time as the measured peaks
+allow, all gave SIGNOFF PASS in the next 2 h 29 min, the 1.4 GHz grade's
+under the release bars, with peaks of 14.40 to 18.24 GB
+(`runs/signoff-memory.txt`). Every own check then passed on the ten layouts, and the insertion table
+was made again from them and the kept rows, so the target ended with exit 0
+after 5 h 14 min (run release-1.9).
+`signoff/pending` holds no row, since nothing fails.
 
 Flat timing across a hierarchy does not apply, because `frp` is one flat
 level.
@@ -235,12 +259,13 @@ Open, and not judged by the sign-off command (the items that concern
 releases 1.2 to 1.6 alone are listed in the frp Release History):
 
 * A held pulse of two core cycles lasts 1,600 ps in both 1.25 GHz grades,
-  release 1.2 and D0's. The cross-trigger matrix must take its half-rate
-  clock from the grade's core_clk, or it misses about one pulse in ten
-  (design review G1). No run models the matrix.
+  release 1.2 and D0's, and 1,428 ps in the 1.4 GHz grade. The
+  cross-trigger matrix must take its half-rate clock from the grade's
+  core_clk, or it misses pulses (design review G1). No run models the
+  matrix.
 * IDENT reads 16'h0100 in releases 1.0 to 1.3, so software cannot tell
   them apart; base B0 reads 16'h1400, B1 16'h1401, C0 16'h1600, D0
-  16'h1700 and D0's grade 16'h1800.
+  16'h1700 and D0's grades 16'h1800 and 16'h1900.
 * Five compare points of the sign-off rtl check (u_vc_tracker.abort_pending)
   rest on random cycles in every build: synthesis and the check build the
   count of open VCs as different adder trees, which its solver cannot
@@ -272,32 +297,52 @@ releases 1.2 to 1.6 alone are listed in the frp Release History):
   registers (`eco/d0_register_names.sed`), which D0 keeps apart from the
   queue's array; without the renaming the search ends without an answer.
   `make d0-package-check` holds the swapped package to IDENT_BASE alone.
-* `make signoff` with nine builds has not yet ended with exit 0 in a
-  single run: in run release-1.8 a third sign-off run, DRC draws and timing
-  sessions beside the rebuild's two sign-off runs took the machine's
-  47 GB, and the kernel killed B1's run, which passed when run again. The
-  rebuild needs the machine to itself, or SIGNOFF_PARALLEL=1.
+* `make signoff` needs the machine to itself and takes most of five hours
+  on it (run release-1.9): SIGNOFF_PARALLEL counts only its own sign-off
+  runs, from the peaks in `runs/signoff-memory.txt`, so other work beside
+  them can take the memory that they need, as it did to B1's run in
+  release 1.8's rebuild. One configuration's peak moved by 1.5 GB from one
+  run to the next (frp-d0-1g25, 15.40 and 16.87 GB), which the 4 GB
+  reserve covers at two runs. The own checks run one build after another
+  and took 2 h 27 min of it, 48 min of them beside CI.
 * D0's shift hold slack is +5.1 ps at SS. The ECOs of every build but the
   grade read the constraints before the extraction, so the shift mode's
   tester budget takes another reference register there than at sign-off,
-  and such thin ends may go unrepaired (design review F3). The grade adds a
-  hold round at FF that reads them after it. The released layouts are
-  left as they are.
-* The grade needs 1,187 hold buffers against D0's 659 on nearly the same
-  netlist, 0.503 mW of its power: its shorter register tree puts the
-  macros' clock 3.6 ps after the registers that drive them (design review
-  F2). An earlier macro clock was not tried.
-* The grade's core_clk insertion is 295.2 ps at SS, 54.8 ps below the
+  and such thin ends may go unrepaired (design review F3). The 1.25 GHz
+  grade adds a hold round at FF that reads them after it, and the 1.4 GHz
+  grade reads them after it in every round. The released layouts are left
+  as they are.
+* In every build the ECO's shift round repairs hold with the functional
+  setup out of view, and the rounds after it time FF alone, so its padding
+  can break functional setup at SS unseen by the flow (design review H1
+  and H3). The 1.4 GHz grade keeps trace_ready's fanout out of that round;
+  the other released layouts pass sign-off as they are. The repair goes on
+  to about 10 ps past its margin, which no setting bounds.
+* The 1.25 GHz grade needs 1,187 hold buffers against D0's 659 on nearly
+  the same netlist, 0.503 mW of its power: its shorter register tree puts
+  the macros' clock 3.6 ps after the registers that drive them (design
+  review F2). Its released layout is left as it is. The 1.4 GHz grade
+  clocks the macros 61 to 71 ps ahead of the register mean at SS and needs
+  436 (design review H2). Runs d0h-3 and d0h-4 of that search used
+  versions of the tree stage that were not committed, so only their records
+  and insertion rows remain.
+* The 1.25 GHz grade's core_clk insertion is 295.2 ps at SS, 54.8 ps below the
   limit, because the tree builder made a tree one level shallower than
   D0's with the same settings. A netlist that built D0's depth again would
   leave about 25 ps, an estimate (`runs/d0-insertion.txt`).
-* The grade's power, 46.68 mW against D0's 45.50 mW at an 11% faster
-  clock, rests on the macros' typical-only view, whose figure rises by
-  0.3% (design review F4).
-* `runs/d0-insertion.txt` reads layouts and sign-off runs of earlier runs
-  that are kept outside build/ or no longer exist, so `make
-  insertion-table` rebuilds it only on the machine that ran them. The
-  path class report's selftest faults its text reading alone.
+* The grades' power, 46.68 and 47.48 mW against D0's 45.50 mW at clocks
+  11% and 24% faster, rests on the macros' typical-only view (design
+  review F4 and H5). The 1.4 GHz grade keeps 3.7 mW below the limit.
+* `runs/d0-insertion.txt` is made again by `make insertion-table` from the
+  release layouts in build/ and from `runs/d0-insertion-kept.tsv`, which
+  holds the figures of runs no longer on disk as they were measured; those
+  figures can only be checked for form, not measured again. Run d0h-1's
+  final layout was rebuilt over before it was measured, so its row holds
+  the tree stage alone. The path class report's selftest faults its text
+  reading alone.
+* Design review IDs R4 to R17 are used twice, by the plan's findings and by
+  the later release tables; no document refers to them by ID outside the
+  design review.
 * C0's utilization window at the floorplan (63% to 66%) is the project's
   own, set from the outline that the die area goal allows; the
   specification's 55% to 57% holds for the slice's outline.
@@ -337,7 +382,17 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-Targets of D0's grade: `make d0-1g25-gds` (the grade of D0,
+Targets of D0's 1.4 GHz grade: `make d0-1g4-gds` (into `build/frp_d0_1g4`;
+every flow stage also as `make d0-1g4-STAGE`), `make d0-1g4-signoff` (its
+full sign-off on `signoff/frp_d0_1g4.toml`) and `make d0-1g4-ci-signoff`,
+`make d0-1g4-own-checks`, `make d0-1g4-pin-check`, `make d0-1g4-lef-check`
+(the grade's LEF against D0's), `make d0-1g4-spare-report` with `make
+d0-1g4-spare-report-selftest`, `make d0-1g4-register-groups`, `make
+d0-1g4-hold-buffers`, `make d0-1g4-rtl-equivalence` (the grade's netlist
+against D0's RTL) with `make d0-1g4-package-check`, `make d0-1g4-picture`
+and `make d0-1g4-handoff-notes`.
+
+Targets of D0's 1.25 GHz grade: `make d0-1g25-gds` (the grade of D0,
 into `build/frp_d0_1g25`; every flow stage also as `make d0-1g25-STAGE`),
 `make d0-1g25-signoff` (its full sign-off on `signoff/frp_d0_1g25.toml`)
 and `make d0-1g25-ci-signoff`, `make d0-1g25-own-checks`, `make
@@ -397,17 +452,24 @@ selftest, `make power-report` (power by unit and kind from a sign-off run)
 and `make pin-table` (the pin table from release 1.1's layout).
 
 `make signoff` rebuilds release 1.0, ECO 1, release 1.2's grade, the
-revision, base B0, B1, C0, D0 and D0's grade from an empty build folder to
-the GDS, two layouts at a time. It then runs the sign-off command on
-`signoff/frp.toml`, `signoff/frp_eco1.toml`, `signoff/frp_1g25.toml`,
+revision, base B0, B1, C0, D0 and D0's two grades from an empty build
+folder to the GDS, two layouts at a time. It then runs the sign-off command
+on `signoff/frp.toml`, `signoff/frp_eco1.toml`, `signoff/frp_1g25.toml`,
 `signoff/frp_lp.toml`, `signoff/frp_b0.toml`, `signoff/frp_b1.toml`,
-`signoff/frp_c0.toml`, `signoff/frp_d0.toml` and `signoff/frp_d0_1g25.toml`,
-two runs at a time, and the own checks on the nine layouts, with every log
-and the final hashes in `build/signoff/logs`. `SIGNOFF_FLAGS=--record`
+`signoff/frp_c0.toml`, `signoff/frp_d0.toml`, `signoff/frp_d0_1g25.toml`
+and `signoff/frp_d0_1g4.toml`, the last with `--release` (SIGNOFF_RELEASE
+names the configurations held to the release bars), and then the own checks
+on the ten layouts and the insertion table, with every log, each run's peak
+memory and the final hashes in `build/signoff/logs`. The number of sign-off
+runs side by side (SIGNOFF_PARALLEL) is the most that the largest peak of
+`runs/signoff-memory.txt` and 4 GB reserved allow in the machine's memory,
+at most 4; it is 2 on this machine's 47 GB, and nothing else may run beside
+the rebuild. `SIGNOFF_FLAGS=--record`
 writes `runs/signoff.csv` with the runs one at a time, and
 `SIGNOFF_RECORD=NAME` records one configuration. `make views` builds B1's
-hand-off views, `make c0-views` C0's, `make d0-views` D0's and `make
-d0-1g25-views` the grade's. Build results go to `build/`.
+hand-off views, `make c0-views` C0's, `make d0-views` D0's, `make
+d0-1g25-views` the 1.25 GHz grade's and `make d0-1g4-views` the 1.4 GHz
+grade's. Build results go to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the tools listed with their versions in `tools/README.rst`, where every command
@@ -420,9 +482,9 @@ It also needs the ASAP7 platform of the installed OpenROAD flow scripts
 The documents in `doc/` are the frp Block Specification, with the grade of
 release 1.2 in its section "The 1.25 GHz Grade", the revision in "The
 Low-Power Revision", the base in "Base B0", B1 in "Metal Change B1", C0 in
-"Compact Derivative C0" and D0 in "Low-Power Revision D0", the frp
-Interface, the frp Integration Notes, the frp Design Review, the frp
-Protocol Models and the frp Release History, which describes releases 1.0
-to 1.7 with their targets, power and open items and names the run records
+"Compact Derivative C0", D0 in "Low-Power Revision D0" and D0's grades
+in "1.25 GHz Grade of D0" and "1.4 GHz Grade of D0", the frp Interface, the
+frp Integration Notes, the frp Design Review, the frp Protocol Models and
+the frp Release History, which describes releases 1.0 to 1.9 with their targets, power and open items and names the run records
 of each. The run records stand in `runs/`, one for each run, and the record
 "Layout runs of frp" tables the layout runs.
