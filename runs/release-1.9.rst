@@ -19,7 +19,8 @@ the hand-off views and their check, the LEF comparisons, the spare
 reports, the pin checks, the register groups, the proofs of D0's and the
 grades' netlists against their parents' RTL with their package checks;
 and last the insertion table from the rebuilt layouts and the kept rows.
-No other run shared the machine. The DRC draws of runs/d0h-drc-windows.txt
+No other run shared the machine while the layouts and the sign-off runs
+were made; CI ran beside the own checks (section 5). The DRC draws of runs/d0h-drc-windows.txt
 ran before, in the working tree, on the same DEF and GDS.
 
 2. Verdicts
