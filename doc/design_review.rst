@@ -295,7 +295,7 @@ Bench on the patched copy            12 runs pass, trigger_min_high_cycles
                                      and 100%
 Run 1g25-start                       release 1.1 at 0.8 ns: every timing
                                      check passes, +12.4 ps of setup at
-                                     SS, 52.76 mW, 1.79% drop
+                                     SS, 52.76 mW, 12.52 mV drop
 Run 1g25-3                           the grade's full sign-off: every check
                                      passes but record (no recorded row
                                      yet), +51.6 ps at SS; 18 own checks
@@ -554,11 +554,11 @@ runs/.
        clock power scaled the drop would reach about 12.72 mV (2.02%).
      - medium
      - The drop was measured at the grade's power before and after the new
-       build. The grid stays release 1.0's, because the measured drop
-       stays inside the limit; halving the M5 strap pitch over the logic
-       was the change held ready.
-     - ir on run 1g25-start (1.79%, 52.76 mW) and on run 1g25-3 and
-       release 1.2 (1.83%, 12.81 mV, 53.35 mW).
+       build. The grid stays release 1.0's. Release 1.2's drop of 12.81 mV
+       is above the limit of 12.6 mV, and halving the M5 strap pitch over
+       the logic, the change held ready, was not made.
+     - ir on run 1g25-start (12.52 mV, 52.76 mW) and on run 1g25-3 and
+       release 1.2 (12.81 mV, 53.35 mW).
    * - G3
      - The macro has a typical view only, so its paths carry a 10% derate.
        If the macro slowed like the kit's cells (about 1.35 times from TT
@@ -702,7 +702,8 @@ the following table. Runs lp-start to lp-5 are recorded in runs/.
        load at once, which the static drop does not show.
      - low
      - None. The static drop falls with the power.
-     - ir: 1.69% (run lp-5) against 1.75%. No run judges the dynamic drop.
+     - ir: 11.83 mV (run lp-5) against release 1.1's 12.22 mV. No run
+       judges the dynamic drop.
    * - P10
      - Hold at a gate enable at FF.
      - rejected
@@ -1149,9 +1150,9 @@ are given in the following table.
      - First layout of C0: the placement density line of the placement
        log.
    * - A3
-     - The static drop margin shrinks: B0 drops 1.69% against 2.0%, and
-       C0 carries the same power on a smaller grid with the same strap
-       pitches, about 1.95% by scaling.
+     - The static drop margin shrinks: B0 drops 11.83 mV against 12.6 mV,
+       and C0 carries the same power on a smaller grid with the same strap
+       pitches, about 13.6 mV by scaling.
      - medium
      - None before the layout. If the drop exceeds 2.0%, the M8 and M9
        straps, which carry power only, go to half their pitch.

@@ -77,7 +77,8 @@ The power-on sequence is as follows:
 4. Have the mesh stop send training on all four lanes: TRAIN
    (32'h5A5A_A5A5) with valid high for at least 16 link cycles, then MARK
    (32'h3CC3_C33C) on all four lanes in one link cycle.
-5. Once STATUS bit 0 reads 1, configure the filters with VC 31 packets.
+5. Once the marker has been sent, configure the filters with VC 31
+   packets. A read of STATUS then returns bit 0 at 1.
 
 Training must follow every release of rx_rst_n, because a link reset
 returns the aligner to the unaligned state, and flits sent before the
@@ -101,6 +102,16 @@ outstanding a read response is never lost, because one entry of the
 output queue is kept for it. Packets beyond the rule can be dropped as
 ring overflows and are then counted in OVERFLOW_DROPS and in VC 31's drop
 count.
+
+Software sends no packet before the marker, because such a packet is lost
+without a count. At a link reset, a packet that has not reached the VC
+tracker is lost without a count, and one that has is executed and
+answered, so nothing tells software which happened. A read outstanding
+when rx_rst_n falls is either lost or answered within 106 core cycles of
+the fall, with trace_ready high from then on (frp Block Specification,
+section "Latency under Contention"). Once 106 cycles have passed without
+a response, software takes the read as lost and sends it again after
+training, with the writes sent since the previous response.
 
 Every packet is ordered with the messages in completion order, so a
 filter written by a packet applies to exactly the messages read out after
@@ -169,7 +180,7 @@ The top must route no signal over the block on M1 to M7, and may route on
 M8 and M9 between the block's straps, which the LEF view obstructs. The
 block's static IR drop is held within 2% of the supply on each rail (12.6
 mV at 0.63 V), with 2.5 mW for each macro. Run signoff-2 measured 12.22 mV
-(1.75%) on the workload, fed at the M9 pins as ideal supplies, at 51.19 mW
+(1.94%) on the workload, fed at the M9 pins as ideal supplies, at 51.19 mW
 in all (31.14 mW of it the macros' estimate). This 2% is the block's
 share, so the top's grid must keep its own drop within the chip's budget
 less the block's.
@@ -299,8 +310,8 @@ scan_clk (shift)    384.2 (398.4)           215.2 (225.1)           44.9 / 32.1
 =================== ======================= ======================= =============
 
 At 0.8 ns the grade drew 53.35 mW on the workload (31.18 mW of it the
-macros' estimate), and its static drop was 12.81 mV (1.83%) of the
-block's 2% share, fed at the M9 pins as ideal supplies.
+macros' estimate), and its static drop, fed at the M9 pins as ideal
+supplies, was 12.81 mV, above the block's limit of 12.6 mV.
 
 A held trigger pulse lasts at least two core cycles, which is 1,600 ps in
 the grade. The cross-trigger matrix must therefore take its half-rate
@@ -322,11 +333,11 @@ same core_clk of 0.8889 ns: the same outline, pins, pin order, LEF,
 function and port delays, with a layout of its own in which synthesis has
 put clock gates in front of 3,271 enable registers. It drew 47.88 mW on
 the workload, against 51.21 mW for release 1.1 (31.14 mW of both are the
-macros' estimate), and its static drop was 11.83 mV (1.69%) of the block's
-2% share, fed at the M9 pins as ideal supplies. The saving rests on the
-testbench's workload, in which the completion queue's gated registers load
-in 0.3% of the cycles, the VC tracker's in 1.7%, the trace packer's in
-8.4% and the reader's in 41.2%. A slice that idles more saves more, and
+macros' estimate), and its static drop was 11.83 mV (1.88%) against the
+block's 12.6 mV, fed at the M9 pins as ideal supplies. The saving rests on
+the testbench's workload, in which the completion queue's gated registers
+load in 0.3% of the cycles, the VC tracker's in 1.7%, the trace packer's
+in 8.4% and the reader's in 41.2%. A slice that idles more saves more, and
 one whose messages keep the reader busy saves less.
 
 The revision's clock trees reach the registers as given in the following
@@ -600,7 +611,7 @@ scan_clk (shift)    348.0 (374.6)                    189.6 (211.3)              
 At 0.8 ns the grade drew 46.68 mW on the workload
 (31.18 mW of it the macros' estimate) against the limit of
 51.2 mW, and its static drop was 11.0 mV
-(1.57%) of the block's 2% share, fed at the M9 pins as
+(1.75%) against the block's 12.6 mV, fed at the M9 pins as
 ideal supplies.
 
 ``make d0-1g25-views`` writes the hand-off views into
@@ -684,7 +695,7 @@ scan_clk (shift)    368.2 (391.3)                    205.6 (220.6)              
 
 At 0.714 ns the grade drew 47.48 mW on the workload (31.22 mW of it the
 macros' estimate) against the limit of 51.2 mW, and its static drop was
-11.0 mV (1.57%) of the block's 2% share, fed at the M9 pins as ideal
+11.0 mV (1.75%) against the block's 12.6 mV, fed at the M9 pins as ideal
 supplies.
 
 ``make d0-1g4-views`` writes the hand-off views into build/frp_d0_1g4/views,

@@ -25,10 +25,10 @@ Ports
 The ports are given in the following table, in the order of the module
 header. FILTER_COUNT is a parameter from 4 to 12, with a default of 6.
 
-===================== ===== ====== ========== ==================================================
+===================== ===== ====== ========== ========================================================
 Port                  Dir   Width  Clock      Timing
-===================== ===== ====== ========== ==================================================
-core_clk              in    1      \-         0.8889 ns
+===================== ===== ====== ========== ========================================================
+core_clk              in    1      \-         0.8889, 0.8 or 0.714 ns, by build
 core_rst_n            in    1      async      active low, at least 8 core cycles
 rx_rst_n              in    1      async      active low, at least 8 cycles of each clock
 rx_clkN (N = 0 to 3)  in    1      \-         1.0 ns, forwarded with lane N
@@ -39,12 +39,17 @@ trace_data            out   160    core_clk   registered, output delay 445 ps
 trace_ready           in    1      core_clk   input delay 400 ps
 trigger               out   8      core_clk   registered, output delay 480 ps
 timestamp             in    48     core_clk   input delay 355 ps
-scan_clk              in    1      \-         10 ns, scan shift only
+scan_clk              in    1      \-         10 ns in shift, may run or stop in functional operation
 scan_mode             in    1      static     0 in functional operation
 scan_en               in    1      scan_clk   0 in functional operation
 scan_in               in    20     scan_clk   4 ns each side in shift, unused in the RTL
 scan_out              out   20     scan_clk   4 ns each side in shift, tied low in the RTL
-===================== ===== ====== ========== ==================================================
+===================== ===== ====== ========== ========================================================
+
+The core_clk period is that of the build. D0 (release 1.7) runs at
+0.8889 ns, its 1.25 GHz grade (release 1.8) at 0.8 ns and its 1.4 GHz
+grade (release 1.9) at 0.714 ns. The earlier releases run at 0.8889 ns,
+except release 1.2, the first 1.25 GHz grade, at 0.8 ns.
 
 Delays on core_clk are counted from the mean core_clk arrival at the
 registers, and lane delays from the lane's clock pin. Every port is
@@ -54,7 +59,9 @@ In functional operation the scan ports carry no data, because scan_en
 holds every scan flop on its functional input. The functional constraints
 still time each scan port against the clock of its chain with 40% of that
 period on each side, as in shift. Chains 0 to 3 are timed against rx_clk0
-to rx_clk3 with 400 ps, and chains 4 to 19 against core_clk with 355 ps.
+to rx_clk3 with 400 ps, and chains 4 to 19 against core_clk with 40% of
+the build's period in whole ps, which is 355 ps at 0.8889 ns, 320 ps at
+0.8 ns and 285 ps at 0.714 ns.
 
 ===========================================================================
 Lanes
@@ -66,8 +73,8 @@ Words
 Lane N delivers one 32-bit word at each rising edge of rx_clkN at which
 rx_validN is high. Words with rx_validN low are idle and are ignored.
 Lane k carries bits 32k+31 to 32k of a flit, and the four words of one
-flit must be sent in the same link cycle. The lanes may land at the core
-domain up to two link cycles apart. Greater skew is outside the
+flit must be sent in the same link cycle. The words of one flit may
+reach the pins up to two link cycles apart. Greater skew is outside the
 specification.
 
 Flits and Messages
@@ -121,7 +128,8 @@ Resets
 
 Both resets are asynchronous at the pins and act 2 to 3 cycles of each
 domain's clock after the pin changes, on assertion and on release. Every
-clock must run during reset.
+clock must run during reset. Either reset may be asserted again at any
+time after its release, each low pulse keeping its minimum width.
 
 Link Reset
 ==========
@@ -253,10 +261,10 @@ consecutive cycles. The trigger lines do not depend on trace_ready or on
 the output queue. The pulse rises at the pin 10, 11, 12, 13 and 13 cycles
 after t0 for L = 1 to 5, against the specification's limit of 16.
 
-Release 1.1 (ECO 1) holds each line for a second cycle. trigger[i] is high
-in cycle c when release 1.0 would raise it in cycle c or in cycle c-1, and
-the rising edge keeps its cycle. The following table gives the line for
-messages that raise it in the cycles named.
+From release 1.1 (ECO 1) on, each line is held for a second cycle.
+trigger[i] is high in cycle c when release 1.0 would raise it in cycle c
+or in cycle c-1, and the rising edge keeps its cycle. The following table
+gives the line for messages that raise it in the cycles named.
 
 =========================== ==================================================
 Raised in (release 1.0)     trigger[i] in release 1.1
@@ -272,9 +280,10 @@ Core Reset). Each line stays a core_clk register driven to the pin through
 its port buffer, with the output delay of 480 ps and its pin on the east
 edge.
 
-The 1.25 GHz grade behaves as release 1.1, in cycles of its 0.8 ns
-core_clk, so a pulse lasts at least 1,600 ps there against 1,777.8 ps in
-release 1.1.
+Every later build behaves as release 1.1 in cycles of its own core_clk,
+so the shortest held pulse is two core cycles. That is 1,777.8 ps at
+0.8889 ns, 1,600 ps in the 1.25 GHz grades (release 1.2 and D0's) and
+1,428 ps in the 1.4 GHz grade.
 
 ===========================================================================
 Configuration
@@ -305,6 +314,16 @@ unacknowledged. It sends up to 15 writes, then one read, and waits for the
 read's response before sending the next packet. A packet that breaks this
 rule can find VC 31's ring full and be dropped as an overflow.
 
+Software sends no packet before the marker, because such a packet is lost
+without a count. At a link reset, a packet that has not reached the VC
+tracker is lost without a count, and one that has is executed and
+answered. A read outstanding when rx_rst_n falls is therefore either
+lost or answered within 106 core cycles of the fall, with trace_ready high
+from then on. Once 106 cycles have passed without a response, software
+takes the read as lost and sends it again after training, with the writes
+sent since the previous response. The bound is derived in the frp Block
+Specification, section "Latency under Contention".
+
 Register Map
 ============
 
@@ -315,13 +334,16 @@ following table, for f from 0 to FILTER_COUNT − 1 and k from 0 to 9. Bits
 not listed read 0. At the default FILTER_COUNT of 6 the filters occupy
 0x100 to 0x1B5, and IDENT reads 64'h4652_5000_0006_0100 up to release 1.3.
 
-IDENT reads the same value in release 1.0, release 1.1, the 1.25 GHz grade
-and the low-power revision, so software cannot tell those builds apart.
-From base B0 (release 1.4) on, bits 15:8 of IDENT name the base and bits
-7:0 the metal change made on it. Base B0 reads 64'h4652_5000_0006_1400,
-and B1 (release 1.5), its first metal change, reads
-64'h4652_5000_0006_1401. C0 (release 1.6), a new base in a smaller
-outline, reads 64'h4652_5000_0006_1600.
+IDENT reads the same value in releases 1.0 to 1.3 (the slice, ECO 1, the
+first 1.25 GHz grade and the low-power revision), so software cannot tell
+those builds apart. From base B0 (release 1.4) on, bits 15:8 of IDENT name
+the base and bits 7:0 the metal change made on it. Base B0 reads
+64'h4652_5000_0006_1400, and B1 (release 1.5), its first metal change,
+reads 64'h4652_5000_0006_1401. C0 (release 1.6), a new base in a smaller
+outline, reads 64'h4652_5000_0006_1600. D0 (release 1.7) reads
+64'h4652_5000_0006_1700, its 1.25 GHz grade (release 1.8)
+64'h4652_5000_0006_1800 and its 1.4 GHz grade (release 1.9)
+64'h4652_5000_0006_1900.
 
 .. list-table::
    :header-rows: 1
@@ -338,12 +360,13 @@ outline, reads 64'h4652_5000_0006_1600.
      - constant
      - [63:32] 32'h4652_5000, [23:16] FILTER_COUNT, [15:8] base, [7:0] metal
        change (16'h0100 up to release 1.3, 16'h1400 in base B0, 16'h1401
-       in B1, 16'h1600 in C0)
+       in B1, 16'h1600 in C0, 16'h1700 in D0, 16'h1800 in D0's 1.25 GHz
+       grade, 16'h1900 in D0's 1.4 GHz grade)
    * - 0x001
      - STATUS
      - RO
      - 0
-     - [0] aligned, [1] lost (B1 and C0, 0 before B1)
+     - [0] aligned, [1] lost (from B1 on, 0 before B1)
    * - 0x002
      - TRACE_DROPS
      - RO
@@ -430,11 +453,12 @@ counts the messages and packets read out up to and including the packet,
 because each is counted at the end of its cycle D.
 
 Reads of STATUS, PROTOCOL_ERRORS, OVERFLOW_DROPS, LINK_ABORTS and VC_DROPS
-are exact only when no flit is in flight, because their order with flits
-that reach the VC tracker after the packet is free. A drop is decided in
-the tracker in cycle t0+2 of the flit that causes it, and the VC's drop
-count and the global counter change two edges later, at the edge that ends
-t0+3.
+return the counts made at or before the edge that starts the packet's
+cycle D+1, which can include drops of flits that reach the VC tracker
+after the packet, so they match the packet stream only when no flit is in
+flight. A drop is decided in the tracker in cycle t0+2 of the flit that
+causes it, and the VC's drop count and the global counter change two
+edges later, at the edge that ends t0+3.
 
 Register Stages
 ===============

@@ -95,8 +95,10 @@ synthesized, placed, clocked and routed for 0.8 ns in a build of its own
 (``build/frp_1g25``, ``make grade-gds``). Its settings that differ from
 release 1.0's stand in ``flow/frp_1g25.mk``: the core_clk period, which
 the constraints take from one setting (FRP_CORE_PERIOD), and the table of
-release 1.1's pin shapes that its floorplan places. Releases 1.0 and 1.1
-stay buildable with the same final DEFs (``make gds``, ``make eco1-gds``).
+release 1.1's pin shapes that its floorplan places. Its static drop on
+the workload, 12.81 mV, is above the specification's limit of 12.6 mV.
+Releases 1.0 and 1.1 stay buildable with the same final DEFs (``make
+gds``, ``make eco1-gds``).
 
 ===========================================================================
 Release 1.3
@@ -457,15 +459,15 @@ its left.
      - 56.04%; 67.3%
      - the same
    * - Static IR drop per rail
-     - 2%
-     - 1.56% (10.93 mV)
-     - 1.57% (10.96 mV)
-     - 1.69% (11.83 mV)
-     - 1.69% (11.83 mV)
-     - 1.69% (11.83 mV)
-     - 1.83% (12.81 mV)
-     - 1.75% (12.22 mV)
-     - 1.75%
+     - 12.6 mV, 2% of 0.63 V
+     - 10.93 mV (1.73%)
+     - 10.96 mV (1.74%)
+     - 11.83 mV (1.88%)
+     - 11.83 mV (1.88%)
+     - 11.83 mV (1.88%)
+     - 12.81 mV (2.03%), above the limit
+     - 12.22 mV (1.94%)
+     - the same
    * - Registers, and behind clock gates
      - 15,016 as release 1.1
      - 15,017 as C0, 152 spare flops apart; 3,815 behind 408 inferred

@@ -249,7 +249,8 @@ then one marker word MARK (32'h3CC3_C33C) on all four lanes in the same
 link cycle, then flits. The 16 cycles cover the reset release of the lane
 domains (up to 3 link cycles) and of the core side (up to 3 core cycles)
 with margin, so the marker is never sent into a lane that is still in
-reset. The lanes may land up to two link cycles apart at the core domain.
+reset. The words of one flit may reach the pins up to two link cycles
+apart.
 
 ===========================================================================
 Lane Receiver and FIFO
@@ -807,11 +808,12 @@ counted in MESSAGES.
 
 The counters kept by the tracker (PROTOCOL_ERRORS, OVERFLOW_DROPS,
 LINK_ABORTS and VC_DROPS) and STATUS are read in the packet's cycle D+1.
-Their order with flits that reach the tracker after the packet is free, so
-software reads an exact value only when no flit is in flight. A drop is
-counted at the edge that ends t0+3 of the flit that caused it, two edges
-after the tracker's decision in t0+2, as given in the section on the VC
-tracker.
+These reads return the counts made at or before the edge that starts the
+packet's cycle D+1, which can include drops of flits that reach the VC
+tracker after the packet, so they match the packet stream only when no
+flit is in flight. A drop is counted at the edge that ends t0+3 of the
+flit that caused it, two edges after the tracker's decision in t0+2, as
+given in the section on the VC tracker.
 
 Software may have at most 16 packets on VC 31 that are not yet
 acknowledged, because VC 31 has a ring of 16 slots and the reader may be
@@ -1015,6 +1017,22 @@ six filters trigger on three lines. Its figure
 1.0 ns lane period a link offers fewer flits than the reader retires, so
 the backlog and the latency stay below these figures. That case was not
 measured.
+
+The pending-read bound also limits the wait for a read response at a
+link reset. Let rx_rst_n fall in core cycle f. ``link_reset_n`` is low
+from cycle f+2 or f+3 (section "Resets"), so the last flit that the
+tracker accepts has its cycle t0+2 in f+2 at the latest, and t0 ≤ f. A
+read packet accepted by then has A ≤ 93 reads ahead of it in t0+4,
+because its own read and those ahead count among the at most 94 pending
+reads. Its response reaches the output queue in D+3 = t0+9+A ≤ f+102,
+where the software rule for VC 31 keeps an entry for it, so at most three
+entries wait ahead of it. With trace_ready high from the fall on, each of
+them leaves in one cycle, and the response is transferred at the latest
+at the edge that ends D+6 ≤ f+105, less than 106 cycles after the fall. A
+packet that the tracker has not accepted is lost without a count. A read
+outstanding when rx_rst_n falls is therefore answered within 106 core
+cycles or lost, and software waits that long before it takes the read as
+lost.
 
 Throughput
 ==========
@@ -1610,8 +1628,9 @@ packet's cycle D+1 or D+2 is counted by a TRACE_DROPS or RESPONSE_DROPS
 read at that place, but only the next STATUS read sees it. Those are the
 records of messages decoded in cycles D−2 and D−1, and the response of a
 read packet decoded there, which software excludes by keeping one read
-outstanding (section "Pipeline Order"). As for OVERFLOW_DROPS, the flag's
-order with flits still in flight is free.
+outstanding (section "Pipeline Order"). As for OVERFLOW_DROPS, the flag
+can be set by the drop of a flit that reaches the tracker after the
+packet.
 
 Netlist Change
 ==============

@@ -115,7 +115,7 @@ build. Where a limit follows the period, the grades' come in brackets.
 | Port registers from the mean arrival, core_clk / rx / scan_clk | 44.4 (40, 35.7), 50, 500 ps | 15.0 / 1.0 / 30.2 ps at SS | 15.3 / 1.7 / 41.1 ps at SS | 16.6 / 1.3 / 26.1 ps at SS |
 | SLVT share of cells | 28% | 2.50% (1,280 of 51,287 cells; 2.70% of the power outside the macros); own cell report | 2.15% (1,120 of 52,039 cells); own cell report | 1.85% (943 of 50,876 cells); own cell report |
 | Utilization at the floorplan (netlist, macros and spares) | 55% to 57% of the frozen core; D0 and the grades about 64.5% | 64.30% of D0's core with the spares (63.32% netlist and macros, 0.98% spares); 77.3% after routing | 64.24% of D0's core with the spares (63.26% netlist and macros, 0.98% spares); 77.6% after routing | 64.24% of C0's core with the spares (63.26% netlist and macros, 0.98% spares; own window 63% to 66%); 77.2% after routing |
-| Static IR drop per rail | 2% | 1.57% (11.0 mV) | 1.57% (11.0 mV) | 1.56% (10.93 mV) |
+| Static IR drop per rail | 12.6 mV, 2% of 0.63 V | 11.0 mV (1.75%) | 11.0 mV (1.75%) | 10.93 mV (1.73%) |
 | Registers, and behind clock gates | 15,016 as release 1.1 | 15,017 as D0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-1g4-register-groups.txt`) | 15,017 as D0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-1g25-register-groups.txt`) | 15,017 as C0, 152 spare flops apart; 3,815 behind 408 inferred gates, 8,316 behind the RTL's 164, 2,886 free-running (`runs/d0-register-groups.txt`) |
 | Hold buffers | reported | 436, 71 on shift paths only, 23 at the macro pins (runs d0h-2 and d0h-6) | 1,187, 93 on shift paths only (run d0g-1 gives the causes) | 659, 30 on shift paths only |
 | Clock tree buffers in the final layout, core_clk's in brackets | reported | 1,038 (988) | 1,034 (991) | 843 (800) |
