@@ -28,6 +28,18 @@ if {$fault eq "lane_delay"} {
             -buffer_name selftest_delay -net_name selftest_delay
     }
 
+# ---- Macro clock early -------------------------------------------------------
+
+# The write clock pin of one register file macro leaves its tree and joins
+# the core_clk port's net, so that it is clocked ahead of every tree buffer.
+} elseif {$fault eq "macro_clock_early"} {
+    set macro [lindex [get_cells -filter "ref_name==$macro_master"] 0]
+    set iterm [sta::sta_to_db_pin [get_pins -of_objects $macro -filter "name==wclk"]]
+    set port_net [[$block findBTerm core_clk] getNet]
+    $port_net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $port_net
+
 # ---- SLVT swap ---------------------------------------------------------------
 
 # Every third RVT or LVT cell takes its SLVT twin, which lifts the share to

@@ -173,3 +173,16 @@ proc register_clock_pins {clock} {
     }
     return $pins
 }
+
+# Clock pins of the register file macros that a clock reaches
+proc macro_clock_pins {clock} {
+    set pins {}
+    foreach cell [get_cells -filter "ref_name==$::macro_master"] {
+        foreach pin [get_pins -of_objects $cell -filter "direction==input && is_clock"] {
+            if {$clock in [lmap reached [get_property $pin clocks] {get_name $reached}]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}

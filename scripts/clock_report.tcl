@@ -39,20 +39,32 @@ foreach clock $clocks {
 
 # ---- Skew and insertion ------------------------------------------------------
 
-# Arrivals are the late (derated) rising-edge arrivals at the register clock
-# pins, counted from the clock port. Skew is their spread.
+# Arrivals are the late (derated) rising-edge arrivals at every sink of a
+# clock, counted from the clock port: register clock pins and the clock
+# pins of the register file macros. Skew is their spread. The registers
+# that drive the macros and take their read data are timed against the
+# macro pins, so the macros count like any register.
+set macro_total [llength [get_pins -of_objects [get_cells -filter "ref_name==$macro_master"] \
+    -filter "direction==input && is_clock"]]
+set sink_rows {}
 foreach clock $clocks {
     if {![dict exists $clock_limits $clock]} {
         lappend failures "clock $clock has no limits in this check"
         continue
     }
     set port [get_ports $clock]
-    set pins [register_clock_pins $clock]
-    if {[llength $pins] == 0} {
+    set registers [register_clock_pins $clock]
+    set macros    [macro_clock_pins $clock]
+    if {[llength $registers] == 0} {
         lappend failures "clock $clock reaches no register"
         continue
     }
-    set arrivals [lmap pin $pins {lindex [clock_arrival $pin $port] 1}]
+    if {$check_mode eq "func" && $clock eq "core_clk" && [llength $macros] != $macro_total} {
+        lappend failures "core_clk reaches [llength $macros] of the $macro_total macro clock pins"
+    }
+    set register_arrivals [lmap pin $registers {lindex [clock_arrival $pin $port] 1}]
+    set macro_arrivals    [lmap pin $macros {lindex [clock_arrival $pin $port] 1}]
+    set arrivals [concat $register_arrivals $macro_arrivals]
     set low  [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
@@ -72,23 +84,19 @@ foreach clock $clocks {
     if {$result eq "FAIL"} {
         lappend failures "clock $clock"
     }
-    lappend rows [list $clock [llength $pins] $low $mean $high $skew $skew_limit $insertion_limit $result]
-}
+    lappend rows [list $clock [llength $arrivals] $low $mean $high $skew $skew_limit $insertion_limit $result]
 
-# Macro clock pins against the register mean, reported only
-set macro_rows {}
-if {$check_mode eq "func"} {
-    set core_mean [lindex [lsearch -inline -index 0 $rows core_clk] 3]
-    set offsets {}
-    foreach cell [get_cells -filter "ref_name==$macro_master"] {
-        foreach name {wclk rclk} {
-            set pin [get_pins -of_objects $cell -filter "name==$name"]
-            lappend offsets [expr {[lindex [clock_arrival $pin [get_ports core_clk]] 1] - $core_mean}]
-        }
+    set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+    set detail [format "%s: %d registers %.1f to %.1f ps (mean %.1f)" $clock [llength $registers] \
+        [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals] $register_mean]
+    if {[llength $macros] > 0} {
+        set macro_low  [tcl::mathfunc::min {*}$macro_arrivals]
+        set macro_high [tcl::mathfunc::max {*}$macro_arrivals]
+        append detail [format ", %d macro clock pins %.1f to %.1f ps (%.1f to %.1f against the register mean)" \
+            [llength $macros] $macro_low $macro_high \
+            [expr {$macro_low - $register_mean}] [expr {$macro_high - $register_mean}]]
     }
-    if {[llength $offsets] > 0} {
-        lappend macro_rows [list [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-    }
+    lappend sink_rows $detail
 }
 
 # ---- Report ------------------------------------------------------------------
@@ -97,17 +105,16 @@ set out [open $report_file w]
 puts $out "# Clock skew and insertion delay, mode $check_mode, corner $check_corner"
 puts $out "# database   $check_database ($check_stage)"
 puts $out "# extraction $check_parasitics"
-puts $out "# arrivals   late rising-edge arrivals at register clock pins, from the clock port"
+puts $out "# arrivals   late rising-edge arrivals at every sink (register and macro clock pins), from the clock port"
 puts $out [format "%-6s %-6s %-9s %6s %8s %8s %13s %8s %11s %16s  %s" \
-    mode corner clock flops min_ps mean_ps insertion_ps skew_ps skew_limit insertion_limit result]
+    mode corner clock sinks min_ps mean_ps insertion_ps skew_ps skew_limit insertion_limit result]
 foreach row $rows {
     lassign $row clock count low mean high skew skew_limit insertion_limit result
     puts $out [format "%-6s %-6s %-9s %6d %8.1f %8.1f %13.1f %8.1f %11s %16s  %s" \
         $check_mode $check_corner $clock $count $low $mean $high $skew $skew_limit $insertion_limit $result]
 }
-foreach row $macro_rows {
-    lassign $row count low high
-    puts $out [format "# macro clock pins (%d) against the core_clk register mean: %.1f to %.1f ps" $count $low $high]
+foreach detail $sink_rows {
+    puts $out "# $detail"
 }
 foreach failure $failures {
     puts $out "# failed: $failure"

@@ -123,7 +123,9 @@ clock-report:
 # The placed database has no clock tree, and the check must say so.
 # A stand-in sign-off run, holding the flow's own SPEF as SS.spef, must be
 # read on the final database when its record gives the SHA-256 of the final
-# DEF, and refused when every digit of that hash is changed.
+# DEF, and refused when every digit of that hash is changed. A copy with one
+# macro clock pin on the core_clk port's net must fail core_clk with its
+# skew at least 100 ps over the unchanged database's.
 CLOCK_RUN   := $(SELFTEST_CHECK)/clock_signoff
 CLOCK_FINAL := $(BUILD)/final/frp
 
@@ -157,6 +159,21 @@ clock-report-selftest:
 	grep -q "was extracted from another $(BUILD)/final/frp.def" $(CLOCK_RUN)_stale.log \
 	    || { echo "clock-report-selftest: the check failed, but not on the DEF's hash"; exit 1; }; \
 	echo "clock-report-selftest: a sign-off run of another DEF was refused, one of the same DEF read"
+
+	FRP_FAULT=macro_clock_early $(PNR) scripts/bad_copies.tcl > $(SELFTEST_CHECK)/macro_clock_early_copy.log 2>&1
+	@FRP_CHECK_MODE=func FRP_CHECK_CORNER=ss FRP_REPORT_DIR=$(SELFTEST_CHECK) FRP_CLOCK_REPORT=$(SELFTEST_CHECK)/clock_macro_good.rpt \
+	    $(PNR) scripts/clock_report.tcl > $(SELFTEST_CHECK)/clock_macro_good.log 2>&1; \
+	    grep -q '^func   ss     core_clk ' $(SELFTEST_CHECK)/clock_macro_good.rpt \
+	    || { echo "clock-report-selftest: no core_clk row for the unchanged database"; exit 1; }
+	@if env $$(cat $(SELFTEST_CHECK)/macro_clock_early.env) FRP_CHECK_MODE=func FRP_CHECK_CORNER=ss \
+	    FRP_REPORT_DIR=$(SELFTEST_CHECK) FRP_CLOCK_REPORT=$(SELFTEST_CHECK)/clock_macro_bad.rpt \
+	    $(PNR) scripts/clock_report.tcl > $(SELFTEST_CHECK)/clock_macro_bad.log 2>&1; then \
+	    echo "clock-report-selftest: the check passed a macro clocked ahead of the tree"; exit 1; fi
+	@good=$$(awk '$$3 == "core_clk" { print $$8 }' $(SELFTEST_CHECK)/clock_macro_good.rpt); \
+	bad=$$(awk '$$3 == "core_clk" && $$NF == "FAIL" { print $$8 }' $(SELFTEST_CHECK)/clock_macro_bad.rpt); \
+	[ -n "$$good" ] && [ -n "$$bad" ] && awk -v good=$$good -v bad=$$bad 'BEGIN { exit !(bad - good >= 100) }' \
+	    || { echo "clock-report-selftest: core_clk was not failed for the early macro pin ($$good, $$bad)"; exit 1; }; \
+	echo "clock-report-selftest: the early macro clock pin was caught (core_clk skew $$good ps, with it $$bad ps)"
 
 # ------------------------------------------------------------------------------
 # Path classes
