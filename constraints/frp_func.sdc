@@ -8,8 +8,8 @@
 # ------------------------------------------------------------------------------
 
 # The build sets the core_clk period in ps (FRP_CORE_PERIOD), 888.9 for the
-# 1.125 GHz slice and 800 for the 1.25 GHz grade. The lane crossings below
-# take the same figure.
+# 1.125 GHz slice, 800 for the 1.25 GHz grades and 714 for the 1.4 GHz
+# grade. The lane crossings below take the same figure.
 set core_period 888.9
 if {[info exists ::env(FRP_CORE_PERIOD)]} {
     set core_period $::env(FRP_CORE_PERIOD)
@@ -117,6 +117,8 @@ for {set chain 4} {$chain < 20} {incr chain} {
 # core_clk period of data path so that a synchronized Gray pointer never runs
 # ahead of the FIFO word that it announces. Hold is not checked across them.
 # No path joins two lanes, so the lane clocks need no exception between them.
+# Sign-off reads frp_lane_fifo.sdc after this file, which holds the two
+# pointer crossings to the tighter bound that the FIFO's depth needs.
 
 set write_pointers    [get_pins *u_lane_rx.write_gray*/CLK]
 set write_first_stage [get_pins *u_lane_rx.u_write_pointer_sync.stage1_q*/D]

@@ -292,7 +292,7 @@ The grade is a drop-in replacement for release 1.1 on a core_clk of 0.8
 ns: the same outline, pins, pin order, function and port delays in ps,
 with a layout of its own. Its views belong to that clock alone. The
 Liberty views in build/frp_1g25/views are written from constraints with a
-core_clk period of 0.8 ns and the lane crossings bounded to 0.8 ns, and
+core_clk period of 0.8 ns and the lane FIFO words bounded to 0.8 ns, and
 those of release 1.0 and release 1.1 at 0.8889 ns, so a top must take the
 set whose clock it runs. Each set's SDC files give the period that its
 views were written with. The lane clocks and scan_clk are the same in all
@@ -562,15 +562,15 @@ What the top changes is given in the following table.
 Item                               D0                 Grade
 ================================== ================== ==================
 core_clk period                    0.8889 ns          0.8 ns
-Lane crossing and reset bounds     888.9 ps           800 ps
+FIFO word and reset pin bounds     888.9 ps           800 ps
 Scan port budgets, chains 4 to 19  355 ps             320 ps
 Cross-trigger matrix clock period  1,777.8 ps or less 1,600 ps or less
 IDENT bits 15:0                    16'h1700           16'h1800
 ================================== ================== ==================
 
 The top's constraints take core_clk at 0.8 ns. Inside the block the lane
-crossings and the reset pins are bounded to one period, 800 ps, as the SDC
-files of the views give. In the functional mode the scan ports of core
+FIFO words and the reset pins are bounded to one period, 800 ps, and the
+lane FIFO pointers to 350 ps, as the SDC files of the views give. In the functional mode the scan ports of core
 chains 4 to 19 are timed with 40% of the period on each side in whole ps,
 and those of lane chains 0 to 3 keep 400 ps against their lane clocks. A held trigger pulse lasts two core cycles,
 1,600 ps, so the matrix must take its half-rate clock from the grade's
@@ -617,7 +617,7 @@ ideal supplies.
 ``make d0-1g25-views`` writes the hand-off views into
 build/frp_d0_1g25/views, with the files of section "Hand-off Views". The
 Liberty views are written per mode (func and shift) and corner (SS, TT and
-FF) from constraints with core_clk at 0.8 ns and the lane crossings
+FF) from constraints with core_clk at 0.8 ns and the lane FIFO words
 bounded to 0.8 ns, and D0's at 0.8889 ns, so a top must take the set whose
 clock it runs. ``make d0-1g25-check-views`` checks them against the routed
 block, and ``make d0-1g25-lef-check`` requires the grade's LEF to equal
@@ -645,7 +645,7 @@ the following table.
 Item                               D0                 1.25 GHz grade     1.4 GHz grade
 ================================== ================== ================== ==================
 core_clk period                    0.8889 ns          0.8 ns             0.714 ns
-Lane crossing and reset bounds     888.9 ps           800 ps             714 ps
+FIFO word and reset pin bounds     888.9 ps           800 ps             714 ps
 Scan port budgets, chains 4 to 19  355 ps             320 ps             285 ps
 Held trigger pulse, two cycles     1,777.8 ps         1,600 ps           1,428 ps
 Cross-trigger matrix clock period  1,777.8 ps or less 1,600 ps or less   1,428 ps or less
@@ -653,8 +653,8 @@ IDENT bits 15:0                    16'h1700           16'h1800           16'h190
 ================================== ================== ================== ==================
 
 The top's constraints take core_clk at 0.714 ns. Inside the block the lane
-crossings and the reset pins are bounded to one period, 714 ps, as the SDC
-files of the views give. In the functional mode the scan ports of core
+FIFO words and the reset pins are bounded to one period, 714 ps, and the
+lane FIFO pointers to 350 ps, as the SDC files of the views give. In the functional mode the scan ports of core
 chains 4 to 19 are timed with 40% of the period on each side in whole ps,
 and those of lane chains 0 to 3 keep 400 ps against their lane clocks. A
 held trigger pulse lasts two core cycles, 1,428 ps, so the cross-trigger
@@ -701,8 +701,8 @@ supplies.
 ``make d0-1g4-views`` writes the hand-off views into build/frp_d0_1g4/views,
 with the files of section "Hand-off Views". The Liberty views are written
 per mode (func and shift) and corner (SS, TT and FF), one corner a
-session, from constraints with core_clk at 0.714 ns and the lane crossings
-bounded to 0.714 ns, so a top must take the set whose clock it runs.
+session, from constraints with core_clk at 0.714 ns and the lane FIFO
+words bounded to 0.714 ns, so a top must take the set whose clock it runs.
 ``make d0-1g4-check-views`` checks them against the routed block, and
 ``make d0-1g4-lef-check`` requires the grade's LEF to equal D0's byte for
 byte.

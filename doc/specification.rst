@@ -269,9 +269,10 @@ middle of a change reads as its old or its new value.
 On the core side the head word is visible once the synchronized write
 pointer differs from the read pointer, and a pop advances the read
 pointer. A word that finds the FIFO full is discarded. This cannot happen
-while core_clk is at least as fast as the lane clock, because the aligner
-moves every visible word into its deskew queue in the cycle in which it
-becomes visible. While either of its resets is asserted a lane writes and
+while core_clk is at least as fast as the lane clock and each pointer
+crossing stays within its bound of 0.35 lane cycles (section "Sizes and
+Margins"), because the aligner moves every visible word into its deskew
+queue in the cycle in which it becomes visible. While either of its resets is asserted a lane writes and
 shows no word.
 
 ===========================================================================
@@ -1310,13 +1311,15 @@ Every port except trace_ready is registered next to its pin.
 Crossings
 =========
 
-Each lane crossing (the Gray pointers in both directions and the FIFO
-words) is bounded with a maximum delay of one core period, 888.9 ps, on
-the data path only, and its hold check is removed. A FIFO word is stable
-for more than two core cycles before the synchronized pointer that exposes
-it is used, so one period leaves a cycle of margin. The asynchronous reset
-pins are bounded to their synchronizers' first stages in the same way.
-There is no path between lanes, so no exception is needed for one.
+Each lane crossing is bounded with a maximum delay on the data path
+only, and its hold check is removed. The Gray pointers in both directions
+are bounded to 350 ps, 0.35 of a lane period, which the FIFO's depth
+needs (section "Sizes and Margins"). The FIFO words are bounded to one
+core period, 888.9 ps. A FIFO word is stable for more than two core cycles
+before the synchronized pointer that exposes it is used, so one period
+leaves a cycle of margin. The asynchronous reset pins are bounded to their
+synchronizers' first stages by one core period in the same way. There is
+no path between lanes, so no exception is needed for one.
 
 ===========================================================================
 Sizes and Margins
@@ -1342,12 +1345,30 @@ Deskew queue
    2 link cycles, which matches the derivation.
 
 Lane FIFO
-   A word stays in its lane FIFO from its write until the aligner moves
-   it, which is at most one core cycle for the first synchronizer stage to
-   sample the pointer, one more if that stage resolves late, one for the
-   second stage and one for the move, 3.56 ns in all. At most four words
-   are written in that time. The Gray pointers need a power of two, and 8
-   entries leave four of margin.
+   Let Tc and Tl be the core_clk and lane clock periods, and d_w and d_r
+   the paths of the write and read pointers into their synchronizers. The
+   aligner moves a word less than d_w + 4 Tc after its write, which is up
+   to one core cycle for the first stage to sample the pointer, one more
+   if that stage resolves late, one for the second stage and one for the
+   move. The writer sees the entry free only once the read pointer has
+   come back through its own synchronizer, which takes less than d_r +
+   4 Tl by the same steps, the last being the write that uses the entry. An entry is therefore taken for less than d_w + d_r + 4 Tc + 4 Tl
+   after its write, with the clock arriving at the same time at each
+   domain's pointer register and synchronizer. In the release layouts
+   those arrivals differ by at most 9 ps in core_clk and 3 ps in a lane
+   clock, which the margins below hold. The lane writes at most one
+   word a link cycle, so a word finds the FIFO full once the time exceeds
+   9 Tl, and finds at most six entries taken while it stays within 8 Tl.
+   The constraints hold each pointer crossing to 0.35 Tl (350 ps), so an
+   entry is taken for less than 4.7 Tl + 4 Tc. That is 7.56 ns at a
+   core_clk period of 0.714 ns and 7.9 ns at 0.8 ns, which leaves two
+   entries of margin, and 8.26 ns at 0.8889 ns, which leaves one. A word
+   then always finds an entry free, and a further 0.74 ns of delay would
+   be needed to lose one. The release layouts keep d_w + d_r within 0.41 ns
+   at SS, but the bound of two entries at 0.8889 ns, 0.44 ns, cannot be
+   shared between the two crossings so that every one of them meets it.
+   The Gray pointers need a power of two, and 8 entries is the smallest
+   depth with a free entry at every period.
 
 VC ring
    Eight VCs share a bank of 128 words, which gives 16 slots to each VC.
@@ -1370,7 +1391,8 @@ The sizes are collected in the following table.
 Structure            Depth      Needed                 Margin
 ==================== ========== ====================== ==========
 Deskew queue         6 words    4 words                2
-Lane FIFO            8 words    4 words                4
+Lane FIFO            8 words    7 words (6 at 0.8 ns   1 (2 at 0.8 ns
+                                and 0.714 ns)          and 0.714 ns)
 VC ring              16 flits   5 flits for a message  11
 Completion queue     128        94                     34
 Output queue         4          3 records, 1 response  0
@@ -1416,8 +1438,9 @@ timestamp                    355 ps     420 ps     pin to port register
 trace_ready                  400 ps     375 ps     pin to output stage load and pop
 ============================ ========== ========== ================================
 
-Each lane crossing and each asynchronous reset pin is bounded to 800 ps,
-one core period. A FIFO word still stays stable for more than two core
+The lane FIFO words and each asynchronous reset pin are bounded to
+800 ps, one core period, and the pointers keep their 350 ps. A FIFO word
+still stays stable for more than two core
 periods before the deskew queue loads it. In the functional mode the scan
 ports keep 40% of their chain's period on each side, 320 ps for the core
 chains. The port registers must lie within 40 ps (5% of the period) of
@@ -1824,14 +1847,15 @@ plans for each slice.
 Target                              D0                 Grade
 =================================== ================== ==================
 core_clk period                     0.8889 ns          0.8 ns
-Lane crossing and reset pin bound   888.9 ps           800 ps
+FIFO word and reset pin bound      888.9 ps           800 ps
 Scan port budget, core chains       355 ps             320 ps
 Trigger bound                       16 cycles, 14.2 ns 16 cycles, 12.8 ns
 Power on the workload               46.2 mW at most    51.2 mW at most
 =================================== ================== ==================
 
-Each lane crossing and each asynchronous reset pin is bounded to one core
-period. A FIFO word stays stable for more than two core periods (1.6 ns)
+The lane FIFO words and each asynchronous reset pin are bounded to one
+core period, and the pointers keep their 350 ps. A FIFO word stays stable
+for more than two core periods (1.6 ns)
 before the deskew queue loads it, so the bound still leaves a period of
 margin. In the functional mode the scan ports of core chains 4 to 19 keep
 40% of the period on each side, in whole ps, and those of lane chains 0
@@ -1914,14 +1938,14 @@ release 1.1 draws on the workload at 1.125 GHz.
 Target                              D0                 1.25 GHz grade     1.4 GHz grade
 =================================== ================== ================== ==================
 core_clk period                     0.8889 ns          0.8 ns             0.714 ns
-Lane crossing and reset pin bound   888.9 ps           800 ps             714 ps
+FIFO word and reset pin bound      888.9 ps           800 ps             714 ps
 Scan port budget, core chains       355 ps             320 ps             285 ps
 Trigger bound                       16 cycles, 14.2 ns 16 cycles, 12.8 ns 16 cycles, 11.4 ns
 Power on the workload               46.2 mW at most    51.2 mW at most    51.2 mW at most
 =================================== ================== ================== ==================
 
 A FIFO word stays stable for more than two core periods (1.43 ns) before
-the deskew queue loads it, so the crossing bound of one period still
+the deskew queue loads it, so the words' bound of one period still
 leaves a period of margin.
 
 Port Budgets

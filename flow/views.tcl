@@ -50,6 +50,9 @@ close $target
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
+if {$view_mode eq "func"} {
+    read_sdc constraints/frp_lane_fifo.sdc
+}
 set_propagated_clock [all_clocks]
 read_spef -corner $view_corner $final_spef
 

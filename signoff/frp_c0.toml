@@ -25,7 +25,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/frp_func.sdc"]
+sdc = ["constraints/frp_func.sdc", "constraints/frp_lane_fifo.sdc"]
 vars = { FRP_CORE_PERIOD = "888.9" }
 
 [[mode]]
@@ -56,6 +56,7 @@ reason = "lane FIFO pointers count in Gray code, so one bit changes per step, an
 [[crossing]]
 scheme = "qualified"
 from = ["gen_lane[*].u_lane_rx.storage"]
+to = ["u_align.gen_queue[*].storage", "u_align.gen_queue[*].storage_mark"]
 reason = "a FIFO word is written at the lane clock edge that moves its write pointer, and the deskew queue loads it only after that pointer has passed its two-stage frp_sync"
 
 # Resets, asynchronous at the pins and released through two-stage synchronizers

@@ -23,7 +23,7 @@ model = ["sim/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/frp_func.sdc"]
+sdc = ["constraints/frp_func.sdc", "constraints/frp_lane_fifo.sdc"]
 vars = { FRP_CORE_PERIOD = "800" }
 
 [[mode]]
@@ -54,6 +54,7 @@ reason = "lane FIFO pointers count in Gray code, so one bit changes per step, an
 [[crossing]]
 scheme = "qualified"
 from = ["gen_lane[*].u_lane_rx.storage"]
+to = ["u_align.gen_queue[*].gen_entry[*].storage_word", "u_align.gen_queue[*].gen_entry[*].storage_word_mark"]
 reason = "a FIFO word is written at the lane clock edge that moves its write pointer, and the deskew queue loads it only after that pointer has passed its two-stage frp_sync"
 
 # Resets, asynchronous at the pins and released through two-stage synchronizers
