@@ -138,7 +138,18 @@ puts "macro clocks: [llength $macro_leaves] pins moved up one stage, [llength $i
 # directly, the gates' column wire slowed the buffers beside them by up
 # to 30 ps and doubled the register tree's spread (run d0h-3), and driving
 # the macros from the gates alone made them 40 ps later (run d0h-2).
+#
+# FRP_MACRO_CLOCK_DELAY, a buffer cell and a count, puts that many buffers
+# of the cell ahead of the gates' own buffer, so that the macros' lead can
+# be set finer than a tree level.
 lassign [setting FRP_MACRO_CLOCK_EARLY ""] early_buffer early_levels
+lassign [setting FRP_MACRO_CLOCK_DELAY ""] delay_buffer delay_count
+if {$delay_buffer eq ""} {
+    set delay_count 0
+} elseif {$early_buffer eq "" || ![string is integer -strict $delay_count] || $delay_count < 1} {
+    error "FRP_MACRO_CLOCK_DELAY takes a buffer cell and a count, with FRP_MACRO_CLOCK_EARLY set,\
+        not '[setting FRP_MACRO_CLOCK_DELAY ""]'"
+}
 if {$early_buffer ne ""} {
     if {![string is integer -strict $early_levels] || $early_levels < 1} {
         error "FRP_MACRO_CLOCK_EARLY takes a buffer cell and a number of tree levels, not '[setting FRP_MACRO_CLOCK_EARLY ""]'"
@@ -195,9 +206,17 @@ if {$early_buffer ne ""} {
         }
         insert_buffer -buffer_cell $early_buffer -load_pins $clock_pins -location [list $x $y] \
             -buffer_name bank_clock_early -net_name bank_clock_early
+
+        # Delay buffers ahead of the gates' own buffer, each inserted at its input
+        set early_name [[[[[[lindex $gates 0] findITerm CLK] getNet] getFirstOutput] getInst] getName]
+        for {set stage 0} {$stage < $delay_count} {incr stage} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins $early_name/A]] \
+                -location [list $x $y] -buffer_name bank_clock_delay -net_name bank_clock_delay
+        }
         incr count
     }
-    puts "macro clocks: [llength [lsort -unique $bank_gates]] bank gates on $count buffers ($early_buffer), $early_levels tree levels up"
+    puts "macro clocks: [llength [lsort -unique $bank_gates]] bank gates on $count buffers ($early_buffer), $early_levels tree levels up,\
+        $delay_count delay buffers ahead of each"
 }
 
 # ---- Lane trees of two levels ------------------------------------------------

@@ -75,12 +75,17 @@ FRP_IDENT_CELLS := u_config.u_ident.gen_bit[%d]
 FRP_CTS_MAX_SLEW := 80
 FRP_CTS_MAX_SKEW := 40
 
-# The bank clock gates hang on a BUFx16f of their own two tree levels up, so
-# that the macros are clocked 48 to 65 ps ahead of the register mean at SS
-# at the tree stage, against 7 to 21 ps under the builder's tree. Their
-# hold buffers fell from 277 to 23, and all hold buffers from 664 to 446
-# (runs d0h-1 and d0h-5). One level up gained 3 ps (run d0h-4).
+# The bank clock gates hang on a BUFx16f of their own two tree levels up,
+# which clocked the macros 48 to 65 ps ahead of the register mean at SS at
+# the tree stage, against 7 to 21 ps under the builder's tree, and cut all
+# hold buffers from 664 to 446 (runs d0h-1 and d0h-5). One level up gained
+# 3 ps (run d0h-4). The macros count among core_clk's sinks, and 62 to 72 ps
+# ahead of the mean they spread the tree over 92.8 ps against 80. A BUFx2
+# ahead of the gates' buffer puts them 36 to 46 ps ahead, 67.0 ps over
+# every sink, for 580 hold buffers; one BUFx4f gave 73.9 ps and two
+# 56.0 ps (runs d0h-8a to d0h-8d, flow extraction).
 FRP_MACRO_CLOCK_EARLY := BUFx16f_ASAP7_75t_L 2
+FRP_MACRO_CLOCK_DELAY := BUFx2_ASAP7_75t_L 1
 
 # ------------------------------------------------------------------------------
 # ECO

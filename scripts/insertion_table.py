@@ -45,8 +45,8 @@ NETLISTS = [
 SETTINGS = {name: "flow/frp_d0.mk" for name, _ in NETLISTS}
 SETTINGS.update({"C0": "flow/frp_c0.mk", "D0G": "flow/frp_d0_1g25.mk", "D0H": "flow/frp_d0_1g4.mk"})
 
-# Release 1.9's settings, run d0h-7's
-D0H_FINAL = "macro_early_2,eco_hold_5,hold_round_ff,sdc_on_extraction,keep_trace_ready"
+# Release 1.10's settings, run d0h-8d's
+D0H_FINAL = "macro_early_2,macro_delay_BUFx2_1,eco_hold_5,hold_round_ff,sdc_on_extraction,keep_trace_ready"
 
 # Release layouts, which make signoff rebuilds with their sign-off runs, and
 # so are measured from build/ every time. Each follows the kept rows of the
@@ -56,7 +56,7 @@ LAYOUTS = [Layout(*row) for row in [
     ("c0-1",        "release-1.6", "frp_c0",      "C0",     888.9,  15,    70,  "",                         "frp-c0",      ""),
     ("release-1.7", "final",       "frp_d0",      "D0",     888.9,  40,    80,  "",                         "frp-d0",      "d0-1"),
     ("release-1.8", "final",       "frp_d0_1g25", "D0G",    800,    40,    80,  "eco_hold_5,hold_round_ff", "frp-d0-1g25", "d0g-3"),
-    ("release-1.9", "final",       "frp_d0_1g4",  "D0H",    714,    40,    80,  D0H_FINAL,                  "frp-d0-1g4",  "d0h-7"),
+    ("release-1.10", "final",      "frp_d0_1g4",  "D0H",    714,    40,    80,  D0H_FINAL,                  "frp-d0-1g4",  "d0h-8"),
 ]]
 
 
@@ -128,6 +128,13 @@ def macro_clock(values):
     return "gate_up" if early else None
 
 
+# The delay buffers ahead of the gates' own buffer, as CELL_COUNT with the
+# cell's name up to its library suffix
+def macro_delay(values):
+    delay = values.get("FRP_MACRO_CLOCK_DELAY", "").split()
+    return f"{delay[0].split('_')[0]}_{delay[1]}" if len(delay) == 2 else None
+
+
 def sdc_on_extraction(values):
     return "1" if values.get("FRP_ECO_SDC_ON_EXTRACTION", "") not in ("", "0") else None
 
@@ -144,6 +151,7 @@ def check_settings(layout, folder):
     sink = re.search(r"sink_slew_([\d.]+)", layout.other)
     hold = re.search(r"eco_hold_([\d.]+)", layout.other)
     macro = re.search(r"(macro_early_\d+|gate_direct|gate_up)(?:,|$)", layout.other)
+    delay = re.search(r"macro_delay_([A-Za-z0-9]+_\d+)(?:,|$)", layout.other)
     rounds = re.findall(r"hold_round_(\w+?)(?:,|$)", layout.other)
     keeps = re.findall(r"keep_(\w+?)(?:,|$)", layout.other)
     extraction = re.search(r"(?:^|,)sdc_on_extraction(?:,|$)", layout.other)
@@ -155,6 +163,7 @@ def check_settings(layout, folder):
             "span": (float(span.group(1)) if span else None, "FRP_CTS_CLUSTER_DIAMETER", None),
             "sink slew": (float(sink.group(1)) if sink else None, "FRP_CTS_SINK_SLEW", None),
             "macro clock": (macro.group(1) if macro else None, macro_clock, None),
+            "macro delay": (delay.group(1) if delay else None, macro_delay, None),
         },
     }
     if hold or rounds or keeps or extraction or os.path.isfile(os.path.join(folder, "eco", "inputs.sha256")):
@@ -718,7 +727,8 @@ TABLE_1 = """\
 # hold repair). The macro clock pins are driven from the bank clock gates through a buffer below
 # each gate unless other says otherwise: macro_early_N with the gates on a buffer of their own N
 # tree levels up, gate_up with the gates hung on the net one level up, gate_direct with the macros
-# driven from the gates alone. The settings listed are the run records'. settings tells whether they
+# driven from the gates alone, and macro_delay_C_N with N buffers of cell C ahead of the gates' own
+# buffer. The settings listed are the run records'. settings tells whether they
 # were also read back, and found equal, from the settings file that the tree and ECO stages stamped
 # with its SHA-256: file (unchanged on disk), git (that version among the committed ones) or record
 # (found in neither). The ECO stage is held to a margin of 2 ps and none of the other ECO settings,
@@ -732,8 +742,8 @@ TABLE_1 = """\
 # final/frp.def."""
 
 TABLE_2 = """\
-# Table 2 gives core_clk insertion, the latest late rising-edge arrival at a register clock pin
-# from the clock port. tree is the tree stage's report (cts/clock_tree.rpt) on wires estimated from
+# Table 2 gives core_clk insertion, the latest late rising-edge arrival at a core_clk sink (a
+# register or macro clock pin) from the clock port. tree is the tree stage's report (cts/clock_tree.rpt) on wires estimated from
 # placement. flow is the own clock report (make clock-report) on the latest stage, named in
 # flow_stage, with the flow's own extraction. A snapshot may lack the stages before the tree, so
 # its ECO stage and that stage's SPEF were named to the report. signoff is the own clock report on

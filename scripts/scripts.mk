@@ -1065,8 +1065,9 @@ insertion-table:
 # read from a stand-in whose ECO stage had no hold round at FF, and
 # against a sign-off run that does not exist. The 1.4 GHz grade's is read
 # from a stand-in whose tree stage hung the bank gates one level up, not
-# two, and its build is measured as a kept row whose record gives gates
-# hung on the upper net. The stand-ins link the release builds' netlists
+# two, and from one whose tree stage put no delay buffer ahead of them, and
+# its build is measured as a kept row whose record gives gates hung on the
+# upper net. The stand-ins link the release builds' netlists
 # and copy their stamps and records.
 insertion_case = $(call insertion_table,$(INSERTION_COPY),$(2),$(3)) > $(INSERTION_COPY)/$(1).log 2>&1 \
                      && { echo "insertion-table-selftest: $(1) was tabled"; exit 1; }; \
@@ -1082,7 +1083,7 @@ insertion_stamp = mkdir -p $(INSERTION_COPY)/$(1)/$(2); \
 
 insertion-table-selftest:
 	@rm -rf $(INSERTION_COPY) && mkdir -p $(INSERTION_COPY)/bound $(INSERTION_COPY)/rounds/cts $(INSERTION_COPY)/run \
-	    $(INSERTION_COPY)/early
+	    $(INSERTION_COPY)/early $(INSERTION_COPY)/delay
 	@grep -v '^#' $(INSERTION_KEPT) | cut -f 1-25,27 > $(INSERTION_COPY)/column.tsv
 	@sed '0,/^d0g-start\t/{/^d0g-start\t/s/^\(.*\t\)290\.8\t/\1290.8ps\t/}' $(INSERTION_KEPT) > $(INSERTION_COPY)/figure.tsv
 	@sed '0,/^d0-1\t/{/^d0-1\t/s/\t[^\t]*$$//}' $(INSERTION_KEPT) > $(INSERTION_COPY)/short.tsv
@@ -1108,7 +1109,10 @@ insertion-table-selftest:
 	@$(call insertion_case,netlist,$(INSERTION_KEPT),--source release-1.7/final=$(D0G_BUILD),"layouts of netlist D0 were synthesized from")
 	@$(call insertion_case,rounds,$(INSERTION_KEPT),--source release-1.8/final=$(INSERTION_COPY)/rounds,"read hold rounds None")
 	@$(call insertion_case,no-run,$(INSERTION_KEPT),--signoff release-1.8/final=$(D0G_NAME).none,"no sign-off run")
-	@$(call insertion_case,early,$(INSERTION_KEPT),--source release-1.9/final=$(INSERTION_COPY)/early,"read macro clock macro_early_1")
+	@$(call insertion_case,early,$(INSERTION_KEPT),--source release-1.10/final=$(INSERTION_COPY)/early,"read macro clock macro_early_1")
+	@ln -s $(abspath $(D0H_BUILD))/synth $(INSERTION_COPY)/delay/synth
+	@$(call insertion_stamp,delay,cts,flow/frp_d0_1g4.mk,'/^FRP_MACRO_CLOCK_DELAY/d')
+	@$(call insertion_case,delay,$(INSERTION_KEPT),--source release-1.10/final=$(INSERTION_COPY)/delay,"read macro delay None")
 	@printf 'd0h-x\tfinal\t$(notdir $(D0H_BUILD))\t-\tbuild\tD0H\t714\t40\t80\tgate_up\t-\ttree\t-\n' > $(INSERTION_COPY)/measure.tsv
 	@$(call insertion_case,measure,$(INSERTION_KEPT),--measure $(INSERTION_COPY)/measure.tsv,"read macro clock macro_early_2")
 
