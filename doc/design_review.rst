@@ -1651,13 +1651,18 @@ The findings are given in the following table.
        and needed 579 hold buffers at their pins (finding F2).
      - medium
      - The bank clock gates hang on a BUFx16f of their own two tree
-       levels up (FRP_MACRO_CLOCK_EARLY), so the macros lead the register
-       mean by 48 to 65 ps at SS at the tree stage. The macro pins need
-       23 hold buffers and the layout 436 in all, against 277 and 664 with
-       the builder's tree. Driving the macros from the gates, or hanging
-       the gates on the net above, made the macros later or widened the
-       register tree (runs d0h-2 to d0h-5).
-     - make d0-1g4-hold-buffers and the sign-off clock check.
+       levels up (FRP_MACRO_CLOCK_EARLY), with a BUFx2 ahead of it
+       (FRP_MACRO_CLOCK_DELAY), so the macros lead the register mean by
+       35 to 45 ps at SS on the sign-off extraction and core_clk spreads
+       over 65.7 ps with them. The macro pins need 141 hold buffers and
+       the layout 582 in all, against 277 and 664 with the builder's tree.
+       Without the BUFx2 (release 1.9) the lead of 61 to 71 ps needed 23
+       and 436, but spread core_clk over 91.1 ps against 80. Driving the
+       macros from the gates, or hanging the gates on the net above, made
+       the macros later or widened the register tree (runs d0h-2 to d0h-5
+       and d0h-8).
+     - make d0-1g4-hold-buffers and the own clock report over every
+       core_clk sink.
    * - H3
      - Every other build's ECO leaves functional setup untimed after its
        shift round, in which the tester's budget is read before the

@@ -570,10 +570,11 @@ IDENT bits 15:0                    16'h1700           16'h1800
 
 The top's constraints take core_clk at 0.8 ns. Inside the block the lane
 FIFO words and the reset pins are bounded to one period, 800 ps, and the
-lane FIFO pointers to 350 ps, as the SDC files of the views give. In the functional mode the scan ports of core
-chains 4 to 19 are timed with 40% of the period on each side in whole ps,
-and those of lane chains 0 to 3 keep 400 ps against their lane clocks. A held trigger pulse lasts two core cycles,
-1,600 ps, so the matrix must take its half-rate clock from the grade's
+lane FIFO pointers to 350 ps, as the SDC files of the views give. In the
+functional mode the scan ports of core chains 4 to 19 are timed with 40%
+of the period on each side in whole ps, and those of lane chains 0 to 3
+keep 400 ps against their lane clocks. A held trigger pulse lasts two
+core cycles, 1,600 ps, so the matrix must take its half-rate clock from the grade's
 core_clk, for the reason given for release 1.2 (section "The 1.25 GHz
 Grade").
 
@@ -630,8 +631,11 @@ by the base part of bits 15:8 (8'h18 against 8'h17).
 1.4 GHz Grade of D0
 ===========================================================================
 
-The 1.4 GHz grade of D0 (release 1.9) is D0 laid out anew for a core_clk
-of 0.714 ns, and replaces D0, C0 or the 1.25 GHz grade in its place. Its
+The 1.4 GHz grade of D0 (release 1.10) is D0 laid out anew for a core_clk
+of 0.714 ns, and replaces D0, C0 or the 1.25 GHz grade in its place.
+Release 1.10 replaces release 1.9 of the same grade, whose macros were
+clocked too far ahead of its registers. The LEF and pins are the same,
+and the layout inside the block and the clock figures below differ. Its
 die, pins, pin order and LEF are D0's, byte for byte, so a top that placed
 any of them takes the grade without a change to its floorplan or its
 routing to the pins. The function, the registers and their interface are
@@ -654,8 +658,8 @@ IDENT bits 15:0                    16'h1700           16'h1800           16'h190
 
 The top's constraints take core_clk at 0.714 ns. Inside the block the lane
 FIFO words and the reset pins are bounded to one period, 714 ps, and the
-lane FIFO pointers to 350 ps, as the SDC files of the views give. In the functional mode the scan ports of core
-chains 4 to 19 are timed with 40% of the period on each side in whole ps,
+lane FIFO pointers to 350 ps, as the SDC files of the views give. In the
+functional mode the scan ports of core chains 4 to 19 are timed with 40% of the period on each side in whole ps,
 and those of lane chains 0 to 3 keep 400 ps against their lane clocks. A
 held trigger pulse lasts two core cycles, 1,428 ps, so the cross-trigger
 matrix must sample it with a clock of 1,428 ps or less, taken from the
@@ -681,19 +685,20 @@ must take its spares from that table.
 The grade's clock trees reach the registers as given in the following
 table, in ps from the clock pin on the sign-off extraction. The chip tree
 balances to these figures, which the grade's Liberty views carry as the
-clock pins' insertion delays. The eight macros are clocked 61 to 71 ps
-ahead of the register mean at SS (33 to 42 ps at FF), which the block's
-own timing holds and the top need not.
+clock pins' insertion delays. The eight macros are clocked 35 to 45 ps
+ahead of the register mean at SS (19 to 29 ps at FF), which the block's
+own timing holds and the top need not. The skew column counts every
+sink, the macros' clock pins among them.
 
 =================== ================================ ================================ ================================
 Clock               SS mean (max)                    FF mean (max)                    Skew SS / FF
 =================== ================================ ================================ ================================
-core_clk            292.8 (312.9)                    173.8 (186.8)                    46.7 / 28.5
-rx_clk0 to rx_clk3  102.5 to 105.9 (107.2)           59.5 to 62.8 (64.2)              4.0 / 3.9
-scan_clk (shift)    368.2 (391.3)                    205.6 (220.6)                    61.1 / 42.2
+core_clk            291.1 (311.7)                    172.7 (184.9)                    65.7 / 40.8
+rx_clk0 to rx_clk3  102.5 to 106.4 (107.3)           59.5 to 63.0 (64.2)              4.5 / 3.9
+scan_clk (shift)    372.4 (395.9)                    207.0 (221.2)                    65.7 / 40.8
 =================== ================================ ================================ ================================
 
-At 0.714 ns the grade drew 47.48 mW on the workload (31.22 mW of it the
+At 0.714 ns the grade drew 47.51 mW on the workload (31.22 mW of it the
 macros' estimate) against the limit of 51.2 mW, and its static drop was
 11.0 mV (1.75%) against the block's 12.6 mV, fed at the M9 pins as ideal
 supplies.

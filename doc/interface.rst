@@ -48,8 +48,8 @@ scan_out              out   20     scan_clk   4 ns each side in shift, tied low 
 
 The core_clk period is that of the build. D0 (release 1.7) runs at
 0.8889 ns, its 1.25 GHz grade (release 1.8) at 0.8 ns and its 1.4 GHz
-grade (release 1.9) at 0.714 ns. The earlier releases run at 0.8889 ns,
-except release 1.2, the first 1.25 GHz grade, at 0.8 ns.
+grade (releases 1.9 and 1.10) at 0.714 ns. The earlier releases run at
+0.8889 ns, except release 1.2, the first 1.25 GHz grade, at 0.8 ns.
 
 Delays on core_clk are counted from the mean core_clk arrival at the
 registers, and lane delays from the lane's clock pin. Every port is
@@ -342,7 +342,7 @@ the base and bits 7:0 the metal change made on it. Base B0 reads
 reads 64'h4652_5000_0006_1401. C0 (release 1.6), a new base in a smaller
 outline, reads 64'h4652_5000_0006_1600. D0 (release 1.7) reads
 64'h4652_5000_0006_1700, its 1.25 GHz grade (release 1.8)
-64'h4652_5000_0006_1800 and its 1.4 GHz grade (release 1.9)
+64'h4652_5000_0006_1800 and its 1.4 GHz grade (releases 1.9 and 1.10)
 64'h4652_5000_0006_1900.
 
 .. list-table::

@@ -1247,7 +1247,8 @@ Target                             Value
 Setup uncertainty                  25 ps core_clk, 30 ps lane clocks
 Hold uncertainty                   8 ps
 Derate                             5% early and late, 10% on the macros
-core_clk skew                      80 ps at most
+core_clk skew                      80 ps at most, over every sink with
+                                   the macros' clock pins
 core_clk insertion delay           350 ps at most
 Lane clock insertion delay         120 ps at most
 Clock spread within one lane       25 ps at most
@@ -1536,7 +1537,7 @@ Bits         Field       Value
 15:8         base        8'h16 in C0 (release 1.6), a new base
 15:8         base        8'h17 in D0 (release 1.7), a new base
 15:8         base        8'h18 in D0's 1.25 GHz grade (release 1.8)
-15:8         base        8'h19 in D0's 1.4 GHz grade (release 1.9)
+15:8         base        8'h19 in D0's 1.4 GHz grade (releases 1.9, 1.10)
 7:0          metal       8'h00 in a base, one more with each metal change
 ============ =========== =====================================================
 
@@ -1847,7 +1848,7 @@ plans for each slice.
 Target                              D0                 Grade
 =================================== ================== ==================
 core_clk period                     0.8889 ns          0.8 ns
-FIFO word and reset pin bound      888.9 ps           800 ps
+FIFO word and reset pin bound       888.9 ps           800 ps
 Scan port budget, core chains       355 ps             320 ps
 Trigger bound                       16 cycles, 14.2 ns 16 cycles, 12.8 ns
 Power on the workload               46.2 mW at most    51.2 mW at most
@@ -1920,7 +1921,8 @@ where the grade's own placement puts them, not at D0's places.
 ===========================================================================
 
 The 1.4 GHz grade of D0 is D0's function, outline, pins and spare islands
-laid out anew at a core_clk period of 0.714 ns, and is release 1.9. The
+laid out anew at a core_clk period of 0.714 ns, and is release 1.10, which
+replaces the grade's first layout, release 1.9. The
 lane clocks keep their period of 1.0 ns and scan_clk its 10 ns. The grade
 takes the place of D0, C0 or the 1.25 GHz grade: its LEF equals D0's byte
 for byte, and its pins, pin order and outline are D0's. It is built from
@@ -1938,7 +1940,7 @@ release 1.1 draws on the workload at 1.125 GHz.
 Target                              D0                 1.25 GHz grade     1.4 GHz grade
 =================================== ================== ================== ==================
 core_clk period                     0.8889 ns          0.8 ns             0.714 ns
-FIFO word and reset pin bound      888.9 ps           800 ps             714 ps
+FIFO word and reset pin bound       888.9 ps           800 ps             714 ps
 Scan port budget, core chains       355 ps             320 ps             285 ps
 Trigger bound                       16 cycles, 14.2 ns 16 cycles, 12.8 ns 16 cycles, 11.4 ns
 Power on the workload               46.2 mW at most    51.2 mW at most    51.2 mW at most

@@ -27,27 +27,28 @@ d0h-4 did at the tree stage alone.
 3. Results
 ----------
 
-The following table gives each layout at SS on the flow's extraction,
-read with the own clock report and a one-corner timing session, with the
-hold buffers of the final DEF (cells named hold*).
+The following table gives each layout on the flow's extraction, read with
+the own clock report and a one-corner timing session: the macros' clock
+against the register mean at SS, the skew over every core_clk sink, and
+the hold buffers of the final DEF (cells named hold*).
 
-=====================  ===============  ========  ========  =========  =========  ======
-Layout                 Macros against   Skew SS   Skew FF   Setup SS   Hold FF    Hold
-                       register mean                                            cells
-=====================  ===============  ========  ========  =========  =========  ======
-d0h-7 (release 1.9)    -72.2 to -62.0   92.8      56.3      +16.5      +10.1      434
-a, one BUFx4f          -52.9 to -42.7   73.9      44.3      +36.4      +10.4      521
-b, two BUFx4f          -35.2 to -24.8   56.0      34.8      +28.4      +9.9       724
-c, one level up        not routed       --        --        --         --         --
-d, one BUFx2           -46.2 to -35.9   67.0      41.6      +14.2      +10.2      580
-=====================  ===============  ========  ========  =========  =========  ======
+===================  ==============  =======  =======  ========  =======  ==========
+Layout               Macros, ps      Skew SS  Skew FF  Setup SS  Hold FF  Hold cells
+===================  ==============  =======  =======  ========  =======  ==========
+d0h-7 (release 1.9)  -72.2 to -62.0  92.8     56.3     +16.5     +10.1    434
+a, one BUFx4f        -52.9 to -42.7  73.9     44.3     +36.4     +10.4    521
+b, two BUFx4f        -35.2 to -24.8  56.0     34.8     +28.4     +9.9     724
+c, one level up      not routed      --       --       --        --       --
+d, one BUFx2         -46.2 to -35.9  67.0     41.6     +14.2     +10.2    580
+===================  ==============  =======  =======  ========  =======  ==========
 
 * Each buffer ahead of the gates' own buffer delays the macros by about
   19 ps (BUFx4f) or 26 ps (BUFx2), and every picosecond of lead given up
   costs hold buffers at the macro inputs, which ask for 50 ps of hold.
-* Layout c failed in the routing stage. The router left 99 shorts, and
-  the extraction refused the layout (RCX-0577, "99 faults of the layout;
-  no parasitics are kept"). Its tree stage equals run d0h-4's (tree DEF
+* Layout c failed in the routing stage. The router left 239 violations
+  after five rounds ("the count no longer falls"), and the extraction
+  refused the layout (RCX-0577, "99 faults of the layout; no parasitics
+  are kept"). Its tree stage equals run d0h-4's (tree DEF
   f7e2ab98d10c).
 * Layout a meets the limit by 6.1 ps on the flow's extraction, and layout
   b gives 24 ps of margin for 144 more hold cells than d.

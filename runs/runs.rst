@@ -80,6 +80,10 @@ d0h-5        7bcbdd7       GDS, flow only      not recorded      not recorded   
 d0h-6        7bcbdd7       GDS, flow only      -29.1             173.7            -841.4               --       0               0        not recorded
 d0h-7        7bcbdd7       full sign-off       18.8              not recorded     0                    10.3     0               0        10,844 (77%)
 release-1.9  9bea447       release bars        18.8              173.4            0                    10.3     0               0        10,844 (77%)
+d0h-8a       working tree  GDS, flow only      36.4              not recorded     0                    10.4     not recorded    0        not recorded
+d0h-8b       working tree  GDS, flow only      28.4              not recorded     0                    9.9      not recorded    0        not recorded
+d0h-8c       working tree  detailed route      not recorded      not recorded     not recorded         --       not recorded    239      not recorded
+d0h-8d       92f9610       full sign-off       14.5              174.8            0                    10.2     not recorded    0        10,851 (77%)
 ===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
@@ -187,6 +191,16 @@ judged by their hold buffers and clock arrivals (runs/d0h-2.rst), and
 d0h-6's figures are those of the path classes in a one-corner session on
 the flow's extraction. ``make d0-1g4-gds`` at commit 8b05421 rebuilt
 d0h-7's final DEF and GDS (SHA-256 ff4a4bf8 and ae01fde5).
+
+Run d0h-8 built four layouts of the grade from synthesis, each with one
+tree setting changed in a copy of the grade's settings file, to bring the
+macros' clock within the skew limit over every core_clk sink
+(runs/d0h-8.rst). Rows a, b and d give setup and hold of a one-corner
+session on the flow's extraction, and layout d's sign-off run at commit
+92f9610 gave the row d0h-8d, whose setup is that run's. Layout c's router
+left 239 violations after five rounds, and the extraction refused the
+layout for 99 shorts. ``make d0-1g4-gds`` at
+commit 92f9610 rebuilt layout d's final DEF (SHA-256 481225124f95).
 
 Run c0-1 is C0's first layout in the compact outline (core 94.770 by
 149.040 µm), with the settings of commit 43ea09a. Its overflow is that of
