@@ -12,10 +12,10 @@ frp,bench_trigger_pin_latency_max_cycles,16.12
 frp,cell_area_um2,8609.2
 frp,core_area_um2,16256.1
 frp,die_area_um2,17399
-frp,excepted_endpoints,1660
-frp,exceptions,14
+frp,excepted_endpoints,1692
+frp,exceptions,16
 frp,hold_slack_ns,0.009377
-frp,max_delays_ns,0.8889
+frp,max_delays_ns,1.2389
 frp,period_ns,0.8889
 frp,power_mw,51.1898
 frp,setup_slack_ns,0.101824
@@ -36,10 +36,10 @@ frp-1g25,bench_trigger_pin_latency_max_cycles,16.25
 frp-1g25,cell_area_um2,8826.08
 frp-1g25,core_area_um2,16256.1
 frp-1g25,die_area_um2,17399
-frp-1g25,excepted_endpoints,1660
-frp-1g25,exceptions,14
+frp-1g25,excepted_endpoints,1692
+frp-1g25,exceptions,16
 frp-1g25,hold_slack_ns,0.009693
-frp-1g25,max_delays_ns,0.8
+frp-1g25,max_delays_ns,1.15
 frp-1g25,period_ns,0.8
 frp-1g25,power_mw,53.3532
 frp-1g25,setup_slack_ns,0.05156
@@ -60,10 +60,10 @@ frp-b0,bench_trigger_pin_latency_max_cycles,16.12
 frp-b0,cell_area_um2,8670.64
 frp-b0,core_area_um2,16256.1
 frp-b0,die_area_um2,17399
-frp-b0,excepted_endpoints,1660
-frp-b0,exceptions,14
+frp-b0,excepted_endpoints,1692
+frp-b0,exceptions,16
 frp-b0,hold_slack_ns,0.008722
-frp-b0,max_delays_ns,0.8889
+frp-b0,max_delays_ns,1.2389
 frp-b0,period_ns,0.8889
 frp-b0,power_mw,47.567
 frp-b0,setup_slack_ns,0.076982
@@ -108,10 +108,10 @@ frp-b1,bench_trigger_pin_latency_max_cycles,16.12
 frp-b1,cell_area_um2,8670.64
 frp-b1,core_area_um2,16256.1
 frp-b1,die_area_um2,17399
-frp-b1,excepted_endpoints,1660
-frp-b1,exceptions,14
+frp-b1,excepted_endpoints,1692
+frp-b1,exceptions,16
 frp-b1,hold_slack_ns,0.008722
-frp-b1,max_delays_ns,0.8889
+frp-b1,max_delays_ns,1.2389
 frp-b1,period_ns,0.8889
 frp-b1,power_mw,47.5692
 frp-b1,setup_slack_ns,0.076631
@@ -132,13 +132,13 @@ frp-c0,bench_trigger_pin_latency_max_cycles,16.12
 frp-c0,cell_area_um2,8763.43
 frp-c0,core_area_um2,14124.5
 frp-c0,die_area_um2,15196.4
-frp-c0,excepted_endpoints,1660
-frp-c0,exceptions,14
+frp-c0,excepted_endpoints,1692
+frp-c0,exceptions,16
 frp-c0,hold_slack_ns,0.007865
-frp-c0,max_delays_ns,0.8889
+frp-c0,max_delays_ns,1.2389
 frp-c0,period_ns,0.8889
 frp-c0,power_mw,47.9571
-frp-c0,setup_slack_ns,0.077808
+frp-c0,setup_slack_ns,0.067658
 frp-c0,synth_cells,43681
 frp-c0,timed_endpoints,62622
 frp-c0,wire_length_um,367075
@@ -180,13 +180,13 @@ frp-d0,bench_trigger_pin_latency_max_cycles,16.12
 frp-d0,cell_area_um2,8570.77
 frp-d0,core_area_um2,14124.5
 frp-d0,die_area_um2,15196.4
-frp-d0,excepted_endpoints,1660
-frp-d0,exceptions,14
+frp-d0,excepted_endpoints,1692
+frp-d0,exceptions,16
 frp-d0,hold_slack_ns,0.005064
-frp-d0,max_delays_ns,0.8889
+frp-d0,max_delays_ns,1.2389
 frp-d0,period_ns,0.8889
 frp-d0,power_mw,45.4966
-frp-d0,setup_slack_ns,0.091038
+frp-d0,setup_slack_ns,0.084289
 frp-d0,synth_cells,43208
 frp-d0,timed_endpoints,62810
 frp-d0,wire_length_um,418412
@@ -204,10 +204,10 @@ frp-d0-1g25,bench_trigger_pin_latency_max_cycles,16.25
 frp-d0-1g25,cell_area_um2,8635.4
 frp-d0-1g25,core_area_um2,14124.5
 frp-d0-1g25,die_area_um2,15196.4
-frp-d0-1g25,excepted_endpoints,1660
-frp-d0-1g25,exceptions,14
+frp-d0-1g25,excepted_endpoints,1692
+frp-d0-1g25,exceptions,16
 frp-d0-1g25,hold_slack_ns,0.010057
-frp-d0-1g25,max_delays_ns,0.8
+frp-d0-1g25,max_delays_ns,1.15
 frp-d0-1g25,period_ns,0.8
 frp-d0-1g25,power_mw,46.6841
 frp-d0-1g25,setup_slack_ns,0.041197
@@ -225,19 +225,19 @@ frp-d0-1g4,bench_trigger_latency_len5_cycles,13.93
 frp-d0-1g4,bench_trigger_latency_max_cycles,13.93
 frp-d0-1g4,bench_trigger_min_high_cycles,2
 frp-d0-1g4,bench_trigger_pin_latency_max_cycles,16.33
-frp-d0-1g4,cell_area_um2,8596.54
+frp-d0-1g4,cell_area_um2,8603.72
 frp-d0-1g4,core_area_um2,14124.5
 frp-d0-1g4,die_area_um2,15196.4
-frp-d0-1g4,excepted_endpoints,1660
-frp-d0-1g4,exceptions,14
-frp-d0-1g4,hold_slack_ns,0.010258
-frp-d0-1g4,max_delays_ns,0.714
+frp-d0-1g4,excepted_endpoints,1692
+frp-d0-1g4,exceptions,16
+frp-d0-1g4,hold_slack_ns,0.010211
+frp-d0-1g4,max_delays_ns,1.064
 frp-d0-1g4,period_ns,0.714
-frp-d0-1g4,power_mw,47.4779
-frp-d0-1g4,setup_slack_ns,0.018782
+frp-d0-1g4,power_mw,47.5146
+frp-d0-1g4,setup_slack_ns,0.014549
 frp-d0-1g4,synth_cells,43149
 frp-d0-1g4,timed_endpoints,62810
-frp-d0-1g4,wire_length_um,412165
+frp-d0-1g4,wire_length_um,412975
 frp-eco1,bench_flits_per_kcycle,1000
 frp-eco1,bench_link_flits_per_kcycle,1000
 frp-eco1,bench_trigger_latency_contended_max_cycles,103.21
@@ -252,10 +252,10 @@ frp-eco1,bench_trigger_pin_latency_max_cycles,16.12
 frp-eco1,cell_area_um2,8613.51
 frp-eco1,core_area_um2,16256.1
 frp-eco1,die_area_um2,17399
-frp-eco1,excepted_endpoints,1660
-frp-eco1,exceptions,14
+frp-eco1,excepted_endpoints,1692
+frp-eco1,exceptions,16
 frp-eco1,hold_slack_ns,0.009704
-frp-eco1,max_delays_ns,0.8889
+frp-eco1,max_delays_ns,1.2389
 frp-eco1,period_ns,0.8889
 frp-eco1,power_mw,51.2086
 frp-eco1,setup_slack_ns,0.101347
@@ -276,10 +276,10 @@ frp-lp,bench_trigger_pin_latency_max_cycles,16.12
 frp-lp,cell_area_um2,8568.14
 frp-lp,core_area_um2,16256.1
 frp-lp,die_area_um2,17399
-frp-lp,excepted_endpoints,1660
-frp-lp,exceptions,14
+frp-lp,excepted_endpoints,1692
+frp-lp,exceptions,16
 frp-lp,hold_slack_ns,0.008636
-frp-lp,max_delays_ns,0.8889
+frp-lp,max_delays_ns,1.2389
 frp-lp,period_ns,0.8889
 frp-lp,power_mw,47.8794
 frp-lp,setup_slack_ns,0.07629
