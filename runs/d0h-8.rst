@@ -45,10 +45,9 @@ d, one BUFx2         -46.2 to -35.9  67.0     41.6     +14.2     +10.2    580
 * Each buffer ahead of the gates' own buffer delays the macros by about
   19 ps (BUFx4f) or 26 ps (BUFx2), and every picosecond of lead given up
   costs hold buffers at the macro inputs, which ask for 50 ps of hold.
-* Layout c failed in the routing stage. The router left 239 violations
-  after five rounds ("the count no longer falls"), and the extraction
-  refused the layout (RCX-0577, "99 faults of the layout; no parasitics
-  are kept"). Its tree stage equals run d0h-4's (tree DEF
+* Layout c failed in the routing stage. The router stopped with 239
+  violations after five rounds, when their count no longer fell, and the
+  extraction refused the layout for 99 shorts. Its tree stage equals run d0h-4's (tree DEF
   f7e2ab98d10c).
 * Layout a meets the limit by 6.1 ps on the flow's extraction, and layout
   b gives 24 ps of margin for 144 more hold cells than d.
