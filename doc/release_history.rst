@@ -15,13 +15,16 @@ The frp block is one debug slice of a server processor's coherent mesh, a
 flat ASAP7 block with a column of eight register-file macros and four
 source-synchronous lane receivers on its west edge. It has been released
 in ten builds. Releases 1.0 to 1.5 share the slice's outline of 108.486 x
-160.380 um and its pins, and releases 1.6 to 1.9 share C0's smaller
-outline of 99.090 x 153.360 um with pins of their own. Every release stays
+160.380 um and its pins, and releases 1.6 to 1.10 share C0's smaller
+outline of 99.090 x 153.360 um with pins of their own. Release 1.10 is the
+1.4 GHz grade of D0 laid out again in release 1.9's build, so that its
+core_clk skew counted over every sink, the macros' clock pins among them,
+meets 80 ps, and it replaces release 1.9. Every other release stays
 buildable from the committed files with the final DEF and GDS that its
-record gives, and the release rebuild of run release-1.9 reproduced all
-ten. Releases 1.8 and 1.9, the 1.25 GHz and 1.4 GHz grades of D0, are
-described in the README and their run records, and their figures stand
-there beside D0's.
+record gives, and the release rebuild of run release-1.10 reproduced all
+ten builds. Releases 1.8 to 1.10, the 1.25 GHz and 1.4 GHz grades of D0,
+are described in the README and their run records, and their figures
+stand there beside D0's.
 
 ===========================================================================
 Releases
@@ -44,11 +47,16 @@ Release Build          Configuration Commit  core_clk  IDENT    Make target
 1.7     D0             frp-d0        7871269 0.8889 ns 16'h1700 make d0-gds
 1.8     D0 at 1.25 GHz frp-d0-1g25   4b4d09f 0.8 ns    16'h1800 make d0-1g25-gds
 1.9     D0 at 1.4 GHz  frp-d0-1g4    9bea447 0.714 ns  16'h1900 make d0-1g4-gds
+1.10    D0 at 1.4 GHz  frp-d0-1g4    41c2908 0.714 ns  16'h1900 make d0-1g4-gds
 ======= ============== ============= ======= ========= ======== ==============
 
 Release 1.7's layout was built by commit 2eb1616, and commit 7871269
 records its figures. Release 1.9's layout is that of run d0h-7, whose
 settings commit 8b05421 holds, and commit b0262d4 records its figures.
+Release 1.10's layout is that of run d0h-8's layout d, whose settings
+commit 92f9610 holds, and commit 41c2908 records its figures. Its
+function, RTL, IDENT, pins and LEF are release 1.9's. Release 1.9 is built
+from commit 9bea447 and no longer from the later files.
 
 ===========================================================================
 Release 1.0
@@ -597,6 +605,19 @@ and 983 buffers. In the other releases the report and the final layout
 give the same count. Routing and its repair add or remove no tree buffer
 in any release.
 
+From release 1.10 on, sign-off holds the lane FIFO pointers to 350 ps and
+names the deskew queue entries as the only destination of the FIFO words.
+The record runs at commit cb280c8 passed every release again on the same
+layouts. Setup at SS changes only where a pointer crossing is now the
+worst path, in C0 to +67.7 ps and in D0 to +84.3 ps (+173.8 ps at TT),
+and every configuration now counts 16 exceptions and 1,692 excepted
+endpoints. The own clock report counts the macros' clock pins among
+core_clk's sinks from then on. On each release's sign-off extraction in
+run release-1.10 the skew at SS over every sink is 42.4 ps in releases
+1.0 and 1.1, 35.9 ps in release 1.2, 28.3 ps in release 1.3, 30.3 ps in
+releases 1.4 and 1.5 (whose insertion becomes 326.4 ps, at a macro clock
+pin), 33.4 ps in C0, 41.2 ps in D0 and 51.8 ps in D0's 1.25 GHz grade.
+
 ===========================================================================
 Power
 ===========================================================================
@@ -835,15 +856,24 @@ Release       Picture                          Shows
 1.7           ``runs/frp_d0_routed.png``       the routed layout with its spares, tie pairs and
                                                clock gates
 1.8           ``runs/frp_d0_1g25_routed.png``  the same for the 1.25 GHz grade of D0
-1.9           ``runs/frp_d0_1g4_routed.png``   the same for the 1.4 GHz grade of D0
+1.9           ``runs/frp_d0_1g4_routed.png``   the same for the 1.4 GHz grade of D0, as
+              at commit b0262d4
+1.10          ``runs/frp_d0_1g4_routed.png``   the same for release 1.10's layout
 ============= ================================ ====================================================
 
 ===========================================================================
 Open Items of Earlier Releases
 ===========================================================================
 
-The following items concern releases 1.2 to 1.6 alone and are not judged
+The following items concern releases 1.2 to 1.9 alone and are not judged
 by the sign-off command.
+
+* Release 1.9's core_clk spreads over 91.1 ps at SS on its sign-off
+  extraction once the macros' 16 clock pins count among the sinks,
+  against the limit of 80 ps, because its bank clock gates clock the
+  macros 61 to 71 ps ahead of the register mean. The own clock report of
+  that release counted the registers alone (46.7 ps). Release 1.10
+  replaces it.
 
 * Base B0's spare flops carry no scan, so B1's flag took an AO22 and an
   inverter to join chain 16. C0 carries SDFHx1 spares instead (design
@@ -913,4 +943,5 @@ Release   Runs
 1.7       d0-a7, d0-1, release-1.7
 1.8       d0g-start, d0g-1 to d0g-3, release-1.8
 1.9       d0h-start, d0h-1 to d0h-7, release-1.9
+1.10      d0h-8, release-1.10
 ========= ===============================================================

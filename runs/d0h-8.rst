@@ -59,7 +59,8 @@ The grade takes layout d (FRP_MACRO_CLOCK_DELAY := BUFx2_ASAP7_75t_L 1),
 which keeps more than 10 ps of margin on the limit with the fewest hold
 buffers of the two that do. Built in build/frp_d0_1g4 from the committed
 settings, it gave layout d's final DEF again (SHA-256 481225124f95). Its
-sign-off run passed every check but record, whose figures of the
+first sign-off run, on the working tree that commit 92f9610 committed,
+passed every check but record, whose figures of the
 constraints had changed (16 exceptions against 14, with the lane FIFO
 pointers' new bounds), with setup +14.5 ps at SS, hold +10.2 ps at FF and
 47.515 mW, in 10 min 33 s beside other runs. The own checks on its

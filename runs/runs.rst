@@ -17,74 +17,75 @@ place-1 to place-4.
 
 The following table gives one line for each run.
 
-===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
-Run          Commit        Stage reached       WNS core_clk ps   WNS rx ps        TNS ps               Hold     Overflow        DRC      Area um2
-===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
-place-1      working tree  trial global route  66.4 (62.7)       153.7 (154.6)    0 (0)                not run  0               not run  12,099 (66%)
-place-2      working tree  trial global route  -78.5 (-457.0)    135.8 (-131.7)   -769.7 (-227,707.4)  not run  151,228 tracks  not run  12,305 (67%)
-place-3      working tree  trial global route  87.3 (78.4)       152.3 (154.7)    0 (0)                not run  0               not run  12,096 (66%)
-place-4      working tree  trial global route  13.9 (30.7)       152.8 (153.9)    0 (0)                not run  0               not run  12,080 (66%)
-place-5      7c21f1e       trial global route  47.7 (57.3)       153.3 (153.8)    0 (0)                not run  3 tracks        not run  10,718 (66%)
-cts-1        working tree  clock tree          60.6              265.4            0                    9.4      not run         not run  not kept
-route-1      working tree  detailed route      95.3              248.4            0                    8.9      0               1,571    13,115 (72%)
-route-2      working tree  GDS                 70.2              207.8            0                    4.4      0               0        13,048 (71%)
-route-3      working tree  GDS                 119.9             208.4            0                    0.7      0               0        12,913 (70%)
-route-4      working tree  GDS                 101.4             209.2            0                    5.6      0               0        11,513 (71%)
-route-5      working tree  GDS                 102.0             209.2            0                    6.7      0               0        11,514 (71%)
-signoff-1    b11a71b       full sign-off       112.2             209.2            0                    6.3      0               0        11,571 (71%)
-signoff-2    49c81c2       full sign-off       101.8             178.0            0                    9.4      0               0        10,856 (67%)
-release-1.0  fd8672f       release bars        101.8             178.0            0                    9.4      0               0        10,856 (67%)
-eco-1        c50e08f       ECO to GDS          101.3             178.0            0                    9.7      0               0        10,861 (67%)
-release-1.1  c50e08f       release bars        101.3             178.0            0                    9.7      0               0        10,861 (67%)
-1g25-start   c50e08f       timing at 0.8 ns    12.4              177.6            0                    9.7      not run         not run  10,861 (67%)
-1g25-1       working tree  full sign-off       64.9              176.8            0                    9.8      not recorded    0        11,091 (68%)
-1g25-2       working tree  full sign-off       47.1              176.6            0                    5.5      not recorded    0        11,079 (68%)
-1g25-3       working tree  full sign-off       51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
-release-1.2  0746466       release bars        51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
-lp-start     0746466       power of rel. 1.1   101.3             178.0            0                    9.7      not run         not run  10,861 (67%)
-lp-1         working tree  power and timing    119.4             176.0            0                    7.9      not recorded    --       not recorded
-lp-2a        working tree  power and timing    46.2              not recorded     0                    9.4      1 track         0        not recorded
-lp-2b        working tree  power and timing    28.4              not recorded     0                    5.8      not recorded    0        not recorded
-lp-2c        working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
-lp-3         working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
-lp-4a        working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
-lp-4b        working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
-lp-5         a1563d6       full sign-off       76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
-release-1.3  8bf133d       release bars        76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
-b0-1a        working tree  full sign-off       --                not recorded     --                   --       not recorded    0        not recorded
-b0-1b        working tree  full sign-off       93.8              not recorded     0                    9.0      not recorded    0        not recorded
-b0-1c        working tree  full sign-off       122.6             not recorded     0                    7.1      not recorded    0        10,940 (67%)
-b0-1d        8489f75       full sign-off       77.0              not recorded     0                    8.7      not recorded    0        10,918 (67%)
-b0-trial     8489f75       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
-release-1.4  8489f75       release bars        77.0              not recorded     0                    8.7      not recorded    0        10,918 (67%)
-b1-1a        4c17225       full sign-off       74.5              not recorded     0                    8.7      not recorded    0        10,918 (67%)
-b1-1b        37c867b       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
-release-1.5  bd0c22c       release bars        76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
-c0-1         43ea09a       full sign-off       77.8              not recorded     0                    7.9      0               0        11,011 (78%)
-c0-trial     0d3733b       full sign-off       78.4              not recorded     0                    7.9      not recorded    0        11,011 (78%)
-release-1.6  322f534       release bars        77.8              not recorded     0                    7.9      0               0        11,011 (78%)
-d0-a7        working tree  clock tree, e1 GDS  79.4 (e1)         not recorded     0                    7.5      not recorded    not run  not recorded
-d0-1         2eb1616       full sign-off       91.0              175.2            0                    8.5      0               0        10,818 (77%)
-release-1.7  7871269       release bars        91.0              175.2            0                    8.5      0               0        10,818 (77%)
-d0g-start    a30e469       clock tree          25.7              175.6            0                    6.6      not run         not run  not recorded
-d0g-1        a30e469       full sign-off       41.3              174.2            0                    1.6      0               0        10,881 (77%)
-d0g-2        working tree  full sign-off       41.2              174.2            0                    1.6      0               0        10,882 (77%)
-d0g-3        063a433       full sign-off       41.2              174.2            0                    10.1     0               0        10,883 (77%)
-release-1.8  4b4d09f       release bars        41.2              174.2            0                    10.1     0               0        10,883 (77%)
-d0h-start    4ff9120       clock tree          22.0              174.2            0                    6.3      not run         not run  not recorded
-d0h-1        4ff9120       full sign-off       -23.9             not recorded     -147.9               9.9      not recorded    0        10,872 (77%)
-d0h-2        97b1fee       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
-d0h-3        working tree  GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
-d0h-4        working tree  clock tree          not recorded      not recorded     not recorded         --       not run         not run  not recorded
-d0h-5        7bcbdd7       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
-d0h-6        7bcbdd7       GDS, flow only      -29.1             173.7            -841.4               --       0               0        not recorded
-d0h-7        7bcbdd7       full sign-off       18.8              not recorded     0                    10.3     0               0        10,844 (77%)
-release-1.9  9bea447       release bars        18.8              173.4            0                    10.3     0               0        10,844 (77%)
-d0h-8a       working tree  GDS, flow only      36.4              not recorded     0                    10.4     not recorded    0        not recorded
-d0h-8b       working tree  GDS, flow only      28.4              not recorded     0                    9.9      not recorded    0        not recorded
-d0h-8c       working tree  detailed route      not recorded      not recorded     not recorded         --       not recorded    239      not recorded
-d0h-8d       92f9610       full sign-off       14.5              174.8            0                    10.2     not recorded    0        10,851 (77%)
-===========  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
+============  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
+Run           Commit        Stage reached       WNS core_clk ps   WNS rx ps        TNS ps               Hold     Overflow        DRC      Area um2
+============  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
+place-1       working tree  trial global route  66.4 (62.7)       153.7 (154.6)    0 (0)                not run  0               not run  12,099 (66%)
+place-2       working tree  trial global route  -78.5 (-457.0)    135.8 (-131.7)   -769.7 (-227,707.4)  not run  151,228 tracks  not run  12,305 (67%)
+place-3       working tree  trial global route  87.3 (78.4)       152.3 (154.7)    0 (0)                not run  0               not run  12,096 (66%)
+place-4       working tree  trial global route  13.9 (30.7)       152.8 (153.9)    0 (0)                not run  0               not run  12,080 (66%)
+place-5       7c21f1e       trial global route  47.7 (57.3)       153.3 (153.8)    0 (0)                not run  3 tracks        not run  10,718 (66%)
+cts-1         working tree  clock tree          60.6              265.4            0                    9.4      not run         not run  not kept
+route-1       working tree  detailed route      95.3              248.4            0                    8.9      0               1,571    13,115 (72%)
+route-2       working tree  GDS                 70.2              207.8            0                    4.4      0               0        13,048 (71%)
+route-3       working tree  GDS                 119.9             208.4            0                    0.7      0               0        12,913 (70%)
+route-4       working tree  GDS                 101.4             209.2            0                    5.6      0               0        11,513 (71%)
+route-5       working tree  GDS                 102.0             209.2            0                    6.7      0               0        11,514 (71%)
+signoff-1     b11a71b       full sign-off       112.2             209.2            0                    6.3      0               0        11,571 (71%)
+signoff-2     49c81c2       full sign-off       101.8             178.0            0                    9.4      0               0        10,856 (67%)
+release-1.0   fd8672f       release bars        101.8             178.0            0                    9.4      0               0        10,856 (67%)
+eco-1         c50e08f       ECO to GDS          101.3             178.0            0                    9.7      0               0        10,861 (67%)
+release-1.1   c50e08f       release bars        101.3             178.0            0                    9.7      0               0        10,861 (67%)
+1g25-start    c50e08f       timing at 0.8 ns    12.4              177.6            0                    9.7      not run         not run  10,861 (67%)
+1g25-1        working tree  full sign-off       64.9              176.8            0                    9.8      not recorded    0        11,091 (68%)
+1g25-2        working tree  full sign-off       47.1              176.6            0                    5.5      not recorded    0        11,079 (68%)
+1g25-3        working tree  full sign-off       51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
+release-1.2   0746466       release bars        51.6              176.6            0                    9.7      1 track         0        11,073 (68%)
+lp-start      0746466       power of rel. 1.1   101.3             178.0            0                    9.7      not run         not run  10,861 (67%)
+lp-1          working tree  power and timing    119.4             176.0            0                    7.9      not recorded    --       not recorded
+lp-2a         working tree  power and timing    46.2              not recorded     0                    9.4      1 track         0        not recorded
+lp-2b         working tree  power and timing    28.4              not recorded     0                    5.8      not recorded    0        not recorded
+lp-2c         working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
+lp-3          working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
+lp-4a         working tree  clock tree          not run           not run          not run              not run  not recorded    0        not recorded
+lp-4b         working tree  power               not run           not run          not run              not run  not recorded    0        not recorded
+lp-5          a1563d6       full sign-off       76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
+release-1.3   8bf133d       release bars        76.3              176.0            0                    8.6      1 track         0        10,815 (67%)
+b0-1a         working tree  full sign-off       --                not recorded     --                   --       not recorded    0        not recorded
+b0-1b         working tree  full sign-off       93.8              not recorded     0                    9.0      not recorded    0        not recorded
+b0-1c         working tree  full sign-off       122.6             not recorded     0                    7.1      not recorded    0        10,940 (67%)
+b0-1d         8489f75       full sign-off       77.0              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+b0-trial      8489f75       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+release-1.4   8489f75       release bars        77.0              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+b1-1a         4c17225       full sign-off       74.5              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+b1-1b         37c867b       full sign-off       76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+release-1.5   bd0c22c       release bars        76.6              not recorded     0                    8.7      not recorded    0        10,918 (67%)
+c0-1          43ea09a       full sign-off       77.8              not recorded     0                    7.9      0               0        11,011 (78%)
+c0-trial      0d3733b       full sign-off       78.4              not recorded     0                    7.9      not recorded    0        11,011 (78%)
+release-1.6   322f534       release bars        77.8              not recorded     0                    7.9      0               0        11,011 (78%)
+d0-a7         working tree  clock tree, e1 GDS  79.4 (e1)         not recorded     0                    7.5      not recorded    not run  not recorded
+d0-1          2eb1616       full sign-off       91.0              175.2            0                    8.5      0               0        10,818 (77%)
+release-1.7   7871269       release bars        91.0              175.2            0                    8.5      0               0        10,818 (77%)
+d0g-start     a30e469       clock tree          25.7              175.6            0                    6.6      not run         not run  not recorded
+d0g-1         a30e469       full sign-off       41.3              174.2            0                    1.6      0               0        10,881 (77%)
+d0g-2         working tree  full sign-off       41.2              174.2            0                    1.6      0               0        10,882 (77%)
+d0g-3         063a433       full sign-off       41.2              174.2            0                    10.1     0               0        10,883 (77%)
+release-1.8   4b4d09f       release bars        41.2              174.2            0                    10.1     0               0        10,883 (77%)
+d0h-start     4ff9120       clock tree          22.0              174.2            0                    6.3      not run         not run  not recorded
+d0h-1         4ff9120       full sign-off       -23.9             not recorded     -147.9               9.9      not recorded    0        10,872 (77%)
+d0h-2         97b1fee       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
+d0h-3         working tree  GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
+d0h-4         working tree  clock tree          not recorded      not recorded     not recorded         --       not run         not run  not recorded
+d0h-5         7bcbdd7       GDS, flow only      not recorded      not recorded     not recorded         --       0               0        not recorded
+d0h-6         7bcbdd7       GDS, flow only      -29.1             173.7            -841.4               --       0               0        not recorded
+d0h-7         7bcbdd7       full sign-off       18.8              not recorded     0                    10.3     0               0        10,844 (77%)
+release-1.9   9bea447       release bars        18.8              173.4            0                    10.3     0               0        10,844 (77%)
+d0h-8a        working tree  GDS, flow only      36.4              not recorded     0                    10.4     2 tracks        0        not recorded
+d0h-8b        working tree  GDS, flow only      28.4              not recorded     0                    9.9      3 tracks        0        not recorded
+d0h-8c        working tree  detailed route      not recorded      not recorded     not recorded         --       4 tracks        239      not recorded
+d0h-8d        cb280c8       full sign-off       14.5              174.8            0                    10.2     2 tracks        0        10,851 (77%)
+release-1.10  41c2908       release bars        14.5              174.8            0                    10.2     2 tracks        0        10,851 (77%)
+============  ============  ==================  ================  ===============  ===================  =======  ==============  =======  =================
 
 Run place-5 is the last placement-only run. The record of each run gives its
 settings, failing paths and decisions.
@@ -195,9 +196,11 @@ d0h-7's final DEF and GDS (SHA-256 ff4a4bf8 and ae01fde5).
 Run d0h-8 built four layouts of the grade from synthesis, each with one
 tree setting changed in a copy of the grade's settings file, to bring the
 macros' clock within the skew limit over every core_clk sink
-(runs/d0h-8.rst). Rows a, b and d give setup and hold of a one-corner
-session on the flow's extraction, and layout d's sign-off run at commit
-92f9610 gave the row d0h-8d, whose setup is that run's. Layout c's router
+(runs/d0h-8.rst). Rows a and b give setup and hold of a one-corner
+session on the flow's extraction, layout c reached detailed routing
+alone, and layout d's record run at commit cb280c8 gave the row d0h-8d.
+Their overflow is the global route's last count, which detailed routing
+cleared in layouts a, b and d. Layout c's router
 left 239 violations after five rounds, and the extraction refused the
 layout for 99 shorts. ``make d0-1g4-gds`` at
 commit 92f9610 rebuilt layout d's final DEF (SHA-256 481225124f95).
