@@ -15,8 +15,9 @@ registers' own spread, the macros' lead may be at most about 60 ps.
 2. Setup
 --------
 
-Four layouts of the grade were built from the committed files of commit
-6360042 with one tree setting changed in a copy of flow/frp_d0_1g4.mk,
+Four layouts of the grade were built from the files of commit c55d929,
+with the tree stage that commit 92f9610 commits and one tree setting
+changed in a copy of flow/frp_d0_1g4.mk,
 each in a folder of its own (build/frp_h8a to build/frp_h8d), from
 synthesis to GDS in about 100 s. Layouts a, b and d keep the gates' own
 buffer two levels up and put buffers ahead of it with the new setting
