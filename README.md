@@ -242,11 +242,9 @@ adds a group of eight steps: its lock, design and bench checks, its flow
 to placement with its checks, early sign-off, and the proofs of its placed
 netlist and of its netlist against D0's RTL. For release 1.10 CI ran
 these 69 steps in nine groups over two lanes (`build/ci` keeps each step's
-log) and passed all 69 in 20 min 9 s on a clean clone of commit 8a9c1bc
-(`.ci/run`, exit 0), beside the own checks of the release rebuild, which
-ran one build at a time after its sign-off runs had ended. For release
-1.9 the same steps took 48 min 14 s on the machine of that time. No run of
-the final CI alone on the machine was made.
+log) and passed all 69 in 21 min 12 s on a clean clone of commit b75bf69,
+alone on the machine (`.ci/run`, exit 0). On commit 8a9c1bc, beside the
+own checks of the release rebuild, the same steps passed in 20 min 9 s.
 
 `make signoff` on a fresh clone of commit 41c2908 rebuilt the ten released
 layouts in 10 min, two at a time, with every final DEF and GDS equal to
