@@ -156,4 +156,5 @@ two, from 08:42 to 08:52. The own checks, one build after another, and
 the insertion table ran from 09:48 to 10:46 (58 min); from 09:55 to 10:15
 CI ran beside them on a clean clone of commit 8a9c1bc (69 of 69 steps
 passed in 20 min 9 s). ``make signoff`` ended with exit 0 after 2 h 17 min
-(8,213 s).
+(8,213 s). Afterwards CI passed all 69 steps again in 21 min 12 s on a
+clean clone of commit b75bf69, alone on the machine.
