@@ -1358,16 +1358,18 @@ Lane FIFO
    domain's pointer register and synchronizer. In the release layouts
    those arrivals differ by at most 9 ps in core_clk and 3 ps in a lane
    clock, which the margins below hold. The lane writes at most one
-   word a link cycle, so a word finds the FIFO full once the time exceeds
-   9 Tl, and finds at most six entries taken while it stays within 8 Tl.
-   The constraints hold each pointer crossing to 0.35 Tl (350 ps), so an
-   entry is taken for less than 4.7 Tl + 4 Tc. That is 7.56 ns at a
-   core_clk period of 0.714 ns and 7.9 ns at 0.8 ns, which leaves two
-   entries of margin, and 8.26 ns at 0.8889 ns, which leaves one. A word
-   then always finds an entry free, and a further 0.74 ns of delay would
-   be needed to lose one. The release layouts keep d_w + d_r within 0.41 ns
-   at SS, but the bound of two entries at 0.8889 ns, 0.44 ns, cannot be
-   shared between the two crossings so that every one of them meets it.
+   word a link cycle, on its link edges, so the FIFO holds at most seven
+   words, the new one included, while the time stays within 8 Tl, and
+   eight while it stays within 9 Tl; a word finds it full once the time
+   exceeds 9 Tl. The constraints hold each pointer crossing to 0.35 Tl
+   (350 ps), so an entry is taken for less than 4.7 Tl + 4 Tc. That is
+   7.56 ns at a core_clk period of 0.714 ns and 7.9 ns at 0.8 ns, which
+   leaves one entry of margin, and 8.26 ns at 0.8889 ns, which leaves
+   none. A word then always finds an entry free, and at 0.8889 ns a
+   further 0.74 ns of delay would be needed to lose one. The release
+   layouts keep d_w + d_r within 0.41 ns at SS, but the bound of one entry
+   of margin at 0.8889 ns, 0.44 ns, cannot be shared between the two
+   crossings so that every one of them meets it.
    The Gray pointers need a power of two, and 8 entries is the smallest
    depth with a free entry at every period.
 
@@ -1392,7 +1394,7 @@ The sizes are collected in the following table.
 Structure            Depth      Needed                 Margin
 ==================== ========== ====================== ==========
 Deskew queue         6 words    4 words                2
-Lane FIFO            8 words    7 words (6 at 0.8 ns   1 (2 at 0.8 ns
+Lane FIFO            8 words    8 words (7 at 0.8 ns   0 (1 at 0.8 ns
                                 and 0.714 ns)          and 0.714 ns)
 VC ring              16 flits   5 flits for a message  11
 Completion queue     128        94                     34

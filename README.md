@@ -354,8 +354,8 @@ releases 1.2 to 1.6 alone are listed in the frp Release History):
   period on the pointers. With the bound in the flow's constraints,
   synthesis made other netlists and every release layout changed, so a new
   layout is held to it at sign-off alone. At 0.8889 ns the bound leaves
-  one free FIFO entry, not two; two would need the two crossings within
-  0.44 ns together, which no single pair of bounds gives every release
+  no spare FIFO entry; one would need the two crossings within 0.44 ns
+  together, which no single pair of bounds gives every release
   layout (frp Block Specification, section "Sizes and Margins").
 * The locked limit max_delay_ns of each configuration is one core period,
   which at 0.8889 ns would allow a pointer bound under which a word is
